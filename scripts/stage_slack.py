@@ -17,9 +17,10 @@ TIMEOUT = 3600
 
 # Stage, database, parasitics and whether the clock tree is built. Each
 # stage is timed as the flow saw it: after detailed routing, the layout
-# tool's own extraction.
+# tool's own extraction. The floorplan has no cell locations, so it is timed
+# on a trial placement of its cells between the placed macros.
 STAGES = [
-    ("floorplan", "2_floorplan.odb", "none", 0),
+    ("floorplan", "2_floorplan.odb", "trial_placement", 0),
     ("place", "3_place.odb", "placement", 0),
     ("cts", "4_cts.odb", "placement", 1),
     ("grt", "5_1_grt.odb", "global_routing", 1),

@@ -18,9 +18,30 @@ if {[info exists ::env(STAGE_DB)]} {
     link_design $::env(STAGE_TOP)
 }
 
+# Before placement the cells have no location, so the floorplan is timed on
+# a trial placement between the placed macros and partitions, timing-driven
+# and with the buffers on long wires that the placement stage's repair
+# gives, as the flow's own placement will be. Without it the wires across
+# the top's channels are left out, and the floorplan reads better than the
+# routed layout by more than its margin.
+if {$::env(STAGE_PARASITICS) eq "trial_placement"} {
+    source $::env(STAGE_LAYER_RC)
+    set ::clock_tree_built 0
+    foreach sdc $::env(STAGE_SDC) {
+        read_sdc $sdc
+    }
+    global_placement -skip_io -timing_driven
+    estimate_parasitics -placement
+    repair_design
+}
+
 proc stage_parasitics {} {
     switch $::env(STAGE_PARASITICS) {
         none {
+        }
+        trial_placement {
+            source $::env(STAGE_LAYER_RC)
+            estimate_parasitics -placement
         }
         spef {
             read_spef $::env(STAGE_SPEF)
