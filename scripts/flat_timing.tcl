@@ -53,6 +53,22 @@ foreach sdc $::env(FLAT_SDC) {
 }
 read_parasitics
 
+# Partition scan links
+# In functional mode the top false-paths setup into the partitions' scan_in
+# pins, on the proof given with that exception: with scan_en held at 0 no
+# register takes its scan input. In the flat netlist those pins are
+# hierarchical, where an exception ends no path, so the same exception goes
+# on the leaf inputs that they feed.
+if {$::env(SIGNOFF_MODE) eq "func"} {
+    set links [get_pins -quiet {u_engine_*/scan_in[*]}]
+    set leaves [get_fanout -from $links -endpoints_only -flat]
+    puts "scan link leaf inputs false-pathed for setup: [llength $leaves] behind [llength $links] partition pins"
+    if {[llength $leaves] == 0} {
+        error "no leaf input found behind the partitions' scan_in pins"
+    }
+    set_false_path -setup -to $leaves
+}
+
 # reports
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
