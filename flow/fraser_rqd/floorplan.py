@@ -191,18 +191,23 @@ def central_channel(ports, engine_pins, cell_area, core_width):
 
 def plan(engine_size, channel_height):
     engine_width, engine_height = engine_size
-    gap_y = snap_down(PLAIN_CHANNEL_MAX, Y_GRID)
+
+    # The channels along the die's edges count from the die edge, so the
+    # core margin comes out of them.
+    gap_y = snap_down(PLAIN_CHANNEL_MAX - CORE_MARGIN_Y, Y_GRID)
 
     # Columns west to east; each origin snaps down so that no plain channel
     # grows past its limit.
     columns = []
-    x = snap_down(CORE_MARGIN_X + PLAIN_CHANNEL_MAX, X_GRID)
+    x = snap_down(PLAIN_CHANNEL_MAX, X_GRID)
     for column in range(ROW_LENGTH):
         columns.append(x)
-        x = snap_down(x + engine_width + PLAIN_CHANNEL_MAX, X_GRID)
-    core_right = x
-    gaps = [round(b - (a + engine_width), 4) for a, b in zip(columns, columns[1:] + [core_right])]
-    gaps.insert(0, round(columns[0] - CORE_MARGIN_X, 4))
+        if column < ROW_LENGTH - 1:
+            x = snap_down(x + engine_width + PLAIN_CHANNEL_MAX, X_GRID)
+    core_right = snap_down(x + engine_width + PLAIN_CHANNEL_MAX - CORE_MARGIN_X, X_GRID)
+    gaps = [round(b - (a + engine_width), 4) for a, b in zip(columns, columns[1:])]
+    gaps.insert(0, round(columns[0], 4))
+    gaps.append(round(core_right + CORE_MARGIN_X - (columns[-1] + engine_width), 4))
 
     core_height = snap_up(2 * engine_height + channel_height + 2 * gap_y, Y_GRID)
     core = [CORE_MARGIN_X, CORE_MARGIN_Y, core_right, CORE_MARGIN_Y + core_height]
