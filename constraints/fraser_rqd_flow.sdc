@@ -22,3 +22,10 @@ set_false_path -setup -from [get_ports scan_en]
 # functional crossings only gain a little delay within their bounds.
 unset_path_exceptions -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+
+# Slew target of the repairs
+# The library's 320 ps limit is what sign-off judges. The routed repair
+# prices most nets by a quick extraction, about 2% off, and let five pins of
+# one long channel net end at 327 ps. Every repair in the flow therefore
+# works to 300 ps, which covers that error on the longest channel wires.
+set_max_transition 300 [current_design]
