@@ -263,13 +263,19 @@ clean-engine:
 
 SIGNOFF_CORES   ?= $(NUM_CORES)
 
-# Rebuilds the partition to GDS, then judges it.
-signoff-engine: $(ENGINE_FINAL_DEF) $(ENGINE_FINAL_GDS)
-	signoff run signoff/rqd_engine.toml --out $(SIGNOFF_OUT)/rqd_engine -j $(SIGNOFF_CORES)
+# Rebuilds the partition to GDS, then judges it. The run's folder under
+# build/signoff is the one that the top's levels check reads, and its main
+# figures go into runs/signoff.csv.
+ENGINE_SIGNOFF_REPORT := $(SIGNOFF_OUT)/rqd_engine/report.json
+
+$(ENGINE_SIGNOFF_REPORT): $(ENGINE_FINAL_DEF) $(ENGINE_FINAL_GDS)
+	signoff run signoff/rqd_engine.toml --out $(SIGNOFF_OUT)/rqd_engine -j $(SIGNOFF_CORES) --record
+
+signoff-engine: $(ENGINE_SIGNOFF_REPORT)
 
 # Every level in turn, partition first, then the project's own checks on
 # the final layouts.
-signoff: signoff-engine signoff-top
+signoff: signoff-top
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=final
 
 # ===========================================================================

@@ -209,5 +209,6 @@ runs/fraser_rqd_routed.png: $(TOP_FINAL_DEF) flow/fraser_rqd/picture.tcl
 
 image-top: runs/fraser_rqd_routed.png
 
-signoff-top: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS)
-	signoff run signoff/fraser_rqd.toml --out $(SIGNOFF_OUT)/fraser_rqd -j $(SIGNOFF_CORES)
+# The partition's own run comes first, since the top's levels check reads it.
+signoff-top: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(ENGINE_SIGNOFF_REPORT)
+	signoff run signoff/fraser_rqd.toml --out $(SIGNOFF_OUT)/fraser_rqd -j $(SIGNOFF_CORES) --record
