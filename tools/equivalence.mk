@@ -31,10 +31,6 @@ $(CHECK_DIR)/in/ref.v: $(ENGINE_RTL)
 	    $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) -o $@ $(ENGINE_RTL) > $(CHECK_DIR)/ref.log 2>&1 \
 	    || (tail -20 $(CHECK_DIR)/ref.log; exit 1)
 
-# The RTL reads some arrays past their end and leaves those reads x, which
-# synthesis may fill with any value, so an x of the reference lets any value
-# pass (golden_x: dont_care).
-
 # candidate: the placed netlist with the scan outputs turned into wires
 $(CHECK_DIR)/in/net.v: $(ENGINE_PLACED_V)
 	mkdir -p $(CHECK_DIR)/in
@@ -53,7 +49,6 @@ $(CHECK_DIR)/job.yaml: $(CHECK_DIR)/in/ref.v $(CHECK_DIR)/in/net.v tools/equival
 	  echo "verilog_design2_top: 'rqd_engine'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(CELL_LIBS) $(MACRO_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk_core']"; \
 	  echo "constants: {scan_en: 0}"; \
