@@ -42,6 +42,17 @@ def read_layer_rc(path):
     return layers
 
 
+def read_via_rc(path):
+    """Resistance in ohms of one via of each cut layer, as the set-up wrote it."""
+    vias = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)", line)
+            if match:
+                vias[match.group(1)] = float(match.group(2)) * LAYER_RC_OHMS
+    return vias
+
+
 def read_technology(paths):
     """Routing and cut layers in order, and the cut layer of each LEF via."""
     routing, cuts, vias = [], [], {}
@@ -213,8 +224,16 @@ def fit(rows, values, columns):
 
 def correlate(args):
     setup = read_layer_rc(args.layer_rc)
+    setup_vias = read_via_rc(args.layer_rc)
     with open(args.setup) as handle:
-        low, high = json.load(handle)["routing_layers"]
+        record = json.load(handle)
+    low, high = record["routing_layers"]
+    scales = record.get("layer_scale", {})
+
+    # The set-up divides capacitance by the global-route estimate's length
+    # factor; per um of drawn wire it means the product.
+    length = record.get("estimate_c_length", 1.0)
+    setup = {layer: (resistance, capacitance * length) for layer, (resistance, capacitance) in setup.items()}
     routing, cuts, vias = read_technology(args.lef)
     judged = routing[routing.index(low): routing.index(high) + 1]
     routes = read_routes(args.def_path, cuts, vias)
@@ -243,6 +262,8 @@ def correlate(args):
     failed = False
     print("rc_correlation: %d nets, %.0f um of wire; fit explains %.3f of C and %.3f of R" % (
         len(names), total, c_explained, r_explained))
+    if length != 1.0:
+        print("rc_correlation: set-up C is taken times the estimate's length factor %.3f" % length)
     if c_explained < LEAST_FIT or r_explained < LEAST_FIT:
         print("rc_correlation: FAIL, the per-layer fit is too loose to judge (least %.2f)" % LEAST_FIT)
         failed = True
@@ -262,17 +283,38 @@ def correlate(args):
             error = used / value - 1 if value > 0 else float("inf")
             verdict = "PASS" if abs(error) <= LIMIT else "FAIL"
             failed |= verdict == "FAIL"
+
+            # The scale that would make the set-up equal OpenRCX, on the
+            # kit's value, where the set-up records its present scale.
+            present = scales.get(layer, [None, None])[position]
+            fitted = present * value / used if present is not None else None
             results.append({"layer": layer, "quantity": quantity, "setup": used, "extracted": value,
-                            "standard_error": spread, "error": error})
+                            "standard_error": spread, "error": error, "share": share,
+                            "scale": present, "fitted_scale": fitted})
             print("rc_correlation: %-3s %s set-up %8.4f %-6s OpenRCX %8.4f +- %.4f  %+6.1f%%  %s  (%.1f%% of the wire, "
-                  "OpenRCX is %.3f times the set-up)" % (layer, quantity, used, unit, value, spread, 100 * error,
-                                                        verdict, 100 * share, value / used))
+                  "OpenRCX is %.3f times the set-up%s)" % (
+                      layer, quantity, used, unit, value, spread, 100 * error, verdict, 100 * share, value / used,
+                      "" if fitted is None else ", scale %.3f fits" % fitted))
     for layer in judged:
         if layer not in layers:
             print("rc_correlation: %-3s not judged, no wire on it" % layer)
+
+    # Vias are listed beside the layers; the limit binds layers alone.
+    via_results = []
+    via_total = sum(sum(row) for row in cut_rows)
+    for index, cut in enumerate(cut_layers):
+        count = sum(row[index] for row in cut_rows)
+        used = setup_vias.get(cut)
+        via_results.append({"cut": cut, "vias": count, "setup": used, "extracted": r_fit[cut],
+                            "standard_error": r_error[cut]})
+        print("rc_correlation: %-3s R set-up %s OpenRCX %8.2f +- %.2f ohm a via  (%.1f%% of the vias, not judged)" % (
+            cut, "    none" if used is None else "%8.2f" % used, r_fit[cut], r_error[cut], 100 * count / via_total))
+    print("rc_correlation: via C %.4f fF a via, from the same fit" % c_fit["via"])
     if args.record:
         with open(args.record, "w") as handle:
-            json.dump({"nets": len(names), "fit_c": c_explained, "fit_r": r_explained, "layers": results}, handle, indent=2)
+            json.dump({"def": os.path.abspath(args.def_path), "spef": os.path.abspath(args.spef), "nets": len(names),
+                       "fit_c": c_explained, "fit_r": r_explained, "layers": results, "vias": via_results,
+                       "via_c": c_fit["via"]}, handle, indent=2)
     print("rc_correlation: %s, limit %.0f%% per layer  [%s, %s]" % ("FAIL" if failed else "PASS", 100 * LIMIT,
                                                                  args.def_path, args.spef))
     return 1 if failed else 0
@@ -288,6 +330,8 @@ def main():
     parser.add_argument("--spef", help="an extraction already made")
     parser.add_argument("--out", help="folder for the extraction")
     parser.add_argument("--record", help="JSON record of the figures")
+    parser.add_argument("--threads", type=int, default=4, help="threads of the extraction")
+    parser.add_argument("--kit-rc", help="the kit's layer RC script, for via resistance; beside the rules if not given")
     args = parser.parse_args()
 
     for path in [args.def_path, args.layer_rc, args.setup] + args.lef:
@@ -303,12 +347,19 @@ def main():
         args.spef = os.path.join(args.out, "openrcx.spef")
         if os.path.exists(args.spef):
             os.remove(args.spef)
+        # Cut layers get the kit's via resistance, as at sign-off; the rules
+        # carry none, and OpenRCX would take each via as about 1 ohm.
+        kit_rc = args.kit_rc or os.path.join(os.path.dirname(args.rules), "setRC.tcl")
+        if not os.path.exists(kit_rc):
+            print("rc_correlation: FAIL, could not run: no %s" % kit_rc)
+            return 1
+        cuts = " ".join("%s %g" % item for item in read_via_rc(kit_rc).items())
         environment = dict(os.environ, RC_LEFS=" ".join(args.lef), RC_DEF=args.def_path, RC_RULES=args.rules,
-                           RC_SPEF=args.spef)
+                           RC_SPEF=args.spef, RC_CUTS=cuts)
         log = os.path.join(args.out, "openrcx.log")
         try:
             with open(log, "w") as handle:
-                result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "4", EXTRACT_SCRIPT],
+                result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(args.threads), EXTRACT_SCRIPT],
                                         env=environment, stdout=handle, stderr=subprocess.STDOUT, timeout=TIMEOUT)
         except subprocess.TimeoutExpired:
             print("rc_correlation: FAIL, the extraction timed out, see %s" % log)

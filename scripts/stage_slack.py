@@ -10,9 +10,12 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import rc_correlation  # noqa: E402
 import signoff_data  # noqa: E402
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "stage_timing.tcl")
+LENGTH_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "grt_length.tcl")
+TECH_LEF = os.path.join("lef", "asap7_tech_1x_201209.lef")
 TIMEOUT = 3600
 
 # Stage, database, parasitics and whether the clock tree is built. Each
@@ -52,14 +55,15 @@ def read_endpoints(path):
 
 
 def signoff_endpoints(signoff_dir):
-    """Setup slack in ps of each endpoint, as the sign-off run's own timing
-    of the functional mode at the slow corner lists it."""
+    """Setup slack in ps of each endpoint, output ports included, as the
+    sign-off run's own timing of the functional mode at the slow corner
+    lists it."""
     path = signoff_data.need(os.path.join(signoff_dir, "timing", "func", "SS", "sta.tsv"), "sign-off endpoint slacks")
     slacks = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[:3] == ["slack", "max", "setup"] and len(fields) >= 6:
+            if fields[:2] == ["slack", "max"] and fields[2] in ("setup", "output setup") and len(fields) >= 6:
                 slack = 1000 * float(fields[4])
                 slacks[fields[5]] = min(slack, slacks.get(fields[5], slack))
     if not slacks:
@@ -165,6 +169,46 @@ def compare_endpoints(at_grt, at_signoff):
     return figures
 
 
+def spef_total(path, position):
+    """Sum over all nets of total capacitance (0, fF) or resistance (1, ohms)."""
+    return sum(values[position] for values in rc_correlation.read_spef(path).values())
+
+
+def estimate_lengths(args):
+    """Wire length in um that the global-route estimate of the routed
+    database charges with capacitance and with resistance, and the drawn
+    wire of its layout."""
+    database = signoff_data.need(os.path.join(args.results, "6_final.odb"), "routed database")
+    layout = signoff_data.need(os.path.join(args.results, "6_final.def"), "routed layout")
+    tech_lef = signoff_data.need(os.path.join(args.kit_dir, TECH_LEF), "technology LEF")
+    routing, cuts, vias = rc_correlation.read_technology([tech_lef])
+    out = os.path.join(args.out, "length")
+    os.makedirs(out, exist_ok=True)
+    stem = os.path.join(out, "unit")
+    for suffix in (".capacitance", ".resistance"):
+        if os.path.exists(stem + suffix):
+            os.remove(stem + suffix)
+    environment = {
+        "STAGE_LIBS": " ".join(signoff_data.libraries(args.setup, args.kit_dir, "SS", args.signoff)),
+        "STAGE_DB": database,
+        "STAGE_LAYERS": " ".join(routing),
+        "STAGE_VIAS": " ".join(cuts),
+        "STAGE_SPEF": stem,
+    }
+    log = os.path.join(out, "length.log")
+    problem = signoff_data.run_tool(args.tool, LENGTH_SCRIPT, log, environment, TIMEOUT)
+    if problem:
+        raise signoff_data.Missing("the unit estimate ended badly (%s), see %s" % (problem, log))
+    try:
+        capacitance = spef_total(stem + ".capacitance", 0)
+        resistance = spef_total(stem + ".resistance", 1) / 1000.0
+        drawn = sum(sum(lengths.values()) for lengths, _ in
+                    rc_correlation.read_routes(layout, cuts, vias).values())
+    except (OSError, ValueError) as error:
+        raise signoff_data.Missing("unit estimate or layout unreadable: %s" % error)
+    return capacitance, resistance, drawn
+
+
 def grt_correlation(args):
     # The flow's own listing from its global route session is preferred; the
     # database alone gives the routes that were stored, and is timed again.
@@ -194,6 +238,15 @@ def grt_correlation(args):
         grt["setup_wns"], min(at_signoff.values())))
     print("stage_slack: sign-off less global route: mean %+.1f ps, mean magnitude %.1f ps, range %+.1f to %+.1f ps" % (
         figures["mean_signed"], figures["mean_absolute"], figures["low"], figures["high"]))
+
+    # The set-up divides layer capacitance by the length factor that the
+    # estimate of the routed database is seen to charge over the drawn wire.
+    with open(signoff_data.need(args.setup, "technology set-up")) as handle:
+        factor = json.load(handle).get("estimate_c_length", 1.0)
+    capacitance, resistance, drawn = estimate_lengths(args)
+    print("stage_slack: the estimate of the routed database charges capacitance over %.0f um and resistance over "
+          "%.0f um of wire, %.3f and %.3f times the %.0f um drawn; the set-up divides capacitance by %.3f" % (
+              capacitance, resistance, capacitance / drawn, resistance / drawn, drawn, factor))
 
     verdict = figures["pass"] and not reproduced
     print("stage_slack: grt %s, mean magnitude %.1f ps, limit %.0f ps%s  [%s, %s]" % (

@@ -42,16 +42,32 @@ CLOCK_LAYERS = {
     "fraser_rqd": ("M4", "M7"),
 }
 
-# Correlation factors on the kit's layer values, from the routed partition
-# against extraction. They stay 1.0 until a correlation run sets them.
+# Correlation factors (R, C) on the kit's layer values: OpenRCX over the
+# kit, fitted per layer by the layer RC check. M2 to M5 come from the routed
+# partition of 19:19 on 20 December 2026 (rqd_engine_final.def, extracted
+# at 22:23 exactly as at sign-off), M6 and M7 from the routed top of 20:01
+# (fraser_rqd_final.def, extracted at 22:25). The top's own M2 to M5
+# capacitance departs from the partition's by -52 to +28% in a looser fit,
+# so those layers are not correlated at the top.
 LAYER_SCALE = {
     "M1": (1.0, 1.0),
-    "M2": (1.0, 1.0),
-    "M3": (1.0, 1.0),
-    "M4": (1.0, 1.0),
-    "M5": (1.0, 1.0),
-    "M6": (1.0, 1.0),
-    "M7": (1.0, 1.0),
+    "M2": (0.643, 0.711),
+    "M3": (0.861, 1.134),
+    "M4": (0.888, 1.006),
+    "M5": (0.984, 0.982),
+    "M6": (1.001, 0.910),
+    "M7": (0.998, 0.938),
+}
+
+# The global-route estimate charges capacitance over more wire than is
+# drawn later, by these factors, so each layer's capacitance in set_layer_rc
+# is divided by its level's factor. Measured by the global-route correlation
+# check on the routed databases named above (915 mm charged for 781 mm drawn
+# in the partition, 1,865 mm for 1,637 mm at the top). Resistance is charged
+# over 1.6 and 2.0% more than is drawn, and stays as it is.
+ESTIMATE_C_LENGTH = {
+    "rqd_engine": 1.172,
+    "fraser_rqd": 1.139,
 }
 
 # Stage margins in ps, setup then hold. Each stage repairs to its own margin,
@@ -153,16 +169,19 @@ def write_layer_rc(path, level, layer_rc, via_rc, layers):
     for layer, (resistance, capacitance) in layer_rc.items():
         r_scale, c_scale = LAYER_SCALE.get(layer, (1.0, 1.0))
         scaled[layer] = (resistance * r_scale, capacitance * c_scale)
+    length = ESTIMATE_C_LENGTH[level]
     lines = [
         "# " + "-" * 75,
         "# layer_rc.tcl   Layer RC before extraction, written by the set-up",
         "# " + "-" * 75,
         "",
-        "# layers",
+        "# layers, capacitance over the estimate's length factor %.3f" % length,
     ]
     for layer in layers:
         if layer in scaled:
-            lines.append("set_layer_rc -layer %-3s -resistance %.5E -capacitance %.5E" % ((layer,) + scaled[layer]))
+            resistance, capacitance = scaled[layer]
+            lines.append("set_layer_rc -layer %-3s -resistance %.5E -capacitance %.5E" % (
+                layer, resistance, capacitance / length))
     lines += ["", "# vias"]
     for via, resistance in via_rc.items():
         lines.append("set_layer_rc -via %-3s -resistance %.3E" % (via, resistance))
@@ -278,6 +297,8 @@ def main():
         "clock_layers": list(CLOCK_LAYERS[args.level]),
         "signal_wire_rc": wires["signal"],
         "clock_wire_rc": wires["clock"],
+        "layer_scale": {layer: list(scale) for layer, scale in LAYER_SCALE.items()},
+        "estimate_c_length": ESTIMATE_C_LENGTH[args.level],
         "stage_margins_ps": {k: {"setup": s, "hold": h} for k, (s, h) in STAGE_MARGINS.items()},
         "libs_slow": slow_libs,
         "libs_fast": fast_libs,

@@ -2,6 +2,7 @@
 # test_checks.py   Own checks against good and bad inputs
 # ---------------------------------------------------------------------------
 
+import argparse
 import os
 import random
 import shlex
@@ -254,6 +255,34 @@ def test_rc_correlation_finds_m3_capacitance(tmp_path):
     assert text.count("FAIL") == 2
 
 
+def test_rc_correlation_length_factor_and_scales(tmp_path):
+    write_extraction(tmp_path)
+    status, text = script("rc_correlation.py", "--def", str(tmp_path / "routed.def"), "--lef", case("rc_correlation", "tech.lef"),
+                          "--layer-rc", case("rc_correlation", "layer_rc_scaled.tcl"),
+                          "--setup", case("rc_correlation", "setup_scaled.json"), "--spef", str(tmp_path / "extracted.spef"))
+    assert status == 0, text
+    assert "length factor 1.250" in text
+    assert "scale 0.800 fits" in text and "scale 0.500 fits" in text
+    assert "V2  R set-up    10.00 OpenRCX    10.00" in text
+
+
+def test_rc_correlation_finds_missing_length_factor(tmp_path):
+    write_extraction(tmp_path)
+    status, text = script("rc_correlation.py", "--def", str(tmp_path / "routed.def"), "--lef", case("rc_correlation", "tech.lef"),
+                          "--layer-rc", case("rc_correlation", "layer_rc_scaled.tcl"),
+                          "--setup", case("rc_correlation", "setup.json"), "--spef", str(tmp_path / "extracted.spef"))
+    assert status == 1
+    assert text.count("-20.0%  FAIL") == 4
+
+
+def test_rc_correlation_fails_without_kit_via_resistance(tmp_path):
+    write_extraction(tmp_path)
+    status, text = script("rc_correlation.py", "--def", str(tmp_path / "routed.def"), "--lef", case("rc_correlation", "tech.lef"),
+                          "--layer-rc", case("rc_correlation", "layer_rc.tcl"), "--setup", case("rc_correlation", "setup.json"),
+                          "--rules", str(tmp_path / "none.rules"), "--out", str(tmp_path / "out"))
+    assert status == 1 and "could not run" in text and "setRC.tcl" in text
+
+
 def test_rc_correlation_fails_without_layout(tmp_path):
     status, text = script("rc_correlation.py", "--def", str(tmp_path / "none.def"), "--lef", case("rc_correlation", "tech.lef"),
                           "--layer-rc", case("rc_correlation", "layer_rc.tcl"), "--setup", case("rc_correlation", "setup.json"),
@@ -349,10 +378,27 @@ def test_grt_correlation_far():
     assert not figures["pass"] and figures["mean_absolute"] == pytest.approx(41.0)
 
 
+def test_estimate_length_totals(tmp_path):
+    path = tmp_path / "unit.capacitance"
+    path.write_text("\n".join(['*SPEF "IEEE 1481-1998"', "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "",
+                               "*D_NET a 0.012", "*RES", "1 a:1 a:2 3.0", "*END", "",
+                               "*D_NET b 0.0005", "*RES", "1 b:1 b:2 4.5", "*END", ""]))
+    assert stage_slack.spef_total(str(path), 0) == pytest.approx(12.5)
+    assert stage_slack.spef_total(str(path), 1) == pytest.approx(7.5)
+
+
+def test_estimate_lengths_fail_without_routed_database(tmp_path):
+    arguments = argparse.Namespace(results=str(tmp_path), kit_dir=str(tmp_path), setup=str(tmp_path / "setup.json"),
+                                   signoff=None, out=str(tmp_path / "out"), tool="false")
+    with pytest.raises(signoff_data.Missing):
+        stage_slack.estimate_lengths(arguments)
+
+
 def test_signoff_endpoint_slacks():
     slacks = stage_slack.signoff_endpoints(case("stage_slack", "signoff_run"))
-    assert len(slacks) == 12
+    assert len(slacks) == 13
     assert slacks["u_unit.value_reg[0]$_DFFE_PP_/D"] == pytest.approx(-35.0)
+    assert slacks["dout_valid"] == pytest.approx(21.0)
     figures = stage_slack.compare_endpoints(endpoints("grt.max"), slacks)
     assert figures["pass"]
 
