@@ -77,11 +77,8 @@ set_input_delay  {*}$outside -min 0            $ctl_inputs
 set_output_delay {*}$outside -max $half_period [get_ports {ctl_rdata[*] ctl_rvalid}]
 set_output_delay {*}$outside -min 0            [get_ports {ctl_rdata[*] ctl_rvalid}]
 
-# The reset comes straight from the top's reset synchronizer and also gates
-# din_ready within the same cycle, so it gets less than half a period to
-# leave that path room.
-set reset_delay [expr {0.3 * $core_period}]
-set_input_delay  {*}$outside -max $reset_delay [get_ports rst_core_n]
+# reset from the top's synchronizer, into one register
+set_input_delay  {*}$outside -max $half_period [get_ports rst_core_n]
 set_input_delay  {*}$outside -min 0            [get_ports rst_core_n]
 
 # scan

@@ -55,13 +55,7 @@ set_load 4 [all_outputs]
 set half_period [expr {$shift_period / 2.0}]
 set outside [at_mean_arrival shift]
 
-set reset_port [get_ports rst_core_n]
-set shift_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ne [get_full_name $reset_port]} {
-        lappend shift_inputs $port
-    }
-}
+set shift_inputs [all_inputs -no_clocks]
 set shift_outputs [all_outputs]
 
 set_input_delay  {*}$outside -max $half_period $shift_inputs
@@ -69,9 +63,3 @@ set_input_delay  {*}$outside -min 0            $shift_inputs
 set_output_delay {*}$outside -max $half_period $shift_outputs
 set_output_delay {*}$outside -min 0            $shift_outputs
 
-# The reset also gates din_ready and din_state within the same cycle, so it
-# gets less than half a period here too, as in functional mode; otherwise
-# the path through the partition would have no time at all.
-set reset_delay [expr {0.3 * $shift_period}]
-set_input_delay  {*}$outside -max $reset_delay $reset_port
-set_input_delay  {*}$outside -min 0            $reset_port

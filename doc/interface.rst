@@ -43,8 +43,9 @@ The pass-through stages have no reset and are not affected by either reset.
 =================================== =========================================== ===========================================
 Item                                ``rst_core_n`` alone                        ``ahb_hresetn`` alone
 =================================== =========================================== ===========================================
-``sym_in_ready``                    0 from the assertion until the synchronized 0 for first beats within four ``clk_core``
-                                    reset is released                           cycles, because CTRL.ENABLE is cleared
+``sym_in_ready``                    falls at a ``clk_core`` edge as given       0 for first beats within four ``clk_core``
+                                    below, and is 0 up to the second edge after cycles, because CTRL.ENABLE is cleared
+                                    the synchronized reset is released
 ``sym_out_valid``                   0, and a symbol cut by the reset is not     not affected
                                     completed
 Engines, dispatcher, collector      return to their reset state, and every      keep running, and blocks in progress finish
@@ -58,9 +59,20 @@ AHB-Lite slave                      core-bound accesses get ERROR               
 ``ahb_irq``                         not affected                                0
 =================================== =========================================== ===========================================
 
-No port accepts a transfer while the logic behind it is in reset. A command
-word in a crossing FIFO is either applied whole before the reset or dropped,
-never applied in part or twice.
+No port accepts a transfer while the logic behind it is in reset. A ready
+output (``sym_in_ready``, and ``din_ready`` of each engine partition) changes
+only at a rising edge of ``clk_core``, also when the core reset is asserted.
+The logic behind such a port takes the synchronized core reset through a
+register of its own, without an asynchronous reset. Ready falls at the edge
+at which this register samples the reset asserted, and the logic behind the
+port resets at the next edge. A beat transferred at the edge at which ready
+falls is therefore taken by logic that is not yet in reset, and is then lost
+with the core state like any other beat in progress. The register samples
+the reset at the first ``clk_core`` edge after ``rst_core_n`` is asserted, or
+at the second when the assertion falls within the set-up time of the first.
+
+A command word in a crossing FIFO is either applied whole before the reset
+or dropped, never applied in part or twice.
 
 
 ------------------------------------------------------------------------------
@@ -149,13 +161,14 @@ arrives while a second beat is expected drops the held first beat, which is
 counted in DROP_MISALIGNED, and starts a new symbol. A dropped beat is always
 taken, so that the stream never stalls on it.
 
-``sym_in_ready`` is 0 in every cycle in which the synchronized core reset is
-asserted, so no beat is taken while the logic behind the port is in reset.
-It is also 0 while a first beat is expected and CTRL.ENABLE is 0. A second
-beat is taken after its first beat was taken, whatever the value of
-CTRL.ENABLE. Whether a beat is taken depends only on the dispatcher's state,
-never on the beat's own signals, so the dispatcher takes a first beat before
-it decodes the header, and holds ``sym_in_ready`` at 0 while a decision
+``sym_in_ready`` is driven from registers and follows the reset rule of
+section 1, with the ingress as the logic behind the port. After the
+synchronized core reset is released it stays 0 at least until the second
+``clk_core`` edge. It is also 0 while a first beat is expected and CTRL.ENABLE
+is 0. A second beat is taken after its first beat was taken, whatever the
+value of CTRL.ENABLE. Whether a beat is taken depends only on the dispatcher's
+state, never on the beat's own signals, so the dispatcher takes a first beat
+before it decodes the header, and holds ``sym_in_ready`` at 0 while a decision
 waits.
 
 3.3  Dispatch of a symbol
@@ -295,10 +308,10 @@ Chain *i* (0 to 15) runs from ``scan_in[i]`` to ``scan_out[i]`` through three
 engine chains and a share of the top's own flip-flops. The engine chains of
 top chain *i* are those with 8 *e* + *c* equal to 3 *i*, 3 *i* + 1 and
 3 *i* + 2, in that order, where *e* is the engine and *c* its chain. In
-``scan_mode`` the core reset synchronizer is bypassed, so that ``rst_core_n`` drives the core reset
-directly. In the RTL ``scan_out`` is tied to 0, and the flow stitches the
-chains. Chains may invert, because the kit's scan flip-flop has only an
-inverting output.
+``scan_mode`` the core reset synchronizer is bypassed, so that ``rst_core_n``
+drives the synchronized core reset directly. In the RTL ``scan_out`` is tied
+to 0, and the flow stitches the chains. Chains may invert, because the kit's
+scan flip-flop has only an inverting output.
 
 
 ------------------------------------------------------------------------------
@@ -449,7 +462,7 @@ on ``clk_core`` and is registered inside the partition. The parameter
 Port            Dir Width Description
 =============== === ===== ==============================================================
 ``clk_core``    in  1     core clock
-``rst_core_n``  in  1     the top's synchronized core reset, used as a synchronous reset
+``rst_core_n``  in  1     the top's synchronized core reset, registered once, then a synchronous reset
 ``din_valid``   in  1     symbol beat valid
 ``din_ready``   out 1     symbol beat taken; 0 in reset, and in TAIL except for a second beat
 ``din_first``   in  1     first beat of a symbol
@@ -481,9 +494,15 @@ Port            Dir Width Description
 ==============
 
 The ``din_`` and ``dout_`` streams follow the beat rules of section 3.1. After
-reset the engine discards ``din_`` beats until a first beat. In reset
-``din_ready``, ``dout_valid`` and ``ctl_rvalid`` are 0 and ``din_state`` is
-IDLE.
+reset the engine discards ``din_`` beats until a first beat.
+
+The engine is the logic behind ``din_ready`` in the reset rule of section 1,
+and its reset register takes ``rst_core_n``. ``din_ready``, ``din_state`` and
+``ctl_rvalid`` are driven from registers. From the edge at which the reset
+register samples the reset asserted, ``din_ready`` and ``ctl_rvalid`` are 0
+and ``din_state`` is IDLE. From the next edge the engine is in reset and
+``dout_valid`` is 0 too. After ``rst_core_n`` is released, ``din_ready`` stays
+0 at least until the second ``clk_core`` edge.
 
 The engine states are used as follows:
 
@@ -589,9 +608,10 @@ A fabric register transfer while the core is in  Carried out with OKAY.
 reset
 Back-pressure on the egress                      Nothing is lost. Engines stay in TAIL and can hold the
                                                  ingress (section 3.6).
-A core reset between the two beats of an ingress The first beat is lost with the core state. The second beat,
-symbol                                           offered after the reset, is taken, dropped and counted in
-                                                 DROP_MISALIGNED.
+A core reset between the two beats of an ingress The first beat is lost with the core state. A second beat
+symbol                                           taken at the edge at which ``sym_in_ready`` falls is lost with
+                                                 it (section 1). A second beat offered after the reset is
+                                                 taken, dropped and counted in DROP_MISALIGNED.
 A core reset between the two beats of an egress  The symbol is not completed. The DMA discards it at the next
 symbol                                           first beat.
 A counter event and a CTRL.CLEAR in one cycle    The clear wins and the event is not counted.

@@ -159,9 +159,12 @@ clock.
 
 A core reset alone clears the engines, the dispatcher with its records and
 bindings, the collector, the core registers and the core side of the
-crossing. Every block in progress is lost. ``sym_in_ready`` falls in the
-cycle in which the reset asserts, because it is gated by the synchronized
-reset. The tables keep their contents, since SRAMs have no reset. The fabric
+crossing. Every block in progress is lost. ``sym_in_ready`` and each
+partition's ``din_ready`` fall at the first ``clk_core`` edge after the
+reset asserts, through a register that samples the synchronized reset, and
+the logic behind each port resets one edge later. No beat is therefore
+taken by logic in reset, and a ready output never changes between clock
+edges. The tables keep their contents, since SRAMs have no reset. The fabric
 side sees the core reset through its synchronizer, empties its FIFO side,
 answers core-bound transfers with ERROR, and shows the state in STATUS.
 The fabric registers and the pass-through are not affected.

@@ -79,7 +79,7 @@ check-scan-top:
 
 check-xstate:
 	$(PYTHON) scripts/xstate_reset.py bench --top fraser_rqd --top-file rtl/top/fraser_rqd.sv \
-	    --files $(TOP_RTL) $(MACRO_MODELS) sim/models/ICGx1_ASAP7_75t_R.sv \
+	    --files $(TOP_RTL) $(MACRO_MODELS) sim/models/ICGx1_ASAP7_75t_R.sv sim/models/AO22x1_ASAP7_75t_R.sv sim/models/INVx1_ASAP7_75t_R.sv \
 	    --clock clk_core=1.219 clk_fabric=2.5 --reset rst_core_n ahb_hresetn --hold ahb_hready=1 \
 	    --inner-instance $(ENGINES) --inner-port din_ready din_state dout_valid dout_first ctl_rvalid \
 	    --out $(CHECKS_OUT)/xstate

@@ -72,24 +72,12 @@ reason = "the clock gates take their test enable from scan_en and every reset in
 # Port budgets
 # ===========================================================================
 
-# The partition's own budgets: half a period on each side of every port,
-# less for the reset in both modes, which also gates din_ready and
-# din_state in the same cycle.
-[[timing.port]]
-name = ["rst_core_n"]
-modes = ["func"]
-input_ns = [0.0, 0.3657]
-
+# The partition's own budgets: half a period on each side of every port.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.6095]
 output_ns = [0.0, 0.6095]
-
-[[timing.port]]
-name = ["rst_core_n"]
-modes = ["shift"]
-input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["*"]
