@@ -224,21 +224,58 @@ abstract-engine: $(ENGINE_VIEW_DIR)/rqd_engine.lef $(ENGINE_VIEW_DIR)/rqd_engine
 # Engine partition: picture, checks
 # ===========================================================================
 
-runs/rqd_engine_placed.png: $(ENGINE_PLACED_DEF) flow/scripts/picture.tcl
-	mkdir -p runs
-	PICTURE_DEF=$(ENGINE_PLACED_DEF) PICTURE_PNG=$@ PICTURE_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
-	    $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(KIT_DIR)/lef/fakeram7_64x256.lef \
-	    $(KIT_DIR)/lef/fakeram7_256x32.lef" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash -threads 4 flow/scripts/picture.tcl
+# The pictures are drawn by OpenROAD's layout viewer, offscreen, from DEF.
+# Standard cells show only at a fine scale, so the layouts are drawn at
+# 0.1 um a pixel and scaled down by area.
+PICTURE_OPENROAD     = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 2
+PICTURE_COMMON      := flow/scripts/picture_common.tcl
+ENGINE_PICTURE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                       $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
 
-runs/rqd_engine_routed.png: $(ENGINE_FINAL_DEF) flow/scripts/picture.tcl
+runs/rqd_engine_placed.png: $(ENGINE_PLACED_DEF) flow/scripts/picture.tcl $(PICTURE_COMMON)
 	mkdir -p runs
-	PICTURE_DEF=$(ENGINE_FINAL_DEF) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 PICTURE_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
-	    $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(KIT_DIR)/lef/fakeram7_64x256.lef \
-	    $(KIT_DIR)/lef/fakeram7_256x32.lef" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash -threads 4 flow/scripts/picture.tcl
+	rm -f $(ENGINE_BUILD)/rqd_engine_placed_full.png
+	PICTURE_STAGE=placed PICTURE_DEF=$(ENGINE_PLACED_DEF) PICTURE_LEFS="$(ENGINE_PICTURE_LEFS)" \
+	    PICTURE_RESOLUTION=0.1 PICTURE_MARK_SIZE=30 PICTURE_PNG=$(ENGINE_BUILD)/rqd_engine_placed_full.png \
+	    $(PICTURE_OPENROAD) flow/scripts/picture.tcl
+	magick $(ENGINE_BUILD)/rqd_engine_placed_full.png -filter Box -resize 900x -colors 64 $@
 
-picture-engine: runs/rqd_engine_placed.png runs/rqd_engine_routed.png
+runs/rqd_engine_routed.png: $(ENGINE_FINAL_DEF) flow/scripts/picture.tcl $(PICTURE_COMMON)
+	mkdir -p runs
+	rm -f $(ENGINE_BUILD)/rqd_engine_routed_full.png
+	PICTURE_STAGE=routed PICTURE_DEF=$(ENGINE_FINAL_DEF) PICTURE_LEFS="$(ENGINE_PICTURE_LEFS)" \
+	    PICTURE_RESOLUTION=0.1 PICTURE_MARK_SIZE=30 PICTURE_PNG=$(ENGINE_BUILD)/rqd_engine_routed_full.png \
+	    $(PICTURE_OPENROAD) flow/scripts/picture.tcl
+	magick $(ENGINE_BUILD)/rqd_engine_routed_full.png -filter Box -resize 900x -colors 64 $@
+
+# The heat map's legend is drawn at a fixed size in pixels, so this picture
+# is drawn at its final scale.
+runs/rqd_engine_congestion.png: $(ENGINE_FINAL_DEF) flow/scripts/picture_congestion.tcl $(PICTURE_COMMON)
+	mkdir -p runs
+	rm -f $(ENGINE_BUILD)/rqd_engine_congestion_full.png
+	PICTURE_DEF=$(ENGINE_FINAL_DEF) PICTURE_LEFS="$(ENGINE_PICTURE_LEFS)" \
+	    PICTURE_RESOLUTION=0.3 PICTURE_PNG=$(ENGINE_BUILD)/rqd_engine_congestion_full.png \
+	    $(PICTURE_OPENROAD) flow/scripts/picture_congestion.tcl
+	magick $(ENGINE_BUILD)/rqd_engine_congestion_full.png +dither -colors 128 $@
+
+# The SPEF is written by the same step as the routed DEF.
+runs/rqd_engine_worst_path.png: $(ENGINE_FINAL_DEF) constraints/rqd_engine_func.sdc flow/scripts/picture_worst_path.tcl \
+                                $(PICTURE_COMMON)
+	mkdir -p runs
+	rm -f $(ENGINE_BUILD)/rqd_engine_worst_path_whole.png $(ENGINE_BUILD)/rqd_engine_worst_path_zoom.png
+	PICTURE_LIBS="$(shell cat $(BUILD)/tech/rqd_engine/libs_slow.txt) $(MACRO_LIBS)" \
+	    PICTURE_SDC=constraints/rqd_engine_func.sdc PICTURE_SPEF=$(ENGINE_FINAL_SPEF) \
+	    PICTURE_DEF=$(ENGINE_FINAL_DEF) PICTURE_LEFS="$(ENGINE_PICTURE_LEFS)" \
+	    PICTURE_RESOLUTION=0.3 PICTURE_MARK_SIZE=12 PICTURE_PNG=$(ENGINE_BUILD)/rqd_engine_worst_path_whole.png \
+	    PICTURE_ZOOM_PNG=$(ENGINE_BUILD)/rqd_engine_worst_path_zoom.png \
+	    $(PICTURE_OPENROAD) flow/scripts/picture_worst_path.tcl > $(ENGINE_BUILD)/rqd_engine_worst_path.log 2>&1 \
+	    || (tail -20 $(ENGINE_BUILD)/rqd_engine_worst_path.log; exit 1)
+	grep "^worst setup path" $(ENGINE_BUILD)/rqd_engine_worst_path.log
+	magick $(ENGINE_BUILD)/rqd_engine_worst_path_whole.png \( $(ENGINE_BUILD)/rqd_engine_worst_path_zoom.png \
+	    -bordercolor gray50 -border 1 \) -background black -gravity center +append -resize '1600x>' -colors 64 $@
+
+picture-engine: runs/rqd_engine_placed.png runs/rqd_engine_routed.png runs/rqd_engine_congestion.png \
+                runs/rqd_engine_worst_path.png
 
 check-floorplan: $(ENGINE_PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(ENGINE_PLACED_DEF) --intent $(ENGINE_BUILD)/floorplan/floorplan.json \
@@ -318,3 +355,4 @@ include scripts/checks.mk
 
 # Top level
 include flow/fraser_rqd/rules.mk
+

@@ -1,24 +1,39 @@
 # ---------------------------------------------------------------------------
-# picture.tcl   Small picture of the placed cluster top
+# picture.tcl   Placed or routed picture of the cluster top
 # ---------------------------------------------------------------------------
 
-foreach lef $::env(PICTURE_LEFS) {
-    read_lef $lef
-}
-read_def $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] .. scripts picture_common.tcl]
 
-# The M8 and M9 mesh covers the die, so supply wiring and the supply pins
-# on it are taken out of this session's copy before the picture.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
+picture_read_layout
+picture_drop_supply_mesh
+
+proc draw_picture {} {
+    picture_base_controls
+
+    if {$::env(PICTURE_STAGE) eq "routed"} {
+        gui::set_display_controls "Nets/*" visible true
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+        gui::set_display_controls "Shape Types/Routing/*" visible true
+    } else {
+        picture_highlight_cells 2
     }
-    foreach bterm [$net getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            odb::dbBPin_destroy $bpin
-        }
+    picture_highlight_macros 4
+    picture_mark_pins yellow $::env(PICTURE_MARK_SIZE)
+
+    # partition names
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $scale)}]
+        set y [expr {([$box yMin] + [$box yMax]) / (2.0 * $scale)}]
+        add_label -position [list $x $y] -color white -size $::env(PICTURE_LABEL_SIZE) [$inst getName]
     }
+
+    save_image -resolution $::env(PICTURE_RESOLUTION) [file normalize $::env(PICTURE_PNG)]
 }
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# The image is drawn by the layout viewer, which runs offscreen.
+gui::show draw_picture false

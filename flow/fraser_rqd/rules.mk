@@ -179,12 +179,15 @@ route-top: $(TOP_FINAL_DEF)
 
 # Cells show only at a fine scale, so the picture is drawn at 0.2 um a
 # pixel and scaled down by area.
-runs/fraser_rqd_placed.png: $(TOP_PLACED_DEF) flow/fraser_rqd/picture.tcl
+TOP_PICTURE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                    $(ENGINE_VIEWS)/rqd_engine.lef
+
+runs/fraser_rqd_placed.png: $(TOP_PLACED_DEF) flow/fraser_rqd/picture.tcl $(PICTURE_COMMON)
 	mkdir -p runs
-	PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_PNG=$(TOP_BUILD)/fraser_rqd_placed_full.png PICTURE_RESOLUTION=0.2 \
-	PICTURE_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	    $(ENGINE_VIEWS)/rqd_engine.lef" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash -threads 4 flow/fraser_rqd/picture.tcl
+	rm -f $(TOP_BUILD)/fraser_rqd_placed_full.png
+	PICTURE_STAGE=placed PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	    PICTURE_RESOLUTION=0.2 PICTURE_MARK_SIZE=30 PICTURE_LABEL_SIZE=60 PICTURE_PNG=$(TOP_BUILD)/fraser_rqd_placed_full.png \
+	    $(PICTURE_OPENROAD) flow/fraser_rqd/picture.tcl
 	magick $(TOP_BUILD)/fraser_rqd_placed_full.png -filter Box -resize 1400x -colors 64 $@
 
 image-top: runs/fraser_rqd_placed.png
@@ -199,15 +202,41 @@ clean-top:
 # Routed picture and sign-off
 # ===========================================================================
 
-runs/fraser_rqd_routed.png: $(TOP_FINAL_DEF) flow/fraser_rqd/picture.tcl
+runs/fraser_rqd_routed.png: $(TOP_FINAL_DEF) flow/fraser_rqd/picture.tcl $(PICTURE_COMMON)
 	mkdir -p runs
-	PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_PNG=$(TOP_BUILD)/fraser_rqd_routed_full.png PICTURE_RESOLUTION=0.5 \
-	PICTURE_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
-	    $(ENGINE_VIEWS)/rqd_engine.lef" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -no_splash -threads 4 flow/fraser_rqd/picture.tcl
-	magick $(TOP_BUILD)/fraser_rqd_routed_full.png -filter Box -resize 1000x -colors 64 $@
+	rm -f $(TOP_BUILD)/fraser_rqd_routed_full.png
+	PICTURE_STAGE=routed PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	    PICTURE_RESOLUTION=0.2 PICTURE_MARK_SIZE=30 PICTURE_LABEL_SIZE=60 PICTURE_PNG=$(TOP_BUILD)/fraser_rqd_routed_full.png \
+	    $(PICTURE_OPENROAD) flow/fraser_rqd/picture.tcl
+	magick $(TOP_BUILD)/fraser_rqd_routed_full.png -filter Box -resize 1400x -colors 64 $@
 
-image-top: runs/fraser_rqd_routed.png
+# The heat map's legend is drawn at a fixed size in pixels, so this picture
+# is drawn at its final scale.
+runs/fraser_rqd_congestion.png: $(TOP_FINAL_DEF) flow/scripts/picture_congestion.tcl $(PICTURE_COMMON)
+	mkdir -p runs
+	rm -f $(TOP_BUILD)/fraser_rqd_congestion_full.png
+	PICTURE_DROP_SUPPLY=1 PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	    PICTURE_RESOLUTION=0.7 PICTURE_PNG=$(TOP_BUILD)/fraser_rqd_congestion_full.png \
+	    $(PICTURE_OPENROAD) flow/scripts/picture_congestion.tcl
+	magick $(TOP_BUILD)/fraser_rqd_congestion_full.png +dither -colors 128 $@
+
+# The SPEF is written by the same step as the routed DEF.
+runs/fraser_rqd_worst_path.png: $(TOP_FINAL_DEF) constraints/fraser_rqd_func.sdc flow/scripts/picture_worst_path.tcl \
+                                $(PICTURE_COMMON)
+	mkdir -p runs
+	rm -f $(TOP_BUILD)/fraser_rqd_worst_path_whole.png $(TOP_BUILD)/fraser_rqd_worst_path_zoom.png
+	PICTURE_LIBS="$(shell cat $(TOP_SETUP)/libs_slow.txt) $(ENGINE_VIEWS)/rqd_engine_slow.lib" \
+	    PICTURE_SDC=constraints/fraser_rqd_func.sdc PICTURE_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    PICTURE_DROP_SUPPLY=1 PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	    PICTURE_RESOLUTION=0.6 PICTURE_MARK_SIZE=16 PICTURE_PNG=$(TOP_BUILD)/fraser_rqd_worst_path_whole.png \
+	    PICTURE_ZOOM_PNG=$(TOP_BUILD)/fraser_rqd_worst_path_zoom.png \
+	    $(PICTURE_OPENROAD) flow/scripts/picture_worst_path.tcl > $(TOP_BUILD)/fraser_rqd_worst_path.log 2>&1 \
+	    || (tail -20 $(TOP_BUILD)/fraser_rqd_worst_path.log; exit 1)
+	grep "^worst setup path" $(TOP_BUILD)/fraser_rqd_worst_path.log
+	magick $(TOP_BUILD)/fraser_rqd_worst_path_whole.png \( $(TOP_BUILD)/fraser_rqd_worst_path_zoom.png \
+	    -bordercolor gray50 -border 1 \) -background black -gravity center +append -resize '1600x>' -colors 64 $@
+
+image-top: runs/fraser_rqd_routed.png runs/fraser_rqd_congestion.png runs/fraser_rqd_worst_path.png
 
 # The partition's own run comes first, since the top's levels check reads it.
 signoff-top: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(ENGINE_SIGNOFF_REPORT)

@@ -1,15 +1,27 @@
 # ---------------------------------------------------------------------------
-# picture.tcl   Small picture of a layout
+# picture.tcl   Placed or routed picture of the partition
 # ---------------------------------------------------------------------------
 
-foreach lef $::env(PICTURE_LEFS) {
-    read_lef $lef
-}
-read_def $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] picture_common.tcl]
 
-# microns a pixel
-set resolution 0.4
-if {[info exists ::env(PICTURE_RESOLUTION)]} {
-    set resolution $::env(PICTURE_RESOLUTION)
+picture_read_layout
+
+proc draw_picture {} {
+    picture_base_controls
+
+    if {$::env(PICTURE_STAGE) eq "routed"} {
+        gui::set_display_controls "Nets/*" visible true
+        gui::set_display_controls "Nets/Power" visible false
+        gui::set_display_controls "Nets/Ground" visible false
+        gui::set_display_controls "Shape Types/Routing/*" visible true
+    } else {
+        picture_highlight_cells 2
+    }
+    picture_highlight_macros 4
+    picture_mark_pins yellow $::env(PICTURE_MARK_SIZE)
+
+    save_image -resolution $::env(PICTURE_RESOLUTION) [file normalize $::env(PICTURE_PNG)]
 }
-save_image -resolution $resolution $::env(PICTURE_PNG)
+
+# The image is drawn by the layout viewer, which runs offscreen.
+gui::show draw_picture false
