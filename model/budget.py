@@ -7,6 +7,7 @@ import random
 
 from model import decoder
 from model import rfc6330
+from model import schedule
 from model.blocks import LossyBlock
 
 
@@ -88,7 +89,11 @@ def main():
     parser.add_argument("--weight-limit", type=int, default=decoder.WEIGHT_LIMIT)
     parser.add_argument("--zero-load", choices=("on", "off"), default="on")
     parser.add_argument("--slot-pair", choices=("high", "low"), default="high")
+    parser.add_argument("--schedule", choices=("echelon", "block"), default="echelon")
     args = parser.parse_args()
+    if args.schedule == "block":
+        schedule.report(args.kprime, args.blocks, args.seed, args.loss, args.lanes, "best")
+        return
     options = {
         "pivot_rule": args.pivot_rule,
         "ldpc_order": args.ldpc_order,

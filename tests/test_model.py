@@ -312,3 +312,126 @@ def test_cases_reproduce(tmp_path):
     assert fresh == names
     for name in names:
         assert filecmp.cmp(os.path.join(folder, name), os.path.join(tmp_path, name), shallow=False), name
+
+
+# ---------------------------------------------------------------------------
+# Whole-block schedule
+# ---------------------------------------------------------------------------
+
+
+from model import schedule  # noqa: E402
+
+
+def schedule_decode(block, **options):
+    return schedule.decode_block(block.k, TABLES, block.arrivals(), schedule.Options(**options))
+
+
+@pytest.mark.parametrize("k", (1, 7, 10, 18, 33, 42, 69, 101))
+def test_schedule_recovers_source(k):
+    rng = random.Random(100 + k)
+    for _ in range(3):
+        block = LossyBlock(rng, k, TABLES, loss=0.15)
+        result = schedule_decode(block)
+        assert result.status == "done"
+        assert mismatches(result, block.source, block.lost) == []
+
+
+SCHEDULE_VARIANTS = (
+    dict(output="direct"),
+    dict(output="free", fold="lanes"),
+    dict(output="lost", fold="lanes", lanes=40),
+    dict(row_cache="cold", lanes=40),
+    dict(ldpc="bottom", peel_rate=1, stuck_rule="latest", inactive_limit=48),
+    dict(accumulators=1, issue_width=1, read_window=1, slot_policy="lowest"),
+    dict(fold_rate=2, gj_rate=2, interleave=False),
+)
+
+
+@pytest.mark.parametrize("options", SCHEDULE_VARIANTS)
+def test_schedule_variants_recover_source(options):
+    rng = random.Random(101)
+    for k, loss in ((26, 0.0), (55, 0.3), (101, 0.1)):
+        block = LossyBlock(rng, k, TABLES, loss=loss)
+        result = schedule_decode(block, **options)
+        assert result.status == "done"
+        assert mismatches(result, block.source, block.lost) == []
+
+
+def test_schedule_completes_on_same_symbol():
+    rng = random.Random(102)
+    for k in (10, 26, 55, 101):
+        block = LossyBlock(rng, k, TABLES, loss=0.2)
+        assert schedule_decode(block).used == decode(block).used
+
+
+def test_schedule_short_core_takes_next_symbol():
+    rng = random.Random(130)
+    block = LossyBlock(rng, 26, TABLES, loss=0.2)
+    result = schedule_decode(block)
+    assert result.status == "done"
+    assert result.tail_attempts == 2 and result.used == 27
+    assert mismatches(result, block.source, block.lost) == []
+
+
+def test_schedule_inactive_limit_waits_for_symbols():
+    rng = random.Random(5)
+    block = LossyBlock(rng, 42, TABLES)
+    wide = schedule_decode(block)
+    narrow = schedule_decode(block, inactive_limit=14)
+    assert wide.tail_attempts == 1 and wide.inactive > 14
+    assert narrow.tail_attempts > 1 and narrow.inactive <= 14 and narrow.used > wide.used
+    assert mismatches(narrow, block.source, block.lost) == []
+
+
+def test_schedule_short_block_reports_short():
+    rng = random.Random(6)
+    block = LossyBlock(rng, 20, TABLES, lost=list(range(5)), repairs=2)
+    result = schedule_decode(block)
+    assert result.status == "short"
+    assert result.recovered == {}
+
+
+def test_schedule_counts_consistent():
+    rng = random.Random(103)
+    block = LossyBlock(rng, 101, TABLES)
+    result = schedule_decode(block)
+    params = result.params
+    counts = result.counts
+    assert sum(result.owner.values()) == result.busy
+    assert counts["collect"]["INGRESS"] == result.used
+    assert counts["peel"]["PEEL"] + result.inactive == params.l
+    assert counts["peel"]["STUCK"] == result.bottom_rows
+    walk = counts["hdpc"]["HSTEP"] + counts["hdpc"]["HSTEPZ"] + counts["hdpc"]["HLAST"]
+    assert walk == params.kprime + params.s
+    assert counts["output"]["EMIT"] == len(block.lost)
+    assert result.inactive <= schedule.INACTIVE_LIMIT
+    assert result.peak_slots <= schedule.SLOTS
+    assert all(op.issue is not None for op in result.program.ops)
+
+
+def test_schedule_beats_echelon_by_a_third():
+    rng = random.Random(104)
+    new = 0
+    old = 0
+    received = 0
+    for _ in range(3):
+        block = LossyBlock(rng, 101, TABLES)
+        result = schedule_decode(block)
+        new += result.busy
+        old += decode(block).counts.total_cycles()
+        received += result.used
+    assert new / received <= 2 / 3 * old / received
+
+
+def test_schedule_replay_catches_early_read():
+    # reads issued in the cycle of the STORE they depend on see the old slot contents
+    rng = random.Random(105)
+    block = LossyBlock(rng, 42, TABLES, loss=0.15)
+    result = schedule_decode(block, store_distance=0)
+    assert mismatches(result, block.source, block.lost) != []
+
+
+def test_schedule_cli():
+    output = subprocess.run([sys.executable, "-m", "model.schedule", "--blocks", "1", "--kprime", "10"],
+                            cwd=ROOT, check=True, capture_output=True, text=True).stdout
+    assert "cycles per received symbol" in output
