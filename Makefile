@@ -112,7 +112,7 @@ $(ENGINE_FLOORPLAN_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_BUILD)/floorplan
 	$(ENGINE_FLOW) clean_floorplan clean_place
 	$(ENGINE_FLOW) floorplan
 
-$(ENGINE_PLACED_ODB): $(ENGINE_FLOORPLAN_ODB) flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl \
+$(ENGINE_PLACED_ODB): $(ENGINE_FLOORPLAN_ODB) flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl flow/scripts/place_repair.tcl \
                       flow/scripts/stage_margin.tcl flow/scripts/vt_cap.tcl
 	$(ENGINE_FLOW) clean_place
 	$(ENGINE_FLOW) place_repair_timing

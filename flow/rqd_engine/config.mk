@@ -55,6 +55,7 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/port_buffers.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/vt_cap.tcl
 
