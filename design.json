@@ -82,6 +82,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=waves",
       "+test=small",
       "+test=hdpc",
       "+test=seven",
@@ -90,7 +91,8 @@
       "+test=resets",
       "+test=tableload",
       "+test=backpressure",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=ready"
     ],
     "timescale": "1ns/1ps"
   },

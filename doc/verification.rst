@@ -8,7 +8,10 @@ ingress stream, the AHB-Lite port, the pass-through bus and both resets,
 checks every recovered symbol against the reference model's expected
 symbols, and checks the stream, bus and reset rules of that document in
 every cycle. The design is instantiated once, as ``dut``, with no parameter
-override, and the testbench reads no signal inside it.
+override, and the testbench reads no signal inside it. The reset rule of the
+partitions' ``din_ready`` can only be seen inside the design, so it is
+checked by a second top, ``fraser_rqd_probe_tb``, which wraps the testbench
+and probes the six partitions (section 1.5).
 
 Each run is selected by a plusarg (``+test=NAME``), runs from the repository
 root in the simulator (Verilator, ``--binary --timing``), and ends with the
@@ -43,6 +46,11 @@ The testbench consists of the files in the following table.
      - response rules of the AHB-Lite slave
    * - ``tb/rqd_tb_passthrough_checker.sv``
      - two-cycle latency of the pass-through bus
+   * - ``tb/fraser_rqd_probe_tb.sv``
+     - second top: the testbench with probes on the six partitions' ``din_`` ports, outside the
+       sign-off bench
+   * - ``tb/rqd_tb_partition_ready_checker.sv``
+     - reset rule of one partition's ``din_ready``
 
 Inputs change 0.1 ns after the rising edge of their clock, and outputs are
 sampled at the falling edge, so that no input moves at an edge and a beat
@@ -65,7 +73,16 @@ after a rising edge of ``clk_fabric``, as a bus reset controller does.
 ``rst_core_n`` is asserted and released at 20% and 30% of a ``clk_core``
 cycle after the rising edge, so that both edges are asynchronous to the
 clock, and the two cycles of the synchronizer's release are counted as part
-of the reset.
+of the reset. The ready run asserts and releases it at other points of the
+cycle as well.
+
+A beat may still be transferred at the first ``clk_core`` edge after the
+assertion, because ``sym_in_ready`` falls only at that edge (at the second
+edge when the assertion falls within the set-up time of the first, which
+the testbench takes as 0.05 ns). Such a beat is lost with the core state.
+Once ``sym_in_ready`` has fallen, the testbench knows whether a second beat
+is still to be offered, and expects exactly that beat in DROP_MISALIGNED
+after the reset.
 
 1.3  Bus master
 ===============
@@ -129,6 +146,35 @@ again and clears them by writing ones to IRQ_STATUS, and checks after each
 step that ``ahb_irq`` has followed within one cycle. Last, it reads STATUS
 as 0.
 
+1.5  Partition probes
+=====================
+
+``fraser_rqd_probe_tb`` instantiates ``fraser_rqd_tb`` as ``bench`` and
+connects one ``rqd_tb_partition_ready_checker`` to the ``rst_core_n``,
+``din_valid`` and ``din_ready`` ports of each engine partition
+(``bench.dut.u_engine_0`` to ``u_engine_5``). The sign-off bench may not
+reach inside the design, so this top is built and run by the simulator
+directly, with ``+test=ready``, from the repository root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module fraser_rqd_probe_tb \
+       $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+       sim/models/*.sv tb/*.sv
+   obj_dir/Vfraser_rqd_probe_tb +test=ready
+
+The checkers act while the ready run enables its checks. A failure is added
+to the wrapped testbench's count, so the run ends with ``BENCH FAIL``. Each
+checker applies the rule of Fraser-RQD ports and registers, section 8.2, at
+its partition, with the values taken at each rising edge before the edge's
+own updates:
+
+* ``din_ready`` changes only at the time of a rising edge of ``clk_core``
+* ``din_ready`` is 0 at an edge unless the partition's ``rst_core_n`` was 1
+  at both edges before it, so it is 0 from the edge at which the
+  partition's reset register samples the reset asserted, and stays 0 until
+  the second edge after the release
+
 
 ------------------------------------------------------------------------------
 2  Checks in every run
@@ -153,8 +199,9 @@ registers.
      - 3.6
    * - ``sym_out_valid`` is 0 while the core is in reset
      - 3.6
-   * - ``sym_in_ready`` is 0 from the assertion of ``rst_core_n`` to the synchronizer's second edge
-       after its release
+   * - no beat is taken at a ``clk_core`` edge after the first that follows the assertion of
+       ``rst_core_n`` (after the second when the assertion falls within 0.05 ns of the first), up to
+       the synchronizer's second edge after its release, because ``sym_in_ready`` is 0 there
      - 1, 3.2
    * - no first beat is taken from the fifth cycle after CTRL.ENABLE is cleared until it is set
        again
@@ -189,8 +236,15 @@ covers.
      - Sections
      - Review rows
    * - ``workload``
+     - Scenario sustained as written: six flows of four blocks each, sent back to back and interleaved
+       symbol by symbol, with the block boundaries of the flows staggered by 17 turns. Every recovered
+       symbol is checked, and the run prints the two figures of section 4 that the sign-off goals read.
+     - 3.3, 3.4, 8.3
+     - R7, R8, R9, S3
+   * - ``waves``
      - Scenario workload as written: three waves of six interleaved blocks, K = 101, ten sources lost
-       in each. Every recovered symbol is checked, and the run prints the two figures of section 4.
+       in each, so that all block boundaries are aligned. Every recovered symbol is checked, and the run
+       prints the two figures of the aligned waves (section 4).
      - 3.3, 3.4, 8.3
      - R7, R8, R9
    * - ``small``
@@ -233,18 +287,25 @@ covers.
        3,049 cycles after its last beat), six blocks that need all six engines afterwards, and late
        symbols of both failed blocks. Then five symbols of a K = 101 block and, back to back, a whole
        newer block of the flow: the newer symbol waits while the older block is busy, the older block
-       fails and the newer one decodes. Last, a whole K = 101 block and, back to back, a whole newer
+       fails and the newer one decodes. Then a whole K = 101 block and, back to back, a whole newer
        block of the flow: the older block holds work that reaches rank, so it is not aborted and both
-       decode.
-     - 3.3 rule 5, 3.5
-     - R2
+       decode. Last, late symbols of failed blocks (second-review case S5): three blocks of 20 symbols of
+       a K = 101 block, the first and third released by IDLE_TIMEOUT and the second aborted by a newer
+       block whose first symbol is followed back to back by the other 81 symbols of the failed block.
+       After each failure the rest of the block (enough to reach rank) arrives and every symbol must be
+       dropped as late: DROP_LATE counts them, every engine reads IDLE afterwards, BLOCKS_DONE and
+       DROP_NO_ENGINE do not move, and no symbol of a failed block is sent. The engine states are
+       printed while the timeout runs.
+     - 3.3 rules 1, 3 to 5, 3.5
+     - R2, S5
    * - ``resets``
      - Core reset alone in traffic, asserted between the two beats of a symbol with the second beat
-       held valid through it: no beat taken, STATUS.CORE_RESET, ERROR for core-bound transfers
-       (ENGINE_BUSY and ENGINE_SYMBOLS included) and for a CTRL.CLEAR write, OKAY for fabric
-       registers, CTRL kept, a core-bound write in the first cycle in which STATUS reads 0, the held
-       beat counted in DROP_MISALIGNED, every counter 0 after the reset, flow records cleared (the
-       same blocks decode again). Fabric reset alone in traffic: no first beat taken more than five
+       held valid through it: no beat taken after the edge at which ``sym_in_ready`` falls,
+       STATUS.CORE_RESET, ERROR for core-bound transfers (ENGINE_BUSY and ENGINE_SYMBOLS included) and
+       for a CTRL.CLEAR write, OKAY for fabric registers, CTRL kept, a core-bound write in the first
+       cycle in which STATUS reads 0, the second beat counted in DROP_MISALIGNED unless it was taken at
+       that edge, every counter 0 after the reset, flow records cleared (the same blocks decode again).
+       Fabric reset alone in traffic: no first beat taken more than five
        cycles after the reset clears CTRL.ENABLE, a write in the first cycle after the reset, IRQ
        registers cleared, decoding goes on. A fabric reset and a core reset each in the middle of a
        table load, the second load stopping at its ERROR as software does: TABLE_ADDR shows no
@@ -280,50 +341,99 @@ covers.
        are checked in the last 1,000 cycles.
      - 3.6, 4, 5
      - R4
+   * - ``ready``
+     - Second-review case S6. Four core resets while the blocks of scenario small stream, asserted at
+       20%, 45%, 70% and 97% of a ``clk_core`` cycle and released at 30%, 85%, 60% and 5%, the second
+       with a first beat taken and its second beat held back until after the reset. In every cycle of
+       the run ``sym_in_ready`` may change only at the time of a rising edge of ``clk_core``, and the
+       check of section 2 bounds the beats taken after the assertion. The beats taken before
+       ``sym_in_ready`` falls are lost with the blocks in progress, so none of their recovered symbols
+       may appear; a held second beat must be counted in DROP_MISALIGNED and no other beat; a whole
+       symbol still offered is taken after the reset and counted by the engines. After each reset the
+       same blocks decode again and every counter is compared. Run in ``fraser_rqd_probe_tb``, it
+       also applies the partition checks of section 1.5.
+     - 1, 3.2, 8.2, 9
+     - R5, S6
 
 Every run starts with both resets, reads ID, loads the tables, checks
 TABLE_ADDR and STATUS afterwards and clears the counters, so these steps are
-covered by each run. In the bench step of the sign-off mutant check, the ten
-runs took 32.7 seconds together in Verilator.
+covered by each run. In the sign-off bench step, the twelve runs took
+33.1 seconds of processor time together in Verilator.
 
 
 ------------------------------------------------------------------------------
 4  Figures
 ------------------------------------------------------------------------------
 
-The workload run prints two figures.
+The workload run and the waves run each print two figures. The sign-off
+command reads a line ``FIGURE name value`` as the figure ``bench_name``, so
+the names of the waves run carry the prefix ``waves_`` and only the workload
+run feeds the goals bench_engine_cycles_per_symbol and
+bench_ingress_cycles_per_symbol.
 
-``FIGURE engine_cycles_per_symbol`` is the sum of ENGINE_BUSY over the six
+``FIGURE ingress_cycles_per_symbol`` of the workload run is the number of
+cycles from the first beat offered to the last beat taken, divided by the
+symbols taken. The whole stream is counted, so the time that every flow
+waits at a block boundary while a new binding waits for an engine in its
+tail is included. This is the sustained traffic that the goal describes, in
+which the flows' block boundaries do not coincide.
+
+``FIGURE waves_ingress_cycles_per_symbol`` of the waves run is, for each of
+the three waves, the number of cycles from its first beat taken to its last
+beat taken, summed over the waves and divided by the symbols taken. The
+tails of each wave run in the idle cycles before the next wave, which are
+left out, so the figure shows almost none of the waits at block boundaries.
+It is kept for comparison with earlier results.
+
+``FIGURE engine_cycles_per_symbol`` and ``FIGURE
+waves_engine_cycles_per_symbol`` are the sum of ENGINE_BUSY over the six
 engines divided by the sum of ENGINE_SYMBOLS, read over the bus at the end
 of the run. The counters are cleared by CTRL.CLEAR after the table load, so
-the figure covers the 18 blocks of the run and nothing else.
+each figure covers the blocks of its run and nothing else. The engine goal
+takes the workload run's figure, so that both goals and the activity for
+power come from one run of sustained traffic. Its blocks include the
+shorter first and last blocks of the staggered flows (K = 16 to 84), while
+the waves run has K = 101 blocks only.
 
-``FIGURE ingress_cycles_per_symbol`` is, for each of the three waves, the
-number of cycles from its first beat taken to its last beat taken, summed
-over the waves and divided by the symbols taken. The scenario's idle cycles
-between the waves are left out, and the time that a new binding waits for
-an engine in its tail is counted.
-
-The figures of the workload run of the sign-off bench step, in Verilator on
-the RTL, are given in the following table.
+The figures of both runs, in Verilator on the RTL, are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 14 36 14 36
 
-   * - Figure
+   * - Run
+     - Figure
      - Value
      - Counts
-   * - engine_cycles_per_symbol
+   * - ``workload``
+     - engine_cycles_per_symbol (goal at most 12)
+     - 49.45
+     - 94,642 busy cycles over 1,914 symbols, 15,554 to 16,053 cycles per engine
+   * - ``workload``
+     - ingress_cycles_per_symbol (goal at most 2.0)
+     - 30.29
+     - 1,914 symbols over 57,980 cycles, 54,152 of them with a beat offered and not taken
+   * - ``waves``
+     - waves_engine_cycles_per_symbol
      - 46.18
      - 83,948 busy cycles over 1,818 symbols, 13,890 to 14,083 cycles per engine
-   * - ingress_cycles_per_symbol
+   * - ``waves``
+     - waves_ingress_cycles_per_symbol
      - 3.64
-     - 1,818 symbols in three waves
+     - 1,818 symbols in three waves of 1,212, 2,689 and 2,719 cycles
 
-The four-state simulator gives the same figures. The engine figure is
-above the specification's limit of 12 cycles per symbol. This is a miss of
-the design, which the sign-off goal reports, and the run itself passes.
+In the workload run the ingress takes a beat in only 3,828 of the 57,980
+cycles. Each engine took 319 symbols, one flow's share, and each of the 18
+block boundaries holds the whole stream while the flow's engine finishes
+its tail, which takes about 3,450 cycles for a K = 101 block (from the
+block's last symbol taken to its last recovered symbol). The waits at block
+boundaries therefore make up most of the run.
+
+The engine figures are above the specification's limit of 12 cycles per
+symbol, and the workload run's ingress figure is above the specification's
+limit of 2. These are misses of the design, which the sign-off goals
+report, and the runs themselves pass.
 
 
 ------------------------------------------------------------------------------
@@ -331,8 +441,10 @@ the design, which the sign-off goal reports, and the run itself passes.
 ------------------------------------------------------------------------------
 
 Line and branch coverage is measured in Verilator (``--coverage-line``) over
-the ten runs, with the testbench and the memory and clock-gate models left
-out. The result on the RTL is given in the following table.
+the ten runs that the testbench had before the workload run of section 4 and
+the ready run were added (the waves run was then named workload), with the
+testbench and the memory and clock-gate models left out. The result on the
+RTL is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +521,7 @@ ends with ENGINE_STATUS of all six engines (IDLE, K = 0, reserved bits 0),
 the five cluster counters, ENGINE_BUSY and ENGINE_SYMBOLS of all six
 engines, IRQ_STATUS, IRQ_ENABLE, ``ahb_irq`` and STATUS.
 
-Five control mutants were made by hand and run through all ten runs in the
+Five control mutants were made by hand and run through those ten runs in the
 four-state simulator. The runs that failed are given in the following
 table.
 
@@ -438,7 +550,7 @@ The sign-off mutant check, with its default draw, left seven survivors on
 the testbench before the repeated symbols of the seven run were added. They
 are given in the following table with the check that now catches each one,
 or the reason why no check at the ports can. The busy counts are ENGINE_BUSY
-at the end of the workload run (or the hdpc run, where named) in the sign-off
+at the end of the waves run (or the hdpc run, where named) in the sign-off
 mutant bench, against 13,890 to 14,083 cycles for each engine without a
 mutant.
 
@@ -511,3 +623,13 @@ symbol counts in SYMBOLS_IN.
 
 The scan ports are held at 0, except ``scan_mode`` during one core reset,
 and ``scan_out`` is not checked.
+
+The rule that a ready output changes only at a rising edge of ``clk_core``
+is checked on every change of the signal, so it holds for a simulation
+without delays (RTL and the netlists of the sign-off runs). It is applied in
+the ready run only. The partitions' ``din_ready`` is checked only in
+``fraser_rqd_probe_tb``, which the sign-off bench step does not run, and a
+beat taken at a partition is not traced to that partition's ENGINE_SYMBOLS.
+Whether a beat taken at the edge at which ready falls is lost is seen only
+through the counters and recovered symbols after the reset, because the
+ports do not show the state that the reset clears.

@@ -47,7 +47,7 @@ KIT_LEFS        := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7s
                    $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
 ENGINES         := u_engine_0 u_engine_1 u_engine_2 u_engine_3 u_engine_4 u_engine_5
 
-OWN_CHECKS      := check-scan-engine check-scan-top check-xstate check-flat-timing check-slvt check-utilization \
+OWN_CHECKS      := check-scan-engine check-scan-top check-xstate check-partition-ready check-flat-timing check-slvt check-utilization \
                    check-channels check-clock-tree check-rc-correlation check-grt-correlation check-stage-margins
 
 .PHONY: own-checks test-checks $(OWN_CHECKS)
@@ -102,6 +102,20 @@ check-clock-tree:
 	    --engine-sdc constraints/rqd_engine_func.sdc --top-sdc constraints/fraser_rqd_func.sdc \
 	    --setup $(BUILD)/tech/fraser_rqd/setup.json --kit-dir $(KIT_DIR) --engines $(ENGINES) \
 	    --out $(CHECKS_OUT)/clock_tree --tool "$(TIMING_TOOL)"
+
+# ===========================================================================
+# Ready rule at each partition
+# ===========================================================================
+
+# The sign-off bench may not reach inside the design, so the partitions'
+# ready checkers run in a bench top of their own, on the ready run.
+check-partition-ready:
+	mkdir -p $(CHECKS_OUT)/partition_ready
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(CHECKS_OUT)/partition_ready/files.f
+	ls sim/models/*.sv tb/*.sv >> $(CHECKS_OUT)/partition_ready/files.f
+	$(call simulate_top,$(RTL_SIMULATOR),$(CHECKS_OUT)/partition_ready/files.f,fraser_rqd_probe_tb,+test=ready,$(CHECKS_OUT)/partition_ready/simulation.log)
+	grep "BENCH" $(CHECKS_OUT)/partition_ready/simulation.log | tail -1
+	grep -q "BENCH PASS" $(CHECKS_OUT)/partition_ready/simulation.log
 
 # ===========================================================================
 # Layout targets

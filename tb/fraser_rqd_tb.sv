@@ -242,8 +242,12 @@ module fraser_rqd_tb;
         reset_done = 1'b0;
     end
 
+    // Failures of the partition probes, raised by the testbench that wraps
+    // this one for those runs
+    int probe_errors = 0;
+
     function automatic int total_errors();
-        return bench_errors + stream_errors + passthrough_errors + ahb_protocol_errors;
+        return bench_errors + stream_errors + passthrough_errors + ahb_protocol_errors + probe_errors;
     endfunction
 
     task automatic fail(input string check, input string detail);
@@ -257,8 +261,8 @@ module fraser_rqd_tb;
     endtask
 
     task automatic end_run();
-        $display("run %s: %0d bench errors, %0d sym_out protocol errors, %0d pass-through errors, %0d AHB errors",
-                 test_name, bench_errors, stream_errors, passthrough_errors, ahb_protocol_errors);
+        $display("run %s: %0d bench errors, %0d sym_out protocol errors, %0d pass-through errors, %0d AHB errors, %0d partition probe errors",
+                 test_name, bench_errors, stream_errors, passthrough_errors, ahb_protocol_errors, probe_errors);
         $display("run %s: %0d pass-through beats checked, %0d core cycles", test_name, passthrough_beats, core_cycle);
         if (total_errors() == 0 && run_complete) begin
             $display("BENCH PASS");
@@ -609,14 +613,45 @@ module fraser_rqd_tb;
     // Core reset and fabric reset
     // -----------------------------------------------------------------------
 
-    // The bench asserts rst_core_n in the first half of a clk_core cycle, so
-    // that the falling-edge samples below already see sym_in_ready fall.
-    // The window covers the two edges of the reset synchronizer's release.
-    bit core_reset_window;
+    // The window runs from the assertion of rst_core_n to the second edge of
+    // the reset synchronizer's release. A ready output falls at the first
+    // clk_core edge after the assertion, or at the second when the assertion
+    // falls within RESET_SETUP of the first, so a beat may still move at
+    // that edge and is then lost with the core state.
+    localparam realtime RESET_SETUP = 0.05ns;
+
+    bit      core_reset_window;
+    realtime core_rise_time;
+    realtime core_reset_fall_time;
+    int      core_reset_edges;
+    int      core_reset_grace;
 
     initial begin
         core_reset_window = 1'b1;
+        core_rise_time = 0.0;
+        core_reset_fall_time = 0.0;
+        core_reset_edges = 0;
+        core_reset_grace = 1;
     end
+
+    always @(posedge clk_core) begin
+        core_rise_time = $realtime;
+        if (core_reset_edges == 0 && core_cycle > 1 && $realtime - core_reset_fall_time < RESET_SETUP) begin
+            core_reset_grace = 2;
+        end
+        core_reset_edges = core_reset_edges + 1;
+    end
+
+    always @(negedge rst_core_n) begin
+        core_reset_fall_time = $realtime;
+        core_reset_edges = 0;
+        core_reset_grace = 1;
+    end
+
+    // edges after the assertion at which a beat may still be taken
+    function automatic bit ingress_reset_closed();
+        return core_reset_window && core_reset_edges >= core_reset_grace;
+    endfunction
 
     task automatic assert_core_reset();
         @(posedge clk_core);
@@ -1013,6 +1048,7 @@ module fraser_rqd_tb;
     int            ingress_between_left;
     int            ingress_gap_random;
     int            ingress_beat_gap_random;
+    bit            ingress_hold_second;
     bit            ingress_ready_checks;
     longint        ingress_symbols_accepted;
     longint        ingress_beats_accepted;
@@ -1029,6 +1065,7 @@ module fraser_rqd_tb;
         ingress_between_left = 0;
         ingress_gap_random = 0;
         ingress_beat_gap_random = 0;
+        ingress_hold_second = 1'b0;
         ingress_ready_checks = 1'b0;
         ingress_symbols_accepted = 0;
         ingress_beats_accepted = 0;
@@ -1093,8 +1130,9 @@ module fraser_rqd_tb;
             @(negedge clk_core);
             fire = (sym_in_valid === 1'b1 && sym_in_ready === 1'b1);
             fire_cycle = core_cycle + 1;
-            if (ingress_ready_checks && core_reset_window && sym_in_ready !== 1'b0) begin
-                fail("ingress in core reset", "sym_in_ready is not 0 while the synchronized core reset is asserted");
+            if (ingress_ready_checks && ingress_reset_closed() && sym_in_ready !== 1'b0) begin
+                fail("ingress in core reset", $sformatf("sym_in_ready is not 0 %0d clk_core edges after the assertion of rst_core_n",
+                                                        core_reset_edges));
                 fire = 1'b0;
             end
             if (reset_done && !core_reset_window && $isunknown(sym_in_ready)) begin
@@ -1117,6 +1155,9 @@ module fraser_rqd_tb;
                     if (ingress_beat_gap_random > 0) begin
                         ingress_between_left = int'(traffic_next() % (ingress_beat_gap_random + 1));
                     end
+                    if (ingress_hold_second && ingress_between_left == 0) begin
+                        ingress_between_left = 1;
+                    end
                     if (ingress_between_left > 0) begin
                         sym_in_valid <= 1'b0;
                     end else begin
@@ -1127,7 +1168,7 @@ module fraser_rqd_tb;
                     ingress_beat = 0;
                     sym_in_valid <= 1'b0;
                 end
-            end else if (ingress_busy && ingress_beat == 1 && ingress_between_left > 0) begin
+            end else if (ingress_busy && ingress_beat == 1 && ingress_between_left > 0 && !ingress_hold_second) begin
                 ingress_between_left = ingress_between_left - 1;
                 if (ingress_between_left == 0) begin
                     present_beat();
@@ -1659,18 +1700,95 @@ module fraser_rqd_tb;
     // Run: workload
     // -----------------------------------------------------------------------
 
-    // Figures. The workload is sent as the scenario gives it: three waves of
-    // six K = 101 blocks, one symbol of each block in turn.
+    // The sustained workload, sent as the scenario gives it: six flows of
+    // back-to-back blocks, one symbol of each flow in turn, with the block
+    // boundaries of the flows staggered, as in real traffic. It gives both
+    // figures of the sign-off goals.
     //
-    // ingress_cycles_per_symbol: for each wave, the cycles from its first
-    // beat taken to its last beat taken, summed over the waves (so the idle
-    // cycles that the scenario puts between waves are left out) and divided
-    // by the symbols taken.
+    // ingress_cycles_per_symbol: the cycles from the first beat offered to
+    // the last beat taken, over the symbols taken. The waits of the whole
+    // stream at block boundaries, for an engine in its tail, are counted.
     //
     // engine_cycles_per_symbol: the sum of ENGINE_BUSY over the six engines
     // divided by the sum of ENGINE_SYMBOLS, both cleared by CTRL.CLEAR at the
     // start of the run.
+    longint offered_waits;
+    bit     count_offered_waits = 1'b0;
+
+    always @(negedge clk_core) begin
+        if (count_offered_waits && sym_in_valid === 1'b1 && sym_in_ready !== 1'b1) begin
+            offered_waits = offered_waits + 1;
+        end
+    end
+
     task automatic run_workload();
+        logic [12:0] tag;
+        longint first_cycle;
+        longint last_cycle;
+        longint ingress_symbols;
+
+        watchdog_cycles = 150000;
+        load_scenario("sustained");
+        start_run();
+        expect_scenario();
+        offered_waits = 0;
+        count_offered_waits = 1'b1;
+        queue_scenario(0, stimulus_count - 1);
+        wait_ingress_empty(120000);
+        count_offered_waits = 1'b0;
+        wait_expected(40000);
+        add_scenario_counts();
+        finish_checks("workload", 32'h0);
+
+        first_cycle = -1;
+        last_cycle = -1;
+        ingress_symbols = 0;
+        foreach (scenario_tags[index]) begin
+            tag = scenario_tags[index];
+            if (tag_first_offer[tag] < 0 || tag_last_accept[tag] < 0) begin
+                fail("workload figures", $sformatf("%s was never offered or taken", tag_text(tag)));
+                continue;
+            end
+            if (first_cycle < 0 || tag_first_offer[tag] < first_cycle) begin
+                first_cycle = tag_first_offer[tag];
+            end
+            if (tag_last_accept[tag] > last_cycle) begin
+                last_cycle = tag_last_accept[tag];
+            end
+            ingress_symbols = ingress_symbols + tag_symbols_accepted[tag];
+            $display("block %s: %0d symbols, taken from cycle %0d to %0d, last recovered symbol at cycle %0d",
+                     tag_text(tag), tag_symbols_accepted[tag], tag_first_accept[tag], tag_last_accept[tag],
+                     tag_last_emit[tag]);
+        end
+        if (ingress_symbols != stimulus_count) begin
+            fail("workload figures", $sformatf("%0d symbols taken, %0d sent", ingress_symbols, stimulus_count));
+        end
+        if (symbols_sum == 0) begin
+            fail("workload figures", "every ENGINE_SYMBOLS reads 0");
+        end
+        $display("workload: %0d symbols taken over %0d cycles, from the first beat offered at cycle %0d to the last beat taken at cycle %0d, %0d cycles with a beat offered and not taken",
+                 ingress_symbols, last_cycle - first_cycle + 1, first_cycle, last_cycle, offered_waits);
+        $display("engines: %0d busy cycles, %0d symbols", busy_sum, symbols_sum);
+        $display("FIGURE engine_cycles_per_symbol %0.3f", real'(busy_sum) / real'(symbols_sum > 0 ? symbols_sum : 1));
+        $display("FIGURE ingress_cycles_per_symbol %0.3f",
+                 real'(last_cycle - first_cycle + 1) / real'(ingress_symbols > 0 ? ingress_symbols : 1));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Run: waves
+    // -----------------------------------------------------------------------
+
+    // Scenario workload as written: three waves of six K = 101 blocks, one
+    // symbol of each block in turn, so that every block boundary is aligned.
+    //
+    // waves_ingress_cycles_per_symbol: for each wave, the cycles from its
+    // first beat taken to its last beat taken, summed over the waves (so the
+    // idle cycles that the scenario puts between waves are left out) and
+    // divided by the symbols taken.
+    //
+    // waves_engine_cycles_per_symbol: as engine_cycles_per_symbol of the
+    // workload run.
+    task automatic run_waves();
         logic [12:0] tag;
         longint first_cycle;
         longint last_cycle;
@@ -1685,7 +1803,7 @@ module fraser_rqd_tb;
         wait_ingress_empty(100000);
         wait_expected(40000);
         add_scenario_counts();
-        finish_checks("workload", 32'h0);
+        finish_checks("waves", 32'h0);
 
         ingress_cycles = 0;
         ingress_symbols = 0;
@@ -1695,7 +1813,7 @@ module fraser_rqd_tb;
             for (int flow = 0; flow < 6; flow++) begin
                 tag = {5'(flow), 8'(wave)};
                 if (tag_first_accept[tag] < 0 || tag_last_emit[tag] < 0) begin
-                    fail("workload figures", $sformatf("%s has no first beat or no recovered symbol", tag_text(tag)));
+                    fail("waves figures", $sformatf("%s has no first beat or no recovered symbol", tag_text(tag)));
                     continue;
                 end
                 if (first_cycle < 0 || tag_first_accept[tag] < first_cycle) begin
@@ -1712,11 +1830,12 @@ module fraser_rqd_tb;
             $display("wave %0d: symbols taken over %0d cycles", wave, last_cycle - first_cycle + 1);
         end
         if (symbols_sum == 0) begin
-            fail("workload figures", "every ENGINE_SYMBOLS reads 0");
+            fail("waves figures", "every ENGINE_SYMBOLS reads 0");
         end
         $display("engines: %0d busy cycles, %0d symbols", busy_sum, symbols_sum);
-        $display("FIGURE engine_cycles_per_symbol %0.3f", real'(busy_sum) / real'(symbols_sum > 0 ? symbols_sum : 1));
-        $display("FIGURE ingress_cycles_per_symbol %0.3f",
+        $display("FIGURE waves_engine_cycles_per_symbol %0.3f",
+                 real'(busy_sum) / real'(symbols_sum > 0 ? symbols_sum : 1));
+        $display("FIGURE waves_ingress_cycles_per_symbol %0.3f",
                  real'(ingress_cycles) / real'(ingress_symbols > 0 ? ingress_symbols : 1));
     endtask
 
@@ -2112,6 +2231,10 @@ module fraser_rqd_tb;
         end
     endtask
 
+    // IDLE_TIMEOUT of the short scenario, kept while other scenarios are
+    // loaded for their blocks
+    int short_idle_timeout;
+
     // The scenario's first failure is the abort by a newer sbn. The bench
     // clears its interrupt and times the second, the idle timeout.
     task automatic run_short();
@@ -2122,7 +2245,8 @@ module fraser_rqd_tb;
         longint      low;
         longint      high;
 
-        run_scenario_as_written("short", 40000);
+        run_scenario_as_written("short", 60000);
+        short_idle_timeout = scenario_idle_timeout;
         ahb_expect(REG_IDLE_TIMEOUT, 32'(scenario_idle_timeout), "short: IDLE_TIMEOUT read back");
         timed_out = {5'd5, 8'd2};
         aborted = {5'd4, 8'd9};
@@ -2182,7 +2306,110 @@ module fraser_rqd_tb;
         expect_blocks_done = expect_blocks_done + 2;
         wait_ingress_empty(10000);
         wait_expected(10000);
+        late_symbols_of_failed_blocks();
         finish_checks("short", IRQ_LATE | IRQ_FAILED);
+    endtask
+
+    // BLOCKS_FAILED polled together with ENGINE_STATUS, whose changes are
+    // printed, so that a block that is not released shows its engine's state
+    task automatic wait_blocks_failed(input int count, input longint limit_cycles, input string what);
+        logic [31:0] failed;
+        logic [31:0] value;
+        logic [31:0] last [0:ENGINES-1];
+        longint start;
+        start = core_cycle;
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            last[engine] = 32'hFFFF_FFFF;
+        end
+        do begin
+            for (int engine = 0; engine < ENGINES; engine++) begin
+                ahb_read(REG_ENGINE_STATUS + 12'(4 * engine), value);
+                if (value != last[engine]) begin
+                    $display("%s: cycle %0d, engine %0d state %0d, %0d pivots, K %0d", what, core_cycle, engine,
+                             value[1:0], value[15:8], value[22:16]);
+                    last[engine] = value;
+                end
+            end
+            ahb_read(REG_BLOCKS_FAILED, failed);
+            if (core_cycle - start > limit_cycles) begin
+                fail(what, $sformatf("BLOCKS_FAILED reads %0d after %0d cycles, %0d expected", failed, limit_cycles,
+                                     count));
+                return;
+            end
+        end while (failed != 32'(count));
+        $display("%s: block failed by cycle %0d, %0d cycles after its last beat", what, core_cycle,
+                 core_cycle - start);
+    endtask
+
+    // A block of 20 symbols released by the idle timeout, then the rest of
+    // its symbols back to back: every one is dropped as late, binds no
+    // engine, and nothing of the block is sent.
+    task automatic late_after_timeout(input logic [12:0] donor, input logic [12:0] tag, input string what);
+        int length;
+        int states [0:ENGINES-1];
+        length = block_length(donor);
+        queue_block_part(donor, tag, 0, 19, 0);
+        wait_ingress_empty(4000);
+        expect_blocks_failed = expect_blocks_failed + 1;
+        wait_blocks_failed(expect_blocks_failed, short_idle_timeout + 2000, what);
+        queue_block_part(donor, tag, 20, length - 1, 0);
+        expect_drop_late = expect_drop_late + length - 20;
+        wait_ingress_empty(4000);
+        repeat (64) @(posedge clk_core);
+        read_engine_states(states);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            if (states[engine] != STATE_IDLE) begin
+                fail(what, $sformatf("engine %0d is in state %0d after the late symbols, IDLE expected", engine,
+                                     states[engine]));
+            end
+        end
+        check_counters(what);
+    endtask
+
+    // A failed block sets the record of its flow, so every later symbol of
+    // it is dropped as late. Each block here gets the first 20 symbols of a
+    // K = 101 block of the workload, and its other symbols arrive only after
+    // it has failed, enough to reach rank if they were taken. The timeout
+    // case runs before and after the abort case.
+    task automatic late_symbols_of_failed_blocks();
+        logic [12:0] donor;
+        logic [12:0] aborted;
+        logic [12:0] newer;
+        int length;
+
+        donor = {5'd0, 8'd0};
+        aborted = {5'd13, 8'd1};
+        newer = {5'd13, 8'd2};
+        length = block_length(donor);
+
+        late_after_timeout(donor, {5'd15, 8'd1}, "short: late symbols after an idle timeout");
+
+        // aborted by a newer block, the rest right behind its first symbol
+        queue_block_part(donor, aborted, 0, 19, 0);
+        wait_ingress_empty(4000);
+        repeat (1500) @(posedge clk_core);
+        queue_block_part(donor, newer, 0, 0, 0);
+        queue_block_part(donor, aborted, 20, length - 1, 0);
+        queue_block_part(donor, newer, 1, length - 1, 0);
+        expect_block(donor, newer);
+        expect_blocks_failed = expect_blocks_failed + 1;
+        expect_blocks_done = expect_blocks_done + 1;
+        expect_drop_late = expect_drop_late + length - 20;
+        wait_ingress_empty(10000);
+        wait_expected(10000);
+        check_counters("short: late symbols after an abort");
+
+        late_after_timeout(donor, {5'd14, 8'd1}, "short: late symbols after an abort and an idle timeout");
+
+        // older than the record once the newer block has completed
+        queue_block_part(donor, aborted, 0, 1, 0);
+        expect_drop_late = expect_drop_late + 2;
+        wait_ingress_empty(2000);
+
+        // a late symbol that was taken into a block would show by now
+        repeat (2000) @(posedge clk_core);
+        $display("short: late symbols of failed blocks, %0d recovered symbols of them sent",
+                 tag_symbols_emitted[aborted] + tag_symbols_emitted[{5'd14, 8'd1}] + tag_symbols_emitted[{5'd15, 8'd1}]);
     endtask
 
     // -----------------------------------------------------------------------
@@ -2252,6 +2479,22 @@ module fraser_rqd_tb;
         end
     endtask
 
+    // Once ready has fallen, a second beat still held is offered after the
+    // reset and must be dropped as misaligned. A second beat taken at the
+    // edge at which ready fell is lost with the first.
+    task automatic expect_misaligned_after_reset();
+        string held;
+        repeat (core_reset_grace + 1) @(posedge clk_core);
+        #(DRIVE_DELAY * 2);
+        expect_drop_misaligned = 0;
+        held = "no second beat held";
+        if (ingress_busy && ingress_beat == 1) begin
+            expect_drop_misaligned = 1;
+            held = "second beat held for after the reset";
+        end
+        $display("core reset at cycle %0d: %s", core_reset_asserted_cycle, held);
+    endtask
+
     // Asserted in the cycle after a first beat was taken, with the second
     // beat offered and held through the reset. Blocks in progress are lost.
     task automatic core_reset_between_beats();
@@ -2262,7 +2505,7 @@ module fraser_rqd_tb;
         ingress_queue.delete();
         forget_pending();
         clear_expected_counters();
-        expect_drop_misaligned = 1;
+        expect_misaligned_after_reset();
     endtask
 
     task automatic core_reset_in_traffic();
@@ -2733,6 +2976,90 @@ module fraser_rqd_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Run: ready
+    // -----------------------------------------------------------------------
+
+    // sym_in_ready may change only at a rising edge of clk_core, also when
+    // rst_core_n is asserted or released between edges.
+    bit ready_edge_checks = 1'b0;
+    int ready_changes = 0;
+
+    always @(sym_in_ready) begin
+        if (ready_edge_checks && core_cycle >= 2) begin
+            ready_changes = ready_changes + 1;
+            if ($realtime != core_rise_time) begin
+                fail("ready at an edge", $sformatf("sym_in_ready changed to %b %0.3f ns after the clk_core rising edge, rst_core_n %b",
+                                                   sym_in_ready, $realtime - core_rise_time, rst_core_n));
+            end
+        end
+    end
+
+    // A core reset asserted and released at the given fractions of a
+    // clk_core cycle while symbols stream. With hold_second the reset falls
+    // between the two beats of a symbol while the second is not yet offered.
+    // The beats taken up to the edge at which ready falls are lost with the
+    // blocks in progress, a held second beat is dropped as misaligned, and
+    // the same blocks decode again afterwards.
+    task automatic core_reset_at_phase(input real assert_phase, input real release_phase, input bit hold_second,
+                                       input int sbn, input string what);
+        longint taken_before;
+
+        queue_small_blocks(sbn);
+        wait_accepted(ingress_symbols_accepted + 20, 5000);
+        if (hold_second) begin
+            ingress_hold_second = 1'b1;
+            @(ingress_first_beat_taken);
+        end
+        @(posedge clk_core);
+        #(core_period_ns * assert_phase * 1ns);
+        rst_core_n = 1'b0;
+        core_reset_window = 1'b1;
+        taken_before = ingress_beats_accepted;
+        ingress_queue.delete();
+        forget_pending();
+        clear_expected_counters();
+        expect_misaligned_after_reset();
+        $display("%s: beats taken after the assertion of rst_core_n: %0d", what, ingress_beats_accepted - taken_before);
+
+        repeat (12) @(posedge clk_core);
+        #(core_period_ns * release_phase * 1ns);
+        rst_core_n = 1'b1;
+        @(posedge clk_core);
+        @(posedge clk_core);
+        core_reset_window = 1'b0;
+
+        // A whole symbol offered before the reset and not yet taken is taken
+        // after it and forwarded, so the engine counters start here.
+        engine_counts_base_symbols = ingress_symbols_accepted;
+        engine_counts_base_cycle = core_cycle;
+        engine_counts_known = 1'b1;
+        wait_core_running(400);
+        ingress_hold_second = 1'b0;
+
+        wait_ingress_empty(1000);
+        repeat (20) @(posedge clk_core);
+        check_counters({what, ": counters after the reset"});
+
+        queue_small_blocks(sbn);
+        wait_ingress_empty(10000);
+        wait_expected(10000);
+        expect_blocks_done = expect_blocks_done + scenario_tags.size();
+        finish_checks(what, 32'h0);
+    endtask
+
+    task automatic run_ready();
+        watchdog_cycles = 100000;
+        ready_edge_checks = 1'b1;
+        load_scenario("small");
+        start_run();
+        core_reset_at_phase(0.2, 0.3, 1'b0, 30, "ready: reset at 20% of a cycle");
+        core_reset_at_phase(0.45, 0.85, 1'b1, 31, "ready: reset at 45% with a second beat held");
+        core_reset_at_phase(0.7, 0.6, 1'b0, 32, "ready: reset at 70% of a cycle");
+        core_reset_at_phase(0.97, 0.05, 1'b0, 33, "ready: reset 3% before an edge");
+        $display("ready: sym_in_ready changed %0d times", ready_changes);
+    endtask
+
+    // -----------------------------------------------------------------------
     // Run selection
     // -----------------------------------------------------------------------
 
@@ -2746,6 +3073,7 @@ module fraser_rqd_tb;
         load_tables_file();
         case (test_name)
             "workload":     run_workload();
+            "waves":        run_waves();
             "small":        run_small();
             "hdpc":         run_hdpc();
             "seven":        run_seven();
@@ -2755,6 +3083,7 @@ module fraser_rqd_tb;
             "tableload":    run_tableload();
             "backpressure": run_backpressure();
             "passthrough":  run_passthrough();
+            "ready":        run_ready();
             default: begin
                 fail("bench", {"unknown run name ", test_name});
             end
