@@ -356,3 +356,5 @@ include scripts/checks.mk
 # Top level
 include flow/fraser_rqd/rules.mk
 
+# Hand-off views
+include flow/views.mk

@@ -168,31 +168,142 @@ contents. After a fabric reset alone, steps 4 and 5 are repeated.
 8  Hand-off views
 ------------------------------------------------------------------------------
 
-The repository's Makefile builds the views in the following table for each
-level. Timing views are written for the slow and the fast corner, one corner
-in each session.
+The views of both levels are written by ``make views`` from the routed
+layouts into ``build/views/rqd_engine`` and ``build/views/fraser_rqd``, and
+each is read back once by a tool that would use it. The files are listed in
+the following table, where ``LEVEL`` is ``rqd_engine`` or ``fraser_rqd``.
 
-============== ================================ ===================================
-View           ``rqd_engine``                   ``fraser_rqd``
-============== ================================ ===================================
-GDS            partition, with the SRAM cells   block, with the six partitions and
-                                                every SRAM merged in
-LEF            abstract with pins, supply       abstract with pins, M9 supply
-               straps on M5 and obstructions    straps and obstructions
-Liberty        timing model at SS and FF,       timing model at SS and FF
-               written without the port driver
-Netlist        scan-stitched, routed            scan-stitched, routed, with the
-                                                partitions as cells
-SPEF           extracted, at each corner        extracted, at each corner
-SDC            ``func`` and ``shift``           ``func`` and ``shift``
-============== ================================ ===================================
+=========================== ============================================ =========== ==========
+File                        Contents                                     Corner      Mode
+=========================== ============================================ =========== ==========
+``LEVEL.gds``               the routed layout, merged: the partition     \-           \-
+                            with its 12 SRAM cells, the block with its
+                            six partitions and 72 SRAM cells
+``LEVEL.lef``               abstract with pins, obstructions by layer    \-           \-
+                            and the supply pins (partition: M5 straps,
+                            block: M9 straps)
+``LEVEL_MODE_CORNER.lib``   timing model, one cell                       ``ss``,     ``func``,
+                                                                         ``tt``,     ``shift``
+                                                                         ``ff``
+``LEVEL.v``                 routed netlist without physical-only cells   \-           \-
+``LEVEL_physical.v``        routed netlist with the fill, tap and decap  \-           \-
+                            cells, and with the supply connections
+``LEVEL_nom.spef``          parasitics of the routed layout              ``nom``     \-
+``LEVEL_func.sdc``,         the mode's sign-off constraints as           \-           ``func``,
+``LEVEL_shift.sdc``         committed                                                ``shift``
+=========================== ============================================ =========== ==========
 
-The SRAM timing in the Liberty views rests on the kit's typical-only SRAM
-model with a 10% derate, so timing through an SRAM is an estimate. The
-partition's Liberty view leaves out the clock port's driving cell, because a
-view written with it would count that cell into every arc and show hold
-better than flat timing does. Flat timing of the whole block, with each
-partition's netlist and SPEF, is checked by a script of the repository.
+The views listed here were made from the partition layout of 2026-12-20 19:19
+and the block layout of 2026-12-20 20:01. Every view follows the layout it
+was written from, so they are written again with each new layout.
 
 The scan chains of the block are 16, from ``scan_in[i]`` to ``scan_out[i]``,
 each of about 4,700 flip-flops in the estimate. The chains may invert.
+
+8.1  Timing models
+~~~~~~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with one corner's libraries
+and one mode's constraints loaded, so that no model takes another corner's
+delays. The constraints are the mode's sign-off SDC without
+``set_driving_cell``, because a model written with the port driver would
+count that driver's delay into every arc and show hold better than flat
+timing does. The block's models time each partition by the partition's own
+model of the same corner and mode. Clock insertion is given by the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins.
+
+The corners are SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) of the kit. The
+kit has one set of extraction rules, which sign-off applies at every corner,
+so each level has one extraction corner (``nom``), and its SPEF serves all
+three.
+
+The SRAM timing in the models rests on the kit's typical-only SRAM model
+with a 10% derate, so timing through an SRAM is an estimate. The SDC views
+source the sign-off command's SDC helper for ``at_mean_arrival``, which must
+be at the same path where they are read. Their times and loads are in ps and
+fF, so a session must read a standard-cell library first, since the first
+library read sets the units. A session that read the SRAM libraries first
+took the loads as pF and the delays as ns.
+
+8.2  Read-back
+~~~~~~~~~~~~~~
+
+Every view is read back by the check of ``make views``, which fails on a
+missing, empty or unreadable view. The reading of each view is listed in the
+following table.
+
+===================== ============================================================
+View                  Read-back
+===================== ============================================================
+GDS                   KLayout: one top cell, the partitions' and SRAMs' placements
+                      counted below it
+LEF                   OpenROAD ``read_lef``; pins against the netlist's ports,
+                      supply pins on their layer, obstructions present
+Liberty               OpenSTA ``read_liberty`` and ``report_lib_cell``; OpenROAD
+                      ``read_lef`` and ``read_liberty``, and a link of a design
+                      with one instance of the level
+Netlist               OpenSTA ``read_verilog`` and ``link_design``
+Netlist, physical     OpenROAD ``read_verilog`` and ``link_design`` on the LEFs
+SPEF                  OpenSTA timing run (netlist, ``read_spef``,
+                      ``report_checks``) with no loaded net unannotated
+SDC                   OpenSTA timing run of each mode on the netlist and SPEF
+===================== ============================================================
+
+The netlist is checked against the GDS by the sign-off run's lvs check of
+each level, not by this check.
+
+The kit's SRAMs have an abstract and no layout, so the 12 SRAM cells of each
+partition are empty in both GDS files. The chip's GDS must take the SRAM
+layout in their place. OpenSTA's ``report_lib_cell`` stops on the clock tree
+path arcs, so the check reports each model's summary from a copy without
+those two arcs, after the model itself has been read whole.
+
+8.3  Partition model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's functional models are compared with flat timing of the
+routed partition (netlist and SPEF of the views) under the same constraints,
+by ``make views-compare``. Both are timed by OpenSTA, and every figure counts
+from the edge at the clock port: the latest and earliest arrival at each
+input that meets setup and hold, the latest and earliest arrival at each
+output from a register, the delay from input to output, and the clock
+insertion. A difference larger than the clock uncertainty (35 ps) is a
+finding.
+
+The worst difference over all ports of the functional models, model minus
+flat, is given in the following table in ps, with the port where it occurs.
+A negative difference in the latest arrival at an input, or a positive one
+in the earliest, means that the model asks more of the driver than the
+layout does. The figures were made by ``make views-compare`` on the
+partition layout of 2026-12-20 19:19, with the constraints of 2026-12-20
+22:38.
+
+================================= ===================== ===================== =====================
+Figure                            SS                    TT                    FF
+================================= ===================== ===================== =====================
+Input, latest arrival for setup   -14.1 (din_data[26])  -10.4 (din_data[26])  -5.8 (din_data[26])
+Input, earliest arrival for hold  +15.8 (din_data[64])  +11.4 (din_data[64])  +9.3 (din_data[102])
+Output, latest arrival            +1.4 (din_ready)      +1.0 (din_ready)      +0.8 (din_ready)
+Output, earliest arrival          -0.8 (dout_data[223]) -0.5 (dout_data[223]) -0.4 (dout_data[31])
+Input to output, longest          +0.1 (rst_core_n)     +0.1 (rst_core_n)     +0.1 (rst_core_n)
+Input to output, shortest         0.0 (rst_core_n)      0.0 (rst_core_n)      0.0 (rst_core_n)
+Clock insertion, latest           -19.1                 -14.9                 -12.5
+Clock insertion, earliest         +14.7                 +11.2                 +9.1
+================================= ===================== ===================== =====================
+
+No difference reaches the clock uncertainty. At the ports the model is
+pessimistic wherever it differs by more than 0.3 ps. The clock tree path arcs
+of the models leave out the on-chip variation derate, which flat timing
+applies to the clock tree (at SS, 381.3 ps x 1.05 = 400.4 ps latest, 294.5 ps
+x 0.95 = 279.8 ps earliest), so their difference is the derate itself. Those
+arcs give the insertion that the block's clock tree balances to. OpenSTA times
+no path by them, since the clock-to-output arcs and the checks already hold
+the insertion.
+
+The shift models, compared under the shift constraints by the same run,
+give the same worst differences at the ports. Their clock insertion differs
+from flat timing by +15.3 ps (SS), +20.8 ps (TT) and +20.1 ps (FF) at the
+latest, and as in the functional mode at the earliest.
+
+Flat timing of the whole block, with each partition's netlist and SPEF, is
+checked by a script of the repository.
