@@ -7,9 +7,12 @@ area and pins against the floorplan, timing budgets across the boundaries
 and corners, the clock and power plans, and the design's own hazards. Each
 fault that a case could show is kept below with its failing case, its
 severity, the fix that the plan adopted, and the test or run that covers it.
-Rows R1 to R10 were found on the first plan. Rows S1 to S4 came from a
+Rows R1 to R10 were found on the first plan. Rows S1 to S6 came from a
 second reading of the plan, and the Fraser-RQD specification and Decode
-algorithm and cycle budget carry their fixes.
+algorithm and cycle budget carry their fixes. Rows T1 to T3 came from a
+reading of the built engine against its throughput goals, and rows T4 to
+T17 from an independent review of the whole-block decode schedule, before
+any RTL of it was written.
 
 Bench runs are named by their test argument (``+test=NAME``). The model
 command runs the decoder's reference model from the repository root. The
@@ -84,9 +87,11 @@ The findings are listed in the following table.
      - high
      - The slave uses ``ahb_hresetn`` directly, since it is already
        synchronous to ``clk_fabric``. ``sym_in_ready`` and ``din_ready``
-       are gated by the synchronized core reset.
-     - bench run test=resets (a transfer in the first cycle after each
-       reset, ingress held valid across the core reset)
+       fall at the first edge after the core reset asserts, and the logic
+       behind them resets one edge later (S6), so a half symbol taken at
+       that edge is discarded by the first-beat rule (S4).
+     - bench runs test=resets (a transfer in the first cycle after each
+       reset, ingress held valid across the core reset) and test=ready
    * - R6
      - A row that reduces to zero frees its symbol slot while its earlier
        operations are still queued. A new symbol written to the slot is
@@ -167,9 +172,11 @@ The findings are listed in the following table.
        counts busy cycles and does not show this.
      - medium
      - None in the design. The tail still holds the ingress, and FIGURE
-       ingress_cycles_per_symbol measures it. The case stays open while
-       that figure exceeds 2.
-     - bench run test=workload (FIGURE ingress_cycles_per_symbol)
+       ingress_cycles_per_symbol measures it over the whole sustained run.
+       The case stays open while that figure exceeds 2 (30.29 in the
+       staggered run, 3.64 in the aligned waves).
+     - bench run test=workload, staggered block boundaries (FIGURE
+       ingress_cycles_per_symbol), and test=waves
    * - S4
      - A core reset between the two beats of a symbol leaves the ingress
        and egress streams one beat out of step, so every later symbol is
@@ -181,3 +188,64 @@ The findings are listed in the following table.
        until a first beat and counts them.
      - bench run test=resets (core reset between the beats of an ingress
        and of an egress symbol)
+   * - S5
+     - Symbols of a block that has already failed (idle timeout, or
+       aborted by a newer block of its flow) keep arriving. Taken into a
+       live binding, they would corrupt another block.
+     - medium
+     - None needed. The flow record of Fraser-RQD ports and registers,
+       section 3.5, drops them as late and counts them in DROP_LATE. The
+       bench case confirms it: three failed blocks of 20 symbols, followed
+       back to back by their other 81 symbols, are all counted late, no
+       engine binds, and nothing of them is sent.
+     - bench run test=short (late symbols of failed blocks)
+   * - S6
+     - ``sym_in_ready`` was gated by the reset synchronizer's output, whose
+       assertion is asynchronous, so ready fell between clock edges into a
+       classifier that was still running. ``din_ready`` of each partition
+       did the same with the partition's reset port.
+     - medium
+     - The rule of Fraser-RQD ports and registers, section 1: a ready
+       output changes only at a ``clk_core`` edge, and no beat is taken
+       while the logic behind the port is in reset. The ingress and each
+       partition take the synchronized reset through a register of their
+       own, drive ready from registers only, and reset one edge after ready
+       falls.
+     - bench run test=ready (resets at 20%, 45%, 70% and 97% of a cycle),
+       and the partition probe check ``make check-partition-ready``
+   * - T1
+     - The three algorithms of the first cycle budget are pivot and
+       ordering rules within one architecture, online echelon elimination
+       in arrival order. The best gives 29.6 model cycles per received
+       symbol at K' = 101 against 12.
+     - high
+     - A schedule with the whole block in view: the inactivation decoding
+       of RFC 6330, Section 5.4.2, over the buffered rows, with a column
+       peel, a pull that keeps each symbol's inactive part as a vector,
+       and the next block collected during the tail. The model gives 10.37
+       at K' = 101 before review (Decode algorithm and cycle budget:
+       whole-block schedule). Rows T4 to T17 review it. RTL not built.
+     - model command ``python3 -m model.schedule --seed 1 --blocks 50``
+       and the schedule tests of the model's test suite
+   * - T2
+     - The engine as built lies 56% above its own model (46.2 against
+       29.6 at K' = 101): the tail's coefficient work runs one row at a
+       time, and the HDPC symbol pass runs twice at half width.
+     - medium
+     - The whole-block schedule counts the coefficient walk at two rows a
+       cycle and the HDPC stream at full width, and its RTL is to be
+       measured against the model on the same workload. Open until that
+       RTL exists.
+     - bench run test=workload (FIGURE engine_cycles_per_symbol) against
+       the model's count of the same workload
+   * - T3
+     - The workload's ingress figure counted only inside three aligned
+       waves, so the time that every flow waits at a block boundary for an
+       engine in its tail was left out.
+     - high
+     - A sustained run with the six flows' block boundaries staggered,
+       measured from the first beat offered to the last beat taken: 30.29
+       ingress cycles per symbol against 3.64 in the aligned waves, which
+       stay as a run of their own. Both sign-off goals are taken from the
+       staggered run.
+     - bench run test=workload (staggered) and test=waves
