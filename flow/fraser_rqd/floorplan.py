@@ -25,6 +25,12 @@ Y_GRID = ROW_HEIGHT
 CORE_MARGIN_X = 1.296
 CORE_MARGIN_Y = 1.080
 
+# M4 tracks of the top, which the M5 wires into the partitions' pins end on,
+# and how far a wire's end reaches past its last track point.
+M4_TRACK_OFFSET = 0.012
+M4_TRACK_PITCH = 0.048
+WIRE_END_EXTENSION = 0.015
+
 # Routing pitch of each layer that carries signal pins or channel wires
 PITCH = {"M2": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
 
@@ -189,8 +195,49 @@ def central_channel(ports, engine_pins, cell_area, core_width):
     return snap_up(max(pin_height, cell_height, wire_height), Y_GRID), terms
 
 
-def plan(engine_size, channel_height):
+def lef_pin_span(path, macro):
+    """Lowest and highest y of the signal pin shapes of a macro."""
+    low, high = None, None
+    inside, pin = False, None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["MACRO", macro]:
+                inside = True
+            elif inside and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif inside and words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif inside and pin not in (None, "VDD", "VSS") and words[:1] == ["RECT"]:
+                y1, y2 = float(words[2]), float(words[4])
+                low = y1 if low is None else min(low, y1)
+                high = y2 if high is None else max(high, y2)
+    if low is None:
+        sys.exit("floorplan: %s has no signal pin shapes of %s" % (path, macro))
+    return low, high
+
+
+def track_phase(y):
+    """Distance from y up to the next M4 track."""
+    return round((M4_TRACK_OFFSET - y) % M4_TRACK_PITCH, 4)
+
+
+def pins_on_tracks(pin_low, pin_high, from_above):
+    """True when every M4 track point inside a pin leaves room for the end
+    of an M5 wire that enters the pin from outside the partition."""
+    track = pin_low + track_phase(pin_low)
+    while track <= pin_high + 1e-9:
+        if from_above and track - WIRE_END_EXTENSION < pin_low - 1e-9:
+            return False
+        if not from_above and track + WIRE_END_EXTENSION > pin_high + 1e-9:
+            return False
+        track += M4_TRACK_PITCH
+    return True
+
+
+def plan(engine_size, channel_height, pin_span):
     engine_width, engine_height = engine_size
+    pin_low, pin_high = pin_span
 
     # The channels along the die's edges count from the die edge, so the
     # core margin comes out of them.
@@ -209,17 +256,35 @@ def plan(engine_size, channel_height):
     gaps.insert(0, round(columns[0], 4))
     gaps.append(round(core_right + CORE_MARGIN_X - (columns[-1] + engine_width), 4))
 
-    core_height = snap_up(2 * engine_height + channel_height + 2 * gap_y, Y_GRID)
+    # Rows, south first; the north row is mirrored so its pin edge faces
+    # south. Each row moves by whole rows, the south one down and the north
+    # one up, until the M5 wires that enter its pins from the channel can
+    # end on an M4 track inside the pin without reaching past it. Otherwise
+    # the router leaves shorts with the partition's obstruction there (29
+    # on the top routed at 23:35).
+    south_y = CORE_MARGIN_Y + gap_y
+    for step in range(9):
+        if pins_on_tracks(south_y + pin_low, south_y + pin_high, True):
+            break
+        south_y -= Y_GRID
+    else:
+        sys.exit("floorplan: no south row position puts the pins on the M4 tracks")
+    channel_y1 = south_y + engine_height
+    north_y = channel_y1 + channel_height
+    for step in range(9):
+        if pins_on_tracks(north_y + engine_height - pin_high, north_y + engine_height - pin_low, False):
+            break
+        north_y += Y_GRID
+    else:
+        sys.exit("floorplan: no north row position puts the pins on the M4 tracks")
+    channel_height = north_y - channel_y1
+    channel_y2 = north_y
+
+    core_height = snap_up(north_y + engine_height + gap_y - CORE_MARGIN_Y, Y_GRID)
     core = [CORE_MARGIN_X, CORE_MARGIN_Y, core_right, CORE_MARGIN_Y + core_height]
     die = [0.0, 0.0, core[2] + CORE_MARGIN_X, core[3] + CORE_MARGIN_Y]
     core = [round(value, 4) for value in core]
     die = [round(value, 4) for value in die]
-
-    # rows, south first; the north row is mirrored so its pin edge faces south
-    south_y = core[1] + gap_y
-    channel_y1 = south_y + engine_height
-    channel_y2 = channel_y1 + channel_height
-    north_y = channel_y2
 
     slots = []
     for index in range(ENGINE_COUNT):
@@ -402,7 +467,7 @@ def main():
 
     pins = [pin for pin in engine_pins[ENGINE_MASTER] if pin not in ("VDD", "VSS")]
     channel_height, terms = central_channel(ports, pins, cell_area, core_width)
-    geometry, slots = plan(sizes[ENGINE_MASTER], channel_height)
+    geometry, slots = plan(sizes[ENGINE_MASTER], channel_height, lef_pin_span(args.engine_lef, ENGINE_MASTER))
     keepouts = plain_channels(geometry, slots)
     regions = pin_regions(ports, geometry)
     bumps = bump_array(geometry)
@@ -440,7 +505,8 @@ def main():
 
     print("floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um, central channel %.2f um "
           "(pins %.1f, cells %.1f, wires %.1f), plain channels %s / %.2f um" % (
-              geometry["die"][2], geometry["die"][3], engine_width, engine_height, channel_height,
+              geometry["die"][2], geometry["die"][3], engine_width, engine_height,
+              geometry["central_channel"][3] - geometry["central_channel"][1],
               terms["pins"], terms["cells"], terms["wires"], geometry["plain_channels_x"], geometry["plain_channel_y"]))
     print("floorplan: %d top cells of %.1f um2, planned utilization %.1f%%" % (
         cell_count, cell_area, 100 * intent["utilization_planned"]))
