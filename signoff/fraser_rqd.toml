@@ -7,6 +7,10 @@
 include = ["signoff/fraser_rqd.limits.toml", "signoff/fraser_rqd.power.toml"]
 design = "design.json"
 
+# The top's DRC deck runs on 765 windows of the die, about 1.5 hours at
+# six jobs, so every tool gets three times its usual time.
+patience = 3
+
 # ===========================================================================
 # Modes
 # ===========================================================================
