@@ -790,9 +790,24 @@ cells with the most slack go back to LVT, which has the same footprint.
 =============
 
 The layer resistance and capacitance before extraction start from the kit's
-values for each layer and via, each multiplied by a correlation factor. The
-factors are 1.0 until the correlation run on the routed partition sets them
-so that each layer's R and C lie within 5% of extraction by OpenRCX. The
+values for each layer and via, each multiplied by a correlation factor,
+which makes each layer's R and C equal to extraction by OpenRCX on a routed
+layout. The factors of M2 to M5 come from the routed partition and those of
+M6 and M7 from the routed top, and they are listed in the following table
+(Fraser-RQD correlation record names the runs).
+
+======= ======== ======== ======== ======== ======== ========
+Factor  M2       M3       M4       M5       M6       M7
+======= ======== ======== ======== ======== ======== ========
+R       0.643    0.861    0.888    0.984    1.001    0.998
+C       0.711    1.134    1.006    0.982    0.910    0.938
+======= ======== ======== ======== ======== ======== ========
+
+The global-route estimate charges capacitance over more wire than is drawn
+later, because it prices each net's Steiner tree before detours and layer
+changes are settled. Each layer's capacitance in the layer RC is therefore
+divided by the level's length factor, the wire that the estimate charges
+over the wire drawn: 1.172 in the partition and 1.139 at the top. The
 wire estimate for signals is the mean of the level's signal layers (M2 to M5
 in the partition, M2 to M7 at the top), and for clocks the mean of the clock
 layers (M4 and M5, and M4 to M7). The kit's own clock estimate (51 ohm/um)
@@ -839,6 +854,28 @@ route      10 ps        5 ps
 
 The margin after global route (20 ps) stays inside the 30 ps by which the
 worst 1,000 endpoints may differ from sign-off.
+
+Before placement the cells have no location, so the floorplan stage is
+judged on a trial timing-driven placement with the placement stage's wire
+repair, between the placed partitions and SRAMs. Timed with no wires at
+all, the top's floorplan read 92 ps better than sign-off, since the wires
+across the channels were left out.
+
+8.4  Use by a later block
+=========================
+
+A later block on this flow builds its set-up by running the set-up script
+for its own level, after adding the level's routing and clock layers and
+its length factor. The do-not-use list and the threshold order follow from
+the kit and the scan flow and carry over; the script stops if a pattern
+matches no cell. The SLVT cap of 28% is the specification's limit, not a
+measurement. The resistance factors depend only on the kit's rules and
+carry over. The capacitance factors follow the routing density, and the
+length factor the nets' shapes, so both must be measured again on the
+block's first routed layout with the layer RC check and the global-route
+correlation check (which also judges the 30 ps limit). The stage margins are
+the summed losses of the later steps and must be derived again from the
+block's own stage record against its sign-off.
 
 
 ------------------------------------------------------------------------------
