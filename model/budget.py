@@ -89,10 +89,11 @@ def main():
     parser.add_argument("--weight-limit", type=int, default=decoder.WEIGHT_LIMIT)
     parser.add_argument("--zero-load", choices=("on", "off"), default="on")
     parser.add_argument("--slot-pair", choices=("high", "low"), default="high")
-    parser.add_argument("--schedule", choices=("echelon", "block"), default="echelon")
+    parser.add_argument("--schedule", choices=("echelon", "block", "revised"), default="echelon")
     args = parser.parse_args()
-    if args.schedule == "block":
-        schedule.report(args.kprime, args.blocks, args.seed, args.loss, args.lanes, "best")
+    if args.schedule in ("block", "revised"):
+        schedule.report(args.kprime, args.blocks, args.seed, args.loss, args.lanes, "best",
+                        revised_schedule=args.schedule == "revised")
         return
     options = {
         "pivot_rule": args.pivot_rule,

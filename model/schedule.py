@@ -17,16 +17,30 @@ ACCUMULATORS = 4
 TUPLE_CALLS = 6
 MT_CALLS = 2
 
+# Cycles of a tuple with each table in a 128x64 macro, two neighbouring words a read
+REVISED_BUILD_CYCLES = 4
+
 # A symbol enters as two 256-bit beats, and the engine holds work in both cycles
 BEAT_CYCLES = 2
 
 # Inactive columns the coefficient vectors hold
 INACTIVE_LIMIT = 32
 
+# Row numbers of the column counters; LDPC rows count down from the top
+ROW_NUMBERS = 128
+
+# Symbols of one block that may hold slots, and the slots of the revised engine (third bank pair)
+BLOCK_SLOTS = 128
+REVISED_SLOTS = 192
+
+# Spacing of one flow's symbols at the specification's rate, and the counter update after the beats
+ARRIVAL_CYCLES = 12
+COUNTER_LATENCY = 1
+
 # Busy cycles of a block, in the order they are reported
 PARTS = ("collect", "peel", "pull", "bottom", "hdpc", "core", "output")
 
-KINDS = ("INGRESS", "ROW", "PEEL", "STUCK", "LOAD", "ZERO", "XOR", "STORE", "MAC", "MACD", "MACH", "EMIT",
+KINDS = ("INGRESS", "ROW", "PEEL", "STUCK", "LOAD", "ZERO", "XOR", "STORE", "VSTORE", "MAC", "MACD", "MACH", "EMIT",
          "HCLR", "HSTEP", "HSTEPZ", "HLAST", "HADD", "HFOLD", "NEXT", "COEF", "BINARY", "ELIM", "GJROW",
          "WEIGHT")
 
@@ -42,13 +56,19 @@ class Options:
     """Hardware choices that change the cycle count, never the result.
 
     row_cache "warm" keeps the rows of the previous block of the same K' in the A-words, "cold" builds
-    every row. overlap takes the next block's symbols during the tail.
+    every row. overlap takes the next block's symbols during the tail. bind "rank" takes them once the
+    core has full rank, "tail" from the K'-th row. arrival spaces the next block's symbols as the
+    specification's rate does (None: at the beats). mt "kept" makes the MT pairs of a new K' at the start
+    of the tail, "collect" in the row builder's free cycles during the collection.
     """
 
     def __init__(self, lanes=32, issue_width=2, stuck_rule="heavy", store_distance=2, output="best",
                  peel_rate=2, ldpc="peel", fold="bus", interleave=True, fold_rate=1, gj_rate=1,
                  accumulators=ACCUMULATORS, slot_policy="balance", read_window=4, row_cache="warm",
-                 inactive_limit=INACTIVE_LIMIT, elim="rows", beat_cycles=BEAT_CYCLES, overlap=True):
+                 inactive_limit=INACTIVE_LIMIT, elim="rows", beat_cycles=BEAT_CYCLES, overlap=True,
+                 slots=SLOTS, block_slots=BLOCK_SLOTS, bind="rank", arrival=None, latency=0,
+                 peel_turnaround=2, stuck_cycles=1, vector_ops=False, mt="kept", build_cycles=TUPLE_CALLS,
+                 numbering="list", pair_slots=64):
         self.lanes = lanes
         self.issue_width = issue_width
         self.stuck_rule = stuck_rule
@@ -68,6 +88,32 @@ class Options:
         self.elim = elim
         self.beat_cycles = beat_cycles
         self.overlap = overlap
+        self.slots = slots
+        self.block_slots = block_slots
+        self.bind = bind
+        self.arrival = arrival
+        self.latency = latency
+        self.peel_turnaround = peel_turnaround
+        self.stuck_cycles = stuck_cycles
+        self.vector_ops = vector_ops
+        self.mt = mt
+        self.build_cycles = build_cycles
+        self.numbering = numbering
+        self.pair_slots = pair_slots
+
+    def hold(self, build):
+        """Busy cycles of one received symbol: its beats or its row build, then the counter update."""
+        return max(self.beat_cycles, build) + self.latency
+
+
+def revised(**changes):
+    """The schedule after the review: third bank pair, next block bound at the K'-th row and paced at the
+    specification's rate, counter latency, pipelined peel pick, vector writes as operations."""
+    settings = dict(slots=REVISED_SLOTS, block_slots=BLOCK_SLOTS, bind="tail", arrival=ARRIVAL_CYCLES,
+                    latency=COUNTER_LATENCY, peel_turnaround=3, stuck_cycles=2, vector_ops=True, mt="collect",
+                    numbering="split", gj_rate=2, fold_rate=2, build_cycles=REVISED_BUILD_CYCLES)
+    settings.update(changes)
+    return Options(**settings)
 
 
 def each_bit(bits):
@@ -84,7 +130,7 @@ def each_bit(bits):
 
 class Op:
     __slots__ = ("index", "part", "kind", "chain", "read", "write", "factor", "hd", "column", "isi",
-                 "depends", "gate", "earliest", "pace", "issue", "done")
+                 "depends", "gate", "earliest", "pace", "issue", "done", "arrival")
 
     def __init__(self, index, part, kind, chain):
         self.index = index
@@ -103,6 +149,7 @@ class Op:
         self.pace = None
         self.issue = None
         self.done = None
+        self.arrival = None
 
 
 class Gate:
@@ -161,7 +208,7 @@ class Program:
             if read in self.last_store:
                 op.depends.append(self.last_store[read])
             self.last_reads.setdefault(read, []).append(op)
-        if kind in ("STORE", "NEXT"):
+        if kind in ("STORE", "VSTORE", "NEXT"):
             op.depends.extend(self.last_reads.pop(write, []))
             self.last_store[write] = op
         self.ops.append(op)
@@ -182,7 +229,7 @@ class Program:
 
 
 class Scheduler:
-    """Issues a program on two bank pairs, four accumulators, the lanes, the HDPC unit and the sequencer.
+    """Issues a program on the bank pairs, four accumulators, the lanes, the HDPC unit and the sequencer.
 
     At most two operations issue in a cycle. A read takes its bank pair in the issue cycle and a STORE
     takes it in the next cycle, when it writes, so a read of a stored slot issues two cycles after the
@@ -199,6 +246,9 @@ class Scheduler:
         self.lanes_free = float(start)
         self.hd_ready = None
 
+    def pair(self, slot):
+        return slot // self.options.pair_slots
+
     def depends_ready(self, op, cycle):
         if cycle < op.earliest:
             return False
@@ -207,9 +257,9 @@ class Scheduler:
         for other in op.depends:
             if other.issue is None:
                 return False
-            if other.kind == "STORE" and cycle < other.issue + self.options.store_distance:
+            if other.kind in ("STORE", "VSTORE") and cycle < other.issue + self.options.store_distance:
                 return False
-            if other.kind != "STORE" and cycle <= other.issue:
+            if other.kind not in ("STORE", "VSTORE") and cycle <= other.issue:
                 return False
         if op.gate is not None:
             opened = op.gate.update(self.start)
@@ -218,11 +268,11 @@ class Scheduler:
         return True
 
     def port_free(self, op, cycle):
-        if op.read is not None and (op.read >> 6, cycle) in self.port:
+        if op.read is not None and (self.pair(op.read), cycle) in self.port:
             return False
-        if op.kind == "NEXT" and (op.write >> 6, cycle) in self.port:
+        if op.kind == "NEXT" and (self.pair(op.write), cycle) in self.port:
             return False
-        if op.kind == "STORE" and (op.write >> 6, cycle + 1) in self.port:
+        if op.kind in ("STORE", "VSTORE") and (self.pair(op.write), cycle + 1) in self.port:
             return False
         return True
 
@@ -231,11 +281,11 @@ class Scheduler:
 
     def take(self, op, cycle):
         if op.read is not None:
-            self.port.add((op.read >> 6, cycle))
+            self.port.add((self.pair(op.read), cycle))
         if op.kind == "NEXT":
-            self.port.add((op.write >> 6, cycle))
-        if op.kind == "STORE":
-            self.port.add((op.write >> 6, cycle + 1))
+            self.port.add((self.pair(op.write), cycle))
+        if op.kind in ("STORE", "VSTORE"):
+            self.port.add((self.pair(op.write), cycle + 1))
         op.issue = cycle
         op.done = cycle + 1
         if op.kind in ("MAC", "MACD", "MACH"):
@@ -257,7 +307,7 @@ class Scheduler:
             return None
         if not self.depends_ready(op, cycle) or not self.port_free(op, cycle):
             return None
-        if op.kind in ("STORE", "EMIT"):
+        if op.kind in ("STORE", "VSTORE", "EMIT"):
             if last_issue[c] is not None and cycle <= last_issue[c]:
                 return None
             if cycle < busy_until[c]:
@@ -288,7 +338,23 @@ class Scheduler:
         stream_heads = dict.fromkeys(program.streams, 0)
         hd_writers = program.streams["hdpc"] + program.streams["fold"]
         remaining = len(program.ops)
-        owner = dict.fromkeys(PARTS, 0)
+        owner_log = []
+
+        # next-block symbols that arrive during the peel are written at once, since the peel leaves the
+        # symbol banks free
+        ops = program.streams["next"]
+        written = None
+        while stream_heads["next"] < len(ops):
+            op = ops[stream_heads["next"]]
+            if op.depends or op.gate is not None or op.pace is not None:
+                break
+            when = op.earliest if written is None else max(op.earliest, written + 1)
+            if when >= self.start:
+                break
+            self.take(op, when)
+            written = when
+            stream_heads["next"] += 1
+            remaining -= 1
         cycle = self.start
         while remaining:
             if cycle > self.start + 100000:
@@ -306,7 +372,9 @@ class Scheduler:
                 oldest = min(heads_now, key=lambda op: op.index)
                 gated = oldest.gate is not None and (oldest.gate.update(self.start) is None
                                                      or cycle < oldest.gate.open)
-                owner["core" if gated else oldest.part] += 1
+                owner_log.append("core" if gated else oldest.part)
+            else:
+                owner_log.append(None)
             issued = 0
 
             # streams: one operation a cycle each, in order; the next block's writes last
@@ -350,7 +418,7 @@ class Scheduler:
                         heads[c] += 1
                     remaining -= 1
                     issued += 1
-                    if op.kind in ("STORE", "EMIT", "ZERO"):
+                    if op.kind in ("STORE", "VSTORE", "EMIT", "ZERO"):
                         break
                 if heads[c] == len(chain):
                     active.remove(c)
@@ -358,14 +426,26 @@ class Scheduler:
             ops = program.streams["next"]
             if stream_heads["next"] < len(ops):
                 op = ops[stream_heads["next"]]
+
+                # a write to a slot that this block never used may move to such a slot in an idle pair
+                if self.depends_ready(op, cycle) and not self.port_free(op, cycle) and not op.depends:
+                    for later in ops[stream_heads["next"] + 1:]:
+                        if not later.depends and (self.pair(later.write), cycle) not in self.port:
+                            op.write, later.write = later.write, op.write
+                            break
                 if self.depends_ready(op, cycle) and self.port_free(op, cycle):
                     self.take(op, cycle)
                     stream_heads["next"] += 1
                     remaining -= 1
             cycle += 1
-        end = max([cycle] + [op.done for op in program.ops])
-        if program.ops:
-            owner[program.ops[-1].part] += end - cycle
+        # the block's own work ends before any later write of the next block's symbols
+        own = [op for op in program.ops if op.kind != "NEXT"]
+        end = max([self.start] + [op.done for op in own])
+        owner = dict.fromkeys(PARTS, 0)
+        for part in owner_log[:end - self.start]:
+            owner[part or "collect"] += 1
+        if own and end - self.start > len(owner_log):
+            owner[own[-1].part] += end - self.start - len(owner_log)
         for gate in program.gates.values():
             opened = gate.update(self.start)
             if opened is not None and opened > end:
@@ -448,6 +528,107 @@ def execute(program, slots, params, tables, hd):
 
 
 # ---------------------------------------------------------------------------
+# A-words of one engine
+# ---------------------------------------------------------------------------
+
+
+class RowStore:
+    """The A-words of one engine: halves of 128 rows, each holding the LT rows of one K'.
+
+    A block takes the half that holds its K', or else the half that no bound block uses and that was
+    used least recently. A row is kept at address ISI. A row of ISI 128 or more, or one whose address
+    this block or the other bound block holds, is built into a free address, which the row-to-A-word
+    table records. A table write clears every valid flag, including those of rows under construction.
+    With policy "isi" a built row always goes to address ISI, as in the draft schedule.
+    """
+
+    def __init__(self, halves=2, policy="free"):
+        self.halves = [{"kprime": None, "rows": {}, "used": -1} for _ in range(halves)]
+        self.policy = policy
+        self.views = {}
+        self.table_write = None
+        self.opened = 0
+        self.builds = 0
+        self.hits = 0
+        self.moved = 0
+
+    def write_tables(self, cycle):
+        self.table_write = cycle
+
+    def valid(self, entry, kprime):
+        if entry is None or entry[1] != kprime:
+            return False
+        built = entry[2]
+        return self.table_write is None or (built is not None and built > self.table_write)
+
+    def open(self, kprime):
+        self.opened += 1
+        busy = {view.half for view in self.views.values()}
+        same = [h for h, half in enumerate(self.halves) if half["kprime"] == kprime]
+        if same:
+            chosen = same[0]
+        else:
+            idle = [h for h in range(len(self.halves)) if h not in busy]
+            chosen = min(idle, key=lambda h: self.halves[h]["used"]) if idle else 0
+            self.halves[chosen]["kprime"] = kprime
+        self.halves[chosen]["used"] = self.opened
+        view = BlockRows(self, self.opened, chosen, kprime)
+        self.views[view.name] = view
+        return view
+
+
+class BlockRows:
+    """One block's use of the A-words: the addresses it reads until it completes."""
+
+    def __init__(self, store, name, half, kprime):
+        self.store = store
+        self.name = name
+        self.half = half
+        self.kprime = kprime
+        self.pinned = {}
+
+    def clash(self, address, isi):
+        for view in self.store.views.values():
+            if view is self or view.half != self.half or address not in view.pinned:
+                continue
+            if view.kprime != self.kprime or view.pinned[address] != isi:
+                return True
+        return False
+
+    def kept(self, isi, cycle=None):
+        if isi >= ROW_NUMBERS or self.pinned.get(isi, isi) != isi:
+            return False
+        entry = self.store.halves[self.half]["rows"].get(isi)
+        if entry is not None and entry[0] == isi and self.store.valid(entry, self.kprime):
+            self.pinned[isi] = isi
+            return True
+        return False
+
+    def row(self, isi, cycle=None):
+        """True when the row is kept; otherwise it is built and written into an A-word."""
+        if self.kept(isi, cycle):
+            self.store.hits += 1
+            return True
+        self.store.builds += 1
+        if self.store.policy == "isi" and isi < ROW_NUMBERS:
+            address = isi
+        else:
+            taken = set(self.pinned) | {a for a in range(ROW_NUMBERS) if self.clash(a, isi)}
+            address = isi if isi < ROW_NUMBERS and isi not in taken else None
+            if address is None:
+                address = next(a for a in range(ROW_NUMBERS - 1, -1, -1) if a not in taken)
+                self.store.moved += 1
+        if self.clash(address, isi):
+            raise ScheduleError("A-word %d of a block in progress overwritten" % address)
+        self.store.halves[self.half]["rows"][address] = (isi, self.kprime, cycle)
+        self.pinned[address] = isi
+        return False
+
+    def close(self):
+        self.store.views.pop(self.name, None)
+
+
+# ---------------------------------------------------------------------------
 # Block decode
 # ---------------------------------------------------------------------------
 
@@ -471,12 +652,30 @@ def gf_row_add(target, source, factor):
 class BlockSchedule:
     """One block: collect, peel, pull, bottom rows, HDPC pass, core solve and output."""
 
-    def __init__(self, k, tables, options=None):
+    def __init__(self, k, tables, options=None, rows=None, placement=None, arrivals=None, not_before=None,
+                 next_arrivals=None, mt_ready=None):
+        """rows: this block's A-words (None: row_cache decides); placement: slots that the previous block
+        gave to this block's first symbols; arrivals: absolute cycles of this block's first beats, so
+        that the tail starts at the K'-th row, or at not_before when the previous block is still in its
+        tail; next_arrivals: absolute cycles of the next block's symbols; mt_ready: cycle from which the
+        MT pairs of this K' are known."""
         self.params = rfc6330.BlockParams(k)
         self.tables = tables
         self.options = options or Options()
-        self.slots = [None] * SLOTS
-        self.free = list(range(SLOTS))
+        self.slots = [None] * self.options.slots
+        self.free = list(range(self.options.slots))
+        self.placement = list(placement or [])
+        self.aword = rows
+        self.arrivals = arrivals
+        self.not_before = not_before
+        self.clock = None
+        self.next_arrivals = next_arrivals
+        self.mt_ready = mt_ready
+        self.reported = []
+        self.holds = []
+        self.row_number = 0
+        self.ldpc_number = 0
+        self.vector_writes = 0
         self.peak_slots = 0
         self.rows = []
         self.received_isi = set()
@@ -497,10 +696,12 @@ class BlockSchedule:
         self.output_mode = None
         self.own_collect = 0
         self.next_taken = 0
+        self.next_ops = []
+        self.tail_begin = 0
         self.next_pace = self.options.beat_cycles
         for isi in range(self.params.k, self.params.kprime):
             self.add_row(rfc6330.lt_row(self.params, tables, isi), None, "padding", isi,
-                         cycles=self.build_cycles(isi))
+                         cycles=self.build_cycles(isi, padding=True))
         if self.options.ldpc == "peel":
             for bits in rfc6330.ldpc_rows(self.params):
                 self.add_row(bits, None, "ldpc", None, cycles=0)
@@ -509,24 +710,42 @@ class BlockSchedule:
         if not self.free:
             raise ScheduleError("no free symbol slot")
 
+        # one block holds at most 128 slots; the rest of the third pair is for the next block
+        used = self.options.slots - len(self.free)
+        if used >= self.options.block_slots:
+            raise ScheduleError("block holds %d slots" % used)
+
         # the pair with more free slots, so that both pairs can be read in one cycle
-        low = [s for s in self.free if s < 64]
-        high = [s for s in self.free if s >= 64]
         if self.options.slot_policy == "lowest":
             slot = min(self.free)
         else:
-            slot = min(low) if len(low) >= len(high) else min(high)
-        self.free.remove(slot)
-        self.slots[slot] = UNWRITTEN
-        self.peak_slots = max(self.peak_slots, SLOTS - len(self.free))
+            pairs = {}
+            for s in self.free:
+                pairs.setdefault(s // self.options.pair_slots, []).append(s)
+            pair = max(sorted(pairs), key=lambda p: len(pairs[p]))
+            slot = min(pairs[pair])
+        self.take_slot(slot)
         return slot
 
-    def build_cycles(self, isi):
+    def take_slot(self, slot):
+        self.free.remove(slot)
+        self.slots[slot] = UNWRITTEN
+        self.peak_slots = max(self.peak_slots, self.options.slots - len(self.free))
+
+    def build_cycles(self, isi, padding=False):
         """Cycles of the row builder for one row; a row kept from a block of the same K' is read from
         its A-word at address ISI."""
-        if self.options.row_cache == "warm" and isi < SLOTS:
+        if self.aword is not None:
+            kept = self.aword.row(isi, self.clock_now(padding))
+            return 1 if kept else self.options.build_cycles
+        if self.options.row_cache == "warm" and isi < ROW_NUMBERS:
             return 1
-        return TUPLE_CALLS
+        return self.options.build_cycles
+
+    def clock_now(self, padding):
+        if self.arrivals is None:
+            return None
+        return self.arrivals[0 if padding else self.received - 1]
 
     def spend(self, part, cycles):
         self.owner[part] += cycles
@@ -540,7 +759,20 @@ class BlockSchedule:
 
     def add_row(self, bits, slot, kind, isi, cycles=1):
         weight = bin(bits & ((1 << self.params.w) - 1)).count("1")
-        row = Row(bits, slot, kind, isi, weight, len(self.rows))
+
+        # received and padding rows count up from 0 in arrival order, LDPC rows down from 127
+        if self.options.numbering == "list":
+            number = len(self.rows)
+            self.row_number += kind != "ldpc"
+        elif kind == "ldpc":
+            number = ROW_NUMBERS - 1 - self.ldpc_number
+            self.ldpc_number += 1
+        else:
+            number = self.row_number
+            self.row_number += 1
+        if self.row_number + self.params.s > ROW_NUMBERS:
+            raise ScheduleError("row numbers of received and LDPC rows meet")
+        row = Row(bits, slot, kind, isi, weight, number)
         self.rows.append(row)
         self.counts["collect"]["ROW"] += 1
         self.spend("collect", cycles)
@@ -557,11 +789,18 @@ class BlockSchedule:
         self.received += 1
         if isi < params.k:
             self.received_isi.add(isi)
-        slot = self.allocate()
+        if self.placement:
+            slot = self.placement.pop(0)
+            self.take_slot(slot)
+        else:
+            slot = self.allocate()
         self.slots[slot] = symbol_int(data)
         self.counts["collect"]["INGRESS"] += 1
-        row = self.add_row(rfc6330.lt_row(params, self.tables, isi), slot, "received", isi,
-                           cycles=max(self.options.beat_cycles, self.build_cycles(isi)))
+        hold = self.options.hold(self.build_cycles(isi))
+        self.holds.append(hold)
+        if self.arrivals is not None:
+            self.clock = max(self.arrivals[self.received - 1] + hold, self.not_before or 0)
+        row = self.add_row(rfc6330.lt_row(params, self.tables, isi), slot, "received", isi, cycles=hold)
         if self.peeled is not None:
             return self.retry(row)
         if sum(1 for r in self.rows if r.kind != "ldpc") < params.kprime:
@@ -586,15 +825,17 @@ class BlockSchedule:
         peeled = []
         aside = []
 
-        # a row read in cycle t updates the counters at the end of t + 1, so picks see it from t + 2
+        # a row read in cycle t updates the counters at the end of t + 1, so picks see it from t + 2, or
+        # from t + 3 with the pick registered before the A-word address
+        turnaround = self.options.peel_turnaround
         pending = []
         cycle = 0
         while left or pending:
-            for row in [row for pick, row in pending if pick <= cycle - 2]:
+            for row in [row for pick, row in pending if pick <= cycle - turnaround]:
                 for other in each_bit(row.bits & active):
                     count[other] -= 1
                     holder[other] ^= row.order
-            pending = [(pick, row) for pick, row in pending if pick > cycle - 2]
+            pending = [(pick, row) for pick, row in pending if pick > cycle - turnaround]
             if not left:
                 cycle += 1
                 continue
@@ -620,6 +861,9 @@ class BlockSchedule:
                     row = max(left.values(), key=lambda r: r.order)
                 del left[row.order]
                 aside.append(row)
+
+                # the heaviest-row search over 128 weights takes stuck_cycles
+                cycle += self.options.stuck_cycles - 1
                 pending.append((cycle, row))
             cycle += 1
         cycles = cycle
@@ -644,11 +888,17 @@ class BlockSchedule:
             self.spend("collect", max(0, params.s - stored))
 
         # peel; the pull runs in the reverse order
+        # the engine reports BUSY through the peel and TAIL only once the inactive columns fit
+        if self.clock is not None and self.tail_attempts == 1:
+            self.own_collect = 0
+            self.busy = self.clock
+        self.tail_begin = self.busy
+        self.reported.append("BUSY")
         peeled, aside, cycles = self.peel()
         self.peeled = peeled
         program.count("peel", "PEEL", len(peeled))
         program.count("peel", "STUCK", len(aside))
-        self.spend("peel", cycles + 2)
+        self.spend("peel", cycles + self.options.peel_turnaround)
         solved = {column for _, column in peeled}
         self.inactive = [c for c in range(params.l) if c not in solved]
         self.inactive_index = {column: i for i, column in enumerate(self.inactive)}
@@ -660,9 +910,12 @@ class BlockSchedule:
         if len(self.inactive) > self.options.inactive_limit:
             self.peeled = None
             self.state = "COLLECT"
+            self.reported.append("COLLECT")
             for kind in ("PEEL", "STUCK"):
                 self.counts["peel"][kind] += program.counts["peel"][kind]
             return False
+
+        self.reported.append("TAIL")
 
         # bottom rows: LT rows set aside and the LDPC rows; each follows the last pull it needs
         bottom = list(aside)
@@ -711,6 +964,10 @@ class BlockSchedule:
     def reduce_chain(self, program, part, slot, sources):
         """LOAD or ZERO, one XOR per pulled column, STORE; returns the slot of the result."""
         if slot is not None and not sources:
+            # the symbol stays, but its vector is written, and that takes the pair's B-word bank
+            if self.options.vector_ops:
+                program.add(part, "VSTORE", program.chain(), write=slot)
+                self.vector_writes += 1
             return slot
         chain = program.chain()
         target = slot
@@ -773,7 +1030,9 @@ class BlockSchedule:
             slot = self.y_slot.get(j)
             kind = "HLAST" if j == width - 1 else ("HSTEP" if slot is not None else "HSTEPZ")
             op = program.add("hdpc", kind, "hdpc", read=slot, column=j)
-            if self.options.row_cache == "cold":
+            if self.mt_ready is not None:
+                op.earliest = self.mt_ready
+            elif self.options.row_cache == "cold" and self.options.mt == "kept":
                 op.earliest = self.tail_start + MT_CALLS * (j + 1)
         for h in range(params.h):
             slot = self.y_slot.get(width + h)
@@ -897,7 +1156,8 @@ class BlockSchedule:
         if mode == "best":
             mode = "lost" if len(lost) <= len(free) else "free"
         needed = {column for _, sources, _ in lost for column in sources}
-        spare = len(self.free) + sum(1 for c in self.y_slot if c not in needed)
+        room = min(len(self.free), self.options.block_slots - (self.options.slots - len(self.free)))
+        spare = room + sum(1 for c in self.y_slot if c not in needed)
         if mode == "free" and spare < len(free):
             mode = "direct"
         self.output_mode = mode
@@ -907,13 +1167,22 @@ class BlockSchedule:
         else:
             self.output_fold(program, solved, lost, final, elim, binary, mode == "lost")
 
-        # without kept rows the builder makes each lost row after the MT pairs
-        if self.options.row_cache == "cold":
-            built = {isi: self.tail_start + MT_CALLS * (params.kprime + params.s) + TUPLE_CALLS * (i + 1)
-                     for i, (isi, _, _) in enumerate(lost)}
-            for op in program.ops[first_output:]:
-                if op.chain in self.chain_isi:
-                    op.earliest = max(op.earliest, built[self.chain_isi[op.chain]])
+        # the builder makes each lost row that is not kept, after the MT pairs of a new K', and every
+        # other cycle when it also builds the rows of a next block bound in the tail
+        if self.aword is not None:
+            unkept = [isi for isi, _, _ in lost if not self.aword.kept(isi)]
+        elif self.options.row_cache == "cold":
+            unkept = [isi for isi, _, _ in lost]
+        else:
+            unkept = []
+        begin = self.tail_start
+        if self.options.row_cache == "cold" and self.options.mt == "kept":
+            begin += MT_CALLS * (params.kprime + params.s)
+        share = 2 if self.options.bind == "tail" else 1
+        built = {isi: begin + share * self.options.build_cycles * (i + 1) for i, isi in enumerate(unkept)}
+        for op in program.ops[first_output:]:
+            if self.chain_isi.get(op.chain) in built:
+                op.earliest = max(op.earliest, built[self.chain_isi[op.chain]])
         if self.options.overlap:
             self.add_next_block(program, final)
         self.run(program)
@@ -921,11 +1190,13 @@ class BlockSchedule:
         return True
 
     def add_next_block(self, program, ranked):
-        """Symbols of a next block of the same size, written into slots that this block no longer needs.
+        """Symbols of a next block, written into slots that this block does not hold or no longer needs.
 
-        They are taken once the core has full rank. Free slots go first, then pulled symbols that no output
-        reads, then the slots of the output in program order. A write waits for every earlier read of its
-        slot and for the end of the HDPC stream.
+        Free slots go first, then pulled symbols that no output reads, then the slots of the output in
+        program order, each from the pair that has given the next block fewer slots. A write waits for
+        every earlier read of its slot and for the end of the HDPC stream. With bind "rank" the next
+        block is taken once the core has full rank, with bind "tail" from the K'-th row, and its symbols
+        are written no earlier than they arrive.
         """
         rng = random.Random(len(program.ops))
         output = [op.read if op.read is not None else op.write for op in program.ops
@@ -936,28 +1207,60 @@ class BlockSchedule:
                 late.append(slot)
         early = [self.y_slot[c] for c in sorted(self.y_slot) if self.y_slot[c] not in late]
         early += [slot for _, slot in self.bottom if slot is not None and slot not in late and slot not in early]
-        candidates = sorted(self.free) + early + late
         last_hdpc = program.streams["hdpc"][-1] if program.streams["hdpc"] else None
-        previous = None
-        self.next_taken = min(self.received, len(candidates))
-        self.next_pace = self.options.beat_cycles
+        options = self.options
+
+        # arrival cycles: given by the workload, or paced from the K'-th row of this block
+        arrivals = self.next_arrivals
+        if arrivals is None:
+            count = self.received
+            if options.arrival is None:
+                arrivals = [None] * count
+            else:
+                hold = self.holds[-1] if self.holds else options.hold(1)
+                arrivals = [self.tail_begin - hold + options.arrival * (i + 1) for i in range(count)]
+        candidates = self.next_slots(sorted(self.free), early, late, len(arrivals))
+        self.next_taken = len(candidates)
+        self.next_pace = options.beat_cycles
+        self.next_ops = []
 
         # without kept rows every next row is built, after the builder has made this block's MT pairs and lost rows
         builder_free = 0
-        if self.options.row_cache == "cold":
-            self.next_pace = max(self.next_pace, TUPLE_CALLS)
+        if options.row_cache == "cold" and options.bind == "rank":
+            self.next_pace = max(self.next_pace, options.build_cycles)
             lost = self.params.k - len(self.received_isi)
-            builder_free = self.tail_start + MT_CALLS * (self.params.kprime + self.params.s) + TUPLE_CALLS * lost
-        for index in range(self.next_taken):
-            slot = candidates[index]
-            # the next block is taken only once this block's core has full rank
-            op = program.add("collect", "NEXT", "next", write=slot, factor=rng.getrandbits(512), gate=ranked)
-            op.earliest = builder_free
+            builder_free = self.tail_start + MT_CALLS * (self.params.kprime + self.params.s) + options.build_cycles * lost
+        previous = None
+        for slot, arrival in zip(candidates, arrivals):
+            gate = ranked if options.bind == "rank" else None
+            op = program.add("collect", "NEXT", "next", write=slot, factor=rng.getrandbits(512), gate=gate)
+            op.earliest = builder_free if arrival is None else max(builder_free, arrival)
+            op.arrival = arrival
             if slot not in self.free and last_hdpc is not None:
                 op.depends.append(last_hdpc)
-            if previous is not None:
+            if previous is not None and arrival is None:
                 op.pace = (previous, self.next_pace)
             previous = op
+            self.next_ops.append(op)
+
+    def next_slots(self, free, early, late, count):
+        """Slots for the next block in release order, balanced over the pairs."""
+        queues = {}
+        for rank, slots in enumerate((free, early, late)):
+            for slot in slots:
+                queues.setdefault(slot // self.options.pair_slots, []).append((rank, slot))
+        given = dict.fromkeys(queues, 0)
+        chosen = []
+        while len(chosen) < count and any(queues.values()):
+            ready = [pair for pair in queues if queues[pair]]
+            if self.options.slot_policy == "balance" and self.options.bind == "tail":
+                pair = min(ready, key=lambda p: (queues[p][0][0], given[p], p))
+            else:
+                pair = min(ready, key=lambda p: (queues[p][0][0], free.index(queues[p][0][1]) if queues[p][0][0] == 0
+                                                 else (early + late).index(queues[p][0][1])))
+            chosen.append(queues[pair].pop(0)[1])
+            given[pair] += 1
+        return chosen
 
     def bottom_parts(self, solved, vector):
         """Bottom-row weights (binary) and free-column weights of an inactive vector."""
@@ -1020,8 +1323,11 @@ class BlockSchedule:
                 program.add("output", "ZERO", chain)
             program.add("output", "EMIT", chain, isi=isi)
 
+    def has_room(self):
+        return self.free and self.options.slots - len(self.free) < self.options.block_slots
+
     def spare_slot(self, spare):
-        return self.allocate() if self.free else spare.pop(0)
+        return self.allocate() if self.has_room() else spare.pop(0)
 
     def output_fold(self, program, solved, lost, final, elim, binary, per_lost):
         """Folds Q times the bottom rows into hd, then MACH over hd for each lost symbol or for C_F."""
@@ -1038,7 +1344,8 @@ class BlockSchedule:
             t, g = self.bottom_parts(solved, vector)
             reads = [(self.y_slot[column], None) for column in sources]
             reads += [(self.bottom[b][1], binary) for b in each_bit(t) if self.bottom[b][1] is not None]
-            if len(reads) < 2 or len(self.free) + len(spare) <= len(free):
+            room = min(len(self.free), self.options.block_slots - (self.options.slots - len(self.free)))
+            if len(reads) < 2 or room + len(spare) <= len(free):
                 partial.append((isi, reads, g))
                 continue
             chain = program.chain()
@@ -1162,17 +1469,45 @@ class ScheduleResult:
         self.counts = block.counts
         self.owner = dict(block.owner)
         self.busy = block.busy
+        self.next_lag = 0
+        self.next_stall = 0
+        self.tail_length = None
+        self.hidden = 0
+        if status == "done":
+            self.tail_length = block.busy - block.tail_begin
         if block.options.overlap and status == "done":
-            # this block's own symbols came in during the previous tail, the next block's during this one
-            left = (block.received - block.next_taken) * block.next_pace
+            # this block's own symbols came in during the previous tail, the next block's during this one;
+            # the steady state takes the same count hidden, and each later symbol costs its hold
+            ops = block.next_ops
+            self.hidden = sum(1 for op in ops if op.issue < block.busy)
+            if block.options.arrival is None:
+                left = (block.received - self.hidden) * block.next_pace
+            else:
+                left = sum(block.holds[self.hidden:])
             self.busy = block.busy - block.own_collect + left
             self.owner["collect"] += left - block.own_collect
+
+            # a write later than the arrival of the second symbol after it fills the input buffer
+            arrivals = [op.arrival for op in ops]
+            for index, op in enumerate(ops):
+                if arrivals[index] is None:
+                    continue
+                self.next_lag = max(self.next_lag, op.issue - arrivals[index])
+                if index + 2 < len(ops) and op.issue > arrivals[index + 2]:
+                    self.next_stall += op.issue - arrivals[index + 2]
         self.tail_attempts = block.tail_attempts
         self.peak_slots = block.peak_slots
         self.inactive = len(block.inactive)
         self.bottom_rows = len(block.bottom)
         self.output_mode = block.output_mode
         self.program = getattr(block, "program", None)
+        self.reported = list(block.reported)
+        self.vector_writes = block.vector_writes
+        self.end = block.busy
+        self.tail_begin = block.tail_begin
+        self.next_slots = [op.write for op in block.next_ops]
+        hdpc = self.program.streams["hdpc"] if self.program is not None else []
+        self.walk_end = max([op.done for op in hdpc if op.done is not None], default=None)
 
 
 def decode_block(k, tables, arrivals, options=None):
@@ -1189,18 +1524,41 @@ def decode_block(k, tables, arrivals, options=None):
 # ---------------------------------------------------------------------------
 
 
-def measure(kprime, blocks, seed, loss, tables, options):
+def ordered(block, order, rng):
+    """Arrivals in source order (received sources, then repairs), random order, or repairs first."""
+    if order == "source":
+        return list(block.arrivals_limited(block.k - len(block.lost) + 64))
+    arrivals = list(block.arrivals_limited(block.k - len(block.lost) + 40))
+    if order == "random":
+        rng.shuffle(arrivals)
+        return arrivals
+    return [a for a in arrivals if a[0] >= block.k] + [a for a in arrivals if a[0] < block.k]
+
+
+def measure(kprime, blocks, seed, loss, tables, options, order="source"):
     """Decodes blocks at K = K' and checks every recovered symbol; returns sums over the blocks."""
     rng = random.Random("%d-%d" % (seed, kprime))
+    order_rng = random.Random("%d-%d-order" % (seed, kprime))
     total = {"owner": dict.fromkeys(PARTS, 0), "counts": {part: dict.fromkeys(KINDS, 0) for part in PARTS},
              "received": 0, "busy": 0, "inactive": 0, "bottom": 0, "attempts": 0, "peak": 0, "lost": 0,
-             "modes": {}}
+             "modes": {}, "stall": 0, "lag": 0, "vector": 0, "hidden": 0, "tail": 0, "worst": 0.0}
     for _ in range(blocks):
         block = LossyBlock(rng, kprime, tables, loss)
-        result = decode_block(kprime, tables, block.arrivals(), options)
+        arrivals = list(ordered(block, order, order_rng))
+        result = decode_block(kprime, tables, arrivals, options)
         assert result.status == "done"
-        assert sorted(result.recovered) == block.lost
-        for esi in block.lost:
+
+        # in another order the block may complete before every received source is in
+        received = {esi for esi, _ in arrivals[:result.used]}
+        lost = [esi for esi in range(kprime) if esi not in received]
+        assert sorted(result.recovered) == lost
+        total["stall"] += result.next_stall
+        total["lag"] = max(total["lag"], result.next_lag)
+        total["vector"] += result.vector_writes
+        total["hidden"] += result.hidden
+        total["tail"] += result.tail_length or 0
+        total["worst"] = max(total["worst"], result.busy / result.used)
+        for esi in lost:
             assert result.recovered[esi] == block.source[esi], "recovered symbol differs from the source"
         for part in PARTS:
             total["owner"][part] += result.owner[part]
@@ -1212,18 +1570,24 @@ def measure(kprime, blocks, seed, loss, tables, options):
         total["bottom"] += result.bottom_rows
         total["attempts"] += result.tail_attempts
         total["peak"] = max(total["peak"], result.peak_slots)
-        total["lost"] += len(block.lost)
+        total["lost"] += len(lost)
         total["modes"][result.output_mode] = total["modes"].get(result.output_mode, 0) + 1
     assert sum(total["owner"].values()) == total["busy"]
     return total
 
 
-def report(kprime_list, blocks, seed, loss, lanes_list, output):
+def report(kprime_list, blocks, seed, loss, lanes_list, output, revised_schedule=False, order="source"):
     tables = rfc6330.make_tables()
-    print("whole-block schedule, loss %.2f, %d blocks per K', seed %d, output %s"
-          % (loss, blocks, seed, output))
+
+    def make(lanes, **changes):
+        if revised_schedule:
+            return revised(lanes=lanes, output=output, **changes)
+        return Options(lanes=lanes, output=output, **changes)
+
+    print("%s schedule, loss %.2f, %d blocks per K', seed %d, output %s, order %s"
+          % ("revised whole-block" if revised_schedule else "whole-block", loss, blocks, seed, output, order))
     for kprime in kprime_list:
-        results = {lanes: measure(kprime, blocks, seed, loss, tables, Options(lanes=lanes, output=output))
+        results = {lanes: measure(kprime, blocks, seed, loss, tables, make(lanes), order)
                    for lanes in lanes_list}
         first = results[lanes_list[0]]
         print()
@@ -1232,6 +1596,11 @@ def report(kprime_list, blocks, seed, loss, lanes_list, output):
               % (kprime, first["received"] / blocks, first["lost"] / blocks, first["inactive"] / blocks,
                  first["bottom"] / blocks, first["attempts"] / blocks, first["peak"],
                  ", ".join("%s %d" % item for item in sorted(first["modes"].items()))))
+        if revised_schedule:
+            print("  tail %.1f cycles from the K'-th row, next-block symbols written in it %.1f, vector writes %.1f, "
+                  "latest next-block write %d cycles after its arrival, ingress waits %d cycles"
+                  % (first["tail"] / blocks, first["hidden"] / blocks, first["vector"] / blocks, first["lag"],
+                     first["stall"]))
         kinds = [kind for kind in KINDS if any(first["counts"][part][kind] for part in PARTS)]
         print("  %-8s" % "part" + "".join("%7s" % kind[:6] for kind in kinds)
               + "".join("  cyc/L%-3d" % lanes for lanes in lanes_list))
@@ -1243,17 +1612,39 @@ def report(kprime_list, blocks, seed, loss, lanes_list, output):
                 line += "  %8.1f" % (sum(results[lanes]["owner"][p] for p in parts) / blocks)
             print(line)
         print("  cycles per received symbol:" + "".join(
-            "  LANES %d: %.2f" % (lanes, results[lanes]["busy"] / results[lanes]["received"]) for lanes in lanes_list))
+            "  LANES %d: %.2f" % (lanes, results[lanes]["busy"] / results[lanes]["received"]) for lanes in lanes_list)
+            + "  (worst block %.2f)" % first["worst"])
 
-        # the same blocks without the next block in the tail, and with every row built
-        for name, options in (("next block after the tail", dict(overlap=False)),
-                              ("rows built, next block in the tail", dict(row_cache="cold")),
-                              ("rows built, next block after the tail", dict(row_cache="cold", overlap=False))):
+        # the same blocks with one thing changed
+        if revised_schedule:
+            variants = (("rows built (new K')", dict(row_cache="cold")),
+                        ("rows built in six cycles", dict(row_cache="cold", build_cycles=TUPLE_CALLS)),
+                        ("one Gauss-Jordan row and one fold step a cycle", dict(gj_rate=1, fold_rate=1)),
+                        ("peel pick in one cycle", dict(peel_turnaround=2, stuck_cycles=1)))
+        else:
+            variants = (("next block after the tail", dict(overlap=False)),
+                        ("rows built, next block in the tail", dict(row_cache="cold")),
+                        ("rows built, next block after the tail", dict(row_cache="cold", overlap=False)))
+        for name, changes in variants:
             line = "  %s:" % name
             for lanes in lanes_list:
-                total = measure(kprime, blocks, seed, loss, tables, Options(lanes=lanes, output=output, **options))
+                total = measure(kprime, blocks, seed, loss, tables, make(lanes, **changes), order)
                 line += "  LANES %d: %.2f" % (lanes, total["busy"] / total["received"])
             print(line)
+
+
+def budget_table(blocks, seed, loss, lanes=32, order="source"):
+    """Cycles per received symbol of the revised schedule at every K', rows kept and rows built."""
+    tables = rfc6330.make_tables()
+    print("revised whole-block schedule at every K', loss %.2f, %d blocks, seed %d, LANES %d, order %s"
+          % (loss, blocks, seed, lanes, order))
+    print("  %4s %9s %9s %9s %9s" % ("K'", "kept", "built", "tail", "worst"))
+    for kprime in rfc6330.KPRIME_VALUES:
+        kept = measure(kprime, blocks, seed, loss, tables, revised(lanes=lanes), order)
+        built = measure(kprime, blocks, seed, loss, tables, revised(lanes=lanes, row_cache="cold"), order)
+        print("  %4d %9.2f %9.2f %9.1f %9.2f" % (kprime, kept["busy"] / kept["received"],
+                                                built["busy"] / built["received"], kept["tail"] / blocks,
+                                                kept["worst"]))
 
 
 def main():
@@ -1264,8 +1655,14 @@ def main():
     parser.add_argument("--kprime", type=int, nargs="+", default=[42, 101])
     parser.add_argument("--lanes", type=int, nargs="+", default=[32, 40])
     parser.add_argument("--output", choices=("best", "direct", "lost", "free"), default="best")
+    parser.add_argument("--order", choices=("source", "random", "repair"), default="source")
+    parser.add_argument("--revised", action="store_true", help="the schedule after the review")
+    parser.add_argument("--every-kprime", action="store_true", help="revised schedule at all 23 K' values")
     args = parser.parse_args()
-    report(args.kprime, args.blocks, args.seed, args.loss, args.lanes, args.output)
+    if args.every_kprime:
+        budget_table(args.blocks, args.seed, args.loss, args.lanes[0], args.order)
+        return
+    report(args.kprime, args.blocks, args.seed, args.loss, args.lanes, args.output, args.revised, args.order)
 
 
 if __name__ == "__main__":

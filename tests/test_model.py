@@ -435,3 +435,185 @@ def test_schedule_cli():
     output = subprocess.run([sys.executable, "-m", "model.schedule", "--blocks", "1", "--kprime", "10"],
                             cwd=ROOT, check=True, capture_output=True, text=True).stdout
     assert "cycles per received symbol" in output
+
+
+# ---------------------------------------------------------------------------
+# Whole-block schedule after the review
+# ---------------------------------------------------------------------------
+
+
+from model import workload_budget  # noqa: E402
+
+
+def revised_decode(block, arrivals=None, **changes):
+    options = schedule.revised(**changes)
+    return schedule.decode_block(block.k, TABLES, arrivals or block.arrivals(), options)
+
+
+def test_revised_next_block_written_at_arrival():
+    rng = random.Random(140)
+    block = LossyBlock(rng, 101, TABLES)
+    result = revised_decode(block)
+    assert result.status == "done"
+    assert mismatches(result, block.source, block.lost) == []
+    ops = [op for op in result.program.ops if op.kind == "NEXT"]
+    assert len(ops) == result.used
+    assert all(op.issue >= op.arrival for op in ops)
+
+    # symbols that arrive after the tail cost their hold, so the block cannot hide its whole collection
+    assert result.hidden < result.used
+    assert result.busy > result.tail_length
+
+
+def test_revised_third_pair_keeps_ingress_moving():
+    rng = random.Random(141)
+    block = LossyBlock(rng, 101, TABLES)
+    wide = revised_decode(block)
+    narrow = revised_decode(block, slots=schedule.SLOTS)
+    assert wide.next_stall == 0 and wide.next_lag <= 2 * schedule.ARRIVAL_CYCLES
+    assert narrow.next_stall > 0
+    assert mismatches(narrow, block.source, block.lost) == []
+
+
+def test_revised_block_never_holds_more_than_128_slots():
+    rng = random.Random(142)
+    for k in (42, 101):
+        block = LossyBlock(rng, k, TABLES, loss=0.2)
+        result = revised_decode(block)
+        assert result.peak_slots <= schedule.BLOCK_SLOTS
+        assert mismatches(result, block.source, block.lost) == []
+
+
+@pytest.mark.parametrize("order", ("random", "repair"))
+def test_revised_orders_recover_source(order):
+    rng = random.Random(143)
+    order_rng = random.Random(144)
+    for k in (10, 42, 101):
+        block = LossyBlock(rng, k, TABLES, loss=0.2)
+        arrivals = list(schedule.ordered(block, order, order_rng))
+        result = revised_decode(block, arrivals=arrivals)
+        assert result.status == "done"
+
+        # the block completes before every source is in, so the sources not yet received are recovered
+        received = {esi for esi, _ in arrivals[:result.used]}
+        assert sorted(result.recovered) == [esi for esi in range(k) if esi not in received]
+        assert all(result.recovered[esi] == block.source[esi] for esi in result.recovered)
+
+
+def test_revised_row_numbers_apart_from_isi():
+    # repairs up to ISI 127 and beyond arrive, so fixed LDPC numbers 111 to 127 would meet an ISI
+    rng = random.Random(145)
+    block = LossyBlock(rng, 101, TABLES, loss=0.3)
+    arrivals = list(schedule.ordered(block, "repair", random.Random(146)))
+    options = schedule.revised()
+    decoder = schedule.BlockSchedule(block.k, TABLES, options, rows=schedule.RowStore().open(101))
+    for esi, data in arrivals:
+        if decoder.accept(esi, data):
+            break
+    result = schedule.ScheduleResult(decoder, "done")
+    received = {esi for esi, _ in arrivals[:result.used]}
+    assert sorted(result.recovered) == [esi for esi in range(101) if esi not in received]
+    assert all(result.recovered[esi] == block.source[esi] for esi in result.recovered)
+    numbers = [row.order for row in decoder.rows]
+    assert len(set(numbers)) == len(numbers) and max(numbers) == schedule.ROW_NUMBERS - 1
+    assert max(row.isi for row in decoder.rows if row.isi is not None) >= schedule.ROW_NUMBERS
+    assert decoder.aword.store.moved > 0
+
+
+def test_revised_rows_of_another_kprime_use_the_other_half():
+    draft = schedule.RowStore(halves=1, policy="isi")
+    current = draft.open(101)
+    for isi in range(90):
+        current.row(isi)
+    following = draft.open(18)
+    with pytest.raises(schedule.ScheduleError):
+        following.row(5)
+
+    store = schedule.RowStore()
+    current = store.open(101)
+    for isi in range(90):
+        current.row(isi)
+    following = store.open(18)
+    for isi in range(18):
+        following.row(isi)
+    assert following.half != current.half
+    assert all(current.kept(isi) for isi in range(90))
+
+
+def test_revised_table_write_cancels_rows_in_construction():
+    store = schedule.RowStore()
+    first = store.open(42)
+    first.row(3, cycle=100)
+    store.write_tables(102)
+    first.row(4, cycle=110)
+    first.close()
+    second = store.open(42)
+    assert not second.kept(3)
+    assert second.kept(4)
+
+
+def test_revised_next_block_slots_balanced():
+    rng = random.Random(147)
+    block = LossyBlock(rng, 42, TABLES)
+    result = revised_decode(block)
+    # the draft gave 35 of 42 to one pair; no pair may take more than half
+    pairs = [slot >> 6 for slot in result.next_slots]
+    counts = [pairs.count(pair) for pair in range(schedule.REVISED_SLOTS // 64)]
+    assert len(pairs) == 42 and max(counts) <= 21
+
+
+def test_revised_peel_pick_pipelined():
+    rng = random.Random(148)
+    block = LossyBlock(rng, 101, TABLES)
+    fast = revised_decode(block, peel_turnaround=2, stuck_cycles=1)
+    slow = revised_decode(block)
+    assert slow.owner["peel"] > fast.owner["peel"]
+    assert mismatches(slow, block.source, block.lost) == []
+
+
+def test_revised_reports_busy_until_columns_fit():
+    rng = random.Random(5)
+    block = LossyBlock(rng, 42, TABLES)
+    result = revised_decode(block, inactive_limit=14)
+    assert result.reported[:2] == ["BUSY", "COLLECT"]
+    assert result.reported[-2:] == ["BUSY", "TAIL"] and result.reported.count("TAIL") == 1
+    assert mismatches(result, block.source, block.lost) == []
+
+
+def test_revised_pair_takes_one_access_a_cycle():
+    rng = random.Random(149)
+    block = LossyBlock(rng, 101, TABLES)
+    result = revised_decode(block)
+    assert result.vector_writes > 0
+    used = []
+    for op in result.program.ops:
+        if op.read is not None:
+            used.append((op.read >> 6, op.issue))
+        if op.kind in ("STORE", "VSTORE"):
+            used.append((op.write >> 6, op.issue + 1))
+        if op.kind == "NEXT":
+            used.append((op.write >> 6, op.issue))
+    assert len(used) == len(set(used))
+
+
+def test_workload_meets_goals():
+    symbols, expected = workload_budget.read_scenario("sustained")
+    result = workload_budget.simulate(symbols, expected, TABLES, schedule.revised())
+    assert [len(chain) for chain in result["chains"]] == [4] * 6
+    assert result["stall"] == 0
+    assert result["ingress_cycles_per_symbol"] <= 2.0
+    assert result["engine_cycles_per_symbol"] <= 12.0
+
+
+def test_workload_cold_rows_in_six_cycles_miss():
+    symbols, expected = workload_budget.read_scenario("sustained")
+    result = workload_budget.simulate(symbols, expected, TABLES, schedule.revised(build_cycles=schedule.TUPLE_CALLS))
+    assert result["engine_cycles_per_symbol"] > 12.0
+
+
+def test_revised_budget_at_kprime_101_and_small_kprime():
+    # the decision figure at K' = 101, and the known miss of a small block on its own
+    large = schedule.measure(101, 3, 7, 0.10, TABLES, schedule.revised())
+    small = schedule.measure(10, 3, 7, 0.10, TABLES, schedule.revised())
+    assert large["busy"] / large["received"] <= 12.0
+    assert small["busy"] / small["received"] > 12.0
