@@ -12,7 +12,10 @@ second reading of the plan, and the Fraser-RQD specification and Decode
 algorithm and cycle budget carry their fixes. Rows T1 to T3 came from a
 reading of the built engine against its throughput goals, and rows T4 to
 T17 from an independent review of the whole-block decode schedule, before
-any RTL of it was written.
+any RTL of it was written. The fixes of T4 to T17 are those of the revised
+schedule, which is not adopted: it needs more SRAMs and cells than the
+requirements and the specification allow (T13), so its tests are model
+tests and the bench runs named stay to be run on its RTL.
 
 Bench runs are named by their test argument (``+test=NAME``). The model
 command runs the decoder's reference model from the repository root. The
@@ -249,3 +252,186 @@ The findings are listed in the following table.
        stay as a run of their own. Both sign-off goals are taken from the
        staggered run.
      - bench run test=workload (staggered) and test=waves
+   * - T4
+     - The budget hides the whole collection of a block in the previous
+       tail, but the next block is taken only from full rank (798.4 cycles
+       after the K'-th row at K' = 101, tail end 1,042.1). At one symbol
+       per 12 cycles only about 20 of the next 101 symbols land in that
+       window, which gives 11.92 to 12.71 at K' = 101 and 13.37 at K' = 42.
+     - high
+     - The next block is bound from the K'-th row (T5) and its symbols are
+       written as they arrive, 12 cycles apart. Each symbol that arrives
+       after the tail is counted at its beats or its row build plus one
+       cycle of counter update. The model gives 10.32 at K' = 101 and
+       11.19 at K' = 42 (50 blocks), 19 symbols of a K' = 101 block late.
+     - model test ``test_revised_next_block_written_at_arrival``, and bench
+       run test=workload (FIGURE engine_cycles_per_symbol)
+   * - T5
+     - In the workload the first symbol of a flow's next block waits at the
+       head of the in-order ingress until its engine reaches full rank. A
+       count of the sustained dispatch gives 8.57 ingress cycles per symbol
+       and 14.39 to 15.10 engine cycles per symbol.
+     - high
+     - The engine holds two blocks and is open from the K'-th row of the
+       current one. A third symbol bank pair (two 64x256 macros and a
+       128x64 vector bank, 192 slots, at most 128 for one block) gives the
+       next block 64 slots at once, and a write whose pair is taken moves
+       to a free slot of an idle pair. The model of the sustained scenario
+       gives 2.00 ingress and 11.94 engine cycles per symbol, with no
+       ingress wait. From 20% loss the buffer can fill and the ingress
+       waits (224 cycles in 10 blocks at 20%).
+     - model tests ``test_revised_third_pair_keeps_ingress_moving`` and
+       ``test_workload_meets_goals`` (``python3 -m model.workload_budget``),
+       and bench run test=workload (FIGURE ingress_cycles_per_symbol)
+   * - T6
+     - Kept rows help only when the engine's previous block had the same
+       K'. In the workload 16 of the 24 blocks build their rows, at six
+       Rand calls a row, and such blocks cost 13.87 at K' = 101 up to 21.32
+       at K' = 18.
+     - high
+     - The tables move into four 128x64 macros, two neighbouring words a
+       read, so the six Rand calls of a tuple take four cycles. The MT
+       pairs of a new K' are made in the builder's free cycles during the
+       collection, and lost rows at the start of the tail. The A-words keep
+       the rows of two K'. Rows built cost 10.70 at K' = 101 and 14.31 at
+       K' = 18, and the workload, with rows built as they fall, 11.94
+       (12.61 with six-cycle builds).
+     - model test ``test_workload_cold_rows_in_six_cycles_miss`` and the
+       workload model, and bench run test=workload
+   * - T7
+     - With every condition met, the model misses 12 at every K' from 10 to
+       36 (21.25 at K' = 10, 15.48 at 20, 13.25 at 32). In random order or
+       with the repair symbols first a block completes before all received
+       sources are in (11.47 and 14.49 at K' = 101).
+     - medium
+     - Two Gauss-Jordan row operations and two fold steps a cycle. The
+       budget is given at all 23 K' values: 17.99 at K' = 10, 13.38 at 20,
+       12.48 at 26, 12.20 at 32 and 11.57 at 36, and 10.1 to 11.2 from
+       K' = 42 up. Blocks of K' = 32 or less stay over 12 on their own,
+       because the fixed part of their tail is larger than 12 cycles for
+       each of their few symbols. Random order gives 12.96 and repairs
+       first 13.61, with more sources lost. The goal is the workload's.
+     - model command ``python3 -m model.schedule --every-kprime``, model
+       test ``test_revised_orders_recover_source``, and a random-order case
+       in tests/cases (not yet written)
+   * - T8
+     - The next block's symbols take released slots in release order, so
+       at K' = 42 it gets 35 of its 42 slots in pair 0 and decodes at 12.44
+       against 11.68 with balanced slots.
+     - medium
+     - Each next-block symbol takes a free slot in the pair that has given
+       the next block the fewest (14, 14 and 14 at K' = 42). The workload
+       model decodes every block in the slots that its predecessor gave it.
+     - model test ``test_revised_next_block_slots_balanced`` and the
+       workload model
+   * - T9
+     - Every row number from 0 to 127 is an ISI that a K' = 101 block can
+       receive, so fixed LDPC numbers meet the repairs at 20% loss, and a
+       repair of ISI 128 or more arriving first has no free A-word it can
+       be sure of.
+     - high
+     - Rows are numbered in arrival order, received and padding rows up
+       from 0 and LDPC rows down from 127, with a row-to-A-word table of
+       128 entries of 8 bits. A row of ISI 128 or more, or one whose
+       address is taken, is built into the highest free address. The model
+       numbers rows so and keeps the A-words.
+     - model test ``test_revised_row_numbers_apart_from_isi`` (30% loss,
+       repairs first, 13 rows moved)
+   * - T10
+     - A next block of another K' writes its rows into A-words that the
+       current block still reads for its lost rows, so a lost symbol can be
+       formed from the wrong row.
+     - high
+     - The A-words hold two 128-bit halves, each the rows of one K'. A next
+       block of another K' uses the half that the current block does not
+       use, and the model raises an error on any write of an A-word that
+       the other bound block holds.
+     - model test ``test_revised_rows_of_another_kprime_use_the_other_half``
+       (the draft's single half raises), and bench run test=workload at 20%
+       loss
+   * - T11
+     - The dispatcher rules and ``din_state`` assume one block an engine.
+       A block bound in a tail has its symbols dropped as late under rule
+       3, or an abort that names no block loses the block in progress, and
+       rule 2's input no longer always drains.
+     - high
+     - The ports and rules of a two-block engine are written into
+       Fraser-RQD ports and registers, sections 3.3 to 3.6, 8.1 to 8.3 and
+       9, and the specification, section 4.2, as listed in Decode algorithm
+       and cycle budget: whole-block schedule, section 4 (``din_open``,
+       ``din_next_state``, ``din_abort_next``, per-block BUSY and time-out,
+       binding to an open engine). Before RTL.
+     - bench runs test=seven, test=late, test=short and
+       test=backpressure, each with a block bound in a tail
+   * - T12
+     - A table word written during a row's six Rand calls clears the valid
+       flags, then the row is written and marked valid, mixing old and new
+       words for every later block of that K'. The MT pairs have the same
+       race.
+     - medium
+     - A table write sets a generation bit. A row or MT pair under
+       construction carries the generation at which it started and is not
+       marked valid if it has changed.
+     - model test ``test_revised_table_write_cancels_rows_in_construction``,
+       and bench run test=tableload with a write during a row build
+       followed by a block of the same K'
+   * - T13
+     - The added cells give about 147,500 routed cells against 136,000 and
+       about 64,100 um2 against the outline goal of 47,600 um2, and the top
+       grows to about 447,000 um2 against 377,200.
+     - high
+     - None within the goals. The revision adds three macros and about
+       18,000 cells: about 170,000 routed cells, 42,300 um2 of cells and
+       macros, and at 52% starting utilization a partition of 353.6 x
+       237.2 um and a top die of 0.574 mm2 (estimates). The HDPC-row
+       elimination by columns saves about 12,500 cells but takes the
+       workload to 13.36. The goals stay pending.
+     - synthesis of the engine with the schedule's registers, checked
+       against cells and die_area_um2, and the CI floorplan check
+   * - T14
+     - The peel's pick (find-first over 113 counters, 113:1 select, in-flight
+       compare, second pick) and the heaviest-row search are one cycle each,
+       with no path estimate. One more cycle of turnaround gives 10.71 at
+       K' = 101 and 12.17 at K' = 42.
+     - medium
+     - The pick is registered before the A-word address (about 26 gate
+       levels, about 650 ps, estimate), so a pick sees a row's update three
+       cycles after its read, and the heaviest-row search takes two cycles.
+       The model counts both: 10.32 at K' = 101, 11.19 at K' = 42, 11.94 in
+       the workload (11.43 with a one-cycle pick).
+     - model test ``test_revised_peel_pick_pipelined``, and synthesis and
+       timing of the peel pick on the first placed partition
+   * - T15
+     - The requirements describe a reducer that reduces each row as it
+       arrives against 128 stored pivot rows, so a block completes a few
+       symbols after its last. The draft stores no pivot rows, starts work
+       at the K'-th row and completes 1,042 cycles later.
+     - medium
+     - Stated as a change of architecture in the Fraser-RQD specification,
+       sections 1.2 and 3.1: rows are counted as they arrive and solved
+       from the K'-th row, and a K' = 101 block completes about 985 cycles
+       (82 symbol periods of its flow) after its K'-th row, because the
+       online elimination needs 29.6 cycles a symbol. It needs the review
+       of an architecture change.
+     - review of the Fraser-RQD specification, sections 1.2, 3.1 and 6.3
+   * - T16
+     - At K' = 101 and 30% loss a peel can leave 33 inactive columns. The
+       engine then enters TAIL, peels and returns to COLLECT while rule 3
+       drops its own symbols as late.
+     - low
+     - The engine reports BUSY through the peel and TAIL only after the
+       32-column check. It stays open for the next block and takes the
+       symbols of both bound blocks by tag, so no symbol of the returning
+       block is dropped. K' = 101 at 30% loss: 12.77.
+     - model test ``test_revised_reports_busy_until_columns_fit``, and
+       bench run test=short with a block of 33 inactive columns
+   * - T17
+     - A pulled row with a received symbol and no solved column has no
+       symbol operation, but its vector must still be written, 13.8 rows a
+       block at K' = 101, and that write meets the paired vector read of
+       any access to its pair.
+     - low
+     - The vector write is an operation of its own (VSTORE) that takes its
+       pair in the cycle after issue like a STORE, 14.2 a block at
+       K' = 101, counted in the model's figures.
+     - model test ``test_revised_pair_takes_one_access_a_cycle``
