@@ -161,7 +161,7 @@ $(ENGINE_GRT_ODB): $(ENGINE_CTS_ODB) flow/scripts/grt_setup.tcl flow/scripts/grt
 	$(ENGINE_ROUTE_FLOW) clean_route
 	$(ENGINE_ROUTE_FLOW) do-5_1_grt
 
-$(ENGINE_ROUTE_ODB): $(ENGINE_GRT_ODB) tools/route_repair.tcl
+$(ENGINE_ROUTE_ODB): $(ENGINE_GRT_ODB) tools/route_repair.tcl flow/scripts/route_eco.tcl
 	$(ENGINE_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The flow's final step writes the DEF and netlist before it extracts, and
