@@ -8,3 +8,6 @@ set margins [stage_margin route]
 
 repair_routed_timing -setup_margin [dict get $margins setup] -hold_margin [dict get $margins hold] \
     -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# Nets left in violation are routed again.
+source flow/scripts/route_eco.tcl
