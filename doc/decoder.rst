@@ -519,6 +519,19 @@ sequencer to issue two operations a cycle. It reads one pivot word for every ope
 bank read a cycle the third row of the table is the figure it can reach. Even the bound of the last row
 stays above 23 cycles per symbol, so none of these changes brings the budget within reach.
 
+7.2 Whole-block schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A schedule that differs in kind was modelled and reviewed: the inactivation decoding of RFC 6330,
+Section 5.4.2, over the buffered rows of the block, with the next block collected during the tail
+(Decode algorithm and cycle budget: whole-block schedule, draft). It reaches 10.32 cycles per received
+symbol at K' = 101 and 10% loss, and 11.94 engine and 2.00 ingress cycles per symbol in the testbench's
+sustained workload, but only with a third symbol bank pair (90 SRAMs in the cluster against the
+requirements' 72) and about 170,000 cells against the specification's limit of 136,000. With 72 SRAMs
+the best variant gives 12.35 and 2.09, still with the added cells, and both replace the requirements'
+engine that reduces each row as it arrives. Neither is built, so the engine keeps the algorithm of this
+document and the throughput goals stay open (Fraser-RQD design review, rows T1 to T17).
+
 8 Special cases
 ---------------
 
