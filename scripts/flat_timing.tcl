@@ -59,8 +59,9 @@ read_parasitics
 # register takes its scan input. In the flat netlist those pins are
 # hierarchical, where an exception ends no path, so the same exception goes
 # on the leaf inputs that they feed.
-if {$::env(SIGNOFF_MODE) eq "func"} {
-    set links [get_pins -quiet {u_engine_*/scan_in[*]}]
+# A session of the partition alone has no such pins.
+set links [get_pins -quiet {u_engine_*/scan_in[*]}]
+if {$::env(SIGNOFF_MODE) eq "func" && [llength $links] > 0} {
     set leaves [get_fanout -from $links -endpoints_only -flat]
     puts "scan link leaf inputs false-pathed for setup: [llength $leaves] behind [llength $links] partition pins"
     if {[llength $leaves] == 0} {
