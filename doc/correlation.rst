@@ -17,8 +17,9 @@ within 30 ps of sign-off on average.
 1  Runs
 ------------------------------------------------------------------------------
 
-Every figure below names one of the runs in the following table. All date
-from 20 December 2026 (UTC).
+Every figure below names one of the runs in the following table. P to DP
+date from 20 December 2026, and P5 to TS5 from the night of 20 to 21
+December (UTC).
 
 ======= ======================================================================
 Run     Content
@@ -46,6 +47,22 @@ LP      unit-value probes of the estimate on P's ``6_final.odb``, one layer
         at a time, 22:18 to 22:19, and the same on T's at 22:21 (LT)
 DP      timing sessions of P's ``6_final.odb`` in the layout tool, with the
         estimate and with the sign-off SPEF of PS, 22:18 and 22:28
+P5      routed partition ``rqd_engine``, engine route 5 ECO of the table of
+        runs: floorplan to global route of 23:17 to 23:19, detailed route
+        repaired by the route ECO and ``6_final.odb`` of 00:11, made with
+        the fitted set-up
+PS5     whole sign-off run of P5, from 00:40 (setup WNS +41.9 ps at SS,
+        hold WNS +10.2 ps at FF)
+T5      routed top ``fraser_rqd``, top route 5 of the table of runs:
+        floorplan of 00:14 to ``6_final.odb`` of 00:18, with P5's abstract
+        and views of 00:12, made with the fitted set-up
+TS5     whole sign-off run of T5, from 00:40 (setup WNS +43.9 ps at SS,
+        hold WNS +13.1 ps at FF)
+XP5     layer RC check on P5 (``make check-rc-correlation``), 01:14
+GP5     global-route correlation check on P5 against PS5
+        (``make check-grt-correlation``), 01:15
+SM      stage margin check on P5 and T5 (``make check-stage-margins``),
+        01:16, run before PS5 and TS5 had written their reports
 ======= ======================================================================
 
 XP and XT extract with the kit's rules (``rcx_patterns.rules``) and the
@@ -149,6 +166,34 @@ V4        11.80 ohm 12.24 ohm 8.9%
 Until 22:23 the check's extraction set no via resistance, and OpenRCX then
 took each via as about 1 ohm. The layer figures are the same either way.
 
+2.5  Partition made with the fitted set-up
+==========================================
+
+P5 is the first partition routed with the fitted set-up. The following
+table gives the set-up's values against OpenRCX in P5 (XP5), in the form of
+section 2.2. The fit explains 0.961 of the variance of C and 1.000 of R
+(85,884 nets, 780.5 mm of wire).
+
+======= ===== ========= ========= ======== ========= =====================
+Layer   Share Quantity  OpenRCX   Set-up   Error     Verdict
+======= ===== ========= ========= ======== ========= =====================
+M2      16.4% R         29.740    29.727   -0.0%     within 5%
+M2            C         0.1060    0.1312   +23.8%    fails
+M3      28.1% R         31.294    31.276   -0.1%     within 5%
+M3            C         0.1727    0.1746   +1.1%     within 5%
+M4      27.3% R         18.031    18.034   +0.0%     within 5%
+M4            C         0.1931    0.1906   -1.3%     within 5%
+M5      28.2% R         18.987    18.992   +0.0%     within 5%
+M5            C         0.1664    0.1685   +1.3%     within 5%
+======= ===== ========= ========= ======== ========= =====================
+
+Every layer but one is within the specification's 5%. The capacitance of M2,
+which XP found at 0.1311 fF/um in P, is 0.1060 fF/um in P5, 19% lower on a
+later layout of the partition with its own synthesis and placement. One
+factor for M2 therefore does not hold from one layout to the next, and the
+set-up's M2 capacitance is 23.8% above extraction in P5. The via resistances
+are those of section 2.4 within 0.1 ohm.
+
 
 ------------------------------------------------------------------------------
 3  Global route against sign-off
@@ -176,11 +221,24 @@ T     factors               +35.9 ps  +63.8 ps  +28.1   30.5 ps   -32.8 to +212.
 T     factors, length 1.139 +46.1 ps  +63.8 ps  +1.7    13.1 ps   -88.3 to +125.1     2
 ===== ===================== ========= ========= ======= ========= =================== ========
 
-The P rows come from GP, the Q rows from GQ and the T rows from GT. With
-the new set-up both levels are inside the 30 ps. Q was not used in any fit,
-so its rows test the set-up on a second layout of the partition. Before, global route was pessimistic on every
-one of the partition's 1,000 endpoints. The figure of 41.1 ps that the
-check gave before left out four output ports, which it now reads.
+The P rows come from GP, the Q rows from GQ and the T rows from GT. With the
+new set-up both levels are inside the 30 ps. Q was not used in any fit, so
+its rows test the set-up on a second layout of the partition. Before, global
+route was pessimistic on every one of the partition's 1,000 endpoints. The
+figure of 41.1 ps that the check gave before left out four output ports,
+which it now reads.
+
+On P5, routed with the fitted set-up, GP5 gives a global route WNS of
+-18.6 ps against +41.9 ps at sign-off (PS5). Over the 1,000 worst endpoints
+the difference is +18.2 ps on average and 27.3 ps in magnitude, from -32.4
+to +105.8 ps, with every endpoint timed at sign-off. That is inside the
+specification's 30 ps, but with less room than on P and Q. The estimate of
+P5's routed database charges capacitance over 902.4 mm and resistance over
+784.9 mm of wire, 1.156 and 1.006 times the 780.5 mm drawn, against the
+length factor of 1.172 that the set-up divides by. That factor leans
+slightly optimistic on P5, and the M2 capacitance of section 2.5 leans
+pessimistic. Which of the two moved the mean from +11.0 ps on P to +18.2 ps
+on P5 has not been split.
 
 3.2  Source of the pessimism left after the fit
 ===============================================
@@ -249,6 +307,88 @@ between the two timers on a few register groups, not a wire estimate.
 4  Stage margins
 ------------------------------------------------------------------------------
 
+Each stage repairs timing to its own margin, which covers the slack that the
+later steps take away before sign-off (Fraser-RQD specification, section
+8.3). The loss of a stage is its worst slack less the sign-off slack of the
+same layout, for setup at the slow corner and for hold at the fast corner,
+both in the functional mode. A positive loss means that sign-off found less
+slack than the stage, and a stage keeps its margin while its loss is no
+larger than the margin. A negative loss is a stage that saw less slack than
+sign-off did. Hold is not repaired before the clock tree is built, so the
+floorplan and placement stages are not judged for hold.
+
+The clock tree, global route and detailed route stages are taken from the
+flow's own stage record of each layout (``stage_slack.txt``), as the flow
+saw them: the placement estimate after the tree, the global routes, and the
+layout tool's own extraction after detailed routing. The floorplan and
+placement stages are timed again by SM from their databases, the floorplan
+on a trial timing-driven placement between the placed macros. The losses are
+taken against the sign-off slack of PS5 and TS5, from their timing checks.
+
+SM ran before PS5 and TS5 had written their reports, so it timed the two
+sign-off layouts again itself, and by its rule it then fails. Its own
+sign-off figures are +41.3 ps and +9.9 ps for P5 and -29.2 ps and +13.1 ps
+for T5.
+
+4.1  Partition
+==============
+
+The following table gives the stages of P5 against PS5, in ps.
+
+========== ========= ======= ======== ========= ======= ==========
+Stage      Setup WNS Loss    Margin   Hold WNS  Loss    Margin
+========== ========= ======= ======== ========= ======= ==========
+floorplan  -275.4    -317.3  60       -10.1     -20.3   not judged
+place      +78.2     +36.3   50       +1.2      -9.0    not judged
+cts        +63.2     +21.3   35       +15.0     +4.8    15
+grt        +7.7      -34.2   20       +13.2     +3.0    10
+route      +30.7     -11.2   10       +13.6     +3.4    5
+sign-off   +41.9                      +10.2
+========== ========= ======= ======== ========= ======= ==========
+
+Every stage of the partition keeps its margin, also against SM's own
+sign-off timing, which lies 0.6 ps (setup) and 0.3 ps (hold) below PS5. The
+placement stage loses 36.3 ps of its 50 ps and the clock tree stage 21.3 ps
+of its 35 ps. The trial placement of the floorplan stage, ahead of any
+timing repair, reads 317.3 ps below sign-off. Global route and detailed
+route were pessimistic, by 34.2 ps and 11.2 ps. The global route figure is
+the worst endpoint as the flow saw it, while GP5 timed the same database
+again at -18.6 ps (section 3.1).
+
+4.2  Top
+========
+
+The following table gives the stages of T5 against TS5, in ps, with the loss
+against SM's own sign-off timing of T5 in a column of its own.
+
+========== ========= ======= ========= ======== ========= ======= ==========
+Stage      Setup WNS Loss    Loss, SM  Margin   Hold WNS  Loss    Margin
+========== ========= ======= ========= ======== ========= ======= ==========
+floorplan  -16.3     -60.2   +12.9     60       -6.9      -20.0   not judged
+place      +13.4     -30.5   +42.6     50       +8.6      -4.5    not judged
+cts        -64.6     -108.5  -35.4     35       +15.0     +1.9    15
+grt        -0.1      -44.0   +29.1     20       +12.7     -0.4    10
+route      -6.7      -50.6   +22.5     10       +14.0     +0.9    5
+sign-off   +43.9             -29.2              +13.1
+========== ========= ======= ========= ======== ========= ======= ==========
+
+Against TS5 every stage of the top keeps its margin. From the clock tree on,
+the worst path of every stage is the one from ``ahb_hresetn`` to
+``ahb_irq``, which passes no register and has 265 ps inside the block
+between the two AHB-Lite port budgets. The flow read it at -64.6 ps after
+the tree, -0.1 ps after global route and -6.7 ps after detailed route, and
+TS5 at +49.9 ps. The worst path of TS5 is the input ``sym_in_first`` into
+the ingress's clock gate, at +43.9 ps.
+
+SM's own timing of T5 reads the same port path at -29.2 ps. It times the
+clock arrival from which each of the two budgets counts with the late derate
+at the input (707.8 ps) and the early derate at the output (628.7 ps), while
+sign-off counts both from one arrival, and the 79.1 ps between them is the
+whole difference. Against that figure the global route and detailed route
+stages of the top exceed their margins, by 9.1 ps and 12.5 ps. The
+repository's flat timing of the whole block reads the path at -29.2 ps in
+the same way.
+
 
 ------------------------------------------------------------------------------
 5  Not measured
@@ -256,15 +396,15 @@ between the two timers on a few register groups, not a wire estimate.
 
 The following were not measured.
 
-* Hold, the fast and typical corners, and the shift mode. Every figure is
-  setup at the slow corner in the functional mode.
-* A layout made with the new set-up. The factors were fitted on P and T and
-  tested on Q, all three made with the kit's values. A layout repaired with
-  the new values will see less wire delay, so its slack at global route and
-  at sign-off will move, and its correlation must be measured again. The top
-  has no second layout to test on.
+* Hold, the fast and typical corners, and the shift mode in sections 2 and
+  3. Every figure there is setup at the slow corner in the functional mode.
+  Section 4 adds hold at the fast corner.
+* The layer RC and the global-route correlation of T5. The own checks run on
+  the partition only, and the top's factors of M6 and M7 rest on T alone,
+  which was made with the kit's values.
 * The top's M2 to M5 capacitance, whose fit is too loose to set factors from
-  (section 2.3), and a fit of capacitance by routing density.
+  (section 2.3), and a fit of capacitance by routing density, which the M2
+  figure of P5 (section 2.5) calls for.
 * The difference between the two timers in section 3.3.
-* Placement and clock-tree estimates, which use ``set_wire_rc``, against
-  sign-off.
+* Placement estimates, which use ``set_wire_rc``, against sign-off, beyond
+  the worst slack of the placement and clock tree stages in section 4.

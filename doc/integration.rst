@@ -10,31 +10,121 @@ what it receives. The ports and registers are specified in Fraser-RQD ports
 and registers, and the floorplan and budgets in the Fraser-RQD
 specification.
 
+The figures below come from the layouts and runs in the following table, of
+the night of 20 to 21 December 2026 (UTC). Each figure names its run by the
+label in the first column. The layouts are named as in the table of runs
+(Runs, section 1).
+
+=================== ========================================================
+Run                 Content
+=================== ========================================================
+engine route 5 ECO  routed partition: placement and clock tree of 23:18 and
+                    23:19, detailed route repaired by the route ECO, DEF
+                    and GDS of 00:11, LEF and timing views of 00:12 (commit
+                    dd58680)
+top route 5         routed top: floorplan of 00:14, DEF and GDS of 00:18,
+                    with the partition's views of 00:12 (commit dd58680)
+PS                  whole sign-off run of engine route 5 ECO, in
+                    ``build/signoff/rqd_engine``, 00:40 to 01:39, SIGNOFF
+                    PASS
+TS                  whole sign-off run of top route 5, in
+                    ``build/signoff/fraser_rqd``, from 00:40. By 02:05
+                    every check but drc, levels, goals, faults and record
+                    had passed, and the figures are taken from the checks'
+                    own outputs
+own checks          the repository's own checks (``make own-checks``), 01:05
+                    to 01:16, on the layouts above with the netlists and
+                    parasitics of PS and TS
+workload            the testbench's sustained workload, with the six flows'
+                    block boundaries staggered, run on the RTL by the bench
+                    check of TS (Fraser-RQD verification, sections 3 and 4)
+=================== ========================================================
+
 
 ------------------------------------------------------------------------------
 1  Outline and pins
 ------------------------------------------------------------------------------
 
-The block's outline is derived in the Fraser-RQD specification, section 5.2,
-at about 807 x 388 um. The outline is fixed at RTL freeze and then given in
-the block's LEF. The pin groups are listed in the following table.
+1.1  Block
+~~~~~~~~~~
 
-================================================ ====== ================================= ==========
-Pins                                             Edge   Place                             Layer
-================================================ ====== ================================= ==========
-``sym_in_*`` (from the classifier), ``ahb_*``,   north  middle of the edge                M7
-``clk_core``, ``clk_fabric``, ``rst_core_n``,
-``ahb_hresetn``
-``sym_out_*`` (to the DMA)                       south  middle of the edge                M7
-``pt_in_*`` (from the host interface),           west   40 um centred on the central       M4, M6
-``scan_in``, ``scan_en``, ``scan_mode``                 channel
-``pt_out_*`` (to the encoder cluster),           east   40 um centred on the central       M4, M6
-``scan_out``                                            channel
-================================================ ====== ================================= ==========
+The block's outline is 844.99 x 443.07 um (374,390 um2) in top route 5. Its
+core is inset by 1.296 um at the west and east edges and by 1.08 um at the
+south and north edges. The six partitions stand in two rows of three, and the
+north row is mirrored so that the pin edge of every partition faces the
+central channel between the rows. Their placement is listed in the following
+table, with the lower left corner of each placed outline.
+
+============== ====== ===================== ============= ========================
+Instance       Row    Lower left (um)       Orientation   ``clk_core`` pin, x (um)
+============== ====== ===================== ============= ========================
+``u_engine_0`` north  (11.664, 252.450)     MX            26.17
+``u_engine_1`` north  (289.440, 252.450)    MX            303.95
+``u_engine_2`` north  (567.216, 252.450)    MX            581.72
+``u_engine_3`` south  (11.664, 11.880)      R0            26.17
+``u_engine_4`` south  (289.440, 11.880)     R0            303.95
+``u_engine_5`` south  (567.216, 11.880)     R0            581.72
+============== ====== ===================== ============= ========================
+
+The central channel runs from y = 190.62 to 252.45 um (61.83 um), and the
+partitions' pin edges lie along its two sides. It holds the logic of the
+top. The plain channels hold wires and buffers only. They are 11.66 um wide
+at the west edge, 11.83 um between the partitions and at the east edge, and
+11.88 um along the south and north edges, each counted to the die edge,
+within the specification's 12 um.
+
+Every signal pin of the block is on the die edge. The pin groups are listed
+in the following table, with their stretch of the edge in top route 5.
+
+===== ============================================== ==================== ====== =====
+Edge  Pins                                           Stretch (um)         Layers Count
+===== ============================================== ==================== ====== =====
+north ``sym_in_*`` (from the classifier), ``ahb_*``, x = 409.36 to 435.73 M5, M7 386
+      ``clk_core``, ``clk_fabric``, ``rst_core_n``,
+      ``ahb_hresetn``
+south ``sym_out_*`` (to the DMA)                     x = 416.56 to 432.30 M5, M7 288
+west  ``pt_in_*`` (from the host interface),         y = 190.67 to 252.43 M4, M6 531
+      ``scan_in``, ``scan_en``, ``scan_mode``
+east  ``pt_out_*`` (to the encoder cluster),         y = 191.25 to 251.24 M4, M6 529
+      ``scan_out``
+===== ============================================== ==================== ====== =====
+
+The north and south pins alternate between M5 and M7. ``clk_core`` is at
+x = 414.48 um on M7, and ``clk_fabric``, ``rst_core_n`` and ``ahb_hresetn``
+at x = 413.20, 409.36 and 414.16 um on M5. ``pt_in_data`` and
+``pt_out_data`` stand on M4 in bit order, bit *n* at y = 198.732 + 0.096 *n*
+um on both edges, so the bus crosses the block in a straight line. The pin
+shapes are 0.024 x 0.084 um on M4 and M5 and 0.032 x 0.069 um on M6 and M7.
 
 The block uses every layer within its outline. M1 to M7 carry its signals,
 and M8 and M9 carry its power mesh, so the chip routes nothing across the
-block. Its supply pins are the M9 straps of the mesh.
+block. The supply pins are given in section 7.
+
+1.2  Partition
+~~~~~~~~~~~~~~
+
+The partition's outline is 265.95 x 178.74 um (47,535 um2) in the LEF of
+engine route 5 ECO, with its core inset by 2.16 um on every side. All 685
+signal pins lie on M5 along the north edge of the LEF (R0), which faces the
+central channel in both rows of the top. They are 0.024 x 0.084 um, mostly
+two M5 tracks (0.096 um) apart. Their groups are listed in the following
+table, by x in the LEF, which the mirrored north row keeps.
+
+=================================== ===== ==========================
+Pins                                Count x (um)
+=================================== ===== ==========================
+``din_*`` (from the dispatcher)     298   128.93 to 258.05
+``dout_*`` (to the collector)       288   137.86 to 265.15
+``ctl_*``                           79    24.58 to 135.84
+``scan_*``                          18    0.77 to 232.13
+``rst_core_n``                      1     130.27
+``clk_core``                        1     14.50
+=================================== ===== ==========================
+
+The clock pin stands 14.5 um from the west corner, not at the middle of the
+edge. The LEF obstructs M1 to M5 over the whole outline, so the top crosses a
+partition only on M6 and M7. The supply pins are 49 VDD and 49 VSS straps on
+M5, 0.12 um wide, a pair every 5.4 um, from y = 2.15 to 176.60 um.
 
 
 ------------------------------------------------------------------------------
@@ -43,113 +133,126 @@ block. Its supply pins are the M9 straps of the mesh.
 
 The chip provides the clocks in the following table.
 
-============== ================== =================================================
-Port           Frequency          Requirement
-============== ================== =================================================
-``clk_core``   820 MHz            also the clock of the classifier's ingress, the
-                                  DMA's egress, the host interface's bus and the
-                                  encoder cluster's input
-``clk_fabric`` 400 MHz            the AHB-Lite bus clock, asynchronous to
-                                  ``clk_core``
-both           100 MHz in shift   one shift clock on both ports
-============== ================== =================================================
+============== ================== ============================ ================================================
+Port           Frequency          Entry                        Requirement
+============== ================== ============================ ================================================
+``clk_core``   820 MHz            north edge, x = 414.48 um    also the clock of the classifier's ingress, the
+                                                               DMA's egress, the host interface's bus and the
+                                                               encoder cluster's input
+``clk_fabric`` 400 MHz            north edge, x = 413.20 um    the AHB-Lite bus clock, asynchronous to
+                                                               ``clk_core``
+both           100 MHz in shift   as above                     one shift clock on both ports
+============== ================== ============================ ================================================
+
+The top's ``clk_core`` tree runs from its pin across ``u_engine_1`` to the
+central channel, and there drives the six partitions' ``clk_core`` pins and
+the top's own registers. Each partition has its own tree from its clock pin
+to its registers and its 12 SRAMs. The top's registers are balanced to the
+partitions' insertion, so that a register in the channel and the register
+behind a partition port see the clock at the same time. The ``clk_fabric``
+tree serves only the AHB-Lite slave, the register block and the fabric side
+of the control crossing. The block has no divided clock and no generated
+clock at its ports.
+
+The clock arrival measured by sign-off is listed in the following table, in
+ps from the clock port of each level to the clock pins of that level's own
+registers. The mean arrival, from which the port budgets count, is given at
+each corner. The spread is the latest arrival less the earliest over all
+registers of the level, and the port skew is the largest distance of a
+register on a port path from the mean, which sign-off holds to 5% of the
+period. Both are given at the slow corner. At the top only the top's own
+registers count. A partition's registers see the clock at the arrival at
+its clock pin plus the partition's own insertion.
+
+========== ============== ======= ======= ======= ======== ================== =====
+Level      Clock          SS      TT      FF      Spread   Port skew (limit)  Run
+========== ============== ======= ======= ======= ======== ================== =====
+partition  ``clk_core``   338.4   252.9   205.1   51.9     16.9 (61.0)        PS
+top        ``clk_core``   664.3   510.7   422.0   49.4     21.3 (61.0)        TS
+top        ``clk_fabric`` 668.2   506.6   409.5   \-       1.2 (125.0)        TS
+top        shift          664.4   510.6   421.6   49.4     26.8 (500.0)       TS
+========== ============== ======= ======= ======= ======== ================== =====
+
+The top's spread in the functional mode covers both clocks together, and
+shift is the one tester clock on both ports. At the slow corner the fabric
+registers see the clock 3.9 ps after the core registers, so one tester clock
+on both ports in shift mode meets the budgets, which count from the mean of
+all registers.
+
+Sign-off times the partitions at the top by their timing views, so the
+balance between the top's registers and the partitions' is measured by the
+repository's clock tree check (own checks), which times the top flat with
+the netlists and parasitics of PS and TS at the slow corner. In its timing
+the partition's registers see the clock 344.2 ps after its clock pin on
+average (326.9 to 379.2 ps), above the specification's estimate of 250 to
+300 ps, and its 12 SRAM clock pins lie within 27.3 ps of the registers
+around them. Inside the top, the registers of each partition see the clock
+7.1 to 20.5 ps before the top's own registers on average, against a target
+of 30 ps. The check's means lie 5.8 ps (partition) and 8.0 ps (top) later
+than sign-off's.
 
 The block's port budgets count from the mean clock arrival at its own
 registers. The chip balances its clock tree to that arrival, which the
-block's Liberty view gives as the insertion delay behind each clock pin. The
-block has no divided clock and no generated clock at its ports.
+block's Liberty view gives as the insertion delay behind each clock pin.
+The slow view of engine route 5 ECO gives 342.3 ps at the latest and 277.7 ps
+at the earliest for a sharp rising edge at its ``clk_core`` pin.
+
+The tree builder balances each clock net alone, while in shift mode one
+tester clock drives both clock ports. After the trees are built, the top's
+flow therefore inserts buffers at the ``clk_fabric`` root until the fabric's
+mean arrival is within one buffer of the core's (Closure of the first full
+pass, class by class, section 4). In top route 5 the fabric tree arrived
+468.4 ps before the core tree, and 18 ``BUFx4_ASAP7_75t_L`` brought the
+difference to 9.8 ps in the flow's own estimate on placement wires.
 
 
 ------------------------------------------------------------------------------
-3  Resets
+3  Resets and start-up
 ------------------------------------------------------------------------------
+
+3.1  Resets
+~~~~~~~~~~~
 
 ``rst_core_n`` may be asserted and released at any time. It is asserted
-asynchronously inside and released through a two-stage synchronizer, so the
-core leaves reset two ``clk_core`` edges after the port is released.
+asynchronously inside and released through a two-stage synchronizer on
+``clk_core``. The synchronized reset drives the top's core logic and the
+``rst_core_n`` pin of every partition, and the logic behind each ready
+output takes it through one more register of its own.
+
+A ready output of the block or of a partition (``sym_in_ready``, and
+``din_ready`` of each partition) changes only at a rising edge of
+``clk_core``, also when the core reset is asserted, and no beat is taken by
+logic in reset. Ready falls at the edge at which the register behind the
+port samples the reset asserted, which is the first ``clk_core`` edge after
+``rst_core_n`` is asserted, or the second when the assertion falls within the
+set-up time of the first. The logic behind the port resets at the next edge.
+A beat transferred at the edge at which ready falls is therefore taken by
+logic that is not yet in reset, and is lost with the core state like any
+other beat in progress. After the synchronized reset is released, ready
+stays 0 at least until the second ``clk_core`` edge. Fraser-RQD ports and
+registers gives this rule in sections 1 and 8.2.
 
 ``ahb_hresetn`` must be the AHB-Lite bus reset, asserted and released
 synchronously to ``clk_fabric``, as the bus master sees it. The block uses it
 directly as a synchronous reset, with no synchronizer of its own, so that it
 leaves reset on the same edge as the master and takes a transfer in the first
-cycle after reset. A reset that is not synchronous to ``clk_fabric`` can put
-the slave into an undefined state.
+cycle after reset. A reset that is not synchronous to ``clk_fabric`` can
+put the slave into an undefined state.
 
 Either reset can be applied alone. What each one does at every port is listed
 in Fraser-RQD ports and registers, section 1. Neither reset reaches the
 pass-through.
 
-In ``scan_mode`` the core synchronizer is bypassed, so the tester drives the
-core reset directly from ``rst_core_n``.
+In ``scan_mode`` each reset synchronizer is bypassed, so that the tester
+drives the resets directly from ``rst_core_n`` and ``ahb_hresetn``. The
+bypass is a kept ``AO22x1_ASAP7_75t_R`` with an ``INVx1_ASAP7_75t_R`` on its
+select, because synthesis had mapped it to a cell whose consensus term passed
+the raw reset with ``scan_mode`` at 0. ``scan_mode`` must change only while
+``rst_core_n`` is asserted. A change while both inputs of a bypass are high
+can glitch its output, which has not been checked.
 
-
-------------------------------------------------------------------------------
-4  Pass-through
-------------------------------------------------------------------------------
-
-The host interface's 512-bit bus to the encoder cluster crosses the block
-from west to east through two register stages on ``clk_core``. Its latency is
-fixed at exactly two cycles, for ``pt_in_valid`` and ``pt_in_data`` alike.
-The bus has no handshake, and the block never holds or drops a beat.
-
-The two stages have no reset. After power-up ``pt_out_valid`` is unknown
-until two cycles after ``pt_in_valid`` is driven, so the encoder cluster must
-not rely on it earlier. Neither reset of the block changes the stages, so the
-bus keeps running through a core reset of the decoder. In shift mode the
-stages are part of the scan chains, and ``pt_out_`` is undefined until two
-cycles after ``scan_en`` falls.
-
-Both ends get 610 ps of the 1,219 ps period outside the block, as input delay
-at ``pt_in_`` and output delay at ``pt_out_``. The host interface and the
-encoder cluster must meet these at the slow corner.
-
-
-------------------------------------------------------------------------------
-5  Timing at the boundary
-------------------------------------------------------------------------------
-
-The block's port budgets are listed in the following table. They are the
-delays outside the block, each way, at the slow corner (SS, 0.63 V, 100 C)
-with 5% OCV, 35 ps of setup uncertainty and 8 ps of hold uncertainty. Hold is
-also checked at the fast corner (FF, 0.77 V, 0 C). Each port is assumed to
-be driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
-
-============= ============== =====================
-Ports         Clock          Delay outside
-============= ============== =====================
-``sym_in_*``  ``clk_core``   550 ps
-``sym_out_*`` ``clk_core``   490 ps
-``ahb_*``     ``clk_fabric`` 1.1 ns
-``pt_in_*``   ``clk_core``   610 ps
-``pt_out_*``  ``clk_core``   610 ps
-``scan_*``    shift          3.0 ns
-============= ============== =====================
-
-
-------------------------------------------------------------------------------
-6  Power
-------------------------------------------------------------------------------
-
-The chip must provide a bump array over the block that feeds its M8 and M9
-mesh. The block's IR budget assumes bumps with 16 um pads and each rail's
-bumps 50 um apart, over the whole outline. The same bump positions are given
-to sign-off as the grid's sources. The block's static IR drop is at most 2.5%
-of the supply on each rail from the bumps to the cells, shared as 1.5% in
-the top level and 1.0% in each partition. Drop in the package and the
-bumps is outside this budget.
-
-The block's power is estimated at about 310 mW at 820 MHz, of which the
-twelve SRAMs of each partition take 30 mW at their assumed 3 mW and 1.5 mW.
-This is an estimate from cell counts. The sign-off figure comes from the
-workload run on the final netlist, and the SRAM figures rest on the kit's
-abstract SRAM models.
-
-The block has one supply, VDD with VSS, and no power domains.
-
-
-------------------------------------------------------------------------------
-7  Start-up
-------------------------------------------------------------------------------
+3.2  Start-up
+~~~~~~~~~~~~~
 
 After both resets the block takes no symbol until software has prepared it.
 The usual sequence is:
@@ -162,6 +265,221 @@ The usual sequence is:
 
 After a core reset alone, steps 1 and 3 are repeated. The tables keep their
 contents. After a fabric reset alone, steps 4 and 5 are repeated.
+
+
+------------------------------------------------------------------------------
+4  Pass-through
+------------------------------------------------------------------------------
+
+The host interface's 512-bit bus to the encoder cluster crosses the block
+from west to east through two register stages on ``clk_core``. Its latency is
+fixed at exactly two cycles, for ``pt_in_valid`` and ``pt_in_data`` alike.
+The bus has no handshake, and the block never holds or drops a beat.
+
+In top route 5 the first stage stands in the central channel at the west
+edge (x = 2.43 to 16.42 um) and the second at the east edge (x = 828.58 to
+837.38 um), so the wire between the stages is about 812 um long and stays
+inside the block. In TS the path between the stages has 51.6 ps of setup
+slack at the slow corner, and ``pt_out_`` meets its output budget with
+307.2 ps to spare.
+
+The two stages have no reset. After power-up ``pt_out_valid`` is unknown
+until two cycles after ``pt_in_valid`` is driven, so the encoder cluster must
+not rely on it earlier. Neither reset of the block changes the stages, so the
+bus keeps running through a core reset of the decoder. In shift mode the
+stages are part of the scan chains, and ``pt_out_`` is undefined until two
+cycles after ``scan_en`` falls.
+
+The host interface and the encoder cluster must meet the pass-through
+budgets of section 5 at the slow corner.
+
+
+------------------------------------------------------------------------------
+5  Timing at the boundary
+------------------------------------------------------------------------------
+
+The port budgets are the delays outside a level, each way, at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV on cells and nets, 35 ps of setup uncertainty
+and 8 ps of hold uncertainty. Hold is also checked at the fast corner (FF,
+0.77 V, 0 C). Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+4 fF, and every budget counts from the mean clock arrival at the level's own
+registers. The minimum delay is 0 on every port in both modes.
+
+The block's budgets are listed in the following table. They stand in its
+sign-off limits and in its constraints of each mode, and ``scan_*`` covers
+``scan_in``, ``scan_out``, ``scan_en`` and ``scan_mode``.
+
+===================================== ============== ========= =============
+Ports                                 Clock (func)   func      shift (10 ns)
+===================================== ============== ========= =============
+``sym_in_*``, with ``sym_in_ready``   ``clk_core``   550 ps    3.0 ns
+``sym_out_*``, with ``sym_out_ready`` ``clk_core``   490 ps    3.0 ns
+``ahb_*``, with ``ahb_hresetn``       ``clk_fabric`` 1,100 ps  3.0 ns
+``pt_in_*``, ``pt_out_*``             ``clk_core``   610 ps    3.0 ns
+``scan_*``                            ``clk_core``   609.5 ps  3.0 ns
+``rst_core_n``                        ``clk_core``   see below 3.0 ns
+===================================== ============== ========= =============
+
+In the functional mode ``rst_core_n`` has an input delay of 0 and a maximum
+delay of one ``clk_core`` period from the port, with no hold check, and
+``ahb_hresetn`` also reaches the core's reset synchronizer within one
+``clk_fabric`` period (2.5 ns). The control crossing inside is bounded by one
+``clk_core`` period each way and needs nothing at the ports.
+
+The partition's budgets are listed in the following table. Each side of a
+partition port gets half the period, because every port is registered on
+both sides. Inside the partition the SRAMs get a 10% derate, because their
+timing view is typical only.
+
+=========================================== ============== ============= ==============
+Ports                                       Clock (func)   func          shift (10 ns)
+=========================================== ============== ============= ==============
+every port except ``clk_core``              ``clk_core``   609.5 ps      5.0 ns
+=========================================== ============== ============= ==============
+
+In PS and TS every port path meets these budgets at every corner in both
+modes. At the top the tightest are the input ``sym_in_first`` into the
+ingress's clock gate, with 43.9 ps of setup slack at the slow corner, and
+the path from ``ahb_hresetn`` to ``ahb_irq``, with 49.9 ps. That path passes
+no register, because ``ahb_irq`` is 0 during a fabric reset, so the AHB-Lite
+budgets of both ports add up on it and leave 265 ps inside the block, of
+which the path takes 215 ps. The repository's flat timing of the whole block
+(own checks) reads this path at -29.2 ps, because it counts the input budget
+from a late-derated clock arrival (707.8 ps) and the output budget from an
+early-derated one (628.7 ps), where sign-off counts both from one arrival
+(section 9). In the partition the tightest port path is the hold of
+``din_data`` into the input buffer, with 10.2 ps at the fast corner.
+
+
+------------------------------------------------------------------------------
+6  Scan
+------------------------------------------------------------------------------
+
+Every flip-flop of both levels is a scan flip-flop (``SDFHx1``, a few of them
+``SDFHx2`` and ``SDFHx3``), except the six stages of the top's three reset
+synchronizers, which need an asynchronous reset that no scan flip-flop of the
+kit has. The kit's scan flip-flop has only an inverting output, so a chain may
+invert. The chains shift on one clock at 100 MHz with ``scan_en`` and
+``scan_mode`` at 1 (Fraser-RQD ports and registers, section 5).
+
+Each partition has eight chains, from ``scan_in[c]`` to ``scan_out[c]``,
+stitched by location after global placement. In engine route 5 ECO they hold
+14,851 flip-flops, 1,856 or 1,857 a chain. The block has 16 chains, from
+``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. Chain *i*
+runs through the partition chains numbered 3 *i*, 3 *i* + 1 and 3 *i* + 2,
+where chain *c* of ``u_engine_e`` is number 8 *e* + *c*, and then through a
+share of the top's own flip-flops to its pin. The links between partition
+chains are in the top's RTL. The flow stitches the top's flip-flops after
+global placement, the north half of them to chains 0 to 7, which leave the
+north row, and the south half to chains 8 to 15, each chain in a horizontal
+band from west to east.
+
+The chains of top route 5 are listed in the following table, where *e.c*
+is chain *c* of ``u_engine_e``.
+
+======== ============================================== ============ ==========
+Chain    Partition chains in order, as *e.c*            Top share    Length
+======== ============================================== ============ ==========
+0        0.0, 0.1, 0.2                                  584          6,153
+1        0.3, 0.4, 0.5                                  585          6,154
+2        0.6, 0.7, 1.0                                  585          6,154
+3        1.1, 1.2, 1.3                                  585          6,154
+4        1.4, 1.5, 1.6                                  585          6,154
+5        1.7, 2.0, 2.1                                  585          6,154
+6        2.2, 2.3, 2.4                                  585          6,154
+7        2.5, 2.6, 2.7                                  585          6,155
+8        3.0, 3.1, 3.2                                  584          6,153
+9        3.3, 3.4, 3.5                                  585          6,154
+10       3.6, 3.7, 4.0                                  585          6,154
+11       4.1, 4.2, 4.3                                  585          6,154
+12       4.4, 4.5, 4.6                                  585          6,154
+13       4.7, 5.0, 5.1                                  585          6,154
+14       5.2, 5.3, 5.4                                  585          6,154
+15       5.5, 5.6, 5.7                                  585          6,155
+======== ============================================== ============ ==========
+
+The block holds 98,464 scan flip-flops, 89,106 in the partitions and 9,358
+in the top, of which 1,026 are the pass-through stages. A load of the longest
+chain takes 6,155 shift cycles, 61.6 us at 100 MHz. The repository's scan
+check (own checks) shifted through every chain of both levels in simulation
+of the netlists of PS and TS, and every chain passed. The stitched order is
+recorded in ``build/rqd_engine/scan_chains.txt`` and
+``build/fraser_rqd/scan_chains.txt``, one line for each flip-flop with its
+chain and position.
+
+
+------------------------------------------------------------------------------
+7  Power
+------------------------------------------------------------------------------
+
+7.1  Supply pins and bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has one supply, VDD with VSS, and no power domains. Its supply pins
+are the straps of its M9 mesh in top route 5: 105 VDD and 106 VSS straps,
+1.6 um wide and 440.9 um long, a VDD and VSS pair every 8.0 um. The M8 mesh
+under them has straps of the same width and pitch. M7 straps (0.544 um, a
+pair every 10.8 um) and M6 straps (0.288 um, a pair every 5.4 um) carry the
+supply down to the partitions' M5 pins, where the M6 straps cross them.
+
+The chip must provide a bump array over the block that feeds the M9 straps.
+The array assumed by the block's IR budget is the one that its floorplan
+script writes, listed in the following table.
+
+================================ ==============================================
+Item                             Value
+================================ ==============================================
+Pads                             420 (210 VDD, 210 VSS), 15 um square
+Arrangement                      28 columns by 15 rows at a pitch of 30 um,
+                                 VDD and VSS alternating in both directions
+Same rail                        60 um along a row or column, 42.4 um diagonally
+First and last pad centre        (17.496, 11.535) and (827.496, 431.535) um
+Feed points                      1,113 VDD and 1,092 VSS, on the M9 straps of
+                                 each pad's net under the pad
+================================ ==============================================
+
+Sign-off takes the same feed points as the grid's sources (``power.sources``
+in the top's sign-off configuration), never a feed over all straps.
+
+7.2  IR drop
+~~~~~~~~~~~~
+
+The block's static IR drop is at most 2.5% of the supply on each rail from
+the bumps to the cells. The drops of the two levels add, so the limit is
+shared as in the following table (Fraser-RQD specification, section 7.3),
+with the drops measured by sign-off. Drop in the package and the bumps is
+outside this budget.
+
+========== ======= ======== ============================================ ================ =====
+Level      Share   At 0.7 V Path                                         Measured         Run
+========== ======= ======== ============================================ ================ =====
+partition  1.0%    7.0 mV   from its M5 pins to the cells and SRAMs      2.76 mV (0.39%)  PS
+top        1.5%    10.5 mV  from the bumps to the partitions' M5 pins    3.19 mV (0.46%)  TS
+total      2.5%    17.5 mV
+========== ======= ======== ============================================ ================ =====
+
+The measured figure is the worse of the two rails, VSS at both levels. VDD
+drops 2.23 mV (0.32%) in the partition, where both rails are worst at the
+clock buffer of an SRAM in the symbol unit, and 3.06 mV (0.44%) at the top.
+Sign-off's IR check of the top feeds the grid at the bump feed points and
+draws only the current of the top's own cells (17.5 mW in TS). It gives the
+six partitions no power, so its figure leaves out the current that they draw
+through the top's M9 to M6 straps, which is nearly all of the block's current.
+The drop from the bumps to the partitions' pins under that current has not
+been measured (section 9).
+
+7.3  Power
+~~~~~~~~~~
+
+Sign-off measures power on the workload run of the final netlist at the
+typical corner (TT, 0.7 V) with extracted parasitics. PS gives 73.2 mW for
+a partition, of which 58.1 mW is counted for its 12 SRAMs, and TS gives
+17.5 mW for the top's own cells. The block therefore draws about 457 mW,
+against the specification's estimate of about 310 mW (Fraser-RQD
+specification, section 7.2). The SRAM figure rests on the kit's abstract
+SRAM models, which give each macro about 2.3 mW on the workload, and on the
+power that the partition's sign-off configuration assigns to each macro
+(3 mW for a 64x256, 1.5 mW for a 256x32), so it is an estimate.
 
 
 ------------------------------------------------------------------------------
@@ -307,3 +625,53 @@ latest, and as in the functional mode at the earliest.
 
 Flat timing of the whole block, with each partition's netlist and SPEF, is
 checked by a script of the repository.
+
+
+------------------------------------------------------------------------------
+9  Known misses
+------------------------------------------------------------------------------
+
+The block is not signed off. What is open is listed in the following table,
+with its figure and the run that made it. The two throughput goals stand in
+the sign-off pending list.
+
+================== ===================================== ============== ==========
+Miss               Figure                                Goal or limit  Run
+================== ===================================== ============== ==========
+Engine throughput  49.45 cycles per received symbol      at most 12     workload
+                   (bench_engine_cycles_per_symbol)
+Ingress throughput 30.29 cycles per symbol               at most 2.0    workload
+                   (bench_ingress_cycles_per_symbol)
+Flat timing        setup -29.2 ps at SS, ``ahb_hresetn`` at least 0     own checks
+                   to ``ahb_irq`` (section 5)
+Layer RC           partition M2 capacitance 23.8%        within 5%      own checks
+                   above OpenRCX
+Stage margin check failed, ran before the sign-off       loss within    own checks
+                   reports (Fraser-RQD correlation       margin
+                   record, section 4)
+Top IR drop        the partitions' current through the   1.5% (10.5 mV) TS
+                   top's grid not counted (section 7.2)
+Top sign-off       DRC (359 of 765 windows) and the      SIGNOFF PASS   TS
+                   checks after it had not ended at
+                   02:05
+================== ===================================== ============== ==========
+
+The engine's throughput miss comes from the algorithm. The online echelon
+reducer of Decode algorithm and cycle budget meets fill-in that grows with
+the block, and its best figure in the model is 25 to 27 cycles per received
+symbol at K' = 69 to 101 (Fraser-RQD specification, section 1.2). A schedule
+that chooses the elimination order with the whole block in view is designed
+and reviewed (Decode algorithm and cycle budget, section 7.2, and rows T4 to
+T17 of Fraser-RQD design review). Its model gives 10.32 cycles per received
+symbol at K' = 101, and 11.94 engine and 2.00 ingress cycles per symbol in
+the sustained workload. It is not built in RTL, because it needs 90 SRAMs in
+the cluster against the specification's 72, and about 170,000 cells in the
+partition against the specification's limit of 136,000. The ingress miss
+follows from the dispatch rules. The in-order ingress stops at every block
+boundary while the flow's engine finishes its tail (Fraser-RQD design
+review, row S3), and in the workload run it took a beat in only 3,828 of
+57,980 cycles.
+
+At the workload run's figure the six engines together take one symbol every
+8.2 cycles, about a quarter of the ingress rate, and in that run the cluster
+took one symbol every 30.29 cycles.
