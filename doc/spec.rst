@@ -116,7 +116,9 @@ registers, so that an SRAM and the flip-flops around it see the same clock
 within the skew target. The tree uses M4 and M5 and LVT buffers. Its
 insertion delay is estimated at 250 to 300 ps at the slow corner, for about
 11,500 flip-flops and 12 macros in seven or eight buffer levels. The figure
-is read from the routed partition's timing views, which the top uses.
+is read from the routed partition's timing views, which the top uses. As
+built, with 14,851 flip-flops, the insertion is 338 to 344 ps at the slow
+corner (Fraser-RQD integration notes, section 2).
 
 The top's ``clk_core`` tree runs from the pin at the middle of the north edge
 down to the central channel, and there branches to the six partition clock
@@ -538,8 +540,8 @@ that the channel edge of every partition faces the central channel between
 the rows. The central channel holds the dispatcher, the collector, the
 register block, the control crossing and the pass-through registers. Every
 other channel, between partitions in a row and along the die edges, is a
-plain channel of 10.8 um, within the limit of 12 um, and holds wires and
-buffers only.
+plain channel of at most 12 um, measured to the die edge, and holds wires
+and buffers only.
 
 The height of the central channel is set by its cells or by its wires,
 whichever needs more, and is derived in the following table.
@@ -581,6 +583,13 @@ Central channel                          y = 181.98 to 206.28 um
 North row, lower left corners            (10.8, 206.28), (276.21, 206.28),
                                          (541.62, 206.28), MX
 ======================================== ===========================
+
+The table gives the plan from the first size estimate. The floorplan script
+derives the outline from the synthesized netlist and the partition's
+abstract. As built, the die is 844.99 x 443.07 um (0.374 mm2) with
+partitions of 265.95 x 178.74 um, plain channels of 11.66 to 11.88 um to
+the die edge, and a central channel of 61.83 um; each row stands where the
+M4 tracks inside its partitions' pins leave room for a wire's end.
 
 The top's pins are listed in the following table.
 
@@ -701,9 +710,10 @@ directly. The grid has no M4 straps, because the grid generator cannot drop
 vias from the rails beside them to M5 in the channels between macros. The straps take about 7% of the M5 tracks, which
 are the only signal tracks over the macros.
 
-The top's grid has M6 and M7 straps, 0.288 um wide with a pair every 5.4 um,
-which reach the partitions' M5 pins and the top's own rows, and an M8 and M9
-mesh of 1.6 um straps with a pair every 10.8 um. The mesh is fed from the
+The top's grid has M6 and M7 straps, which reach the partitions' M5 pins
+and the top's own rows, and an M8 and M9 mesh of 1.6 um straps. As built
+the M7 straps are 0.544 um wide and the mesh has a pair of straps every
+8.0 um (flow/fraser_rqd/pdn.tcl). The mesh is fed from the
 chip's bump array, which sign-off receives as the grid's sources
 (``power.sources``) at the bump positions, never as a feed over all straps.
 
@@ -728,7 +738,9 @@ Cluster                          about 310 mW   about 1.0 W/mm2 over the die
 ================================ ============== ===========================================
 
 Sign-off measures the power from the workload run on the final netlist, with
-extracted parasitics.
+extracted parasitics. On the final layouts it gave 73.2 mW for the partition
+(runs/rqd_engine_signoff.txt); the cluster's figure is given in Fraser-RQD
+integration notes, section 6.
 
 7.3  IR drop split
 ==================
@@ -883,19 +895,19 @@ block's own stage record against its sign-off.
 ------------------------------------------------------------------------------
 
 Every flip-flop is a scan flip-flop (``SDFHx1``, LVT) after the floorplan,
-which gives full scan in both levels. Each partition has eight chains of about
-1,430 flip-flops, stitched by location after a first global placement. The
-top has 16 chains. Chain *i* runs through engine chains 3 *i*, 3 *i* + 1
-and 3 *i* + 2 of the 48 (engine *e*, chain *c* is number 8 *e* + *c*) and a
-share of the top's own flip-flops, about 4,700 flip-flops in all. At 100 MHz
-a load takes about 47 us. The wiring between partition chains is in the
+which gives full scan in both levels. Each partition has eight chains, of
+1,856 or 1,857 flip-flops as built, stitched by location after a first
+global placement. The top has 16 chains. Chain *i* runs through engine
+chains 3 *i*, 3 *i* + 1 and 3 *i* + 2 of the 48 (engine *e*, chain *c* is
+number 8 *e* + *c*) and a share of the top's own flip-flops, 6,153 to 6,155
+flip-flops a chain as built. At 100 MHz a load takes about 62 us. The wiring between partition chains is in the
 top's RTL, and the flow stitches the top's own flip-flops.
 
 The kit's scan flip-flop has only an inverting output, so chains may invert.
 In shift mode both clock ports carry one clock, so a chain that passes from
 the ``clk_core`` tree to the ``clk_fabric`` tree is timed and repaired for
-hold like any shift path, and no lockup latch is used. The top's fabric
-flip-flops are stitched at the end of the chains that hold them. No chain ends
+hold like any shift path, and no lockup latch is used. The top's own
+flip-flops of both domains are stitched by location. No chain ends
 on the first stage of a synchronizer. In ``scan_mode`` the core reset
 synchronizer is bypassed. A script simulates a shift through every chain at
 both levels.
