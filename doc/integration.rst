@@ -511,12 +511,14 @@ File                        Contents                                     Corner 
 ``LEVEL_shift.sdc``         committed                                                ``shift``
 =========================== ============================================ =========== ==========
 
-The views listed here were made from the partition layout of 2026-12-20 19:19
-and the block layout of 2026-12-20 20:01. Every view follows the layout it
-was written from, so they are written again with each new layout.
+The views were last written at 02:25 to 02:35 on 21 December from the
+final layouts, the partition routed at 23:24 with its route ECO at 00:11
+and the block routed at 00:18 (commit dd58680), and every read-back check
+passed at both levels (22 of 22 each). Every view follows the layout it was
+written from, so they are written again with each new layout.
 
 The scan chains of the block are 16, from ``scan_in[i]`` to ``scan_out[i]``,
-each of about 4,700 flip-flops in the estimate. The chains may invert.
+of 6,153 to 6,155 flip-flops each (section 5). The chains may invert.
 
 8.1  Timing models
 ~~~~~~~~~~~~~~~~~~
