@@ -597,6 +597,66 @@ coverage check of that run reached 2,464 of 2,522 lines (97.7%) and 1,134 of
 1,173 branches (96.7%).
 
 
+After the second freeze (commit b2ded08), with the twelve runs of the
+testbench, the partition's whole sign-off run (00:40 to 01:43 on 21
+December, ``runs/rqd_engine_signoff.txt``) measured the figures in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Measure
+     - Result
+     - Locked limit
+   * - lines
+     - 97.6%
+     - met
+   * - branches
+     - 97.0%
+     - met
+   * - mutants, all modules
+     - 26 of 30 (86.7%)
+     - met
+   * - mutants, control logic
+     - 18 of 20 (90.0%)
+     - met
+
+The six survivors of that draw are listed in the following table. None of
+them has a better test yet, so each stays a listed miss of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mutant
+     - Change
+   * - 6
+     - ``rqd_row_weight``: bit 24 of the next row inverted in the weight sum
+   * - 9
+     - ``rqd_ctl_port``: bit 2 of the DROP_TAG address constant inverted in the read decode
+   * - 23
+     - ``rqd_engine``: ``!buffer_empty`` stuck at 0 in the busy flag of the control port
+   * - 27
+     - ``rqd_tail_sequencer``: ``state != SHORT`` stuck at 1 in the tail-active flag
+   * - 103
+     - ``rqd_tail_sequencer``: the HDPC row chosen for writing never matches
+   * - 108
+     - ``rqd_row_reducer``: ``!read_started`` inverted in the count of emitted reads
+
+The top's whole sign-off run (00:40 to 02:47, ``runs/fraser_rqd_signoff.txt``)
+measured 97.9% of lines and 97.0% of branches, and caught 28 of 30 mutants
+drawn over all modules (93.3%) and 16 of 20 in control logic (80.0%), within
+the locked limits. Its six survivors are the following, none with a better
+test yet: 2 (``rqd_row_weight``, a bit of the quad count stuck at 0), 4
+(``rqd_row_reducer``, the lighter-row term of the weight update stuck at 0),
+99 (``rqd_ctl_bridge``, the read wait after a TABLE_DATA write), 101
+(``rqd_symbol_unit``, every HDPC step reading a bank), 103
+(``rqd_tail_sequencer``, the row-start condition of the front state
+inverted) and 105 (``rqd_row_reducer``, one column decode inverted in the
+weight write). The sign-off command did not try whether a survivor changes
+any output, because the design is too large.
+
 ------------------------------------------------------------------------------
 6  Limits of the testbench
 ------------------------------------------------------------------------------
