@@ -25,7 +25,9 @@ partition 23:24        4815f7b     port buffers next to their pins
 top 20:01              81e044a     first full pass
 top 23:05              ef0a5eb     RTL, layer RC, outline, slew target
 top 23:35              4815f7b     partition of 23:24, fabric tree balance
-top 23:50              3582c11     rows on the M4 track phase
+top 23:47              3582c11     rows on the M4 track phase
+partition 00:11        dd58680     route ECO of the partition of 23:24
+top 00:18              dd58680     partition of 00:11, final layout
 =====================  ==========  ======================================
 
 1. Frozen partition
@@ -97,7 +99,7 @@ but the tree builder balances each clock net alone: the fabric tree's
 registers were clocked 526 ps before the core tree's, whose registers follow
 the partitions' insertion. Fix: after the tree, buffers at the fabric root
 bring the fabric's mean arrival to within one buffer of the core's (20
-BUFx4, 503 ps, on the top of 23:50).
+BUFx4, 503 ps, on the top of 23:47).
 
 5. Router shorts at the north partitions
 ========================================
@@ -118,7 +120,7 @@ script had kept the limit from the core edge. The edge channels now count
 from the die edge.
 
 ===========================  ======================  ======================
-Figure                       top 20:01               top 23:50
+Figure                       top 20:01               top 23:47
 ===========================  ======================  ======================
 die                          847.58 x 444.96 um      844.99 x 443.07 um
 die area (goal 377,200)      377,139 um2             374,390 um2
@@ -136,7 +138,7 @@ against OpenRCX on the partition of 19:19 (M2 to M5) and the top of 20:01
 length that it charges over the drawn wire (1.172 in the partition, 1.139
 at the top). On the layouts they were fitted on, global route came within
 12.5 ps of sign-off on the partition and 13.1 ps on the top (41.2 and 100.4
-before). The figures on the new layouts are in section 10.
+before). The figures on the new layouts are in section 11.
 
 8. Flat timing across the hierarchy
 ===================================
@@ -159,7 +161,81 @@ wire repair, between the placed partitions and SRAMs. On the top of 20:01
 that read -209.1 ps, 273 ps below sign-off: the estimate is pessimistic,
 as a stage ahead of any timing repair should be.
 
-10. Results on the final layouts
+10. Route ECO of the partition
+==============================
+
+Cause: the partition of 23:24 left one V4 cut spacing between two signal
+nets that the router's own iterations no longer touched, and the sign-off
+routing check failed on it::
+
+    fail rules/Lef58CutSpacingTable/V4: 1 in .../routing/violations.txt:
+    _061266_ and _061288_ at 35.460 79.428 um
+
+Fix: after the repair on extracted routes, a scripted ECO takes the nets
+that the router's report names, destroys their wires, routes them again on
+their guides and checks again, for up to three rounds. On that partition one
+round left no violation; on the top, which had none, it does nothing.
+
+11. Results on the final layouts
 ================================
 
-To be completed from the whole sign-off runs of both levels.
+The whole sign-off runs on the final layouts (commit dd58680) gave the
+figures in the following table.
+
+=====================================  ===================  ===================
+Figure                                 partition            top
+=====================================  ===================  ===================
+verdict                                SIGNOFF PASS         FAIL, levels [1]
+setup, func, SS                        +41.9 ps             +43.9 ps
+hold, func, FF                         +10.2 ps             +13.1 ps
+setup, shift, SS                       +4,498 ps            +2,798 ps
+static IR drop                         0.39%                0.46% [2]
+router violations after the ECO        0                    0
+DRC outside the stock classes          0                    0
+cells synthesized / placed             68,424 / 82,862      22,229 / 52,323
+power (sign-off estimate)              73.2 mW              17.5 mW [3]
+=====================================  ===================  ===================
+
+[1] every other check passed, DRC and LVS included, and the goals are open
+on the two throughput figures. The partition's own run started ten seconds
+after the top's, so no judged partition stood under ``build/signoff`` when
+the top's run began. Run alone at 02:47, after the partition's SIGNOFF
+PASS, the levels check passed.
+
+[2] with the partitions at zero power, as the configuration then stood. An
+IR-only run at 02:39, with each partition's 73.2 mW given to the top's
+analysis, gave 2.75% on VDD and 2.65% on VSS at ``u_engine_1``, against the
+top's share of 1.5%. That item is pending; the grid must be strengthened.
+
+[3] the top's own cells only; each partition adds its 73.2 mW.
+
+The project's own checks on the same layouts gave the results in the
+following table (``make own-checks CHECK_LAYOUT=final``, run from 02:48).
+
+=======================  =======  ==============================================
+Check                    Result   Figure
+=======================  =======  ==============================================
+scan shift, partition    pass     8 chains, 14,851 flip-flops
+scan shift, top          pass     16 chains, 98,464 flip-flops
+four-state reset         pass     38 control outputs known after reset
+partition ready rule     pass     ready run with the partition probes
+flat timing              fail     -29.2 ps (func, SS) on ``ahb_hresetn`` to
+                                  ``ahb_irq`` alone, +21.9 ps on all else
+SLVT share               pass     8.4% at most
+utilization              pass     52.0% at start, 1.49:1
+channels                 pass     11.88 um at most
+clock tree               pass     partitions 7.1 to 20.5 ps before the top
+layer RC                 fail     M2 C +23.8%, all else within 1.3%
+global route             pass     27.3 ps on the worst 1,000 endpoints
+stage margins            pass     every stage of both levels
+=======================  =======  ==============================================
+
+The flat miss is a port-to-port path through the top alone: the flat session
+takes the input and output references to one fabric register's clock pin
+with early and late derates 79 ps apart, after the fabric tree was
+lengthened to balance the core tree (section 4), where the top's sign-off
+times the same path at +49.9 ps. ``ahb_irq`` stays combinational from
+``ahb_hresetn``. The layer RC miss is M2's capacitance, which fell 19% per
+um between the layout that the factors were fitted on and the rebuilt one.
+Both stand in ``signoff/pending``. The summary is in
+``own_checks_summary.txt``.

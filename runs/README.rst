@@ -25,7 +25,34 @@ engine route 1              c15fc66     sign-off    +75.6      0        +13.1   
 engine route 3              c15fc66     sign-off    +72.5      0        +12.7     0 (4044)       0     12,433
 top place 1                 d12d2ad     placed      -24.0      -92.8    +9.1      not routed     --    3,973 [2]
 top route 1                 81e044a     sign-off    +63.8      0        +12.8     0 (128)        0     not read
+engine route 4              ef0a5eb     route       +56.4      0        +12.7     not kept       --    not read [4]
+engine route 5              4815f7b     sign-off    +41.9      0        +10.2     not kept       1     not read [5]
+top route 2                 ef0a5eb     sign-off    +9.2       0        -188.3    not kept       --    not read [6]
+top route 3                 4815f7b     sign-off    +24.2      0        +13.6     not kept       29    not read [7]
+top route 4                 3582c11     route       +5.7       0        +13.9     not kept       0     not read [8]
+engine route 5 ECO          dd58680     sign-off    +41.9      0        +10.2     --             0     12,214
+top route 5                 dd58680     sign-off    +43.9      0        +13.1     6 (total)       0     7,338
 ==========================  ==========  ==========  =========  =======  ========  =============  ====  ==========
+
+The runs of 22:45 and later are described in ``2026-12-21_closure.rst``.
+Their figures come from the flow's own stage record (stage "route") or from
+a sign-off run of slack and electrical checks alone (stage "sign-off"),
+except the last two rows, which come from the whole sign-off runs.
+
+[4] partition of 22:45, RTL of the second freeze step (case S6) and the
+fitted layer RC.
+
+[5] partition of 23:24, port buffers next to their pins; one V4 cut spacing
+left by the router, mended by the route ECO at 00:11.
+
+[6] top of 23:05: 36 pins over the slew limit at three partition outputs,
+and the AHB outputs short of hold in shift mode; the hold figure is that
+shift-mode miss at SS, functional hold was met.
+
+[7] top of 23:35: 29 router shorts at the north row's pins.
+
+[8] top of 23:47, rows on the M4 track phase; its whole sign-off run was
+stopped for the partition's route ECO.
 
 [1] cell and macro area of the placed partition, 56% of its core.
 [2] synthesized area of the top's own cells, before placement repair.
