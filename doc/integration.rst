@@ -594,36 +594,40 @@ The worst difference over all ports of the functional models, model minus
 flat, is given in the following table in ps, with the port where it occurs.
 A negative difference in the latest arrival at an input, or a positive one
 in the earliest, means that the model asks more of the driver than the
-layout does. The figures were made by ``make views-compare`` on the
-partition layout of 2026-12-20 19:19, with the constraints of 2026-12-20
-22:38.
+layout does. The figures were made by ``make views-compare`` at 03:05 on
+21 December, on the final partition layout (routed at 23:24, route ECO at
+00:11, commit dd58680).
 
 ================================= ===================== ===================== =====================
 Figure                            SS                    TT                    FF
 ================================= ===================== ===================== =====================
-Input, latest arrival for setup   -14.1 (din_data[26])  -10.4 (din_data[26])  -5.8 (din_data[26])
-Input, earliest arrival for hold  +15.8 (din_data[64])  +11.4 (din_data[64])  +9.3 (din_data[102])
-Output, latest arrival            +1.4 (din_ready)      +1.0 (din_ready)      +0.8 (din_ready)
-Output, earliest arrival          -0.8 (dout_data[223]) -0.5 (dout_data[223]) -0.4 (dout_data[31])
-Input to output, longest          +0.1 (rst_core_n)     +0.1 (rst_core_n)     +0.1 (rst_core_n)
-Input to output, shortest         0.0 (rst_core_n)      0.0 (rst_core_n)      0.0 (rst_core_n)
-Clock insertion, latest           -19.1                 -14.9                 -12.5
-Clock insertion, earliest         +14.7                 +11.2                 +9.1
+Input, latest arrival for setup   -17.6 (din_data[137]) -11.8 (din_data[127]) -7.2 (din_data[185])
+Input, earliest arrival for hold  +21.6 (din_data[14])  +16.2 (din_data[82])  +13.0 (din_data[82])
+Output, latest arrival            +1.4 (dout_data[131]) +1.0 (dout_data[53])  +0.8 (dout_data[89])
+Output, earliest arrival          -0.5 (scan_out[0])    -0.5 (scan_out[0])    -0.2 (dout_data[131])
+Input to output                   none                  none                  none
+Clock insertion, latest           -17.1                 -13.3                 -11.0
+Clock insertion, earliest         +13.8                 +10.6                 +8.7
 ================================= ===================== ===================== =====================
+
+The partition has no path from an input to an output since its reset
+became registered (second-review case S6).
 
 No difference reaches the clock uncertainty. At the ports the model is
 pessimistic wherever it differs by more than 0.3 ps. The clock tree path arcs
-of the models leave out the on-chip variation derate, which flat timing
-applies to the clock tree (at SS, 381.3 ps x 1.05 = 400.4 ps latest, 294.5 ps
-x 0.95 = 279.8 ps earliest), so their difference is the derate itself. Those
+of the models leave out the on-chip variation derate of 5%, which flat
+timing applies to the clock tree, so their difference is mostly the derate
+itself. Those
 arcs give the insertion that the block's clock tree balances to. OpenSTA times
 no path by them, since the clock-to-output arcs and the checks already hold
 the insertion.
 
 The shift models, compared under the shift constraints by the same run,
-give the same worst differences at the ports. Their clock insertion differs
-from flat timing by +15.3 ps (SS), +20.8 ps (TT) and +20.1 ps (FF) at the
-latest, and as in the functional mode at the earliest.
+give the same worst differences at the ports (-11.7 ps instead of -11.8 ps
+at TT for the latest input arrival). Their clock insertion differs from
+flat timing by -0.4 ps (SS), -2.5 ps (TT) and -5.0 ps (FF) at the latest,
+and as in the functional mode at the earliest. No difference of either mode
+reaches 35 ps.
 
 Flat timing of the whole block, with each partition's netlist and SPEF, is
 checked by a script of the repository.
