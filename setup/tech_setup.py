@@ -43,18 +43,22 @@ CLOCK_LAYERS = {
 }
 
 # Correlation factors (R, C) on the kit's layer values: OpenRCX over the
-# kit, fitted per layer by the layer RC check. M2 to M5 come from the routed
-# partition of 19:19 on 20 December 2026 (rqd_engine_final.def, extracted
-# at 22:23 exactly as at sign-off), M6 and M7 from the routed top of 20:01
-# (fraser_rqd_final.def, extracted at 22:25). The top's own M2 to M5
-# capacitance departs from the partition's by -52 to +28% in a looser fit,
-# so those layers are not correlated at the top.
+# kit, per layer. R comes from the per-net fit of the layer RC check on the
+# routed partition of 19:19 on 20 December 2026. C of M2 to M5 comes from
+# OpenRCX's own capacitance laid on each wire segment (the layer RC check's
+# segment split), which gave the same C per um on the partitions routed at
+# 19:19 and 00:11 within 0.4% on every layer; the per-net fit used before
+# let other layers' C into M2 and moved it by 19% between the two layouts.
+# M6 and M7 come from the routed top of 20:01 (fraser_rqd_final.def,
+# extracted at 22:25). The top's own M2 to M5 capacitance departs from the
+# partition's by -52 to +28% in a looser fit, so those layers are not
+# correlated at the top.
 LAYER_SCALE = {
     "M1": (1.0, 1.0),
-    "M2": (0.643, 0.711),
-    "M3": (0.861, 1.134),
-    "M4": (0.888, 1.006),
-    "M5": (0.984, 0.982),
+    "M2": (0.643, 0.947),
+    "M3": (0.861, 1.025),
+    "M4": (0.888, 1.024),
+    "M5": (0.984, 1.060),
     "M6": (1.001, 0.910),
     "M7": (0.998, 0.938),
 }
