@@ -37,8 +37,22 @@ ci: bench test-model test-checks place-engine check-floorplan early-engine equiv
 # Technology set-up
 # ===========================================================================
 
-$(BUILD)/tech/%/setup.mk: setup/tech_setup.py
+# The set-up script rewrites a file only where its content changes, and
+# its run is marked by a stamp of its own; a stage that reads a set-up file
+# is therefore redone only when that file's content changed.
+$(BUILD)/tech/%/setup.stamp: setup/tech_setup.py
 	$(PYTHON) setup/tech_setup.py --platform-dir $(KIT_DIR) --level $* --out $(BUILD)/tech/$*
+	touch $@
+
+.PRECIOUS: $(BUILD)/tech/%/setup.stamp
+
+$(BUILD)/tech/%/setup.mk $(BUILD)/tech/%/layer_rc.tcl $(BUILD)/tech/%/margins.tcl $(BUILD)/tech/%/dont_use.txt \
+$(BUILD)/tech/%/libs_slow.txt $(BUILD)/tech/%/libs_fast.txt $(BUILD)/tech/%/setup.json: $(BUILD)/tech/%/setup.stamp
+	@test -f $@
+
+# what synthesis reads of a level's set-up, and what the layout stages read
+setup_synth  = $(BUILD)/tech/$(1)/libs_slow.txt $(BUILD)/tech/$(1)/dont_use.txt
+setup_layout = $(BUILD)/tech/$(1)/setup.mk $(BUILD)/tech/$(1)/layer_rc.tcl $(BUILD)/tech/$(1)/margins.tcl
 
 setup: $(BUILD)/tech/rqd_engine/setup.mk $(BUILD)/tech/fraser_rqd/setup.mk
 
@@ -53,7 +67,7 @@ ENGINE_NETLIST  := $(ENGINE_BUILD)/synth/rqd_engine.v
 ENGINE_SNAPSHOT  = $(addprefix $(ENGINE_BUILD)/synth/rtl/,$(ENGINE_RTL))
 
 $(ENGINE_NETLIST): $(wildcard designs/rqd_engine.json) $(ENGINE_RTL) constraints/rqd_engine_func.sdc tools/synth.tcl \
-                   $(BUILD)/tech/rqd_engine/setup.mk
+                   $(call setup_synth,rqd_engine)
 	rm -rf $(ENGINE_BUILD)/synth/rtl
 	mkdir -p $(ENGINE_BUILD)/synth/rtl
 	cp --parents $(ENGINE_RTL) $(ENGINE_BUILD)/synth/rtl/
@@ -106,7 +120,7 @@ ENGINE_PLACED_V   := $(ENGINE_BUILD)/rqd_engine_placed.v
 ENGINE_FLOORPLAN_ODB := $(ENGINE_RESULTS)/2_floorplan.odb
 
 $(ENGINE_FLOORPLAN_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_BUILD)/floorplan/floorplan.mk \
-                         $(BUILD)/tech/rqd_engine/setup.mk flow/rqd_engine/config.mk flow/rqd_engine/pdn.tcl \
+                         $(call setup_layout,rqd_engine) flow/rqd_engine/config.mk flow/rqd_engine/pdn.tcl \
                          flow/scripts/scan_swap.tcl flow/scripts/dont_use.tcl \
                          flow/scripts/floorplan_setup.tcl flow/scripts/stage_margin.tcl constraints/rqd_engine_flow.sdc constraints/rqd_engine_func.sdc
 	$(ENGINE_FLOW) clean_floorplan clean_place
@@ -135,7 +149,7 @@ place-engine: $(ENGINE_PLACED_DEF)
 ENGINE_ROUTE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=flow/rqd_engine/route.mk $(ENGINE_FLOW_ARGS) $(ROUTE_TOOL_VARS)
 
-ENGINE_ROUTE_CONFIG := flow/rqd_engine/config.mk flow/rqd_engine/route.mk $(BUILD)/tech/rqd_engine/setup.mk \
+ENGINE_ROUTE_CONFIG := flow/rqd_engine/config.mk flow/rqd_engine/route.mk $(call setup_layout,rqd_engine) \
                        flow/scripts/stage_margin.tcl flow/scripts/stage_report.tcl flow/scripts/dont_use.tcl
 ENGINE_CTS_ODB      := $(ENGINE_RESULTS)/4_cts.odb
 ENGINE_GRT_ODB      := $(ENGINE_RESULTS)/5_1_grt.odb
@@ -321,7 +335,7 @@ signoff: signoff-top
 
 TOP_NETLIST     := $(TOP_BUILD)/synth/fraser_rqd.v
 
-$(TOP_NETLIST): $(wildcard design.json) $(TOP_RTL) constraints/fraser_rqd_func.sdc tools/synth.tcl $(BUILD)/tech/fraser_rqd/setup.mk
+$(TOP_NETLIST): $(wildcard design.json) $(TOP_RTL) constraints/fraser_rqd_func.sdc tools/synth.tcl $(call setup_synth,fraser_rqd)
 	mkdir -p $(TOP_BUILD)/synth
 	$(call synthesize,fraser_rqd,constraints/fraser_rqd_func.sdc,$(BUILD)/tech/fraser_rqd,$(TOP_BUILD)/synth,$(MACRO_LIBS),rqd_engine,$(TOP_RTL)) \
 	    > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -40 $(TOP_BUILD)/synth/synth.log; exit 1)

@@ -49,18 +49,19 @@ CLOCK_LAYERS = {
 # segment split), which gave the same C per um on the partitions routed at
 # 19:19 and 00:11 within 0.4% on every layer; the per-net fit used before
 # let other layers' C into M2 and moved it by 19% between the two layouts.
-# M6 and M7 come from the routed top of 20:01 (fraser_rqd_final.def,
-# extracted at 22:25). The top's own M2 to M5 capacitance departs from the
-# partition's by -52 to +28% in a looser fit, so those layers are not
-# correlated at the top.
+# C of M6 and M7 comes from the same split on the top routed at 00:18 on
+# 21 December (fraser_rqd_final.def); the partitions' abstracts carry no
+# metal, so the top's wires over them are extracted with nothing below.
+# The top's own M2 to M5 capacitance departs from the partition's by -52 to
+# +28% in a looser fit, so those layers are not correlated at the top.
 LAYER_SCALE = {
     "M1": (1.0, 1.0),
     "M2": (0.643, 0.947),
     "M3": (0.861, 1.025),
     "M4": (0.888, 1.024),
     "M5": (0.984, 1.060),
-    "M6": (1.001, 0.910),
-    "M7": (0.998, 0.938),
+    "M6": (1.001, 1.203),
+    "M7": (0.998, 0.996),
 }
 
 # The global-route estimate charges capacitance over more wire than is
@@ -160,6 +161,18 @@ def tech_routing_layers(tech_lef):
 # ---------------------------------------------------------------------------
 
 
+def write_text(path, text):
+    """Writes a file only where its content changes, so that its date moves
+    only then and make redoes only the stages that read a changed file."""
+    if os.path.exists(path):
+        with open(path) as handle:
+            if handle.read() == text:
+                return False
+    with open(path, "w") as handle:
+        handle.write(text)
+    return True
+
+
 def mean(values):
     return sum(values) / len(values)
 
@@ -181,7 +194,7 @@ def write_layer_rc(path, level, layer_rc, via_rc, layers):
         "",
         "# layers, capacitance over the estimate's length factor %.3f" % length,
     ]
-    for layer in layers:
+    for layer in layers[: layers.index(high) + 1]:
         if layer in scaled:
             resistance, capacitance = scaled[layer]
             lines.append("set_layer_rc -layer %-3s -resistance %.5E -capacitance %.5E" % (
@@ -202,8 +215,7 @@ def write_layer_rc(path, level, layer_rc, via_rc, layers):
         "set_wire_rc -clock -resistance %.5E -capacitance %.5E" % (clock_r, clock_c),
         "",
     ]
-    with open(path, "w") as handle:
-        handle.write("\n".join(lines))
+    write_text(path, "\n".join(lines))
     return {"signal": (signal_r, signal_c), "clock": (clock_r, clock_c), "layers": scaled}
 
 
@@ -248,48 +260,49 @@ def main():
     os.makedirs(variant, exist_ok=True)
     for name in sorted(os.listdir(platform_dir)):
         link = os.path.join(variant, name)
+        if name == "setRC.tcl":
+            with open(os.path.join(args.out, "layer_rc.tcl")) as source:
+                if os.path.islink(link):
+                    os.remove(link)
+                write_text(link, source.read())
+            continue
+        target = os.path.join(os.path.abspath(platform_dir), name)
+        if os.path.islink(link) and os.readlink(link) == target:
+            continue
         if os.path.lexists(link):
             os.remove(link)
-        if name == "setRC.tcl":
-            with open(os.path.join(args.out, "layer_rc.tcl")) as source, open(link, "w") as target:
-                target.write(source.read())
-        else:
-            os.symlink(os.path.join(os.path.abspath(platform_dir), name), link)
+        os.symlink(target, link)
 
     # cell lists
-    with open(os.path.join(args.out, "dont_use.txt"), "w") as handle:
-        for pattern, _, _ in dont_use:
-            handle.write(pattern + "\n")
-    with open(os.path.join(args.out, "libs_slow.txt"), "w") as handle:
-        handle.write("\n".join(slow_libs) + "\n")
-    with open(os.path.join(args.out, "libs_fast.txt"), "w") as handle:
-        handle.write("\n".join(fast_libs) + "\n")
+    write_text(os.path.join(args.out, "dont_use.txt"), "".join(pattern + "\n" for pattern, _, _ in dont_use))
+    write_text(os.path.join(args.out, "libs_slow.txt"), "\n".join(slow_libs) + "\n")
+    write_text(os.path.join(args.out, "libs_fast.txt"), "\n".join(fast_libs) + "\n")
 
     # stage margins
-    with open(os.path.join(args.out, "margins.tcl"), "w") as handle:
-        handle.write("# " + "-" * 75 + "\n")
-        handle.write("# margins.tcl   Setup and hold margin of each stage in ps\n")
-        handle.write("# " + "-" * 75 + "\n\n")
-        handle.write("set ::stage_margins {\n")
-        for stage, (setup, hold) in STAGE_MARGINS.items():
-            handle.write("    %-10s {setup %3d hold %3d}\n" % (stage, setup, hold))
-        handle.write("}\n")
+    text = "# " + "-" * 75 + "\n"
+    text += "# margins.tcl   Setup and hold margin of each stage in ps\n"
+    text += "# " + "-" * 75 + "\n\n"
+    text += "set ::stage_margins {\n"
+    for stage, (setup, hold) in STAGE_MARGINS.items():
+        text += "    %-10s {setup %3d hold %3d}\n" % (stage, setup, hold)
+    text += "}\n"
+    write_text(os.path.join(args.out, "margins.tcl"), text)
 
     # make include for the flow
     vt_list = " ".join(VT_ORDER)
-    with open(os.path.join(args.out, "setup.mk"), "w") as handle:
-        handle.write("# " + "-" * 75 + "\n")
-        handle.write("# setup.mk   Technology set-up for the %s flow\n" % args.level)
-        handle.write("# " + "-" * 75 + "\n\n")
-        handle.write("ASAP7_USE_VT          = %s\n" % vt_list)
-        handle.write("DONT_USE_CELLS        = %s\n" % " ".join(p for p, _, _ in dont_use))
-        handle.write("MIN_ROUTING_LAYER     = %s\n" % low)
-        handle.write("MAX_ROUTING_LAYER     = %s\n" % high)
-        handle.write("MIN_CLK_ROUTING_LAYER = %s\n" % CLOCK_LAYERS[args.level][0])
-        handle.write("PLATFORM_DIR          = %s\n" % variant)
-        handle.write("SET_RC_TCL            = %s\n" % os.path.join(variant, "setRC.tcl"))
-        handle.write("STAGE_MARGINS_TCL     = %s\n" % os.path.join(args.out, "margins.tcl"))
-        handle.write("SLVT_SHARE_MAX        = %.2f\n" % SLVT_SHARE_MAX)
+    text = "# " + "-" * 75 + "\n"
+    text += "# setup.mk   Technology set-up for the %s flow\n" % args.level
+    text += "# " + "-" * 75 + "\n\n"
+    text += "ASAP7_USE_VT          = %s\n" % vt_list
+    text += "DONT_USE_CELLS        = %s\n" % " ".join(p for p, _, _ in dont_use)
+    text += "MIN_ROUTING_LAYER     = %s\n" % low
+    text += "MAX_ROUTING_LAYER     = %s\n" % high
+    text += "MIN_CLK_ROUTING_LAYER = %s\n" % CLOCK_LAYERS[args.level][0]
+    text += "PLATFORM_DIR          = %s\n" % variant
+    text += "SET_RC_TCL            = %s\n" % os.path.join(variant, "setRC.tcl")
+    text += "STAGE_MARGINS_TCL     = %s\n" % os.path.join(args.out, "margins.tcl")
+    text += "SLVT_SHARE_MAX        = %.2f\n" % SLVT_SHARE_MAX
+    write_text(os.path.join(args.out, "setup.mk"), text)
 
     # record for checks and documents
     record = {
@@ -301,15 +314,15 @@ def main():
         "clock_layers": list(CLOCK_LAYERS[args.level]),
         "signal_wire_rc": wires["signal"],
         "clock_wire_rc": wires["clock"],
-        "layer_scale": {layer: list(scale) for layer, scale in LAYER_SCALE.items()},
+        "layer_scale": {layer: list(scale) for layer, scale in LAYER_SCALE.items()
+                        if layer in layers[: layers.index(high) + 1]},
         "estimate_c_length": ESTIMATE_C_LENGTH[args.level],
         "stage_margins_ps": {k: {"setup": s, "hold": h} for k, (s, h) in STAGE_MARGINS.items()},
         "libs_slow": slow_libs,
         "libs_fast": fast_libs,
         "libs_typical": typical_libs,
     }
-    with open(os.path.join(args.out, "setup.json"), "w") as handle:
-        json.dump(record, handle, indent=2)
+    write_text(os.path.join(args.out, "setup.json"), json.dumps(record, indent=2))
     print("tech_setup: %s set-up in %s (%d cells, %d do-not-use patterns)" % (args.level, args.out, len(cells), len(dont_use)))
 
 

@@ -68,7 +68,7 @@ TOP_PLACED_DEF    := $(TOP_BUILD)/fraser_rqd_placed.def
 TOP_PLACED_V      := $(TOP_BUILD)/fraser_rqd_placed.v
 
 $(TOP_FLOORPLAN_ODB): $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/floorplan/floorplan.mk $(ENGINE_VIEW_FILES) \
-                      $(TOP_SETUP)/setup.mk flow/fraser_rqd/config.mk flow/fraser_rqd/channels.tcl \
+                      $(call setup_layout,fraser_rqd) flow/fraser_rqd/config.mk flow/fraser_rqd/channels.tcl \
                       flow/fraser_rqd/pdn.tcl flow/fraser_rqd/bumps.tcl flow/scripts/scan_swap.tcl \
                       flow/scripts/floorplan_setup.tcl flow/scripts/dont_use.tcl flow/scripts/stage_margin.tcl
 	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
@@ -129,7 +129,7 @@ TOP_ROUTE_FLOW  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=flow/fraser_rqd/route.mk $(TOP_FLOW_ARGS) ENGINE_GDS=$(ENGINE_FINAL_GDS) \
                   $(ROUTE_TOOL_VARS)
 
-TOP_ROUTE_CONFIG := flow/fraser_rqd/config.mk flow/fraser_rqd/route.mk $(TOP_SETUP)/setup.mk \
+TOP_ROUTE_CONFIG := flow/fraser_rqd/config.mk flow/fraser_rqd/route.mk $(call setup_layout,fraser_rqd) \
                     flow/scripts/stage_margin.tcl flow/scripts/stage_report.tcl flow/scripts/dont_use.tcl
 TOP_CTS_ODB      := $(TOP_RESULTS)/4_cts.odb
 TOP_GRT_ODB      := $(TOP_RESULTS)/5_1_grt.odb
