@@ -48,7 +48,8 @@ KIT_LEFS        := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7s
 ENGINES         := u_engine_0 u_engine_1 u_engine_2 u_engine_3 u_engine_4 u_engine_5
 
 OWN_CHECKS      := check-scan-engine check-scan-top check-xstate check-partition-ready check-flat-timing check-slvt check-utilization \
-                   check-channels check-clock-tree check-rc-correlation check-grt-correlation check-stage-margins
+                   check-channels check-clock-tree check-rc-correlation check-rc-correlation-top check-grt-correlation \
+                   check-stage-margins check-ir-top
 
 .PHONY: own-checks test-checks $(OWN_CHECKS)
 
@@ -91,11 +92,17 @@ check-xstate:
 # ===========================================================================
 
 # Both read the sign-off command's final netlists and parasitics of both
-# levels, one session per mode and corner.
+# levels, one session per mode and corner. The flat sessions run in
+# OpenSTA, the sign-off command's own timer (tools/README.rst, section 4,
+# gives the reason), two at a time; each takes about 8 GB.
+FLAT_TIMING_TOOL ?= sta -exit -no_init -no_splash -threads $(CHECK_THREADS)
+FLAT_TIMING_JOBS ?= 2
+
 check-flat-timing:
 	$(PYTHON) scripts/flat_timing.py run --engine-signoff $(CHECK_ENGINE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) \
 	    --config signoff/fraser_rqd.toml --setup $(BUILD)/tech/fraser_rqd/setup.json --kit-dir $(KIT_DIR) \
-	    --engines $(ENGINES) --out $(CHECKS_OUT)/flat_timing --tool "$(TIMING_TOOL)"
+	    --engines $(ENGINES) --out $(CHECKS_OUT)/flat_timing --tool "$(FLAT_TIMING_TOOL)" --tool-log output \
+	    --jobs $(FLAT_TIMING_JOBS)
 
 check-clock-tree:
 	$(PYTHON) scripts/clock_tree.py --engine-signoff $(CHECK_ENGINE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) \
@@ -142,6 +149,17 @@ check-rc-correlation:
 	    --layer-rc $(BUILD)/tech/rqd_engine/layer_rc.tcl --setup $(BUILD)/tech/rqd_engine/setup.json \
 	    --rules $(KIT_DIR)/rcx_patterns.rules --out $(CHECKS_OUT)/rc_correlation
 
+# The top holds the partitions as abstracts without wires, so a net into a
+# partition is extracted as far as its pin and no partition wire lies under
+# the top's. Only M6 and M7 are judged there, because the top's M2 to M5
+# take the partition's factors.
+CHECK_TOP_ROUTED_DEF ?= $(BUILD)/fraser_rqd/fraser_rqd_final.def
+
+check-rc-correlation-top:
+	$(PYTHON) scripts/rc_correlation.py --def $(CHECK_TOP_ROUTED_DEF) --lef $(KIT_LEFS) $(CHECK_ENGINE_LEF) \
+	    --layer-rc $(BUILD)/tech/fraser_rqd/layer_rc.tcl --setup $(BUILD)/tech/fraser_rqd/setup.json --layers M6 M7 \
+	    --rules $(KIT_DIR)/rcx_patterns.rules --out $(CHECKS_OUT)/rc_correlation_top
+
 check-grt-correlation:
 	$(PYTHON) scripts/stage_slack.py grt --level rqd_engine --results $(CHECK_ENGINE_RESULTS) \
 	    --signoff $(CHECK_ENGINE_SIGNOFF) --sdc constraints/rqd_engine_func.sdc \
@@ -181,7 +199,7 @@ own-checks:
 	    else \
 	        verdict=FAIL; \
 	    fi; \
-	    printf "%-4s  %-22s %s\n" $$verdict $$check "$$(grep -E '^[a-z_]+: .*(PASS|FAIL)' $(CHECKS_OUT)/$$check.log | tail -1)" \
+	    printf "%-4s  %-26s %s\n" $$verdict $$check "$$(grep -E '^[a-z_]+: .*(PASS|FAIL)' $(CHECKS_OUT)/$$check.log | tail -1)" \
 	        >> $(CHECKS_OUT)/summary.txt; \
 	done
 	@cat $(CHECKS_OUT)/summary.txt
@@ -192,3 +210,15 @@ test-checks:
 	CHECKS_NETLIST_SIMULATOR="$(NETLIST_SIMULATOR)" CHECKS_RTL_SIMULATOR="$(RTL_SIMULATOR)" \
 	CHECKS_TIMING_TOOL="$(TIMING_TOOL)" CHECKS_KIT_DIR=$(KIT_DIR) \
 	    $(PYTHON) -m pytest -q tests/test_checks.py
+
+# ===========================================================================
+# Drop of the top's grid with the partitions' current over their pins
+# ===========================================================================
+
+# Each partition at the power of its own sign-off run, the top's cells at
+# theirs from the top's run, fed at the committed bump feed points.
+check-ir-top:
+	$(PYTHON) scripts/ir_top.py --def $(CHECK_TOP_ROUTED_DEF) --lef $(KIT_LEFS) $(CHECK_ENGINE_LEF) \
+	    --power $(CHECK_TOP_SIGNOFF)/power/instances.tsv --partition-report $(CHECK_ENGINE_SIGNOFF)/report.json \
+	    --sources signoff/fraser_rqd.power.toml --limits signoff/fraser_rqd.limits.toml --set-rc $(KIT_DIR)/setRC.tcl \
+	    --out $(CHECKS_OUT)/ir_top --tool "$(TIMING_TOOL)"

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
 import os
 import sys
 
@@ -33,6 +34,9 @@ def main():
     parser.add_argument("--corners", nargs="+", default=list(signoff_data.CORNERS))
     parser.add_argument("--out", required=True)
     parser.add_argument("--tool", required=True, help="timing tool command line")
+    parser.add_argument("--tool-log", choices=["option", "output"], default="option",
+                        help="the tool writes its log by -log, or to its output")
+    parser.add_argument("--jobs", type=int, default=1, help="sessions run side by side")
     args = parser.parse_args()
 
     try:
@@ -45,45 +49,57 @@ def main():
     except signoff_data.Missing as error:
         signoff_data.fail("flat_timing", "could not run: %s" % error)
 
-    failed = []
+    # sessions, run side by side
+    sessions = []
     for mode, sdcs in modes:
         for corner, (libs, top_spef, engine_spef) in corners.items():
             out = os.path.join(args.out, mode, corner)
             os.makedirs(out, exist_ok=True)
             result = os.path.join(out, "result.txt")
-            if args.command == "run":
-                if os.path.exists(result):
-                    os.remove(result)
-                environment = {
-                    "FLAT_LIBS": " ".join(libs),
-                    "FLAT_NETLISTS": " ".join([engine_netlist, top_netlist]),
-                    "FLAT_TOP": "fraser_rqd",
-                    "FLAT_SPEF": top_spef,
-                    "FLAT_BLOCK_SPEFS": " ".join("%s %s" % (engine, engine_spef) for engine in args.engines),
-                    "FLAT_SDC": " ".join(os.path.abspath(sdc) for sdc in sdcs),
-                    "FLAT_RESULT": result,
-                    "SIGNOFF_MODE": mode,
-                    "SIGNOFF_CORNER": corner,
-                    "SIGNOFF_ROLE": signoff_data.CORNERS[corner][0],
-                }
-                problem = signoff_data.run_tool(args.tool, SCRIPT, os.path.join(out, "timing.log"), environment, TIMEOUT)
-                if problem:
-                    print("flat_timing: %-5s %-2s FAIL, the timing session ended badly (%s), see %s" % (
-                        mode, corner, problem, os.path.join(out, "timing.log")))
-                    failed.append((mode, corner))
-                    continue
-            try:
-                values, met = judge_result(result)
-            except signoff_data.Missing as error:
-                print("flat_timing: %-5s %-2s FAIL, %s" % (mode, corner, error))
-                failed.append((mode, corner))
-                continue
-            verdict = "PASS" if met else "FAIL"
-            if verdict == "FAIL":
-                failed.append((mode, corner))
-            print("flat_timing: %-5s %-2s %s  setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps, "
-                  "%d loaded nets without parasitics" % (mode, corner, verdict, values["setup_wns"], values["setup_tns"],
-                                                        values["hold_wns"], values["hold_tns"], values["unannotated"]))
+            environment = {
+                "FLAT_LIBS": " ".join(libs),
+                "FLAT_NETLISTS": " ".join([engine_netlist, top_netlist]),
+                "FLAT_TOP": "fraser_rqd",
+                "FLAT_SPEF": top_spef,
+                "FLAT_BLOCK_SPEFS": " ".join("%s %s" % (engine, engine_spef) for engine in args.engines),
+                "FLAT_SDC": " ".join(os.path.abspath(sdc) for sdc in sdcs),
+                "FLAT_RESULT": result,
+                "SIGNOFF_MODE": mode,
+                "SIGNOFF_CORNER": corner,
+                "SIGNOFF_ROLE": signoff_data.CORNERS[corner][0],
+            }
+            sessions.append((mode, corner, out, result, environment))
+    problems = {}
+    if args.command == "run":
+        for _, _, _, result, _ in sessions:
+            if os.path.exists(result):
+                os.remove(result)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(args.jobs, 1)) as pool:
+            running = {(mode, corner): pool.submit(signoff_data.run_tool, args.tool, SCRIPT, os.path.join(out, "timing.log"),
+                                                   environment, TIMEOUT, args.tool_log == "option")
+                       for mode, corner, out, _, environment in sessions}
+            problems = {key: future.result() for key, future in running.items()}
+
+    failed = []
+    for mode, corner, out, result, _ in sessions:
+        problem = problems.get((mode, corner))
+        if problem:
+            print("flat_timing: %-5s %-2s FAIL, the timing session ended badly (%s), see %s" % (
+                mode, corner, problem, os.path.join(out, "timing.log")))
+            failed.append((mode, corner))
+            continue
+        try:
+            values, met = judge_result(result)
+        except signoff_data.Missing as error:
+            print("flat_timing: %-5s %-2s FAIL, %s" % (mode, corner, error))
+            failed.append((mode, corner))
+            continue
+        verdict = "PASS" if met else "FAIL"
+        if verdict == "FAIL":
+            failed.append((mode, corner))
+        print("flat_timing: %-5s %-2s %s  setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps, "
+              "%d loaded nets without parasitics" % (mode, corner, verdict, values["setup_wns"], values["setup_tns"],
+                                                    values["hold_wns"], values["hold_tns"], values["unannotated"]))
 
     print("flat_timing: %s, %d of %d mode and corner sessions fail  [%s, %s]" % (
         "FAIL" if failed else "PASS", len(failed), len(modes) * len(corners), top_netlist, engine_netlist))

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# rc_extract.tcl   OpenRCX extraction of a routed layout to SPEF
+# rc_extract.tcl   Unmerged OpenRCX extraction of a routed layout
 # ---------------------------------------------------------------------------
 
 # Inputs come in the environment: RC_LEFS (technology first), RC_DEF,
@@ -14,6 +14,8 @@ foreach {layer ohms} $::env(RC_CUTS) {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 
+# No merging, so that each node's capacitance belongs to the wire segments
+# that meet there, and node coordinates, so that each segment has a layer.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RC_RULES)
-write_spef $::env(RC_SPEF)
+extract_parasitics -ext_model_file $::env(RC_RULES) -max_res 0 -no_merge_via_res
+write_spef -coordinates $::env(RC_SPEF)

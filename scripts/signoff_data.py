@@ -73,12 +73,14 @@ def modes(config_path):
     return found
 
 
-def run_tool(tool, script, log, environment, timeout):
-    """Runs a Tcl script in the timing tool; a crash or time-out is a failure."""
-    command = shlex.split(tool) + ["-log", log, script]
+def run_tool(tool, script, log, environment, timeout, log_option=True):
+    """Runs a Tcl script in the timing tool; a crash or time-out is a failure.
+    A tool that takes no -log option writes its output to the log instead."""
+    command = shlex.split(tool) + (["-log", log] if log_option else []) + [script]
     try:
-        result = subprocess.run(command, env=dict(os.environ, **environment), timeout=timeout,
-                                stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+        with open(os.devnull if log_option else log, "w") as output:
+            result = subprocess.run(command, env=dict(os.environ, **environment), timeout=timeout,
+                                    stdout=output, stderr=subprocess.STDOUT)
     except subprocess.TimeoutExpired:
         return "timed out after %d s" % timeout
     if result.returncode != 0:

@@ -18,6 +18,7 @@ sys.path.insert(0, SCRIPTS)
 
 import clock_tree  # noqa: E402
 import flat_timing  # noqa: E402
+import ir_top  # noqa: E402
 import signoff_data  # noqa: E402
 import stage_slack  # noqa: E402
 
@@ -191,14 +192,18 @@ def test_channels_wide_gap():
 
 
 def write_extraction(folder):
-    """A routed layout of 150 nets and an extraction that follows the case's
-    layer RC exactly, with 10 ohms and 0.01 fF a via."""
+    """A routed layout of 150 nets and its unmerged extraction with node
+    coordinates, which follows the case's layer RC exactly. A segment's R is
+    taken over its length plus one width and a via is 10 ohms. Of a segment's
+    C, 70% is ground, half on each node, and 30% couples to another net on
+    its far node."""
     values = {}
     with open(case("rc_correlation", "layer_rc.tcl")) as handle:
         for line in handle:
             words = line.split()
             if words[:2] == ["set_layer_rc", "-layer"]:
                 values[words[2]] = (float(words[4]) * 1000.0, float(words[6]))
+    widths = {"M2": 0.018, "M3": 0.018, "M4": 0.024, "M5": 0.024}
     generator = random.Random(7)
     nets = []
     defs = ["VERSION 5.8 ;", "DESIGN rc_case ;", "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 500000 500000 ) ;",
@@ -208,27 +213,54 @@ def write_extraction(folder):
     for index in range(150):
         name = "net_%d" % index
         x, y = 1000, 1000 + 2000 * index
-        lines = ["- %s ( driver_%d Y ) ( load_%d A )" % (name, index, index)]
-        capacitance = resistance = 0.0
-        keyword = "+ ROUTED"
+        pieces = []
         for layer in ("M2", "M3", "M4", "M5"):
             length = generator.randint(0, 80) * 1000
-            if length == 0:
-                continue
-            horizontal = layer in ("M2", "M4")
-            end = (x + length, y) if horizontal else (x, y + length)
-            via = "" if layer == "M5" else " VIA%d%d" % (int(layer[1]), int(layer[1]) + 1)
-            lines.append("  %s %s ( %d %d ) ( %s %s )%s" % (
-                keyword, layer, x, y, end[0] if horizontal else "*", "*" if horizontal else end[1], via))
-            keyword = "NEW"
-            capacitance += values[layer][1] * length / 1000 + (0.01 if via else 0.0)
-            resistance += values[layer][0] * length / 1000 + (10.0 if via else 0.0)
-            x, y = end
-        if keyword == "+ ROUTED":
+            if length:
+                horizontal = layer in ("M2", "M4")
+                end = (x + length, y) if horizontal else (x, y + length)
+                pieces.append((layer, (x, y), end, horizontal))
+                x, y = end
+        if not pieces:
             continue
+
+        # layout
+        lines = ["- %s ( driver_%d Y ) ( load_%d A )" % (name, index, index)]
+        for number, (layer, start, end, horizontal) in enumerate(pieces):
+            via = " VIA%d%d" % (int(layer[1]), int(layer[1]) + 1) if number < len(pieces) - 1 else ""
+            lines.append("  %s %s ( %d %d ) ( %s %s )%s" % (
+                "NEW" if number else "+ ROUTED", layer, start[0], start[1], end[0] if horizontal else "*",
+                "*" if horizontal else end[1], via))
         defs += lines + ["  ;"]
-        spef += ["*D_NET %s %.6f" % (name, capacitance / 1000), "*RES", "1 %s:1 %s:2 %.4f" % (name, name, resistance),
-                 "*END", ""]
+
+        # extraction: the first and last segments end on the pins
+        driver, load = "driver_%d:Y" % index, "load_%d:A" % index
+        connections = ["*I %s O *C %.3f %.3f" % (driver, pieces[0][1][0] / 1000, pieces[0][1][1] / 1000),
+                       "*I %s I *C %.3f %.3f" % (load, pieces[-1][2][0] / 1000, pieces[-1][2][1] / 1000)]
+        caps, resistors = [], []
+        total = 0.0
+        previous = driver
+        for number, (layer, start, end, _) in enumerate(pieces):
+            first = previous
+            if number:
+                first = "%s:%d" % (name, 2 * number)
+                connections.append("*N %s *C %.3f %.3f" % (first, start[0] / 1000, start[1] / 1000))
+                resistors.append((previous, first, 10.0))
+            last = load
+            if number < len(pieces) - 1:
+                last = "%s:%d" % (name, 2 * number + 1)
+                connections.append("*N %s *C %.3f %.3f" % (last, end[0] / 1000, end[1] / 1000))
+            length = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / 1000
+            capacitance = values[layer][1] * length
+            total += capacitance
+            caps += ["%s %.6e" % (first, 0.35e-3 * capacitance), "%s %.6e" % (last, 0.35e-3 * capacitance),
+                     "%s other:%d %.6e" % (last, index, 0.3e-3 * capacitance)]
+            resistors.append((first, last, values[layer][0] * (length + widths[layer])))
+            previous = last
+        spef += ["*D_NET %s %.6e" % (name, total / 1000), "*CONN"] + connections + ["*CAP"]
+        spef += ["%d %s" % (number + 1, line) for number, line in enumerate(caps)] + ["*RES"]
+        spef += ["%d %s %s %.4f" % (number + 1, start, end, ohms) for number, (start, end, ohms) in enumerate(resistors)]
+        spef += ["*END", ""]
         nets.append(name)
     defs[5] = "NETS %d ;" % len(nets)
     defs += ["END NETS", "", "END DESIGN", ""]
@@ -236,43 +268,98 @@ def write_extraction(folder):
     (folder / "extracted.spef").write_text("\n".join(spef))
 
 
-def rc_correlation(tmp_path, layer_rc):
-    write_extraction(tmp_path)
+def rc_correlation(tmp_path, layer_rc="layer_rc.tcl", setup="setup.json", *options):
     return script("rc_correlation.py", "--def", str(tmp_path / "routed.def"), "--lef", case("rc_correlation", "tech.lef"),
-                  "--layer-rc", case("rc_correlation", layer_rc), "--setup", case("rc_correlation", "setup.json"),
-                  "--spef", str(tmp_path / "extracted.spef"))
+                  "--layer-rc", case("rc_correlation", layer_rc), "--setup", case("rc_correlation", setup),
+                  "--spef", str(tmp_path / "extracted.spef"), *options)
 
 
 def test_rc_correlation_matching_layers(tmp_path):
-    status, text = rc_correlation(tmp_path, "layer_rc.tcl")
+    write_extraction(tmp_path)
+    status, text = rc_correlation(tmp_path)
     assert status == 0, text
+    assert "not placed net by net  PASS" in text
+    assert "M3  length     5790.0 um in     147 segments, DEF     5790.0 um" in text
 
 
 def test_rc_correlation_finds_m3_capacitance(tmp_path):
+    write_extraction(tmp_path)
     status, text = rc_correlation(tmp_path, "layer_rc_m3_over.tcl")
     assert status == 1
     assert "M3  C" in text and "+7.2%  FAIL" in text
     assert text.count("FAIL") == 2
 
 
+def test_rc_correlation_finds_m4_capacitance(tmp_path):
+    write_extraction(tmp_path)
+    status, text = rc_correlation(tmp_path, "layer_rc_m4_under.tcl")
+    assert status == 1
+    assert "M4  C" in text and "-20.0%  FAIL" in text
+    assert text.count("FAIL") == 2
+
+
+def test_rc_correlation_judges_given_layers(tmp_path):
+    write_extraction(tmp_path)
+    status, text = rc_correlation(tmp_path, "layer_rc_m4_under.tcl", "setup.json", "--layers", "M2", "M3")
+    assert status == 0, text
+    assert "M4  not judged" in text and "M4  C" not in text
+
+
 def test_rc_correlation_length_factor_and_scales(tmp_path):
     write_extraction(tmp_path)
-    status, text = script("rc_correlation.py", "--def", str(tmp_path / "routed.def"), "--lef", case("rc_correlation", "tech.lef"),
-                          "--layer-rc", case("rc_correlation", "layer_rc_scaled.tcl"),
-                          "--setup", case("rc_correlation", "setup_scaled.json"), "--spef", str(tmp_path / "extracted.spef"))
+    status, text = rc_correlation(tmp_path, "layer_rc_scaled.tcl", "setup_scaled.json")
     assert status == 0, text
     assert "length factor 1.250" in text
     assert "scale 0.800 fits" in text and "scale 0.500 fits" in text
-    assert "V2  R set-up    10.00 OpenRCX    10.00" in text
+    assert "V2  R set-up    10.00 OpenRCX    11.01" in text
 
 
 def test_rc_correlation_finds_missing_length_factor(tmp_path):
     write_extraction(tmp_path)
-    status, text = script("rc_correlation.py", "--def", str(tmp_path / "routed.def"), "--lef", case("rc_correlation", "tech.lef"),
-                          "--layer-rc", case("rc_correlation", "layer_rc_scaled.tcl"),
-                          "--setup", case("rc_correlation", "setup.json"), "--spef", str(tmp_path / "extracted.spef"))
+    status, text = rc_correlation(tmp_path, "layer_rc_scaled.tcl")
     assert status == 1
     assert text.count("-20.0%  FAIL") == 4
+
+
+def test_rc_correlation_finds_unreconciled_capacitance(tmp_path):
+    write_extraction(tmp_path)
+    spef = tmp_path / "extracted.spef"
+    lines = []
+    for line in spef.read_text().split("\n"):
+        if line.startswith("*D_NET"):
+            words = line.split()
+            line = "%s %s %.6e" % (words[0], words[1], float(words[2]) * 1.01)
+        lines.append(line)
+    spef.write_text("\n".join(lines))
+    status, text = rc_correlation(tmp_path)
+    assert status == 1
+    assert "not placed net by net  FAIL" in text
+
+
+def test_rc_correlation_fails_on_truncated_extraction(tmp_path):
+    write_extraction(tmp_path)
+    spef = tmp_path / "extracted.spef"
+    text = spef.read_text()
+    spef.write_text(text[:text.rindex("*RES")])
+    status, text = rc_correlation(tmp_path)
+    assert status == 1 and "cut short" in text
+
+
+def test_rc_correlation_fails_on_merged_extraction(tmp_path):
+    write_extraction(tmp_path)
+    spef = tmp_path / "extracted.spef"
+    spef.write_text("\n".join(line.split(" *C ")[0] for line in spef.read_text().split("\n")))
+    status, text = rc_correlation(tmp_path)
+    assert status == 1 and "no node coordinates" in text
+
+
+def test_rc_correlation_fails_on_layout_without_nets(tmp_path):
+    write_extraction(tmp_path)
+    layout = tmp_path / "routed.def"
+    text = layout.read_text()
+    layout.write_text(text[:text.index("NETS")] + "END DESIGN\n")
+    status, text = rc_correlation(tmp_path)
+    assert status == 1 and "no NETS section" in text
 
 
 def test_rc_correlation_fails_without_kit_via_resistance(tmp_path):
@@ -435,3 +522,67 @@ def test_stage_slack_fails_without_signoff_run(tmp_path):
                           "--kit-dir", str(tmp_path), "--out", str(tmp_path / "out"), "--tool", "false")
     assert status == 1 and "could not run" in text
 
+
+# ---------------------------------------------------------------------------
+# Drop of the top's grid
+# ---------------------------------------------------------------------------
+
+def write_voltages(path, rows):
+    path.write_text("Instance,Terminal,Layer,X location,Y location,Voltage\n" +
+                    "".join("%s,VDD,M1,%.1f,%.1f,%.6f\n" % row for row in rows))
+    return str(path)
+
+
+def test_ir_top_kit_ohms():
+    kit = os.environ.get("CHECKS_KIT_DIR", "/opt/orfs/flow/platforms/asap7")
+    ohms = ir_top.kit_ohms(os.path.join(kit, "setRC.tcl"),
+                           os.path.join(kit, "lef", "asap7_tech_1x_201209.lef"))
+    assert abs(ohms["M1"] - 1.268) < 0.001 and abs(ohms["M5"] - 0.463) < 0.001
+    assert ohms["M9"] == ohms["M7"] and ohms["V1"] == pytest.approx(17.2)
+
+
+def test_ir_top_worst_drop(tmp_path):
+    path = write_voltages(tmp_path / "VDD.voltage.csv", [("a", 1.0, 2.0, 0.6990), ("u_engine_0", 5.0, 6.0, 0.6900)])
+    (drop, place), partitions = ir_top.worst(path, 0.7, False, {"u_engine_0"})
+    assert drop == pytest.approx(0.01) and place[0] == "u_engine_0" and "u_engine_0" in partitions
+
+
+def test_ir_top_empty_voltages(tmp_path):
+    with pytest.raises(ValueError):
+        ir_top.worst(write_voltages(tmp_path / "VDD.voltage.csv", []), 0.7, False, set())
+
+
+def test_ir_top_power_without_partition(tmp_path):
+    listing = tmp_path / "instances.tsv"
+    listing.write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nx\tINVx1\t0\t0\t0\t1e-6\n")
+    with pytest.raises(ValueError):
+        ir_top.instance_power(str(listing), "rqd_engine", 0.07)
+
+
+def test_ir_top_fails_on_a_drop_over_the_limit(tmp_path):
+    # a layout tool that writes a drop of 2% at a partition and ends well
+    fake = tmp_path / "fake_tool.sh"
+    fake.write_text("#!/bin/sh\n"
+                    "printf 'Instance,Terminal,Layer,X location,Y location,Voltage\\nu_engine_0,VDD,M1,1,1,0.686\\n' > $IR_VOLTAGE_FILE\n"
+                    "echo 'done 1' > $IR_RESULT\n")
+    fake.chmod(0o755)
+    listing = tmp_path / "instances.tsv"
+    listing.write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_engine_0\trqd_engine\t0\t0\t0\t0\n")
+    report = tmp_path / "report.json"
+    report.write_text('{"figures": {"power_mw": 73.2}}')
+    sources = tmp_path / "power.toml"
+    sources.write_text('[power]\nsources.VDD = [["M9", 1.0, 1.0]]\n')
+    kit = os.environ.get("CHECKS_KIT_DIR", "/opt/orfs/flow/platforms/asap7")
+    arguments = ["--def", str(report), "--lef", os.path.join(kit, "lef", "asap7_tech_1x_201209.lef"),
+                 "--power", str(listing), "--partition-report", str(report), "--sources", str(sources),
+                 "--limits", "signoff/fraser_rqd.limits.toml", "--set-rc", os.path.join(kit, "setRC.tcl"),
+                 "--nets", "VDD", "--out", str(tmp_path / "out"), "--tool", str(fake)]
+    status, text = script("ir_top.py", *arguments)
+    assert status == 1 and "VDD FAIL" in text and "2.000%" in text
+
+
+def test_ir_top_fails_without_inputs(tmp_path):
+    status, text = script("ir_top.py", "--def", str(tmp_path / "none.def"), "--lef", str(tmp_path / "none.lef"),
+                          "--power", "x", "--partition-report", "x", "--sources", "x", "--limits", "x", "--set-rc", "x",
+                          "--out", str(tmp_path / "out"), "--tool", "false")
+    assert status == 1 and "could not run" in text

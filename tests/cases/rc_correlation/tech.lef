@@ -6,6 +6,8 @@ VERSION 5.8 ;
 
 LAYER M1
   TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  WIDTH 0.018 ;
 END M1
 
 LAYER V1
@@ -14,6 +16,8 @@ END V1
 
 LAYER M2
   TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  WIDTH 0.018 ;
 END M2
 
 LAYER V2
@@ -22,6 +26,8 @@ END V2
 
 LAYER M3
   TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  WIDTH 0.018 ;
 END M3
 
 LAYER V3
@@ -30,6 +36,8 @@ END V3
 
 LAYER M4
   TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  WIDTH 0.024 ;
 END M4
 
 LAYER V4
@@ -38,6 +46,8 @@ END V4
 
 LAYER M5
   TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  WIDTH 0.024 ;
 END M5
 
 VIA VIA12 DEFAULT
