@@ -18,7 +18,7 @@ within 30 ps of sign-off on average.
 ------------------------------------------------------------------------------
 
 Every figure below names one of the runs in the following table. P to DP
-date from 20 December 2026, and P5 to TS5 from the night of 20 to 21
+date from 20 December 2026, and P5 to XT6 from the night of 20 to 21
 December (UTC).
 
 ======= ======================================================================
@@ -63,11 +63,27 @@ GP5     global-route correlation check on P5 against PS5
         (``make check-grt-correlation``), 01:15
 SM      stage margin check on P5 and T5 (``make check-stage-margins``),
         01:16, run before PS5 and TS5 had written their reports
+SP      segment split of P and P5 (section 2.1) and the per-net fits of C
+        split by layer, 03:35 to 03:43
+XT5     layer RC check on T5 by the segment split
+        (``make check-rc-correlation-top``), with T5's own set-up, 03:54
+XP5s    layer RC check on P5 by the segment split, with P5's own set-up at
+        03:57 and with the new factors of M2 to M5 at 03:54
+P6      routed partition ``rqd_engine``: ``rqd_engine_final.def`` of 03:50
+        and views of 03:51, made with the set-up of commit 8ca9b3d
+T6      routed top ``fraser_rqd``: ``fraser_rqd_final.def`` of 04:27, with
+        P6's abstract and views, made with the set-up of commit 44656b1
+        and the grid of commit ce1ff8f
+XP6     layer RC check on P6 (``make check-rc-correlation``), extraction at
+        04:31
+XT6     layer RC check on T6 (``make check-rc-correlation-top``), extraction
+        at 04:33
 ======= ======================================================================
 
 XP and XT extract with the kit's rules (``rcx_patterns.rules``) and the
 kit's via resistance, as sign-off does. The SPEF of XP equals the sign-off
-extraction of PS line for line, apart from its date.
+extraction of PS line for line, apart from its date. From SP on, the
+extraction is the same but unmerged and with node coordinates (section 2.1).
 
 GP and GT time the global route database in the layout tool, at the slow
 corner with the functional constraints and propagated clocks, and take the
@@ -75,9 +91,10 @@ sign-off slack of each endpoint from the sign-off run's own listing, output
 ports included. Each check also measures the wire length that the estimate
 charges on the routed database (section 3.2).
 
-The partition's figures are made again by the own checks
-``check-rc-correlation`` and ``check-grt-correlation``. The top's come from
-the same scripts, ``scripts/rc_correlation.py`` and ``scripts/stage_slack.py
+The layer RC figures are made again by the own checks
+``check-rc-correlation`` (partition) and ``check-rc-correlation-top`` (top),
+and the partition's global-route figures by ``check-grt-correlation``. The
+top's global-route figures come from the same script, ``scripts/stage_slack.py
 grt``, given the top's layout, set-up, sign-off run and the partition's
 abstract and slow view.
 
@@ -86,113 +103,190 @@ abstract and slow view.
 2  Layer RC
 ------------------------------------------------------------------------------
 
-2.1  Fit
-========
+2.1  Method
+===========
 
-The layer RC check takes each net's drawn length on every layer and its via
-count on every cut layer from the layout, and its total C and summed R from
-the extraction. A least-squares fit over all routed nets gives the R and C
-per um of each layer, and the R of a via on each cut layer. In P the fit
-explains 1.000 of the variance of R and 0.959 of C (87,822 nets, 780.7 mm of
-wire). In T it explains 1.000 of R and 0.938 of C (67,008 nets, 1,636.9 mm),
-which is below the check's least of 0.95, so the top's capacitance figures
-are weaker than the partition's.
+The layer RC check extracts the routed layout with OpenRCX, with the kit's
+rules and via resistance, without merging resistors and with node
+coordinates, so that each resistor of the SPEF is one wire segment or one
+via. Resistance is fitted per net. Each net's summed R is a plain sum of its
+wires and vias, and a least-squares fit over every routed net on its drawn
+length per layer and its via count per cut layer gives the R per um of each
+layer and the R of one via. The fit explains 1.000 of the variance of R at
+both levels.
 
-The correlation factor of a layer is the fitted value over the kit's. R and
-C of M2 to M5 are taken from P, and those of M6 and M7 from T. The R of
-M2 to M5 agrees between P and T within 0.2%.
+Capacitance is OpenRCX's own, laid back onto the wire segments it was
+computed for. A segment's layer follows from its direction and its R per um.
+OpenRCX puts half of a segment's ground C on each of its two nodes and its
+coupling C on one of them, so each net's node C is split back onto its
+segments from the leaves of the net inward. Vias carry no C, and a node
+touches wires of one layer only, so a layer's total does not depend on how
+its segments share C. The C laid on a layer over the layer's drawn length in
+the DEF is the figure judged. The set-up's figure is its ``set_layer_rc``
+value times the level's length factor (section 3.2).
+
+The check fails when a judged layer's R or C is more than 5% from
+extraction, and also when the split does not hold together: when the C laid
+on segments differs from the nets' total C in the SPEF by more than 0.1%,
+summed net by net, when the segments on a judged layer differ from the
+layer's drawn length by more than 2%, or when the R fit explains less than
+0.95. A net that ends on a block's pin (an SRAM, or at the top a partition)
+is extracted as far as the pin. The following table gives these figures of
+the split in XP6 and XT6.
+
+=============================================== ================ ================
+Figure                                          XP6              XT6
+=============================================== ================ ================
+Routed nets                                     85,566           57,210
+Drawn wire                                      773.8 mm         1,609.1 mm
+Nets' total C in the SPEF                       137,735.9 fF     288,764.1 fF
+C not laid on segments, net by net              0.2 fF (0.000%)  0.4 fF (0.000%)
+Nets that end on pins of blocks                 3,549            3,955
+C of those nets, all laid on segments           31,084.8 fF      24,949.6 fF
+Segment length against the DEF, per layer       -0.55 to +0.54%  -0.07 to +0.05%
+Segments off their layer's R by more than 5%    0.08 to 2.34%    0.04 to 1.80%
+=============================================== ================ ================
 
 2.2  Partition
 ==============
 
-The following table gives the set-up's values against OpenRCX in P, before
-the fit (the kit's values, XP on the set-up of the committed tree) and
-after it (XP on the new set-up). Resistance is in ohm/um and capacitance in
-fF/um. Share is the layer's part of the drawn wire.
+The check took C, like R, from a per-net fit until commit e6df3af, and that
+fit did not hold from one layout to the next (section 2.5). The following
+table gives each layer's capacitance in fF/um on two layouts of the
+partition, P and P5, by the per-net fit (XP, XP5) and by the segment split
+(SP), with the change from P to P5.
 
-======= ===== ========= ========= ======== ========= ======== ======= =====
-Layer   Share Quantity  OpenRCX   Before   Error     After    Error   Scale
-======= ===== ========= ========= ======== ========= ======== ======= =====
-M2      15.8% R         29.729    46.231   +55.5%    29.727   -0.0%   0.643
-M2            C         0.1311    0.1845   +40.7%    0.1312   +0.1%   0.711
-M3      28.6% R         31.292    36.325   +16.1%    31.276   -0.1%   0.861
-M3            C         0.1746    0.1540   -11.8%    0.1746   -0.0%   1.134
-M4      27.5% R         18.033    20.308   +12.6%    18.034   +0.0%   0.888
-M4            C         0.1906    0.1894   -0.6%     0.1906   +0.0%   1.006
-M5      28.1% R         18.988    19.301   +1.6%     18.992   +0.0%   0.984
-M5            C         0.1686    0.1716   +1.8%     0.1685   -0.0%   0.982
-======= ===== ========= ========= ======== ========= ======== ======= =====
+======= ======== ======== ======== ======== ======== ========
+Layer   Fit P    Fit P5   Change   Split P  Split P5 Change
+======= ======== ======== ======== ======== ======== ========
+M2      0.1311   0.1060   -19.2%   0.1749   0.1747   -0.13%
+M3      0.1746   0.1727   -1.1%    0.1584   0.1578   -0.38%
+M4      0.1906   0.1931   +1.4%    0.1937   0.1939   +0.09%
+M5      0.1686   0.1664   -1.3%    0.1813   0.1820   +0.33%
+======= ======== ======== ======== ======== ======== ========
 
-The C after the fit is the set-up's per-um value, that is the value in
-``set_layer_rc`` times the length factor of section 3.2.
+Judged by the split, the set-up fitted on P lay -24.9% (M2), +10.7% (M3),
+-1.7% (M4) and -7.4% (M5) from extraction in P5 (XP5s), so three of the four
+layers failed. The C factors of M2 to M5 were set again from the split of
+P5 (commit 8ca9b3d), to 0.947, 1.025, 1.024 and 1.060 (before 0.711, 1.134,
+1.006 and 0.982). The split of P asks for 0.948, 1.029, 1.023 and 1.057. The
+R factors (0.643, 0.861, 0.888 and 0.984) still come from P.
+
+P6 is the partition routed with the new factors. The following table gives
+the set-up against OpenRCX in P6 (XP6). Resistance is in ohm/um and
+capacitance in fF/um, and share is the layer's part of the drawn wire. The
+standard error of each OpenRCX figure is at most 0.0008 ohm/um and 0.0007
+fF/um.
+
+======= ===== ========= ========= ========= ======= =======
+Layer   Share Quantity  OpenRCX   Set-up    Error   Verdict
+======= ===== ========= ========= ========= ======= =======
+M2      16.2% R         29.7378   29.7266   -0.0%   PASS
+M2            C         0.1757    0.1748    -0.5%   PASS
+M3      28.8% R         31.2955   31.2759   -0.1%   PASS
+M3            C         0.1589    0.1578    -0.7%   PASS
+M4      27.1% R         18.0334   18.0338   +0.0%   PASS
+M4            C         0.1930    0.1940    +0.5%   PASS
+M5      27.9% R         18.9868   18.9917   +0.0%   PASS
+M5            C         0.1845    0.1819    -1.4%   PASS
+======= ===== ========= ========= ========= ======= =======
+
+Every layer of the partition is within the specification's 5%, and the check
+passes. On this third layout the split moved from P5 by +0.6% (M2), +0.7%
+(M3), -0.5% (M4) and +1.4% (M5).
 
 2.3  Top
 ========
 
-The following table gives M6 and M7 in T, in the same form (XT).
+The check judges M6 and M7 at the top (``make check-rc-correlation-top``).
+The following table gives both layers before the new factors, in T5 with the
+factors fitted per net on T (XT5), and after them, in T6 (XT6).
 
-======= ===== ========= ========= ======== ========= ======== ======= =====
-Layer   Share Quantity  OpenRCX   Before   Error     After    Error   Scale
-======= ===== ========= ========= ======== ========= ======== ======= =====
-M6      23.8% R         11.872    11.862   -0.1%     11.874   +0.0%   1.001
-M6            C         0.1604    0.1761   +9.8%     0.1603   -0.0%   0.910
-M7      8.7%  R         12.506    12.531   +0.2%     12.506   -0.0%   0.998
-M7            C         0.1379    0.1470   +6.6%     0.1379   -0.0%   0.938
-======= ===== ========= ========= ======== ========= ======== ======= =====
+======= ========= ======== ======== ======== ======= ======== ======== ======= =======
+Layer   Quantity  Share    OpenRCX  Set-up   Error   Share    OpenRCX  Set-up  Error
+                  T5       T5       before   T5      T6       T6       after   T6
+======= ========= ======== ======== ======== ======= ======== ======== ======= =======
+M6      R         28.4%    11.8752  11.8738  -0.0%   24.5%    11.8743  11.8738 -0.0%
+M6      C                  0.2119   0.1603   -24.3%           0.2127   0.2119  -0.4%
+M7      R         9.1%     12.5067  12.5060  -0.0%   8.5%     12.5062  12.5060 -0.0%
+M7      C                  0.1465   0.1379   -5.9%            0.1537   0.1464  -4.7%
+======= ========= ======== ======== ======== ======= ======== ======== ======= =======
 
-The top's own fit of M2 to M5 capacitance does not agree with the
-partition's. After the fit the set-up lies -21.7% (M2), +106.6% (M3),
-+31.2% (M4) and +40.7% (M5) from XT on those layers. Most top wires on M3
-to M5 run in sparse channels and over the partitions, where they couple to
-little, and a few long nets on M7 run densely side by side (about 0.27
-fF/um). One value per layer cannot follow both, and the set-up keeps the
-partition's values, where most of the design's wire is.
+The C factors of M6 and M7 were set from the split of T5 (commit 44656b1),
+to 1.203 and 0.996 (before 0.910 and 0.938). The R factors (1.001 and 0.998)
+still come from T. In T6 both layers pass. M6's split moved by +0.4% from T5
+to T6, but M7's by +4.9%, far more than any layer of the partition, and M7
+stands 0.3 points inside the limit. The cause of that rise has not been
+split.
+
+The partitions are abstracts in the top's extraction and carry no metal, so
+a top wire over a partition is extracted with nothing below it, where the
+partition's own wires and grid would add capacitance. In T5, 14.4% of the M6
+wire and 70% of the M7 wire run over the partitions. Both figures of the
+table are therefore those of wires over empty partitions.
+
+The top's M2 to M5 take the partition's factors with the top's length
+factor and are not judged at the top. They carry 66.9% of the top's drawn
+wire in T6 (18.3%, 8.2%, 33.1% and 7.3% in turn). By the per-net fit of T
+the set-up lay -21.7% (M2) to +106.6% (M3) from extraction on those layers,
+and no split of them at the top has been judged.
 
 2.4  Vias
 =========
 
 The following table gives the resistance of one via in the set-up (the
-kit's values, unchanged) against the fit in XP.
+kit's values, unchanged) against the per-net fit in XP6 and XT6, with each
+cut layer's share of the vias.
 
-========= ========= ========= ===============
-Cut layer Set-up    OpenRCX   Share of vias
-========= ========= ========= ===============
-V1        17.20 ohm 17.62 ohm 32.9%
-V2        17.20 ohm 17.74 ohm 42.0%
-V3        17.20 ohm 17.70 ohm 16.2%
-V4        11.80 ohm 12.24 ohm 8.9%
-========= ========= ========= ===============
+========= ========= ========= ========= ========= =========
+Cut layer Set-up    XP6       Share     XT6       Share
+========= ========= ========= ========= ========= =========
+V1        17.20 ohm 17.62 ohm 32.7%     17.62 ohm 22.4%
+V2        17.20 ohm 17.74 ohm 42.7%     17.76 ohm 34.7%
+V3        17.20 ohm 17.69 ohm 15.8%     17.69 ohm 16.4%
+V4        11.80 ohm 12.25 ohm 8.7%      12.25 ohm 14.2%
+V5        11.80 ohm                     12.21 ohm 6.9%
+V6        8.20 ohm                      8.60 ohm  5.5%
+========= ========= ========= ========= ========= =========
 
-Until 22:23 the check's extraction set no via resistance, and OpenRCX then
-took each via as about 1 ohm. The layer figures are the same either way.
+The kit's via resistance lies 2.4 to 3.8% under OpenRCX in the partition and
+up to 4.9% (V6) at the top. Vias are listed but not judged. Until 22:23 on
+20 December the check's extraction set no via resistance, and OpenRCX then
+took each via as about 1 ohm. The layer figures were the same either way.
 
-2.5  Partition made with the fitted set-up
-==========================================
+2.5  Earlier per-net fit of capacitance
+=======================================
 
-P5 is the first partition routed with the fitted set-up. The following
-table gives the set-up's values against OpenRCX in P5 (XP5), in the form of
-section 2.2. The fit explains 0.961 of the variance of C and 1.000 of R
-(85,884 nets, 780.5 mm of wire).
+From commit ee36fe2 to commit e6df3af the check fitted each net's total C,
+like its R, on its drawn length per layer and its via count, and the
+set-up's C factors made the set-up equal to that fit: 0.711, 1.134, 1.006
+and 0.982 for M2 to M5 from P, and 0.910 and 0.938 for M6 and M7 from T. The
+fit explained 0.959 of the variance of C in P (87,822 nets, 780.7 mm of
+wire) and 0.938 in T (67,008 nets, 1,636.9 mm), the latter below the
+check's least of 0.95. On P5, the first partition routed with those
+factors, the fit put M2 at 0.1060 fF/um, 19% under P, and the set-up 23.8%
+above it, so M2 failed while the other layers passed.
 
-======= ===== ========= ========= ======== ========= =====================
-Layer   Share Quantity  OpenRCX   Set-up   Error     Verdict
-======= ===== ========= ========= ======== ========= =====================
-M2      16.4% R         29.740    29.727   -0.0%     within 5%
-M2            C         0.1060    0.1312   +23.8%    fails
-M3      28.1% R         31.294    31.276   -0.1%     within 5%
-M3            C         0.1727    0.1746   +1.1%     within 5%
-M4      27.3% R         18.031    18.034   +0.0%     within 5%
-M4            C         0.1931    0.1906   -1.3%     within 5%
-M5      28.2% R         18.987    18.992   +0.0%     within 5%
-M5            C         0.1664    0.1685   +1.3%     within 5%
-======= ===== ========= ========= ======== ========= =====================
+C per um differs from net to net with the neighbours, and a net's C lies on
+all of its layers, so a fitted coefficient also takes up the C of other
+layers that comes with the layer from net to net. SP split each coefficient
+of the fit by the layer on which its C lies. The M2 coefficient of P,
+0.1311 fF/um, is M2's own 0.1605 with -0.0115 from M3, +0.0076 from M4 and
+-0.0254 from M5. That of P5, 0.1060 fF/um, is M2's own 0.1553 with -0.0185,
++0.0040 and -0.0348. Of the fall of 0.0251 fF/um, 0.0052 is M2's own
+and 0.0164 comes from M3 and M5.
 
-Every layer but one is within the specification's 5%. The capacitance of M2,
-which XP found at 0.1311 fF/um in P, is 0.1060 fF/um in P5, 19% lower on a
-later layout of the partition with its own synthesis and placement. One
-factor for M2 therefore does not hold from one layout to the next, and the
-set-up's M2 capacitance is 23.8% above extraction in P5. The via resistances
-are those of section 2.4 within 0.1 ohm.
+Fourteen other forms of the per-net fit were tried on P and P5: a C per via
+of each cut layer, terms for pins and for the segments per layer, the drawn
+length with wire ends, only the nets of 20 um and more, a ridge term, and
+weighting each net by the inverse square of its C. In every unweighted form
+M2 still moved by 12.3 to 22.2% from P to P5. The weighted forms held M2
+within 0.4%, but with P's values they put the nets' summed C in P5 8.0 to
+10.9% low. The split's own per-um values explain 0.956 of the variance of
+the nets' C in both layouts, against 0.959 and 0.961 for the fit, while the
+set-up fitted per net summed to 3.82% (P) and 4.02% (P5) under the nets'
+total C. At the top, the set-up fitted per net on T lay 24.3% (M6) and 5.9%
+(M7) under the split of T5 (section 2.3).
 
 
 ------------------------------------------------------------------------------
@@ -201,6 +295,11 @@ are those of section 2.4 within 0.1 ohm.
 
 3.1  Result
 ===========
+
+The figures of this section were made with the factors of the per-net fit
+(section 2.5). The correlation is measured again on P6 and T6, and its
+figures follow in the closure record (Closure of the first full pass, class
+by class).
 
 The following table gives the slack of the 1,000 worst setup endpoints
 after global route against their slack at sign-off, for the set-up before
@@ -236,9 +335,11 @@ specification's 30 ps, but with less room than on P and Q. The estimate of
 P5's routed database charges capacitance over 902.4 mm and resistance over
 784.9 mm of wire, 1.156 and 1.006 times the 780.5 mm drawn, against the
 length factor of 1.172 that the set-up divides by. That factor leans
-slightly optimistic on P5, and the M2 capacitance of section 2.5 leans
-pessimistic. Which of the two moved the mean from +11.0 ps on P to +18.2 ps
-on P5 has not been split.
+slightly optimistic on P5. The M2 capacitance of the per-net fit seemed to
+lean pessimistic on P5, but by the segment split the set-up of that time
+summed to 4.02% under the nets' total C (section 2.5), which is optimistic
+too. What moved the mean from +11.0 ps on P to +18.2 ps on P5 has not been
+split.
 
 3.2  Source of the pessimism left after the fit
 ===============================================
@@ -325,6 +426,10 @@ placement stages are timed again by SM from their databases, the floorplan
 on a trial timing-driven placement between the placed macros. The losses are
 taken against the sign-off slack of PS5 and TS5, from their timing checks.
 
+The stage margins are measured again on P6 and T6, and their figures
+follow in the closure record (Closure of the first full pass, class by
+class).
+
 SM ran before PS5 and TS5 had written their reports, so it timed the two
 sign-off layouts again itself, and by its rule it then fails. Its own
 sign-off figures are +41.3 ps and +9.9 ps for P5 and -29.2 ps and +13.1 ps
@@ -399,12 +504,14 @@ The following were not measured.
 * Hold, the fast and typical corners, and the shift mode in sections 2 and
   3. Every figure there is setup at the slow corner in the functional mode.
   Section 4 adds hold at the fast corner.
-* The layer RC and the global-route correlation of T5. The own checks run on
-  the partition only, and the top's factors of M6 and M7 rest on T alone,
-  which was made with the kit's values.
-* The top's M2 to M5 capacitance, whose fit is too loose to set factors from
-  (section 2.3), and a fit of capacitance by routing density, which the M2
-  figure of P5 (section 2.5) calls for.
+* The global-route correlation of T5. The own check runs on the partition
+  only.
+* The top's M2 to M5, which take the partition's factors and are not
+  correlated at the top (section 2.3).
+* The top's wires over the partitions with the partitions' own metal below
+  them. The extraction sees the partitions as abstracts without metal
+  (section 2.3).
+* The cause of the 4.9% rise of M7's capacitance from T5 to T6.
 * The difference between the two timers in section 3.3.
 * Placement estimates, which use ``set_wire_rc``, against sign-off, beyond
   the worst slack of the placement and clock tree stages in section 4.

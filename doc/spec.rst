@@ -802,18 +802,38 @@ cells with the most slack go back to LVT, which has the same footprint.
 =============
 
 The layer resistance and capacitance before extraction start from the kit's
-values for each layer and via, each multiplied by a correlation factor,
-which makes each layer's R and C equal to extraction by OpenRCX on a routed
-layout. The factors of M2 to M5 come from the routed partition and those of
-M6 and M7 from the routed top, and they are listed in the following table
-(Fraser-RQD correlation record names the runs).
+values for each layer and via. Each layer's values are multiplied by a
+correlation factor, which makes its R and C equal to extraction by OpenRCX
+on a routed layout. The layer RC check must find every judged layer's R and
+C within 5% of extraction, M2 to M5 in the partition and M6 and M7 at the
+top. The factors are listed in the following table.
 
 ======= ======== ======== ======== ======== ======== ========
 Factor  M2       M3       M4       M5       M6       M7
 ======= ======== ======== ======== ======== ======== ========
 R       0.643    0.861    0.888    0.984    1.001    0.998
-C       0.711    1.134    1.006    0.982    0.910    0.938
+C       0.947    1.025    1.024    1.060    1.203    0.996
 ======= ======== ======== ======== ======== ======== ========
+
+The resistance factors come from a least-squares fit of each net's
+extracted R on its drawn length per layer and its vias, on the partition and
+the top routed on 20 December 2026. The fit explains all of R. The
+capacitance factors come from OpenRCX's own capacitance, laid back onto the
+wire segments of an unmerged extraction and divided by each layer's drawn
+length. Those of M2 to M5 are taken from the partition routed at 00:11 on
+21 December and those of M6 and M7 from the top routed at 00:18. The
+segment split gives the same capacitance per um on two layouts of the
+partition within 0.4% on every layer, where a per-net fit of capacitance,
+used before, moved M2 by 19%. The top's M2 to M5 take the partition's
+factors. The Fraser-RQD correlation record names the runs and gives the
+derivation.
+
+The partitions are abstracts without metal in the layer RC check's
+extraction of the top, so the factors of M6 and M7 hold for top wires with
+nothing below them over the partitions. Each level's layer RC lists only
+the layers that the level routes on, and the set-up rewrites it only when
+its content changes, so a change to the factors of M6 and M7 does not redo
+the partition's layout.
 
 The global-route estimate charges capacitance over more wire than is drawn
 later, because it prices each net's Steiner tree before detours and layer
@@ -826,10 +846,10 @@ layers (M4 and M5, and M4 to M7). The kit's own clock estimate (51 ohm/um)
 lies well above the resistance of M4 and M5, which the tree uses, and would
 overstate clock wire delay.
 
-The correlation record keeps, for the routed partition, each layer's R and C
-against extraction, the slack of the worst 1,000 endpoints after global
-route against sign-off (within 30 ps on average), and each stage's slack loss
-to sign-off against its margin, at both levels.
+The correlation record keeps each layer's R and C against extraction, the
+slack of the worst 1,000 endpoints after global route against sign-off
+(within 30 ps on average), and each stage's slack loss to sign-off against
+its margin, at both levels.
 
 8.3  Stage margins
 ==================
