@@ -51,6 +51,9 @@ The testbench consists of the files in the following table.
        sign-off bench
    * - ``tb/rqd_tb_partition_ready_checker.sv``
      - reset rule of one partition's ``din_ready``
+   * - ``tb/rqd_engine_tb.sv``
+     - partition bench: one ``rqd_engine`` driven at its own ports (section 5), an extra bench of the
+       partition's sign-off
 
 Inputs change 0.1 ns after the rising edge of their clock, and outputs are
 sampled at the falling edge, so that no input moves at an edge and a beat
@@ -256,7 +259,9 @@ covers.
        block whose dense solve finds the rank short and returns to COLLECT. ENGINE_STATUS of every
        engine is read during decoding (any of the four states, pivots, K, reserved bits). Then the
        K = 20 block again, with its last symbol held back until its engine has been seen in TAIL and
-       back in COLLECT, since in the scenario the last symbol can arrive before the tail starts.
+       back in COLLECT, since in the scenario the last symbol can arrive before the tail starts. Last
+       a K = 10 block of zero symbols whose first ten leave the dense solve short with HDPC row 9
+       already chosen; its eleventh symbol is sent once the engine is back in COLLECT (section 5).
      - 3.4, 8.2, 8.3
      - R1
    * - ``seven``
@@ -358,7 +363,8 @@ covers.
 Every run starts with both resets, reads ID, loads the tables, checks
 TABLE_ADDR and STATUS afterwards and clears the counters, so these steps are
 covered by each run. In the sign-off bench step, the twelve runs took
-33.1 seconds of processor time together in Verilator.
+33.1 seconds of processor time together in Verilator before the hdpc run
+gained its last block, which adds about 2,200 core cycles (0.2 seconds).
 
 
 ------------------------------------------------------------------------------
@@ -493,9 +499,9 @@ exclusion in the sign-off configuration.
      - The cluster's register map has no address for these words, and the dispatcher forwards only
        symbols of the bound block (Fraser-RQD ports and registers, section 9), so no input at the
        cluster's ports reaches them.
-   * - ``rqd_row_reducer``: a row with no symbol that reduces to zero
-     - LDPC and padding rows enter at block start, and with the project's tables the constraint matrix
-       of every K' is invertible, so no input reaches it.
+   * - ``rqd_row_reducer``: a row with no symbol that reduces to zero before its first step
+     - No LDPC or padding row is zero when it enters, so such a row takes a step or an exchange before
+       it can reduce to zero, and no input reaches it.
    * - ``rqd_slot_manager``: ready items 3'b101 and ``default``
      - Not reached. Whether an input can form these slot counts is not shown.
    * - ``rqd_ldpc_rows``: a start while in DONE
@@ -622,40 +628,87 @@ following table.
      - 18 of 20 (90.0%)
      - met
 
-The six survivors of that draw are listed in the following table. None of
-them has a better test yet, so each stays a listed miss of the testbench.
+The six survivors of that draw are listed in the following table with the
+check that now catches each one, or the reason why none at the ports can.
+The mutants were applied one at a time to a copy of the RTL and run in
+Verilator on the testbench and on the partition bench described below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 40 60
 
    * - Mutant
-     - Change
-   * - 6
-     - ``rqd_row_weight``: bit 24 of the next row inverted in the weight sum
-   * - 9
-     - ``rqd_ctl_port``: bit 2 of the DROP_TAG address constant inverted in the read decode
-   * - 23
-     - ``rqd_engine``: ``!buffer_empty`` stuck at 0 in the busy flag of the control port
-   * - 27
-     - ``rqd_tail_sequencer``: ``state != SHORT`` stuck at 1 in the tail-active flag
-   * - 103
-     - ``rqd_tail_sequencer``: the HDPC row chosen for writing never matches
-   * - 108
-     - ``rqd_row_reducer``: ``!read_started`` inverted in the count of emitted reads
+     - Check or reason
+   * - ``rqd_row_weight``: bit 24 of the next row inverted in the weight sum (mutant 6)
+     - Changes nothing that the specification defines, for the reason given above for mutants 2, 4 and
+       105: the weight only chooses between a reduce step and an exchange. With the mutant the twelve
+       runs and the partition bench passed, and the engines of the workload run read -16 to +57 busy
+       cycles against the RTL.
+   * - ``rqd_ctl_port``: bit 2 of the DROP_TAG address constant inverted in the read decode (mutant 9)
+     - Caught by the partition bench, where DROP_TAG read 0 after a symbol of another block and the
+       unlisted word 0x407 read 1. At the cluster's ports no check can see it, because the control
+       bridge reads only words 0x400, 0x404 and 0x405 of an engine and the dispatcher forwards only
+       symbols of the bound block.
+   * - ``rqd_engine``: ``!buffer_empty`` stuck at 0 in the busy flag of the control port (mutant 23)
+     - Caught by the partition bench. A first beat whose second beat is held back for 1,000 cycles is a
+       buffered beat in each of them, which BUSY_CYCLES must count (Fraser-RQD ports and registers,
+       section 8.3), and the mutated engine counted 46. At the cluster's ports the dispatcher sends
+       both beats of a symbol back to back, so a beat is an engine's only work for a few cycles at the
+       start of a block. The mutated engines read 7 busy cycles fewer for the K = 10 block of the hdpc
+       run and 58 fewer for each engine's four blocks of the workload run, which no bound of section 1.4
+       can show.
+   * - ``rqd_tail_sequencer``: ``state != SHORT`` stuck at 1 in the tail-active flag (mutant 27)
+     - Changes nothing that the specification defines. In the one cycle of SHORT the tail keeps the
+       reducer's row entry, operation port and banks, which are idle then because no row enters the
+       reducer while the tail runs, and the engine reads TAIL in that cycle, so its busy flag is 1
+       either way. The hdpc run, with three short dense solves, gave the same symbols and the same busy
+       cycles in every engine as the RTL, and all runs and the partition bench passed.
+   * - ``rqd_tail_sequencer``: the HDPC row chosen for writing never matches, for row 9 (mutant 103)
+     - Caught by the hdpc run and by the partition bench. The mutant lets the dense solve take HDPC
+       row 9 again as the pivot of a later column when row 9 was chosen for an earlier one and no
+       other row has a non-zero coefficient there, so the engine misses a rank that is short. No block
+       of the cases chose row 9 early in a short solve. The K = 10 block whose first ten symbols are
+       ESIs 0, 31, 29, 22, 19, 11, 26, 30, 8 and 39 does, as the reference model finds (7 of 30,000
+       random arrival sets at K = 10 did), and ESI 1 then completes it. Both benches send it with zero
+       data. With the mutant the engine completed the block after ten symbols and sent eight symbols,
+       ESI 1 among them, where it must return to COLLECT and send seven after ESI 1.
+   * - ``rqd_row_reducer``: ``!read_started`` inverted in the count of emitted operations (mutant 108)
+     - Changes nothing that the specification defines. Only a row without a symbol that took a step and
+       then reduced to zero emits a second operation, an XOR of its released slot into its accumulator
+       after the RELEASE. Such a row is an LDPC row, which enters once the pivot count reaches K' and
+       can then be dependent (16 times in 2,000 blocks of K = 10 with random arrivals in the reference
+       model). The next row of that accumulator opens it with LOAD or ZERO, so the value is never used.
+       All runs and the partition bench passed with the mutant.
+
+The partition bench ``rqd_engine_tb`` (``tb/rqd_engine_tb.sv``) drives one
+``rqd_engine`` as ``dut`` at its own ports, which the cluster's dispatcher and
+control bridge reach only in part. Its one run (``+test=ports``) loads the
+tables through the control port and binds a K = 10 block with a first beat,
+whose second beat it holds back for 1,000 cycles. It then sends a symbol of
+another block, and last the rest of the block of zero symbols given in the
+table. It checks BUSY_CYCLES against the hold, DROP_TAG, SYMBOLS_IN, BLOCKS_DONE
+and the unlisted word 0x407, ``ctl_rvalid`` exactly two cycles after each
+read, the return to COLLECT after the short dense solve, and the ESIs, tag
+and zero data of the recovered symbols. The run takes 3,618 cycles and
+0.03 seconds of processor time. The partition's sign-off configuration
+lists it as an extra bench, so the coverage and mutant checks of the
+partition run it beside the testbench; a release counts the testbench
+alone.
 
 The top's whole sign-off run (00:40 to 02:47, ``runs/fraser_rqd_signoff.txt``)
 measured 97.9% of lines and 97.0% of branches, and caught 28 of 30 mutants
 drawn over all modules (93.3%) and 16 of 20 in control logic (80.0%), within
-the locked limits. Its six survivors are the following, none with a better
-test yet: 2 (``rqd_row_weight``, a bit of the quad count stuck at 0), 4
+the locked limits. Its six survivors are the following: 2
+(``rqd_row_weight``, a bit of the quad count stuck at 0), 4
 (``rqd_row_reducer``, the lighter-row term of the weight update stuck at 0),
 99 (``rqd_ctl_bridge``, the read wait after a TABLE_DATA write), 101
 (``rqd_symbol_unit``, every HDPC step reading a bank), 103
 (``rqd_tail_sequencer``, the row-start condition of the front state
 inverted) and 105 (``rqd_row_reducer``, one column decode inverted in the
-weight write). The sign-off command did not try whether a survivor changes
-any output, because the design is too large.
+weight write). They are the same changes as mutants 2, 4, 99, 101, 103 and
+105 of the earlier draw, for which the table above gives why none changes
+what the specification defines. The sign-off command did not try whether a
+survivor changes any output, because the design is too large.
 
 ------------------------------------------------------------------------------
 6  Limits of the testbench

@@ -44,6 +44,19 @@ name = "fakeram7_256x32"
 model = ["sim/models/fakeram7_256x32.sv"]
 
 # ===========================================================================
+# Benches
+# ===========================================================================
+
+# The partition's own bench drives one engine at its ports: the control
+# port's words that the cluster's bridge never reads (DROP_TAG, an unlisted
+# word) and BUSY_CYCLES while a symbol's second beat is held back, which the
+# cluster's dispatcher never does. It counts for coverage and mutants.
+[[extra_bench]]
+top = "rqd_engine_tb"
+files = ["tb/rqd_engine_tb.sv"]
+plusargs = ["+test=ports"]
+
+# ===========================================================================
 # Scan
 # ===========================================================================
 

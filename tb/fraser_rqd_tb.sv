@@ -1914,12 +1914,18 @@ module fraser_rqd_tb;
         end
     endtask
 
+    localparam int ZERO_BLOCK_SYMBOLS = 11;
+    localparam logic [15:0] ZERO_BLOCK_ESI [ZERO_BLOCK_SYMBOLS] = '{16'd0, 16'd31, 16'd29, 16'd22, 16'd19, 16'd11,
+                                                                    16'd26, 16'd30, 16'd8, 16'd39, 16'd1};
+    localparam logic [15:0] ZERO_BLOCK_LOST [7] = '{16'd2, 16'd3, 16'd4, 16'd5, 16'd6, 16'd7, 16'd9};
+
     // engine status while blocks of several K decode
     task automatic run_hdpc();
         logic [31:0] value;
         int known_k [$];
         logic [12:0] short_tail;
         logic [12:0] retry;
+        logic [12:0] zero_block;
         int length;
         run_scenario_as_written("hdpc", 30000);
         foreach (scenario_tags[index]) begin
@@ -1957,6 +1963,28 @@ module fraser_rqd_tb;
         wait_expected(20000);
         expect_blocks_done = expect_blocks_done + 1;
         finish_checks("hdpc: short dense solve", 32'h0);
+
+        // A K = 10 block of zero symbols. Its first ten symbols leave the
+        // dense solve short with HDPC row 9 already chosen for an earlier
+        // column, as the reference model finds, and ESI 1 then completes it.
+        zero_block = {short_tail[12:8], short_tail[7:0] + 8'd2};
+        for (int index = 0; index < ZERO_BLOCK_SYMBOLS; index++) begin
+            stimulus_words[stimulus_count + index] = {3'd0, zero_block, ZERO_BLOCK_ESI[index], 1'b0, 7'd10, 16'd0,
+                                                      512'd0};
+        end
+        foreach (ZERO_BLOCK_LOST[index]) begin
+            expect_symbol(zero_block, ZERO_BLOCK_LOST[index], 512'd0);
+        end
+        for (int index = 0; index < ZERO_BLOCK_SYMBOLS - 1; index++) begin
+            queue_line(stimulus_count + index, zero_block, 0);
+        end
+        wait_ingress_empty(4000);
+        watch_short_tail(20000);
+        queue_line(stimulus_count + ZERO_BLOCK_SYMBOLS - 1, zero_block, 0);
+        wait_ingress_empty(4000);
+        wait_expected(20000);
+        expect_blocks_done = expect_blocks_done + 1;
+        finish_checks("hdpc: short dense solve with row 9 chosen", 32'h0);
     endtask
 
     // Random egress stalls, some of them long, and idle cycles between and
