@@ -341,6 +341,29 @@ summed to 4.02% under the nets' total C (section 2.5), which is optimistic
 too. What moved the mean from +11.0 ps on P to +18.2 ps on P5 has not been
 split.
 
+On P6, routed with the factors of the segment split (commit 8ca9b3d), the
+check (make check-grt-correlation, run at 05:00 on P6 and its whole
+sign-off run of 03:53) gives a global route WNS of +41.4 ps against
++104.3 ps at sign-off. Over the 1,000 worst endpoints the difference is
++48.2 ps on average and 48.8 ps in magnitude, from -42.3 to +131.8 ps, with
+every endpoint timed at sign-off: outside the specification's 30 ps, and
+pessimistic. The estimate charges capacitance over 907.8 mm and resistance
+over 785.0 mm of wire, 1.173 and 1.014 times the 773.8 mm drawn. The
+estimate's own charged lengths were probed per layer as in section 3.2
+(with C: M2 158.7, M3 301.1, M4 233.7, M5 214.2 mm; with R: 133.4, 258.7,
+204.2, 188.6 mm). With the set-up's per-um values they give 136.2 pF of
+wire capacitance against 137.7 pF extracted (1.2% under) and 4% more
+resistance than the drawn wire, so the set-up's wire values now match
+extraction in total, and the pessimism lies elsewhere; the earlier factors,
+4% low in total capacitance and 25% low on M2, had offset part of it. A
+layer RC with one length factor per layer for C and for R (each layer's
+charged length over its drawn length), timed on the same global routes,
+gave 69.8 ps in magnitude (WNS +19.2 ps), so it was not adopted. Sign-off
+finds 62.4 ps more setup slack on P6 than on P5, since placement, the tree
+and global route repaired against the higher estimate. The cause of the
+remaining difference has not been split; on P, section 3.3 found most of
+it between the two timers.
+
 3.2  Source of the pessimism left after the fit
 ===============================================
 
