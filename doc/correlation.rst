@@ -361,8 +361,17 @@ charged length over its drawn length), timed on the same global routes,
 gave 69.8 ps in magnitude (WNS +19.2 ps), so it was not adopted. Sign-off
 finds 62.4 ps more setup slack on P6 than on P5, since placement, the tree
 and global route repaired against the higher estimate. The cause of the
-remaining difference has not been split; on P, section 3.3 found most of
-it between the two timers.
+remaining difference was split as in section 3.3, with sessions of the
+layout tool at 05:20 on P6's databases: the final netlist timed on the
+sign-off SPEF gives +103.9 ps (sign-off +104.3 ps), and the same netlist
+timed on the global-route estimate +38.1 ps, as does the netlist of global
+route. So neither the netlist changes after global route nor the two timers
+account for it: it is the estimate's wire parasitics, net by net, on the
+same netlist. Since its capacitance matches extraction in total, the
+estimate must charge too much on the nets of the critical paths and too
+little elsewhere; the likeliest part is short nets, whose global-route
+length counts whole routing cells, against one length factor taken over
+all nets. A correction by net length has not been measured or built.
 
 3.2  Source of the pessimism left after the fit
 ===============================================
