@@ -605,8 +605,9 @@ coverage check of that run reached 2,464 of 2,522 lines (97.7%) and 1,134 of
 
 After the second freeze (commit b2ded08), with the twelve runs of the
 testbench, the partition's whole sign-off run (00:40 to 01:43 on 21
-December, ``runs/rqd_engine_signoff.txt``) measured the figures in the
-following table.
+December) measured the figures in the following table. The whole run of the
+rebuilt partition (03:53 to 04:37, ``runs/rqd_engine_signoff.txt``), with
+the same bench, measured the same figures and left the same survivors.
 
 .. list-table::
    :header-rows: 1
@@ -693,7 +694,13 @@ and zero data of the recovered symbols. The run takes 3,618 cycles and
 0.03 seconds of processor time. The partition's sign-off configuration
 lists it as an extra bench, so the coverage and mutant checks of the
 partition run it beside the testbench; a release counts the testbench
-alone.
+alone. Those two checks, run alone on the rebuilt partition with the hdpc
+run's new block and the partition bench (06:02 to 06:15 on 21 December,
+commit 269e550, ``runs/rqd_engine_signoff.txt``), caught 28 of the 30
+mutants drawn over all modules (93.3%) and 19 of the 20 in control logic
+(95.0%), and covered 1,979 of 2,023 lines (97.8%) and 940 of 966 branches
+(97.3%). The survivors were 6, 27 and 108. The testbench alone, which a
+release counts, caught 26 and 19.
 
 The top's whole sign-off run (00:40 to 02:47, ``runs/fraser_rqd_signoff.txt``)
 measured 97.9% of lines and 97.0% of branches, and caught 28 of 30 mutants
