@@ -369,9 +369,19 @@ route. So neither the netlist changes after global route nor the two timers
 account for it: it is the estimate's wire parasitics, net by net, on the
 same netlist. Since its capacitance matches extraction in total, the
 estimate must charge too much on the nets of the critical paths and too
-little elsewhere; the likeliest part is short nets, whose global-route
-length counts whole routing cells, against one length factor taken over
-all nets. A correction by net length has not been measured or built.
+little elsewhere. Over all nets, bins of extracted capacitance show the
+estimate 6.9% over on nets under 0.5 fF and 4.7% under on nets over 16 fF,
+too little to explain it. On the worst path of the estimate (``dout_ready``
+to ``u_symbol_unit.u_emit.dout_data[126]``, +38.1 ps against +122.0 ps on
+the sign-off SPEF) one net makes most of the difference: the output of
+``_117404_`` (OA332x2, fanout 1) carries 30.1 fF in the estimate against
+19.2 fF extracted, so its slew is 144 ps instead of 104 ps, and the inverter
+behind it takes 96.4 ps instead of 52.4 ps; the clock adds 8.7 ps (the
+reference register's latency rises more than the capture register's). The
+partition's global route ends with 7,720 tracks over capacity and 427 gcell
+edges short of tracks, so such nets likely take detours in the global
+route that detailed routing does not. Neither a lower global-route
+congestion nor a correction by net length has been measured or built.
 
 3.2  Source of the pessimism left after the fit
 ===============================================

@@ -13,31 +13,54 @@ specification.
 The figures below come from the layouts and runs in the following table, of
 the night of 20 to 21 December 2026 (UTC). Each figure names its run by the
 label in the first column. The layouts are named as in the table of runs
-(Runs, section 1).
+(Runs, section 1). Engine route 6 and top route 7 replace engine route 5 ECO
+and top route 5, which stay in the table only because the own checks have
+not yet been made again on the new layouts. A figure from the earlier
+layouts says so where it is given.
 
 =================== ========================================================
 Run                 Content
 =================== ========================================================
-engine route 5 ECO  routed partition: placement and clock tree of 23:18 and
-                    23:19, detailed route repaired by the route ECO, DEF
-                    and GDS of 00:11, LEF and timing views of 00:12 (commit
-                    dd58680)
-top route 5         routed top: floorplan of 00:14, DEF and GDS of 00:18,
-                    with the partition's views of 00:12 (commit dd58680)
-PS                  whole sign-off run of engine route 5 ECO, in
-                    ``build/signoff/rqd_engine``, 00:40 to 01:39, SIGNOFF
+engine route 6      routed partition: clock tree and global route of 03:49,
+                    DEF of 03:50, GDS, LEF and timing views of 03:51,
+                    set-up of commit 8ca9b3d. Detailed routing ended with
+                    no violation, and no route ECO was needed
+top route 7         routed top: floorplan of 04:24, DEF of 04:27 and GDS of
+                    04:28, with the partition's views of 03:51, set-up of
+                    commit 44656b1 and grid of commit ce1ff8f
+PS6                 whole sign-off run of engine route 6, in
+                    ``build/signoff/rqd_engine``, 03:53 to 04:37, SIGNOFF
                     PASS
-TS                  whole sign-off run of top route 5, in
-                    ``build/signoff/fraser_rqd``, from 00:40. By 02:05
-                    every check but drc, levels, goals, faults and record
-                    had passed, and the figures are taken from the checks'
-                    own outputs
+TD7                 sign-off run of top route 7 with the IR check alone, in
+                    ``build/signoff/fraser_rqd.ir``, 04:30 to 05:03, with
+                    each partition at the 73.4 mW of PS6
+TS7                 whole sign-off run of top route 7, in
+                    ``build/signoff/fraser_rqd``, 05:23 to 07:07, SIGNOFF
+                    OPEN with 28 checks passed, open on the two throughput
+                    goals alone
+checks 6            the global-route correlation check and the partition's
+                    scan check on engine route 6, with the netlist and
+                    timing of PS6, from 04:53
+views               ``make views`` on engine route 6 and top route 7, 05:15
+                    to 05:25
+views compare       ``make views-compare`` on the views of engine route 6,
+                    05:25 to 05:53
+engine route 5 ECO  earlier routed partition: placement and clock tree of
+                    23:18 and 23:19, detailed route repaired by the route
+                    ECO, DEF and GDS of 00:11 (commit dd58680)
+top route 5         earlier routed top: floorplan of 00:14, DEF and GDS of
+                    00:18, with the views of engine route 5 ECO (commit
+                    dd58680)
 own checks          the repository's own checks (``make own-checks``), 01:05
-                    to 01:16, on the layouts above with the netlists and
-                    parasitics of PS and TS
+                    to 01:16, on engine route 5 ECO and top route 5, with
+                    the netlists and parasitics of their whole sign-off runs
+                    of 00:40
+flat 5              the flat timing of the own checks, run in OpenSTA on
+                    the layouts and inputs of own checks, functional mode
+                    at the slow corner, 03:35 to 03:49
 workload            the testbench's sustained workload, with the six flows'
                     block boundaries staggered, run on the RTL by the bench
-                    check of TS (Fraser-RQD verification, sections 3 and 4)
+                    check of PS6 (Fraser-RQD verification, sections 3 and 4)
 =================== ========================================================
 
 
@@ -48,12 +71,15 @@ workload            the testbench's sustained workload, with the six flows'
 1.1  Block
 ~~~~~~~~~~
 
-The block's outline is 844.99 x 443.07 um (374,390 um2) in top route 5. Its
+The block's outline is 844.99 x 443.07 um (374,390 um2) in top route 7. Its
 core is inset by 1.296 um at the west and east edges and by 1.08 um at the
-south and north edges. The six partitions stand in two rows of three, and the
-north row is mirrored so that the pin edge of every partition faces the
-central channel between the rows. Their placement is listed in the following
-table, with the lower left corner of each placed outline.
+south and north edges. Besides the six partitions, it holds 54,346
+standard cells of the top's own (TS7), and each partition holds 82,543
+besides its 12 SRAMs (PS6). Fill, tap and decap cells are not counted in
+either figure. The six partitions stand in two rows of three, and the north
+row is mirrored so that the pin edge of every partition faces the central
+channel between the rows. Their placement is listed in the following table,
+with the lower left corner of each placed outline.
 
 ============== ====== ===================== ============= ========================
 Instance       Row    Lower left (um)       Orientation   ``clk_core`` pin, x (um)
@@ -74,7 +100,7 @@ at the west edge, 11.83 um between the partitions and at the east edge, and
 within the specification's 12 um.
 
 Every signal pin of the block is on the die edge. The pin groups are listed
-in the following table, with their stretch of the edge in top route 5.
+in the following table, with their stretch of the edge in top route 7.
 
 ===== ============================================== ==================== ====== =====
 Edge  Pins                                           Stretch (um)         Layers Count
@@ -104,7 +130,7 @@ block. The supply pins are given in section 7.
 ~~~~~~~~~~~~~~
 
 The partition's outline is 265.95 x 178.74 um (47,535 um2) in the LEF of
-engine route 5 ECO, with its core inset by 2.16 um on every side. All 685
+engine route 6, with its core inset by 2.16 um on every side. All 685
 signal pins lie on M5 along the north edge of the LEF (R0), which faces the
 central channel in both rows of the top. They are 0.024 x 0.084 um, mostly
 two M5 tracks (0.096 um) apart. Their groups are listed in the following
@@ -167,43 +193,45 @@ its clock pin plus the partition's own insertion.
 ========== ============== ======= ======= ======= ======== ================== =====
 Level      Clock          SS      TT      FF      Spread   Port skew (limit)  Run
 ========== ============== ======= ======= ======= ======== ================== =====
-partition  ``clk_core``   338.4   252.9   205.1   51.9     16.9 (61.0)        PS
-top        ``clk_core``   664.3   510.7   422.0   49.4     21.3 (61.0)        TS
-top        ``clk_fabric`` 668.2   506.6   409.5   \-       1.2 (125.0)        TS
-top        shift          664.4   510.6   421.6   49.4     26.8 (500.0)       TS
+partition  ``clk_core``   338.0   252.5   205.0   56.4     19.6 (61.0)        PS6
+top        ``clk_core``   705.0   531.5   431.9   55.1     12.0 (61.0)        TS7
+top        ``clk_fabric`` 711.7   529.5   421.0   \-       1.3 (125.0)        TS7
+top        shift          705.2   531.4   431.6   55.1     18.0 (500.0)       TS7
 ========== ============== ======= ======= ======= ======== ================== =====
 
 The top's spread in the functional mode covers both clocks together, and
 shift is the one tester clock on both ports. At the slow corner the fabric
-registers see the clock 3.9 ps after the core registers, so one tester clock
+registers see the clock 6.7 ps after the core registers, so one tester clock
 on both ports in shift mode meets the budgets, which count from the mean of
 all registers.
 
 Sign-off times the partitions at the top by their timing views, so the
 balance between the top's registers and the partitions' is measured by the
-repository's clock tree check (own checks), which times the top flat with
-the netlists and parasitics of PS and TS at the slow corner. In its timing
-the partition's registers see the clock 344.2 ps after its clock pin on
-average (326.9 to 379.2 ps), above the specification's estimate of 250 to
-300 ps, and its 12 SRAM clock pins lie within 27.3 ps of the registers
-around them. Inside the top, the registers of each partition see the clock
-7.1 to 20.5 ps before the top's own registers on average, against a target
-of 30 ps. The check's means lie 5.8 ps (partition) and 8.0 ps (top) later
-than sign-off's.
+repository's clock tree check, which times the top flat with the netlists
+and parasitics of both levels at the slow corner. Its figures are those of
+engine route 5 ECO and top route 5 (own checks), and the check is made again
+on the new layouts. In its timing the partition's registers saw the clock
+344.2 ps after its clock pin on average (326.9 to 379.2 ps), above the
+specification's estimate of 250 to 300 ps, and its 12 SRAM clock pins lay
+within 27.3 ps of the registers around them. Inside the top, the registers
+of each partition saw the clock 7.1 to 20.5 ps before the top's own
+registers on average, against a target of 30 ps. The check's means lay
+5.8 ps (partition) and 8.0 ps (top) later than those of the two layouts'
+sign-off runs.
 
 The block's port budgets count from the mean clock arrival at its own
 registers. The chip balances its clock tree to that arrival, which the
 block's Liberty view gives as the insertion delay behind each clock pin.
-The slow view of engine route 5 ECO gives 342.3 ps at the latest and 277.7 ps
-at the earliest for a sharp rising edge at its ``clk_core`` pin.
+The slow view of engine route 6 gives 340.6 ps at the latest and 273.7 ps at
+the earliest for a sharp rising edge at its ``clk_core`` pin (views).
 
 The tree builder balances each clock net alone, while in shift mode one
 tester clock drives both clock ports. After the trees are built, the top's
 flow therefore inserts buffers at the ``clk_fabric`` root until the fabric's
 mean arrival is within one buffer of the core's (Closure of the first full
-pass, class by class, section 4). In top route 5 the fabric tree arrived
-468.4 ps before the core tree, and 18 ``BUFx4_ASAP7_75t_L`` brought the
-difference to 9.8 ps in the flow's own estimate on placement wires.
+pass, class by class, section 4). In top route 7 the fabric tree arrived
+480.8 ps before the core tree, and 19 ``BUFx4_ASAP7_75t_L`` left it 1.0 ps
+after the core tree in the flow's own estimate on placement wires.
 
 
 ------------------------------------------------------------------------------
@@ -276,12 +304,12 @@ from west to east through two register stages on ``clk_core``. Its latency is
 fixed at exactly two cycles, for ``pt_in_valid`` and ``pt_in_data`` alike.
 The bus has no handshake, and the block never holds or drops a beat.
 
-In top route 5 the first stage stands in the central channel at the west
-edge (x = 2.43 to 16.42 um) and the second at the east edge (x = 828.58 to
-837.38 um), so the wire between the stages is about 812 um long and stays
-inside the block. In TS the path between the stages has 51.6 ps of setup
+In top route 7 the first stage stands in the central channel at the west
+edge (x = 5.13 to 16.42 um) and the second at the east edge (x = 828.58 to
+837.11 um), so the wire between the stages is about 812 um long and stays
+inside the block. In TS7 the path between the stages has 103.9 ps of setup
 slack at the slow corner, and ``pt_out_`` meets its output budget with
-307.2 ps to spare.
+309.4 ps to spare.
 
 The two stages have no reset. After power-up ``pt_out_valid`` is unknown
 until two cycles after ``pt_in_valid`` is driven, so the encoder cluster must
@@ -337,18 +365,26 @@ Ports                                       Clock (func)   func          shift (
 every port except ``clk_core``              ``clk_core``   609.5 ps      5.0 ns
 =========================================== ============== ============= ==============
 
-In PS and TS every port path meets these budgets at every corner in both
-modes. At the top the tightest are the input ``sym_in_first`` into the
-ingress's clock gate, with 43.9 ps of setup slack at the slow corner, and
-the path from ``ahb_hresetn`` to ``ahb_irq``, with 49.9 ps. That path passes
+In PS6 and TS7 every port path meets these budgets at every corner in both
+modes. At the top the tightest are the input ``sym_in_data`` into the
+ingress's beat register, with 30.2 ps of setup slack at the slow corner, and
+the path from ``ahb_hresetn`` to ``ahb_irq``, with 82.4 ps. That path passes
 no register, because ``ahb_irq`` is 0 during a fabric reset, so the AHB-Lite
 budgets of both ports add up on it and leave 265 ps inside the block, of
-which the path takes 215 ps. The repository's flat timing of the whole block
-(own checks) reads this path at -29.2 ps, because it counts the input budget
-from a late-derated clock arrival (707.8 ps) and the output budget from an
-early-derated one (628.7 ps), where sign-off counts both from one arrival
-(section 9). In the partition the tightest port path is the hold of
-``din_data`` into the input buffer, with 10.2 ps at the fast corner.
+which the path takes 182.6 ps. In the partition the tightest port path is
+the hold of ``ctl_wdata`` into the control port's request register, with
+19.6 ps at the fast corner.
+
+The repository's flat timing of the whole block read the path from
+``ahb_hresetn`` to ``ahb_irq`` at -29.2 ps on top route 5 (own checks),
+because the layout tool counted the input budget from a late-derated clock
+arrival (707.8 ps) and the output budget from an early-derated one
+(628.7 ps) of the same register's clock pin, with no credit for the shared
+clock path. The flat timing now runs in OpenSTA,
+which counts both budgets from one arrival as sign-off does, and on the same
+layouts it gave +47.6 ps of setup slack and +33.0 ps of hold slack for the
+whole block in the functional mode at the slow corner (flat 5). It is judged
+again on engine route 6 and top route 7 by the own checks (section 9).
 
 
 ------------------------------------------------------------------------------
@@ -363,7 +399,7 @@ invert. The chains shift on one clock at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1 (Fraser-RQD ports and registers, section 5).
 
 Each partition has eight chains, from ``scan_in[c]`` to ``scan_out[c]``,
-stitched by location after global placement. In engine route 5 ECO they hold
+stitched by location after global placement. In engine route 6 they hold
 14,851 flip-flops, 1,856 or 1,857 a chain. The block has 16 chains, from
 ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. Chain *i*
 runs through the partition chains numbered 3 *i*, 3 *i* + 1 and 3 *i* + 2,
@@ -374,7 +410,7 @@ global placement, the north half of them to chains 0 to 7, which leave the
 north row, and the south half to chains 8 to 15, each chain in a horizontal
 band from west to east.
 
-The chains of top route 5 are listed in the following table, where *e.c*
+The chains of top route 7 are listed in the following table, where *e.c*
 is chain *c* of ``u_engine_e``.
 
 ======== ============================================== ============ ==========
@@ -401,9 +437,11 @@ Chain    Partition chains in order, as *e.c*            Top share    Length
 The block holds 98,464 scan flip-flops, 89,106 in the partitions and 9,358
 in the top, of which 1,026 are the pass-through stages. A load of the longest
 chain takes 6,155 shift cycles, 61.6 us at 100 MHz. The repository's scan
-check (own checks) shifted through every chain of both levels in simulation
-of the netlists of PS and TS, and every chain passed. The stitched order is
-recorded in ``build/rqd_engine/scan_chains.txt`` and
+check shifted through all eight chains of engine route 6 in simulation of
+the netlist of PS6 (checks 6), and through every chain of both levels on
+engine route 5 ECO and top route 5 (own checks). Every chain passed. The
+chains of top route 7 are shifted again by the own checks. The stitched
+order is recorded in ``build/rqd_engine/scan_chains.txt`` and
 ``build/fraser_rqd/scan_chains.txt``, one line for each flip-flop with its
 chain and position.
 
@@ -416,11 +454,14 @@ chain and position.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block has one supply, VDD with VSS, and no power domains. Its supply pins
-are the straps of its M9 mesh in top route 5: 105 VDD and 106 VSS straps,
-1.6 um wide and 440.9 um long, a VDD and VSS pair every 8.0 um. The M8 mesh
-under them has straps of the same width and pitch. M7 straps (0.544 um, a
-pair every 10.8 um) and M6 straps (0.288 um, a pair every 5.4 um) carry the
-supply down to the partitions' M5 pins, where the M6 straps cross them.
+are the straps of its M9 mesh in top route 7: 140 VDD and 141 VSS straps,
+2.0 um wide and 440.9 um long, a VDD and VSS pair every 6.0 um. The M8 mesh
+under them has straps of the same width and pitch. M7 straps (0.544 um) and
+M6 straps (0.288 um) carry the supply down. Over each partition they stand a
+pair every 5.4 um (M7) and every 2.7 um (M6), and the M6 straps drop the
+supply onto the partition's M5 pins wherever they cross them. Over the
+channels they stand a pair every 10.8 um (M7) and 5.4 um (M6), which leaves
+tracks to the channels' wires.
 
 The chip must provide a bump array over the block that feeds the M9 straps.
 The array assumed by the block's IR budget is the one that its floorplan
@@ -434,7 +475,7 @@ Arrangement                      28 columns by 15 rows at a pitch of 30 um,
                                  VDD and VSS alternating in both directions
 Same rail                        60 um along a row or column, 42.4 um diagonally
 First and last pad centre        (17.496, 11.535) and (827.496, 431.535) um
-Feed points                      1,113 VDD and 1,092 VSS, on the M9 straps of
+Feed points                      1,890 VDD and 1,260 VSS, on the M9 straps of
                                  each pad's net under the pad
 ================================ ==============================================
 
@@ -453,33 +494,46 @@ outside this budget.
 ========== ======= ======== ============================================ ================ =====
 Level      Share   At 0.7 V Path                                         Measured         Run
 ========== ======= ======== ============================================ ================ =====
-partition  1.0%    7.0 mV   from its M5 pins to the cells and SRAMs      2.76 mV (0.39%)  PS
-top        1.5%    10.5 mV  from the bumps to the partitions' M5 pins    3.19 mV (0.46%)  TS
+partition  1.0%    7.0 mV   from its M5 pins to the cells and SRAMs      2.32 mV (0.33%)  PS6
+top        1.5%    10.5 mV  from the bumps to the partitions' M5 pins    9.49 mV (1.36%)  TS7
 total      2.5%    17.5 mV
 ========== ======= ======== ============================================ ================ =====
 
 The measured figure is the worse of the two rails, VSS at both levels. VDD
-drops 2.23 mV (0.32%) in the partition, where both rails are worst at the
-clock buffer of an SRAM in the symbol unit, and 3.06 mV (0.44%) at the top.
+drops 2.21 mV (0.32%) in the partition, where both rails are worst at the
+clock buffer of an SRAM in the symbol unit, and 9.40 mV (1.34%) at the top,
+where VDD is worst at ``u_engine_0`` and VSS at ``u_engine_4``. TD7, the IR
+check alone on the same layout, read 9.38 mV (VDD) and 9.47 mV (VSS) at the
+same places. Added, the worst figures of the two levels come to 11.81 mV
+(1.69%), within the 17.5 mV of the budget.
+
 Sign-off's IR check of the top feeds the grid at the bump feed points and
-draws only the current of the top's own cells (17.5 mW in TS). It gives the
-six partitions no power, so its figure leaves out the current that they draw
-through the top's M9 to M6 straps, which is nearly all of the block's current.
-The drop from the bumps to the partitions' pins under that current has not
-been measured (section 9).
+draws the current of the top's own cells and of each partition at the
+73.4 mW of PS6, which the top's sign-off configuration gives it. It joins a
+partition's whole current to the partition's M5 pins along the one row
+through the partition's centre, so the current reaches that row through the
+few M6 straps and vias nearest to it, and the top's worst drop lies on that
+row of a partition. The partition's cells draw the current along the whole
+length of its pins, so the figure is pessimistic for the top. The denser M6
+and M7 straps over the partitions bring it within the top's share (Drop of
+the top's grid with the partitions' power, sections 2 and 3). The
+repository's check of the top's grid spreads each partition's current over
+every node of its pins instead, and is run on top route 7 by the own checks.
 
 7.3  Power
 ~~~~~~~~~~
 
 Sign-off measures power on the workload run of the final netlist at the
-typical corner (TT, 0.7 V) with extracted parasitics. PS gives 73.2 mW for
-a partition, of which 58.1 mW is counted for its 12 SRAMs, and TS gives
-17.5 mW for the top's own cells. The block therefore draws about 457 mW,
-against the specification's estimate of about 310 mW (Fraser-RQD
-specification, section 7.2). The SRAM figure rests on the kit's abstract
-SRAM models, which give each macro about 2.3 mW on the workload, and on the
-power that the partition's sign-off configuration assigns to each macro
-(3 mW for a 64x256, 1.5 mW for a 256x32), so it is an estimate.
+typical corner (TT, 0.7 V) with extracted parasitics. PS6 gives 73.4 mW
+for a partition, of which 58.1 mW is counted for its 12 SRAMs. TS7 gives
+457.9 mW for the block, of which 440.4 mW are the six partitions at the
+73.4 mW that the top's sign-off configuration gives each, and 17.5 mW the
+top's own cells. That is against the specification's estimate of about
+310 mW (Fraser-RQD specification, section 7.2). The SRAM figure rests on the
+kit's abstract SRAM models, which give each macro about 2.3 mW on the
+workload, and on the power that the partition's sign-off configuration
+assigns to each macro (3 mW for a 64x256, 1.5 mW for a 256x32), so it is an
+estimate.
 
 
 ------------------------------------------------------------------------------
@@ -511,11 +565,10 @@ File                        Contents                                     Corner 
 ``LEVEL_shift.sdc``         committed                                                ``shift``
 =========================== ============================================ =========== ==========
 
-The views were last written at 02:25 to 02:35 on 21 December from the
-final layouts, the partition routed at 23:24 with its route ECO at 00:11
-and the block routed at 00:18 (commit dd58680), and every read-back check
-passed at both levels (22 of 22 each). Every view follows the layout it was
-written from, so they are written again with each new layout.
+The views were last written from engine route 6 and top route 7 (views),
+and every read-back check passed at both levels, 22 of 22 each. Every view
+follows the layout it was written from, so they are written again with each
+new layout.
 
 The scan chains of the block are 16, from ``scan_in[i]`` to ``scan_out[i]``,
 of 6,153 to 6,155 flip-flops each (section 5). The chains may invert.
@@ -594,52 +647,51 @@ The worst difference over all ports of the functional models, model minus
 flat, is given in the following table in ps, with the port where it occurs.
 A negative difference in the latest arrival at an input, or a positive one
 in the earliest, means that the model asks more of the driver than the
-layout does. The figures were made by ``make views-compare`` at 03:05 on
-21 December, on the final partition layout (routed at 23:24, route ECO at
-00:11, commit dd58680).
+layout does. The figures were made by views compare on the views of
+engine route 6.
 
 ================================= ===================== ===================== =====================
 Figure                            SS                    TT                    FF
 ================================= ===================== ===================== =====================
-Input, latest arrival for setup   -17.6 (din_data[137]) -11.8 (din_data[127]) -7.2 (din_data[185])
-Input, earliest arrival for hold  +21.6 (din_data[14])  +16.2 (din_data[82])  +13.0 (din_data[82])
-Output, latest arrival            +1.4 (dout_data[131]) +1.0 (dout_data[53])  +0.8 (dout_data[89])
-Output, earliest arrival          -0.5 (scan_out[0])    -0.5 (scan_out[0])    -0.2 (dout_data[131])
+Input, latest arrival for setup   -16.5 (din_data[103]) -12.9 (din_data[103]) -7.5 (din_data[135])
+Input, earliest arrival for hold  +18.2 (din_data[225]) +13.4 (din_data[225]) +11.0 (din_data[114])
+Output, latest arrival            +0.7 (dout_data[131]) +0.6 (dout_data[89])  +0.4 (dout_data[87])
+Output, earliest arrival          -0.5 (dout_data[172]) -0.4 (scan_out[0])    -0.3 (dout_data[100])
 Input to output                   none                  none                  none
-Clock insertion, latest           -17.1                 -13.3                 -11.0
-Clock insertion, earliest         +13.8                 +10.6                 +8.7
+Clock insertion, latest           -17.1                 -13.1                 -10.7
+Clock insertion, earliest         +13.7                 +10.5                 +8.6
 ================================= ===================== ===================== =====================
 
 The partition has no path from an input to an output since its reset
 became registered (second-review case S6).
 
 No difference reaches the clock uncertainty. At the ports the model is
-pessimistic wherever it differs by more than 0.3 ps. The clock tree path arcs
-of the models leave out the on-chip variation derate of 5%, which flat
+pessimistic wherever it differs by more than 0.3 ps. The clock tree path
+arcs of the models leave out the on-chip variation derate of 5%, which flat
 timing applies to the clock tree, so their difference is mostly the derate
-itself. Those
-arcs give the insertion that the block's clock tree balances to. OpenSTA times
-no path by them, since the clock-to-output arcs and the checks already hold
-the insertion.
+itself. Those arcs give the insertion that the block's clock tree balances
+to. OpenSTA times no path by them, since the clock-to-output arcs and the
+checks already hold the insertion.
 
 The shift models, compared under the shift constraints by the same run,
-give the same worst differences at the ports (-11.7 ps instead of -11.8 ps
-at TT for the latest input arrival). Their clock insertion differs from
-flat timing by -0.4 ps (SS), -2.5 ps (TT) and -5.0 ps (FF) at the latest,
-and as in the functional mode at the earliest. No difference of either mode
-reaches 35 ps.
+give the same worst differences at the ports. Their clock insertion differs
+from flat timing by -3.1 ps (SS), -5.0 ps (TT) and -7.6 ps (FF) at the
+latest, and as in the functional mode at the earliest. No difference of
+either mode reaches 35 ps.
 
 Flat timing of the whole block, with each partition's netlist and SPEF, is
-checked by a script of the repository.
+checked by the own checks in OpenSTA (section 5).
 
 
 ------------------------------------------------------------------------------
 9  Known misses
 ------------------------------------------------------------------------------
 
-The block is not signed off. What is open is listed in the following table,
-with its figure and the run that made it. The two throughput goals stand in
-the sign-off pending list.
+The block is not signed off. TS7 passed 28 checks, DRC, LVS, IR drop and
+the levels check included, and ended in SIGNOFF OPEN on the two throughput
+goals alone. What is open is listed in the following table, with its figure
+and the run that made it. The two throughput goals, the flat timing and the
+global-route correlation stand in the sign-off pending list.
 
 ================== ===================================== ============== ==========
 Miss               Figure                                Goal or limit  Run
@@ -648,19 +700,25 @@ Engine throughput  49.45 cycles per received symbol      at most 12     workload
                    (bench_engine_cycles_per_symbol)
 Ingress throughput 30.29 cycles per symbol               at most 2.0    workload
                    (bench_ingress_cycles_per_symbol)
-Flat timing        setup -29.2 ps at SS, ``ahb_hresetn`` at least 0     own checks
-                   to ``ahb_irq`` (section 5)
-Layer RC           partition M2 capacitance 23.8%        within 5%      own checks
-                   above OpenRCX
-Stage margin check failed, ran before the sign-off       loss within    own checks
-                   reports (Fraser-RQD correlation       margin
-                   record, section 4)
-Top IR drop        the partitions' current through the   1.5% (10.5 mV) TS
-                   top's grid not counted (section 7.2)
-Top sign-off       DRC (359 of 765 windows) and the      SIGNOFF PASS   TS
-                   checks after it had not ended at
-                   02:05
+Global route       48.8 ps in magnitude on average over  30 ps          checks 6
+                   the partition's 1,000 worst setup
+                   endpoints, pessimistic (Fraser-RQD
+                   correlation record, section 3.1)
+Flat timing        -29.2 ps on top route 5 in the        at least 0     own checks
+                   layout tool's timer and +47.6 ps in                  flat 5
+                   OpenSTA (section 5). Judged again
+                   on engine route 6 and top route 7
+                   in OpenSTA, figure to follow
+Stage margin       check failed on engine route 5 ECO    loss within    own checks
+                   and top route 5, ran before the       margin
+                   sign-off reports (Fraser-RQD
+                   correlation record, section 4), to
+                   be judged again on the new layouts
 ================== ===================================== ============== ==========
+
+The global-route estimate is pessimistic, so the flow repairs timing against
+slack that sign-off does not find. The sign-off figures of these notes are
+timed on extracted parasitics and do not depend on it.
 
 The engine's throughput miss comes from the algorithm. The online echelon
 reducer of Decode algorithm and cycle budget meets fill-in that grows with

@@ -32,12 +32,17 @@ top route 3                 4815f7b     sign-off    +24.2      0        +13.6   
 top route 4                 3582c11     route       +5.7       0        +13.9     not kept       0     not read [8]
 engine route 5 ECO          dd58680     sign-off    +41.9      0        +10.2     --             0     12,214
 top route 5                 dd58680     sign-off    +43.9      0        +13.1     6 (total)       0     7,338
+engine route 6              8ca9b3d     sign-off    +104.3     0        +12.8     7,720 (427)    0     12,199 [9]
+top route 6                 44656b1     grt         -15.1      -15.1    +12.7     521 (0)        --    not read [10]
+top route 7                 ce1ff8f     sign-off    +30.2      0        +13.5     225 (0)        0     7,456 [11]
 ==========================  ==========  ==========  =========  =======  ========  =============  ====  ==========
 
-The runs of 22:45 and later are described in ``2026-12-21_closure.rst``.
-Their figures come from the flow's own stage record (stage "route") or from
-a sign-off run of slack and electrical checks alone (stage "sign-off"),
-except the last two rows, which come from the whole sign-off runs.
+The runs of 22:45 to 00:18 are described in ``2026-12-21_closure.rst``, and
+those of 03:50 and later in ``2026-12-21_second_pass.rst``. Their figures
+come from the flow's own stage record (stage "route" or "grt") or from a
+sign-off run of slack and electrical checks alone (stage "sign-off"),
+except the rows of engine route 5 ECO, top route 5, engine route 6 and top
+route 7, which come from whole sign-off runs.
 
 [4] partition of 22:45, RTL of the second freeze step (case S6) and the
 fitted layer RC.
@@ -53,6 +58,18 @@ shift-mode miss at SS, functional hold was met.
 
 [8] top of 23:47, rows on the M4 track phase; its whole sign-off run was
 stopped for the partition's route ECO.
+
+[9] partition of 03:50, layer C of the segment split (second pass). From
+this run on, overflow is given as the layout tool reports it: tracks over
+capacity at the end of global routing, with the gcell edges that lack
+tracks outright in brackets; detailed routing ended with no violation.
+
+[10] top of 04:11, the denser M6 and M7 straps over the whole die; stopped
+at global route for its overflow in the central channel
+(``2026-12-21_top_ir.rst``).
+
+[11] top of 04:27, the denser straps over the partitions only; no route ECO
+was needed.
 
 [1] cell and macro area of the placed partition, 56% of its core.
 [2] synthesized area of the top's own cells, before placement repair.
@@ -72,6 +89,13 @@ The runs that decided something have a record of their own:
 * ``rqd_engine_route.rst``: the partition from clock tree to sign-off, the
   SRAM clock leaves and the reset path in shift mode.
 * ``fraser_rqd_route.rst``: the top from clock tree to sign-off.
+* ``2026-12-21_closure.rst``: the first full pass closed class by class.
+* ``2026-12-21_decode_schedule.rst``: the whole-block decode schedule, its
+  model and why it is not built.
+* ``2026-12-21_top_ir.rst``: the top's drop with the partitions' power, its
+  cause and the grid variants.
+* ``2026-12-21_second_pass.rst``: layer RC by the segment split, the top's
+  grid, flat timing in the sign-off timer, the set-up rebuilt by content.
 
 3. Pictures and figures
 =======================

@@ -3,19 +3,19 @@ fraser_rqd,bench_engine_cycles_per_symbol,49.447
 fraser_rqd,bench_ingress_cycles_per_symbol,30.293
 fraser_rqd,bench_waves_engine_cycles_per_symbol,46.176
 fraser_rqd,bench_waves_ingress_cycles_per_symbol,3.641
-fraser_rqd,cell_area_um2,7337.94
+fraser_rqd,cell_area_um2,7455.67
 fraser_rqd,core_area_um2,371423
 fraser_rqd,die_area_um2,374391
 fraser_rqd,excepted_endpoints,340
 fraser_rqd,exceptions,13
-fraser_rqd,hold_slack_ns,0.013142
+fraser_rqd,hold_slack_ns,0.01347
 fraser_rqd,max_delays_ns,3.719
 fraser_rqd,period_ns,1.219
-fraser_rqd,power_mw,17.488
-fraser_rqd,setup_slack_ns,0.043899
+fraser_rqd,power_mw,457.946
+fraser_rqd,setup_slack_ns,0.030228
 fraser_rqd,synth_cells,22229
 fraser_rqd,timed_endpoints,43379
-fraser_rqd,wire_length_um,1.60559e+06
+fraser_rqd,wire_length_um,1.60907e+06
 rqd_engine,bench_engine_cycles_per_symbol,49.447
 rqd_engine,bench_ingress_cycles_per_symbol,30.293
 rqd_engine,cell_area_um2,12199.4
