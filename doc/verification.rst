@@ -702,10 +702,13 @@ mutants drawn over all modules (93.3%) and 19 of the 20 in control logic
 (97.3%). The survivors were 6, 27 and 108. The testbench alone, which a
 release counts, caught 26 and 19.
 
-The top's whole sign-off run (00:40 to 02:47, ``runs/fraser_rqd_signoff.txt``)
-measured 97.9% of lines and 97.0% of branches, and caught 28 of 30 mutants
-drawn over all modules (93.3%) and 16 of 20 in control logic (80.0%), within
-the locked limits. Its six survivors are the following: 2
+The top's whole sign-off run (00:40 to 02:47) measured 97.9% of lines and
+97.0% of branches, and caught 28 of 30 mutants drawn over all modules
+(93.3%) and 16 of 20 in control logic (80.0%), within the locked limits.
+The whole run of the rebuilt top (05:23 to 07:07 on 21 December,
+``runs/fraser_rqd_signoff.txt``), with the hdpc run's new block, measured
+the same figures and drew the same mutants. Its six survivors are the
+following: 2
 (``rqd_row_weight``, a bit of the quad count stuck at 0), 4
 (``rqd_row_reducer``, the lighter-row term of the weight update stuck at 0),
 99 (``rqd_ctl_bridge``, the read wait after a TABLE_DATA write), 101
