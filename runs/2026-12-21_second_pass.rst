@@ -106,3 +106,70 @@ DROP_TAG and an unlisted word after a symbol of another block (mutant 9) and
 BUSY_CYCLES while a second beat is held back (mutant 23). The other three
 change nothing that the specification defines (Fraser-RQD verification
 plan, section 5).
+
+7. Results
+==========
+
+The whole sign-off runs on the layouts of this pass gave the results in the
+following table (summaries in ``rqd_engine_signoff.txt`` and
+``fraser_rqd_signoff.txt``).
+
+==================  ===========================  ===========================
+Figure              Partition (03:53 to 04:37)   Top (05:23 to 07:07)
+==================  ===========================  ===========================
+verdict             SIGNOFF PASS, 28 checks      SIGNOFF OPEN, 28 checks
+                                                 passed, goals open
+setup, func SS      +104.3 ps                    +30.2 ps
+hold, FF            +12.8 ps                     +13.5 ps
+setup, shift SS     +4,507 ps                    +3,119 ps
+static drop         0.32% VDD, 0.33% VSS         1.34% VDD, 1.36% VSS
+power, TT           73.4 mW                      457.9 mW with the partitions
+mutants             26 of 30 (control 18 of 20)  28 of 30 (control 16 of 20)
+lines, branches     97.6%, 97.0%                 97.9%, 97.0%
+DRC, LVS            pass, pass                   pass (765 windows), pass
+==================  ===========================  ===========================
+
+The first whole run of the top (04:41) read ``signoff/pending`` at its start,
+while the two rows of the top's drop were still listed, and would have
+failed on them once the drop passed; it was stopped at 05:22 and started
+again. The coverage and mutant checks of the partition, run alone with the
+partition bench (06:02 to 06:15), caught 28 of 30 mutants (control 19 of
+20).
+
+The project's own checks (``make own-checks CHECK_LAYOUT=final``, 06:02 to
+07:29, with one flat session at a time) gave the results in the following
+table; ``own_checks_summary.txt`` holds the summary.
+
+=======================  =======  ==============================================
+Check                    Result   Figure
+=======================  =======  ==============================================
+scan shift, partition    pass     8 chains, 14,851 flip-flops
+scan shift, top          pass     16 chains, 98,464 flip-flops
+four-state reset         pass     38 control outputs known after reset
+partition ready rule     pass     ready run with the partition probes
+flat timing              pass     +49.6 ps setup (func, SS), +12.8 ps hold (FF)
+SLVT share               pass     8.3% at most
+utilization              pass     52.0% at start, 1.49:1
+channels                 pass     11.88 um at most
+clock tree               fail     ``u_engine_4`` 40.8 ps before the top's
+                                  registers, target 30 ps; others 8.9 to 22.4
+layer RC, partition      pass     M2 to M5 within 1.4%
+layer RC, top            pass     M6 C -0.4%, M7 C -4.7%
+global route             fail     48.8 ps on the worst 1,000 endpoints
+stage margins            pass     every stage of both levels (partition
+                                  placement databases rebuilt, see below)
+top grid drop            pass     0.62% VDD, 0.45% VSS; partitions' pins 0.09%
+                                  and 0.11%
+=======================  =======  ==============================================
+
+The stage-margin check first failed on the partition, whose placement
+databases had been overwritten at 04:10 (section 5). They were rebuilt at
+07:32 in a separate build folder from the same netlist (identical to the
+byte), floorplan script and set-up at the same thread count; of the cells
+that they share with the clock-tree database of 03:49, 92% stand at the same
+place, the rest having been moved or resized by the tree step's repair. On
+them the check passes at both levels.
+
+The clock-tree miss is a balance of the top's tree: ``u_engine_4``'s clock
+pin is reached earlier than the others'. Setup and hold meet with it at
+sign-off and in flat timing; the top's tree is not rebuilt.
