@@ -468,9 +468,10 @@ placement stages are timed again by SM from their databases, the floorplan
 on a trial timing-driven placement between the placed macros. The losses are
 taken against the sign-off slack of PS5 and TS5, from their timing checks.
 
-The stage margins are measured again on P6 and T6, and their figures
-follow in the closure record (Closure of the first full pass, class by
-class).
+The stage margins were measured again on P6 and T6 by the own checks of
+06:02 to 07:29 on 21 December, against PS6 (+104.3 ps setup, +12.8 ps hold)
+and TS7 (+30.2 ps, +13.5 ps); section 4.3 gives the figures. Sections 4.1
+and 4.2 keep those of P5 and T5.
 
 SM ran before PS5 and TS5 had written their reports, so it timed the two
 sign-off layouts again itself, and by its rule it then fails. Its own
@@ -535,6 +536,31 @@ whole difference. Against that figure the global route and detailed route
 stages of the top exceed their margins, by 9.1 ps and 12.5 ps. The
 repository's flat timing of the whole block reads the path at -29.2 ps in
 the same way.
+
+4.3  Rebuilt layouts
+====================
+
+The following table gives the stages of P6 against PS6 and of T6 against
+TS7, in ps (loss, then margin). P6's placement databases had been
+overwritten at 04:10 while its sign-off run went on; its floorplan and
+placement stages were timed on databases rebuilt at 07:32 from the same
+netlist, floorplan script and set-up (record of the second pass, section 7).
+
+========== ============== ============== ============== ==============
+Stage      P6 setup       P6 hold        T6 setup       T6 hold
+========== ============== ============== ============== ==============
+floorplan  -405.7, 60     not judged     -99.3, 60      not judged
+place      -20.3, 50      not judged     -18.1, 50      not judged
+cts        -28.5, 35      +2.2, 15       -124.3, 35     +1.4, 15
+grt        -51.1, 20      +0.9, 10       -32.3, 20      -2.4, 10
+route      -6.3, 10       +0.4, 5        -25.1, 10      +0.5, 5
+========== ============== ============== ============== ==============
+
+Every stage of both levels keeps its margin. Every setup loss is negative:
+each stage saw less slack than sign-off, the global route stage of P6 by
+51.1 ps (section 3.1). The flat timing of the own checks now runs in
+OpenSTA and reads the port path from ``ahb_hresetn`` to ``ahb_irq`` as
+sign-off does (+82.4 ps on T6).
 
 
 ------------------------------------------------------------------------------

@@ -13,10 +13,7 @@ specification.
 The figures below come from the layouts and runs in the following table, of
 the night of 20 to 21 December 2026 (UTC). Each figure names its run by the
 label in the first column. The layouts are named as in the table of runs
-(Runs, section 1). Engine route 6 and top route 7 replace engine route 5 ECO
-and top route 5, which stay in the table only because the own checks have
-not yet been made again on the new layouts. A figure from the earlier
-layouts says so where it is given.
+(Runs, section 1).
 
 =================== ========================================================
 Run                 Content
@@ -38,26 +35,19 @@ TS7                 whole sign-off run of top route 7, in
                     ``build/signoff/fraser_rqd``, 05:23 to 07:07, SIGNOFF
                     OPEN with 28 checks passed, open on the two throughput
                     goals alone
-checks 6            the global-route correlation check and the partition's
-                    scan check on engine route 6, with the netlist and
-                    timing of PS6, from 04:53
 views               ``make views`` on engine route 6 and top route 7, 05:15
                     to 05:25
 views compare       ``make views-compare`` on the views of engine route 6,
                     05:25 to 05:53
-engine route 5 ECO  earlier routed partition: placement and clock tree of
-                    23:18 and 23:19, detailed route repaired by the route
-                    ECO, DEF and GDS of 00:11 (commit dd58680)
-top route 5         earlier routed top: floorplan of 00:14, DEF and GDS of
-                    00:18, with the views of engine route 5 ECO (commit
-                    dd58680)
-own checks          the repository's own checks (``make own-checks``), 01:05
-                    to 01:16, on engine route 5 ECO and top route 5, with
-                    the netlists and parasitics of their whole sign-off runs
-                    of 00:40
-flat 5              the flat timing of the own checks, run in OpenSTA on
-                    the layouts and inputs of own checks, functional mode
-                    at the slow corner, 03:35 to 03:49
+own checks 7        the repository's own checks (``make own-checks
+                    CHECK_LAYOUT=final``) on engine route 6 and top route
+                    7, with the netlists and parasitics of PS6 and TS7,
+                    06:02 to 07:29, one flat timing session at a time.
+                    The partition's stage margins were judged again after
+                    07:32 on its floorplan and placement databases,
+                    rebuilt from the same netlist, floorplan script and
+                    set-up, because those of engine route 6 had been
+                    overwritten
 workload            the testbench's sustained workload, with the six flows'
                     block boundaries staggered, run on the RTL by the bench
                     check of PS6 (Fraser-RQD verification, sections 3 and 4)
@@ -208,16 +198,34 @@ all registers.
 Sign-off times the partitions at the top by their timing views, so the
 balance between the top's registers and the partitions' is measured by the
 repository's clock tree check, which times the top flat with the netlists
-and parasitics of both levels at the slow corner. Its figures are those of
-engine route 5 ECO and top route 5 (own checks), and the check is made again
-on the new layouts. In its timing the partition's registers saw the clock
-344.2 ps after its clock pin on average (326.9 to 379.2 ps), above the
-specification's estimate of 250 to 300 ps, and its 12 SRAM clock pins lay
-within 27.3 ps of the registers around them. Inside the top, the registers
-of each partition saw the clock 7.1 to 20.5 ps before the top's own
-registers on average, against a target of 30 ps. The check's means lay
-5.8 ps (partition) and 8.0 ps (top) later than those of the two layouts'
-sign-off runs.
+and parasitics of both levels at the slow corner (own checks 7). In its
+timing the partition's registers see the clock 343.6 ps after its clock pin
+on average (323.5 to 379.6 ps), above the specification's estimate of 250
+to 300 ps, and its 12 SRAM clock pins lie within 29.8 ps of the registers
+around them, against a target of 30 ps. The check's means lie 5.6 ps
+(partition) and 8.1 ps (top) later than those of PS6 and TS7.
+
+Inside the top, the registers of each partition must see the clock within
+30 ps of the mean of the top's own registers, which the check puts at
+713.1 ps. The mean arrival at each partition's registers is listed in the
+following table, in ps at the slow corner (own checks 7).
+
+============== ============ ======================== ==========
+Instance       Mean arrival From the top's registers Target met
+============== ============ ======================== ==========
+``u_engine_0`` 699.5        -13.6                    yes
+``u_engine_1`` 690.7        -22.4                    yes
+``u_engine_2`` 696.2        -16.9                    yes
+``u_engine_3`` 697.1        -16.0                    yes
+``u_engine_4`` 672.3        -40.8                    no
+``u_engine_5`` 704.2        -8.9                     yes
+============== ============ ======================== ==========
+
+The registers of every partition see the clock before the top's own, and
+``u_engine_4`` misses the target by 10.8 ps, because the top's tree reaches
+its clock pin earlier than the others'. The check fails on it (section 9).
+Setup and hold are met with this balance in TS7 and in the flat timing of
+the whole block (section 5), and the top's tree has not been rebuilt for it.
 
 The block's port budgets count from the mean clock arrival at its own
 registers. The chip balances its clock tree to that arrival, which the
@@ -375,16 +383,28 @@ which the path takes 182.6 ps. In the partition the tightest port path is
 the hold of ``ctl_wdata`` into the control port's request register, with
 19.6 ps at the fast corner.
 
-The repository's flat timing of the whole block read the path from
-``ahb_hresetn`` to ``ahb_irq`` at -29.2 ps on top route 5 (own checks),
-because the layout tool counted the input budget from a late-derated clock
-arrival (707.8 ps) and the output budget from an early-derated one
-(628.7 ps) of the same register's clock pin, with no credit for the shared
-clock path. The flat timing now runs in OpenSTA,
-which counts both budgets from one arrival as sign-off does, and on the same
-layouts it gave +47.6 ps of setup slack and +33.0 ps of hold slack for the
-whole block in the functional mode at the slow corner (flat 5). It is judged
-again on engine route 6 and top route 7 by the own checks (section 9).
+The repository's flat timing times the whole block in OpenSTA with the
+netlists and parasitics of both levels, in both modes at every corner. It
+counts both budgets of a port-to-port path from one clock arrival, as
+sign-off does. Every session passed in own checks 7, with the worst slacks
+in the following table, in ps.
+
+====== ====== ========= =====
+Mode   Corner Setup     Hold
+====== ====== ========= =====
+func   SS     +49.6     +39.8
+func   TT     +110.7    +25.2
+func   FF     +126.9    +12.8
+shift  SS     +3,119.3  +39.8
+shift  TT     +3,382.4  +25.2
+shift  FF     +3,530.2  +12.8
+====== ====== ========= =====
+
+As in TS7, the worst setup path of the functional mode at the slow corner is
+the input ``sym_in_data`` into the ingress's beat register, which flat
+timing reads at +49.6 ps and TS7 at +30.2 ps. The path from ``ahb_hresetn``
+to ``ahb_irq`` reads +82.4 ps in both. The worst hold path is a scan input
+inside a partition, at +12.8 ps at the fast corner, as in PS6.
 
 
 ------------------------------------------------------------------------------
@@ -437,13 +457,12 @@ Chain    Partition chains in order, as *e.c*            Top share    Length
 The block holds 98,464 scan flip-flops, 89,106 in the partitions and 9,358
 in the top, of which 1,026 are the pass-through stages. A load of the longest
 chain takes 6,155 shift cycles, 61.6 us at 100 MHz. The repository's scan
-check shifted through all eight chains of engine route 6 in simulation of
-the netlist of PS6 (checks 6), and through every chain of both levels on
-engine route 5 ECO and top route 5 (own checks). Every chain passed. The
-chains of top route 7 are shifted again by the own checks. The stitched
-order is recorded in ``build/rqd_engine/scan_chains.txt`` and
-``build/fraser_rqd/scan_chains.txt``, one line for each flip-flop with its
-chain and position.
+check shifted through the eight chains of a partition alone in simulation of
+the netlist of PS6, and through the 16 chains of the block in simulation of
+the netlists of TS7 and PS6 (own checks 7). Every chain of both levels
+passed. The stitched order is recorded in
+``build/rqd_engine/scan_chains.txt`` and ``build/fraser_rqd/scan_chains.txt``,
+one line for each flip-flop with its chain and position.
 
 
 ------------------------------------------------------------------------------
@@ -518,7 +537,11 @@ length of its pins, so the figure is pessimistic for the top. The denser M6
 and M7 straps over the partitions bring it within the top's share (Drop of
 the top's grid with the partitions' power, sections 2 and 3). The
 repository's check of the top's grid spreads each partition's current over
-every node of its pins instead, and is run on top route 7 by the own checks.
+every node of its pins instead. On top route 7 it reads a worst drop of
+4.31 mV (0.615%) on VDD and 3.17 mV (0.452%) on VSS, both at clock buffers
+of ``clk_core`` near the west end of the central channel, and 0.088% (VDD)
+and 0.112% (VSS) at the pins of every partition (own checks 7), each within
+the top's share of 1.5%.
 
 7.3  Power
 ~~~~~~~~~~
@@ -680,7 +703,8 @@ latest, and as in the functional mode at the earliest. No difference of
 either mode reaches 35 ps.
 
 Flat timing of the whole block, with each partition's netlist and SPEF, is
-checked by the own checks in OpenSTA (section 5).
+checked in OpenSTA by the repository's own checks, and it is met in own
+checks 7 (section 5).
 
 
 ------------------------------------------------------------------------------
@@ -690,31 +714,58 @@ checked by the own checks in OpenSTA (section 5).
 The block is not signed off. TS7 passed 28 checks, DRC, LVS, IR drop and
 the levels check included, and ended in SIGNOFF OPEN on the two throughput
 goals alone. What is open is listed in the following table, with its figure
-and the run that made it. The two throughput goals, the flat timing and the
-global-route correlation stand in the sign-off pending list.
+and the run that made it, together with the stage margins, which are met on
+rebuilt placement databases. The two throughput goals, the global-route
+correlation and the clock balance stand in the sign-off pending list. The
+flat timing of the whole block is met at every corner in both modes (own
+checks 7, section 5).
 
-================== ===================================== ============== ==========
+================== ===================================== ============== ============
 Miss               Figure                                Goal or limit  Run
-================== ===================================== ============== ==========
+================== ===================================== ============== ============
 Engine throughput  49.45 cycles per received symbol      at most 12     workload
                    (bench_engine_cycles_per_symbol)
 Ingress throughput 30.29 cycles per symbol               at most 2.0    workload
                    (bench_ingress_cycles_per_symbol)
-Global route       48.8 ps in magnitude on average over  30 ps          checks 6
+Global route       48.8 ps in magnitude on average over  30 ps          own checks 7
                    the partition's 1,000 worst setup
                    endpoints, pessimistic (Fraser-RQD
                    correlation record, section 3.1)
-Flat timing        -29.2 ps on top route 5 in the        at least 0     own checks
-                   layout tool's timer and +47.6 ps in                  flat 5
-                   OpenSTA (section 5). Judged again
-                   on engine route 6 and top route 7
-                   in OpenSTA, figure to follow
-Stage margin       check failed on engine route 5 ECO    loss within    own checks
-                   and top route 5, ran before the       margin
-                   sign-off reports (Fraser-RQD
-                   correlation record, section 4), to
-                   be judged again on the new layouts
-================== ===================================== ============== ==========
+Clock balance      registers of ``u_engine_4`` 40.8 ps   within 30 ps   own checks 7
+                   before the mean of the top's own
+                   registers at the slow corner, the
+                   other five 8.9 to 22.4 ps before it
+                   (section 2)
+Stage margin       met on both levels, the partition's   loss within    own checks 7
+                   floorplan and placement stages on     margin
+                   databases rebuilt from the same
+                   netlist and set-up
+================== ===================================== ============== ============
+
+The losses of the stages are listed in the following table, in ps, for setup
+at the slow corner and hold at the fast corner in the functional mode. The
+loss of a stage is its worst slack less the sign-off slack of the same
+layout (PS6 and TS7), and a positive loss means that sign-off found less
+slack than the stage (Fraser-RQD correlation record, section 4). The
+floorplan and placement stages are not judged for hold.
+
+========== ============== ========== ========== ========== ==========
+Stage      Margin (setup, Partition, Partition, Top, setup Top, hold
+           hold)          setup      hold
+========== ============== ========== ========== ========== ==========
+floorplan  60, \-         -405.7     -22.9      -99.3      -20.3
+place      50, \-         -20.3      -11.8      -18.1      -4.2
+cts        35, 15         -28.5      +2.2       -124.3     +1.4
+grt        20, 10         -51.1      +0.9       -32.3      -2.4
+route      10, 5          -6.3       +0.4       -25.1      +0.5
+========== ============== ========== ========== ========== ==========
+
+Every setup loss is negative, so no stage saw more setup slack than
+sign-off. The largest hold loss is 2.2 ps, at the partition's clock tree
+stage, against its 15 ps. Of the cells that the rebuilt placement of the
+partition shares with the clock tree database of engine route 6, 92% stand
+at the same place, the rest having been moved or resized by the tree step's
+repair (own checks 7).
 
 The global-route estimate is pessimistic, so the flow repairs timing against
 slack that sign-off does not find. The sign-off figures of these notes are
