@@ -217,19 +217,22 @@ $(ENGINE_VIEW_SDC): constraints/rqd_engine_flow.sdc constraints/rqd_engine_func.
 # another corner's delays.
 engine_view = VIEW_ODB=$(ENGINE_FINAL_ODB) VIEW_SPEF=$(ENGINE_FINAL_SPEF) VIEW_SDC=$(ENGINE_VIEW_SDC) \
               VIEW_LIBS="$(call engine_corner_libs,$(1))" VIEW_CORNER=$(1) VIEW_LIB=$(ENGINE_VIEW_DIR)/rqd_engine_$(1).lib \
-              VIEW_LEF=$(2) $(call layout_script,flow/scripts/views.tcl,$(ENGINE_VIEW_DIR)/views_$(1).log) \
+              VIEW_LEF=$(2) VIEW_INSERTION=$(3) $(call layout_script,flow/scripts/views.tcl,$(ENGINE_VIEW_DIR)/views_$(1).log) \
               > $(ENGINE_VIEW_DIR)/views_$(1).out 2>&1 || (tail -20 $(ENGINE_VIEW_DIR)/views_$(1).out; exit 1)
 
 ENGINE_VIEW_DEPS    := $(ENGINE_FINAL_DEF) $(ENGINE_VIEW_SDC) flow/scripts/views.tcl
 
-$(ENGINE_VIEW_DIR)/rqd_engine.lef $(ENGINE_VIEW_DIR)/rqd_engine_slow.lib &: $(ENGINE_VIEW_DEPS)
-	$(call engine_view,slow,$(ENGINE_VIEW_DIR)/rqd_engine.lef)
+# The slow corner's session also records the mean clock insertion of the
+# partition's registers, against which the top balances its tree.
+$(ENGINE_VIEW_DIR)/rqd_engine.lef $(ENGINE_VIEW_DIR)/rqd_engine_slow.lib $(ENGINE_VIEW_DIR)/rqd_engine_slow.insertion &: \
+        $(ENGINE_VIEW_DEPS)
+	$(call engine_view,slow,$(ENGINE_VIEW_DIR)/rqd_engine.lef,$(ENGINE_VIEW_DIR)/rqd_engine_slow.insertion)
 
 $(ENGINE_VIEW_DIR)/rqd_engine_fast.lib: $(ENGINE_VIEW_DEPS)
-	$(call engine_view,fast,)
+	$(call engine_view,fast,,)
 
 $(ENGINE_VIEW_DIR)/rqd_engine_typical.lib: $(ENGINE_VIEW_DEPS)
-	$(call engine_view,typical,)
+	$(call engine_view,typical,,)
 
 abstract-engine: $(ENGINE_VIEW_DIR)/rqd_engine.lef $(ENGINE_VIEW_DIR)/rqd_engine_slow.lib \
                  $(ENGINE_VIEW_DIR)/rqd_engine_fast.lib $(ENGINE_VIEW_DIR)/rqd_engine_typical.lib

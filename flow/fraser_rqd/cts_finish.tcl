@@ -56,6 +56,81 @@ while {$arrival_gap > $balance_step && $balance_buffers < 40} {
 puts "cts_finish: $balance_buffers fabric balance buffers, core minus fabric [format %.1f $arrival_gap] ps"
 
 # ===========================================================================
+# Balance of the partitions against the top's registers
+# ===========================================================================
+
+# The tree builder balances each partition by the clock tree path of its
+# timing view. On the top routed at 04:27 that left the partitions'
+# registers 9 to 41 ps ahead of the top's own at sign-off (u_engine_4 at
+# 40.8 ps, against the 30 ps of the specification's clock section, in the
+# project's clock-tree check). A partition's registers arrive at its clock
+# pin's arrival plus its own mean insertion, which the session of its slow
+# view records; on that layout this sum gave each partition's offset 4 to
+# 6 ps more negative than the check. A BUFx12 in front of a partition's
+# clock pin delays it by about 20 ps at the slow corner (a BUFx4 by 40 ps,
+# with a 68 ps slew into the pin's 19.6 fF), so a partition gets one
+# while it is early by more than about half of that: it then lies within
+# about 12 ps of the top's mean on either side at this stage. A partition
+# that is late is left as it is and reported.
+set engine_insertion_file $::env(ENGINE_INSERTION_FILE)
+if {![file readable $engine_insertion_file]} {
+    utl::error FLW 36 "no partition insertion record $engine_insertion_file"
+}
+set handle [open $engine_insertion_file]
+set engine_insertion [lindex [read $handle] 0]
+close $handle
+if {![string is double -strict $engine_insertion] || $engine_insertion <= 0.0} {
+    utl::error FLW 37 "unreadable partition insertion in $engine_insertion_file"
+}
+
+proc top_register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "rqd_engine"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        utl::error FLW 38 "no top register of clk_core has a clock arrival"
+    }
+    return [expr {$total / $count}]
+}
+
+proc partition_offset {name insertion} {
+    set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        utl::error FLW 39 "no clock arrival at $name/clk_core"
+    }
+    return [expr {$arrival + $insertion - [top_register_mean]}]
+}
+
+# Offset in ps below which a partition gets a buffer, and most buffers for
+# one partition.
+set partition_early_limit -12.0
+set partition_buffers_max 2
+set partition_buffers 0
+foreach partition [get_cells -filter "ref_name == rqd_engine" *] {
+    set name [get_full_name $partition]
+    set offset [partition_offset $name $engine_insertion]
+    set before $offset
+    set added 0
+    while {$offset < $partition_early_limit && $added < $partition_buffers_max} {
+        insert_buffer -load_pins [get_pins $name/clk_core] -buffer_cell BUFx12_ASAP7_75t_L \
+            -buffer_name ${name}_clock_balance -net_name ${name}_clock_balance
+        incr added
+        estimate_parasitics -placement
+        set offset [partition_offset $name $engine_insertion]
+    }
+    incr partition_buffers $added
+    puts "cts_finish: $name registers [format %+.1f $before] ps from the top's own, [format %+.1f $offset] ps\
+          after $added balance buffers (insertion [format %.1f $engine_insertion] ps)"
+}
+puts "cts_finish: $partition_buffers partition balance buffers"
+
+# ===========================================================================
 # Repair
 # ===========================================================================
 

@@ -15,6 +15,10 @@ export PRE_CTS_TCL          = flow/fraser_rqd/cts_setup.tcl
 export TREE_PERIOD          = 1219
 export POST_CTS_TCL         = flow/fraser_rqd/cts_finish.tcl
 
+# Mean clock insertion of a partition's registers, from its slow view's
+# session, for the balance of the partitions against the top's registers.
+export ENGINE_INSERTION_FILE = $(ENGINE_VIEWS)/rqd_engine_slow.insertion
+
 # The constraints are read again behind the tree, when the flow no longer
 # carries SDC_FILE.
 export TOP_FLOW_SDC         = constraints/fraser_rqd_flow.sdc

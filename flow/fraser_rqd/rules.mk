@@ -144,7 +144,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_PLACED_ODB)
 	cp -p $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_place.sdc
 
 $(TOP_CTS_ODB): $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_CONFIG) constraints/fraser_rqd_flow.sdc $(TOP_SDC) \
-                flow/fraser_rqd/cts_setup.tcl flow/fraser_rqd/cts_finish.tcl flow/scripts/vt_cap.tcl
+                flow/fraser_rqd/cts_setup.tcl flow/fraser_rqd/cts_finish.tcl flow/scripts/vt_cap.tcl \
+                $(ENGINE_VIEWS)/rqd_engine_slow.insertion
 	$(TOP_ROUTE_FLOW) clean_cts clean_route
 	rm -f $(TOP_BUILD)/stage_slack.txt
 	$(TOP_ROUTE_FLOW) do-cts

@@ -22,6 +22,30 @@ set_clock_latency -source 0 [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
+
+# Mean clock arrival at the partition's registers from its clock port, which
+# the top's tree balance adds to the arrival at each partition's clock pin.
+# The SRAMs' clock pins (clk) are left out, as in the project's clock-tree
+# check.
+if {[info exists ::env(VIEW_INSERTION)] && $::env(VIEW_INSERTION) ne ""} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins -edge_triggered] {
+        if {[string match */clk [get_full_name $pin]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "views: no register of clk_core has a clock arrival"
+    }
+    set handle [open $::env(VIEW_INSERTION) w]
+    puts $handle [format "%.1f %d" [expr {$total / $count}] $count]
+    close $handle
+    puts "views: mean register clock arrival [format %.1f [expr {$total / $count}]] ps over $count registers"
+}
+
 write_timing_model -library_name rqd_engine_$::env(VIEW_CORNER) -cell_name rqd_engine $::env(VIEW_LIB)
 
 if {$::env(VIEW_LEF) ne ""} {
