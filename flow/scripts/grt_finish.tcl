@@ -1,15 +1,32 @@
 # ---------------------------------------------------------------------------
-# grt_finish.tcl   Second repair, SLVT cap and slack record
+# grt_finish.tcl   Fresh route, second repair, SLVT cap and slack record
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage_margin.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 stage_margin grt
 
-# Second repair round
-# The stock repair runs before the congested nets are routed again, and the
-# detours it then leaves cost setup slack. One more round on the final
-# routes wins it back.
+# Fresh global route
+# Each repair round of the stock global-route step routes its changed nets
+# again incrementally, around the routes already laid, and those are the
+# nets of the critical paths. On the partition routed at 03:50 that left
+# the estimate of the 1,000 worst endpoints 48.8 ps (mean magnitude) from
+# sign-off, while a fresh global route of the same netlist, with the same
+# layer adjustments, came to 29.9 ps (runs/2026-12-21_grt_correlation.rst).
+# So every net is routed once more from scratch before the last repair.
+# A fresh route with no repair after it left one SRAM write-data net at a
+# 540 ps slew and the routed setup slack at 44 ps against 98, so the
+# repair rounds below follow it.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_fresh.rpt
+estimate_parasitics -global_routing
+
+# Second repair: limits, then timing, each followed by an incremental
+# route of the nets it changed.
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_second_repair_design.rpt
+
 estimate_parasitics -global_routing
 if {[worst_slack -max] < $::env(SETUP_SLACK_MARGIN) || [worst_slack -min] < 0} {
     global_route -start_incremental
