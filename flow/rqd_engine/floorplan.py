@@ -26,6 +26,17 @@ CORE_MARGIN = 2.16
 SIDE_HALO = 6.0
 END_HALO = 4.0
 
+# Routing channel between the two rows of banks, a keep-out for cells (the
+# end halos of both rows cover it). Every net that crosses a column of
+# stacked banks from side to side takes this channel, since the banks block
+# M1 to M4. At one end halo (4.3 um) global route saw it 7 tracks over in
+# each gcell of the pivot banks and led nets round the whole column (a 3-pin
+# net over 294 um, drawn in 83 um by detailed routing), and with its full
+# capacity granted detailed routing took a write-data net of four banks round
+# it (89 fF, an 800 ps slew at the SRAM pins). Twice the halo holds the
+# crossings (runs/2026-12-21_grt_correlation.rst).
+BANK_CHANNEL = 2 * END_HALO
+
 # Band of logic between the pin edges of two facing macro columns: the row
 # reducer between the pivot banks, the symbol unit between the symbol banks.
 FACING_CHANNEL = 40.0
@@ -94,7 +105,7 @@ def plan(cell_area, bank, table):
     table_width, table_height = table
 
     # Two bank rows and the table strip stack up the core height.
-    stack_height = 2 * bank_height + table_height + 2 * END_HALO
+    stack_height = 2 * bank_height + BANK_CHANNEL + table_height + END_HALO
     macro_area = 8 * bank_width * bank_height + 4 * table_width * table_height
     core_area = (cell_area + macro_area) / UTILIZATION
     height = max(math.sqrt(core_area / ASPECT), stack_height)
@@ -110,7 +121,7 @@ def plan(cell_area, bank, table):
 
     slots = []
     lower_y = 0.0
-    upper_y = snap(bank_height + END_HALO, ROW_HEIGHT)
+    upper_y = snap(bank_height + BANK_CHANNEL, ROW_HEIGHT)
 
     # Pivot banks: west, outer column mirrored so the pin edges face each other.
     west_outer = 0.0
