@@ -1,0 +1,136 @@
+.. ---------------------------------------------------------------------------
+.. 2026-12-21_grt_correlation.rst   Global-route estimate against sign-off
+.. ---------------------------------------------------------------------------
+
+==========================================
+Global-route estimate against the sign-off
+==========================================
+
+1. Finding
+==========
+
+The project's global-route correlation check compares the setup slack of
+the 1,000 worst endpoints of the partition's global-route database, timed
+on the layout tool's estimate from the global routes, with the slack of the
+same endpoints in the sign-off run (functional mode, SS). On the partition
+routed at 03:50 on 21 December (set-up 8ca9b3d) it read 48.8 ps of mean
+magnitude against its limit of 30 ps, mean +48.2 ps, so the estimate was
+pessimistic: global route WNS +41.4 ps, sign-off +104.3 ps.
+
+2. What was measured
+====================
+
+Every figure below is the check's measure (mean magnitude over the 1,000
+worst endpoints of the estimate). "Sign-off" compares with the sign-off
+run's own timing; "routed" compares with the layout tool's own extraction
+of the routed database of the same build, a stand-in that can be run in a
+minute. On the layout of 03:50 the two read 48.8 and 39.9 ps, so the
+stand-in reads about 9 ps lower than the check.
+
+=====================================================  ========  ========  ==============
+Global routes timed                                    Sign-off  Routed    Overflow
+=====================================================  ========  ========  ==============
+Flow of 03:50: stock repairs, incremental routes       48.8 ps   39.9 ps   7,720 tracks
+Same netlist routed afresh, layer adjustment 0.25      29.9 ps   --        8,161 tracks
+Same netlist routed afresh, layer adjustment 0.10      41.3 ps   --        1 track
+Same netlist routed afresh, layer adjustment 0.00      23.9 ps   --        1 track
+Flow with a fresh route after the repairs, no repair   --        14.7 ps   5,772 tracks
+Flow with a fresh route, then limits and timing (B)    --        23.6 ps   5,772 tracks
+B from a clean checkout (placement drawn anew)         --        34.5 ps   6,127 tracks
+B, full capacity in the bank channels (C)              --        17.6 ps   6,645 tracks
+B with an 8 um channel between the bank rows (D)       --        20.0 ps   611 tracks
+=====================================================  ========  ========  ==============
+
+The experiments ran with the set-up's layer RC from 08:27 to 09:12 on 21
+December. The "afresh" rows route the final netlist of 03:50 again with the
+same estimate and time it against the sign-off run of 03:50. The flow rows
+are runs of the flow from the clock-tree database of 03:50 to the routed
+layout, but for the clean checkout (commit c5c2b7c, its own placement) and
+D, whose floorplan changed, which ran from synthesis. The flow's placement
+is not repeated exactly from one build to the next: with the same netlist
+and set-up, the clean checkout placed the partition otherwise than the
+build of 03:50, and B read 23.6 ps on the one and 34.5 ps on the other.
+
+3. Cause
+========
+
+Grouped by register, the pessimism sat in two families of endpoints on the
+layout of 03:50: 515 of the 1,000 were the symbol accumulators
+(``u_symbol_unit.g_acc``, +48.9 ps on average) and 158 the tail
+sequencer's next-row register (+97.4 ps), fed from the pivot SRAMs' read
+data. Their paths run through the buffers that the repair rounds insert
+(``rebuffer*``), and each of the stock step's rounds routes the nets it
+changed again incrementally, around the routes already laid, in a map
+7,720 tracks over its derated capacity. The same netlist routed once from
+scratch put the accumulators' family within 1 ps of the routed layout on
+average (+0.9 ps, section 4); that the incremental routes of those nets
+are the longer ones was inferred from this and not measured net by net.
+
+The layer adjustment was not changed: between 0.25, 0.10 and 0.00 the
+check moved by 17 ps with no trend (29.9, 41.3, 23.9 ps), which is the
+spread of the measure itself on this design, not an effect of capacity.
+
+On the clean checkout's layout the tail sequencer's next-row family read
++111 ps. Its worst endpoint's path in the estimate runs through one 3-pin
+net (``net10201``, from ``rebuffer10513`` at (66.8, 34.6) um to pins at
+(68.4, 51.6) and (127.1, 50.2) um) that global route laid over 294 um (146
+um of it on M5) and detailed routing drew in 83 um; the estimate gave that
+net 44.8 fF. Its pins lie on either side of the column of pivot banks at x
+= 75.4 to 108.7 um. The banks block M1 to M4, so a net that crosses the
+column from side to side has only the horizontal tracks of the channel
+between the two rows of banks, one end halo high (4.27 um, y = 48.96 to
+53.23 um). The global-route congestion report shows that channel 7 tracks
+over in each gcell (capacity 19, usage 26), so global route led such nets
+round the whole column, while detailed routing, with the full tracks, drew
+most of them through it.
+
+4. Change
+=========
+
+Two changes were made.
+
+- The global-route step's last hook (``flow/scripts/grt_finish.tcl``)
+  routes every net afresh once the stock repairs are done, then repairs
+  limits and, below the stage margin, timing, each with an incremental
+  route of the nets it changed (B). A fresh route with no repair after it
+  read best, but left one SRAM write-data net (``rebuffer3904``, four
+  ``wd_in[14]`` pins, 73.5 fF) at a 540 ps slew with 238 ps of wire delay,
+  and the routed setup slack at 44.0 ps against 98.0 ps; the repair of
+  limits after the fresh route removes that.
+- The partition's floorplan (``flow/rqd_engine/floorplan.py``) holds an
+  8 um routing channel between the two rows of banks, twice the end halo,
+  with no cells in it (D). The outline is unchanged; the band of cells
+  under the table SRAMs is 4 um lower.
+
+Giving the 4.27 um channel its full capacity in global route instead (C,
+region adjustments of 0 on M2 and M4) read 17.6 ps, but detailed routing
+then took a write-data net of four banks (``rebuffer13012``, ``wd_in[23]``)
+round the column, to 89.4 fF and an 800 ps slew at the SRAM pins; the
+channel was full for detailed routing too. C was not kept.
+
+With D, by the routed stand-in, the estimate lies 20.0 ps from the routed
+layout (mean +5.8 ps); global route ends 611 tracks over its derated
+capacity. The families read: accumulators +9.6 ps, next-row +23.5 ps,
+dense rows -22.0 ps. Routed setup slack was 37.5 ps and hold 9.7 ps in the
+layout tool's extraction, the worst path a ripple-carry chain of the row
+builder's tuple generator, no longer an SRAM net.
+
+What is left is the estimate's own error: on the paths from the pivot
+SRAMs the clock is estimated 10 to 13% slower than extracted at every
+stage of the tree (45 ps more to the SRAM that launches, 38 ps to the
+register that captures), and the nets on the paths a few per cent heavier.
+The clock nets carry the tree's non-default rule (``CTS_NDR_0`` in the
+routed DEF); whether the estimate leaves out its wider spacing was not
+checked. It was not corrected. The estimate with the
+kit's extraction rules read by the layout tool (its forecast mode) read
+24.0 ps on D against 20.0 ps with the set-up's layer RC.
+
+At the top the fresh route ends 19 tracks over the derated capacity (225
+before), and the routed repair leaves no pin over a limit (2 before).
+
+5. Result
+=========
+
+The release build from a clean checkout rebuilds both levels with this
+change; its check figure is given in the README and in the correlation
+record (``doc/correlation.rst``, section 3).
