@@ -124,9 +124,17 @@ The top's ``clk_core`` tree runs from the pin at the middle of the north edge
 down to the central channel, and there branches to the six partition clock
 pins and to the top's own registers. The top's registers are balanced to the
 partitions' insertion delay, so that a register in the channel and the
-register behind a partition port see the clock at the same time. The top's
-``clk_fabric`` tree is small and serves only the register block and the
-fabric side of the crossing.
+register behind a partition port see the clock at the same time. The tree
+builder balances a partition by the clock tree path of its timing view,
+which left the partitions' registers up to 41 ps ahead of the top's own.
+After the tree is built, the top's flow therefore counts each partition's
+registers at the arrival at its clock pin plus the partition's mean register
+insertion, which the session of its slow view records, and puts a BUFx12
+(about 20 ps at the slow corner) in front of the clock pin of each partition
+that lies more than 12 ps ahead, at most two. The registers of every
+partition are to see the clock within 30 ps of the mean of the top's own. The
+top's ``clk_fabric`` tree is small and serves only the register block and
+the fabric side of the crossing.
 
 The skew target for the registers on port paths is 30 ps from their mean
 clock arrival.
@@ -494,7 +502,7 @@ pin, at the north. The floorplan script finds the macros by their masters
 and instance names, and snaps each to the site and row grid.
 
 The macros are listed in the following table. Each bank column holds two
-banks, at y = 0 and y = 51.03 um.
+banks, at y = 0 and y = 54.81 um.
 
 =================== ================= =========== ================= =======================
 Macros              x (um)            Orientation Pin edge faces    Logic at the pin edge
@@ -523,6 +531,14 @@ keeps the hold buffers on its 264 data and control inputs just outside. At
 the top and bottom edges it is 4 um, because two banks and a table macro
 share the core height. The edge opposite the pins needs no more than 4 um.
 Every macro is in R0 or MY.
+
+The two banks of a column stand 8.01 um apart, twice the keep-out, and the
+keep-outs of both cover that gap, so it holds no cells. It is the only
+horizontal way on M2 and M4 across a column of banks, and the nets between
+the row reducer and the tail sequencer cross the pivot columns there. At one
+keep-out (4.27 um) the global route saw the gap 7 tracks over in each gcell
+and led such nets round the whole column (Global-route estimate against the
+sign-off, section 3).
 
 The partition's signal pins are on the north edge. About 700 pins at a pitch
 of two M5 tracks (0.096 um) take about 67 um of the 250 um edge. The
