@@ -131,6 +131,28 @@ before), and the routed repair leaves no pin over a limit (2 before).
 5. Result
 =========
 
-The release build from a clean checkout rebuilds both levels with this
-change; its check figure is given in the README and in the correlation
-record (``doc/correlation.rst``, section 3).
+The release build from a clean checkout (commit 2440d49, partition routed at
+09:18 on 21 December, sign-off run of 09:23 to 09:52) rebuilt the partition
+with both changes. Its global route ends 778 tracks over (one gcell edge
+short), and the check reads 34.6 ps of mean magnitude against 30 ps (mean
++32.8 ps; global route WNS +22.1 ps, sign-off +48.2 ps), from 48.8 ps on the
+layout of 03:50. It still fails. The routed stand-in read 23.2 ps on the
+same build.
+
+Over all 31,918 endpoints that both timings list, the estimate lies +2.2 ps
+from sign-off on average (standard deviation 13.1 ps); it is the critical
+paths that it makes slower: +40.7 ps on average where the estimate's slack
+is under 100 ps, +12.3 ps from 100 to 200 ps, and -0.2 ps from 200 to
+400 ps. On 40 of the 1,000 worst endpoints, one in 25, the estimate puts
+the launching clock 33.7 ps later than sign-off, the capturing clock 31.0
+ps later, and the data path 36.9 ps slower (about 4%).
+
+Global route lays its vertical wire otherwise than detailed routing: on the
+routed partition 247,147 um on M3 and 180,202 um on M5, where detailed
+routing drew 213,282 um and 213,819 um. M3 has 31.3 ohm/um and M5 19.0
+ohm/um, so a long vertical run carries more resistance in the estimate than
+in the layout. One trial on the layout of D, with layer adjustments of 0.35
+on M3 and 0.15 on M5, brought the split to 235,312 and 191,247 um and the
+routed stand-in to 15.5 ps, but the partition's hold at the fast corner fell
+to 5.4 ps at the routing stage (9.7 ps with D), and it was not taken into
+the release build. The item stays pending.
