@@ -156,3 +156,61 @@ on M3 and 0.15 on M5, brought the split to 235,312 and 191,247 um and the
 routed stand-in to 15.5 ps, but the partition's hold at the fast corner fell
 to 5.4 ps at the routing stage (9.7 ps with D), and it was not taken into
 the release build. The item stays pending.
+
+6. Against the sign-off extraction
+==================================
+
+The release build of 10:11 on 21 December (commit 14a2d36, whose layout
+scripts equal those of 2440d49; partition routed at 10:17, sign-off run
+from 10:23) gave the same figure again: 34.6 ps of mean magnitude, mean
++32.8 ps, global route WNS +22.1 ps against +48.2 ps at sign-off. The
+build repeats.
+
+The causes were split with sessions of the layout tool on that build
+(10:19 to 10:50), every figure the check's measure over the 1,000 worst
+endpoints of the estimate unless said otherwise.
+
+- The timers agree. The sign-off netlist and SPEF timed in the layout tool
+  give WNS +47.6 ps (sign-off +48.2 ps) and lie 3.1 ps from sign-off on
+  average over those endpoints.
+- The layout tool's own extraction is not OpenRCX. Timed on it, the routed
+  database reads 15.0 ps more pessimistic than sign-off over its own 1,000
+  worst endpoints. That is why the routed stand-in of sections 2 and 4
+  read about 11 ps lower than the check: it compared the estimate with a
+  pessimistic reference.
+- In total the estimate matches the sign-off extraction: over all 86,876
+  nets its capacitance is 0.983 and its resistance 0.979 times the
+  sign-off SPEF's.
+- It does not match on clock nets. Over the 1,016 nets of the tree it
+  charges 15.4% more capacitance. The 31 nets that carry the tree's
+  non-default rule (double spacing) are 34.8% over and the 997 others
+  15.1% over, while their estimated length is only 1.09 and 1.13 times
+  the drawn length against 1.16 for signal nets (the set-up divides by
+  1.172). So the estimate charges a clock wire the same capacitance per
+  micron as a signal wire, while extraction gives it less: fewer
+  neighbours, and twice the spacing on the trunk.
+- On the 584 nets of 59 worst paths (every 17th of the 1,000) the clock
+  nets carry 17.7% and the data nets 6.0% more capacitance than at
+  sign-off, and 1.4 and 1.8% more resistance.
+- Substituting the sign-off's parasitics of the 1,016 clock nets in the
+  estimate, and nothing else, brings the measure from 34.6 to 27.8 ps
+  (mean +25.6 ps). The clock nets are thus the largest part that one
+  change would remove. On the 59 paths the estimate puts the launching
+  clock 39.7 ps and the capturing clock 34.8 ps later than the layout
+  tool's extraction, and the data path 17.8 ps slower (10.3 ps in wires,
+  7.5 ps in cells).
+
+Two other estimate models of the layout tool were timed on the same global
+routes: one that foretells the layout tool's own extraction from the kit's
+rules (44.4 ps) and one that lays each route through its gcells' centres
+(44.8 ps). Both read worse. A per-wire factor for lone and crowded wires
+was probed too. Its two factors cannot be fitted to signal and clock nets
+together: solving the totals of both kinds gives a negative factor for
+lone wires. It was not taken further.
+
+The set-up gives one capacitance per micron to each layer, for clock and
+signal wires alike, and the global-route estimate has no separate value
+for clock wires. A correction for the clock nets (their own capacitance
+per micron, or their parasitics taken from an extraction of the routed
+tree) has not been built. The item stays pending with the figure of the
+release build.
