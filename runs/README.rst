@@ -35,14 +35,18 @@ top route 5                 dd58680     sign-off    +43.9      0        +13.1   
 engine route 6              8ca9b3d     sign-off    +104.3     0        +12.8     7,720 (427)    0     12,199 [9]
 top route 6                 44656b1     grt         -15.1      -15.1    +12.7     521 (0)        --    not read [10]
 top route 7                 ce1ff8f     sign-off    +30.2      0        +13.5     225 (0)        0     7,456 [11]
+engine route 7              2440d49     sign-off    +48.2      0        +12.1     778 (1)        0     12,336 [12]
+top route 8                 2440d49     sign-off    +30.4      0        +13.6     63 (0)         0     7,456 [13]
 ==========================  ==========  ==========  =========  =======  ========  =============  ====  ==========
 
 The runs of 22:45 to 00:18 are described in ``2026-12-21_closure.rst``, and
 those of 03:50 and later in ``2026-12-21_second_pass.rst``. Their figures
 come from the flow's own stage record (stage "route" or "grt") or from a
 sign-off run of slack and electrical checks alone (stage "sign-off"),
-except the rows of engine route 5 ECO, top route 5, engine route 6 and top
-route 7, which come from whole sign-off runs.
+except the rows of engine route 5 ECO, top route 5, engine route 6, top
+route 7, engine route 7 and top route 8, which come from whole sign-off
+runs. Engine route 7 and top route 8 are the clean-checkout build of commit
+14a2d36, described in ``2026-12-21_release_build.rst``.
 
 [4] partition of 22:45, RTL of the second freeze step (case S6) and the
 fitted layer RC.
@@ -71,6 +75,16 @@ at global route for its overflow in the central channel
 [11] top of 04:27, the denser straps over the partitions only; no route ECO
 was needed.
 
+[12] partition of 10:16 from the clean-checkout build, with a fresh global
+route after the stock repairs (commit c5c2b7c) and the 8 um channel between
+the two rows of banks (commit 2440d49); whole sign-off run 10:23 to 11:09.
+An earlier build of commit 2440d49 from a clean checkout (09:13 to 09:51)
+gave the same figures.
+
+[13] top of 10:21 from the same build, each partition balanced against the
+top's own registers by up to two buffers at its clock pin (commit 3b28e95);
+whole sign-off run 11:10 to 13:44.
+
 [1] cell and macro area of the placed partition, 56% of its core.
 [2] synthesized area of the top's own cells, before placement repair.
 
@@ -96,6 +110,12 @@ The runs that decided something have a record of their own:
   cause and the grid variants.
 * ``2026-12-21_second_pass.rst``: layer RC by the segment split, the top's
   grid, flat timing in the sign-off timer, the set-up rebuilt by content.
+* ``2026-12-21_grt_correlation.rst``: the global-route estimate against
+  sign-off, the fresh route and the channel between the bank rows, and the
+  clock nets' share of what remains.
+* ``2026-12-21_release_build.rst``: both levels rebuilt by ``make signoff``
+  from a clean checkout, compared with the earlier runs, and the release
+  bars.
 
 3. Pictures and figures
 =======================
