@@ -4,107 +4,385 @@ Fraser-RQD correlation record
 
 The layout flow estimates wire resistance and capacitance from the
 technology set-up's layer values until the layout is extracted. This record
-compares those values with OpenRCX extraction on the routed layouts of both
-levels, and the slack that the flow sees after global route with the slack
-at sign-off. It gives the correlation factors and the length factor that the
-set-up now carries, and the derivation of each. The limits are the
-specification's (Fraser-RQD specification, section 8.2): each layer's R and C
-within 5% of extraction, and the worst 1,000 endpoints after global route
-within 30 ps of sign-off on average.
+holds those values against OpenRCX extraction on the routed layouts of the
+release build at both levels, the slack that the flow sees after global
+route against the slack at sign-off, and each stage's slack loss to sign-off
+against its margin. A later block on this flow starts from it (Fraser-RQD
+specification, section 8.4). The limits are the specification's. Each
+judged layer's R and C must lie within 5% of extraction, and the worst
+1,000 endpoints after global route within 30 ps of sign-off on average
+(Fraser-RQD specification, section 8.2). Each stage's loss to sign-off must
+be no larger than its margin (Fraser-RQD specification, section 8.3).
 
 
 ------------------------------------------------------------------------------
-1  Runs
+1  Release build
 ------------------------------------------------------------------------------
 
-Every figure below names one of the runs in the following table. P to DP
-date from 20 December 2026, and P5 to XT6 from the night of 20 to 21
-December (UTC).
+1.1  Runs
+=========
+
+The release build is a clean checkout of commit 14a2d36, whose layout
+scripts equal those of commit 2440d49, started at 10:11 on 21 December 2026
+with ``make signoff``. Every figure in sections 1 to 4 names one of the runs
+in the following table. All times are UTC on 21 December 2026, and every
+check ran the scripts of the same checkout.
 
 ======= ======================================================================
 Run     Content
 ======= ======================================================================
-P       routed partition ``rqd_engine``: ``6_final.odb``, ``6_final.def``
-        (the same as ``rqd_engine_final.def``), written 19:19, and its
-        global route ``5_1_grt.odb``, written 19:13
-PS      sign-off run of P: extraction at 19:23, timing of the functional
-        mode at the slow corner written at 19:35 (setup WNS +72.5 ps)
-T       routed top ``fraser_rqd``: ``6_final.odb`` and ``6_final.def`` of
-        20:01 with the six partitions as abstracts of 19:20, and its global
-        route ``5_1_grt.odb`` of 20:00
-TS      sign-off run of T: timing of the functional mode at the slow corner
-        written at 20:09 (setup WNS +63.8 ps)
-XP      layer RC check on P: OpenRCX extraction at 22:23, fit at 22:24
-XT      layer RC check on T: OpenRCX extraction and fit at 22:25
-GP      global-route correlation check on P against PS, 22:30 to 22:32
-GT      global-route correlation check on T against TS, 22:29 to 22:32
-Q       an earlier routed partition: global route ``5_1_grt.odb`` of 18:13
-        and final layout of 18:24, not the same placement as P
-QS      timing-only sign-off run of Q, written 18:29 (setup WNS +87.2 ps)
-GQ      global-route correlation check on Q against QS, 22:34 to 22:35.
-        Q's routed database was not kept, so GQ has no length probe
-LP      unit-value probes of the estimate on P's ``6_final.odb``, one layer
-        at a time, 22:18 to 22:19, and the same on T's at 22:21 (LT)
-DP      timing sessions of P's ``6_final.odb`` in the layout tool, with the
-        estimate and with the sign-off SPEF of PS, 22:18 and 22:28
-P5      routed partition ``rqd_engine``, engine route 5 ECO of the table of
-        runs: floorplan to global route of 23:17 to 23:19, detailed route
-        repaired by the route ECO and ``6_final.odb`` of 00:11, made with
-        the fitted set-up
-PS5     whole sign-off run of P5, from 00:40 (setup WNS +41.9 ps at SS,
-        hold WNS +10.2 ps at FF)
-T5      routed top ``fraser_rqd``, top route 5 of the table of runs:
-        floorplan of 00:14 to ``6_final.odb`` of 00:18, with P5's abstract
-        and views of 00:12, made with the fitted set-up
-TS5     whole sign-off run of T5, from 00:40 (setup WNS +43.9 ps at SS,
-        hold WNS +13.1 ps at FF)
-XP5     layer RC check on P5 (``make check-rc-correlation``), 01:14
-GP5     global-route correlation check on P5 against PS5
-        (``make check-grt-correlation``), 01:15
-SM      stage margin check on P5 and T5 (``make check-stage-margins``),
-        01:16, run before PS5 and TS5 had written their reports
-SP      segment split of P and P5 (section 2.1) and the per-net fits of C
-        split by layer, 03:35 to 03:43
-XT5     layer RC check on T5 by the segment split
-        (``make check-rc-correlation-top``), with T5's own set-up, 03:54
-XP5s    layer RC check on P5 by the segment split, with P5's own set-up at
-        03:57 and with the new factors of M2 to M5 at 03:54
-P6      routed partition ``rqd_engine``: ``rqd_engine_final.def`` of 03:50
-        and views of 03:51, made with the set-up of commit 8ca9b3d
-T6      routed top ``fraser_rqd``: ``fraser_rqd_final.def`` of 04:27, with
-        P6's abstract and views, made with the set-up of commit 44656b1
-        and the grid of commit ce1ff8f
-XP6     layer RC check on P6 (``make check-rc-correlation``), extraction at
-        04:31
-XT6     layer RC check on T6 (``make check-rc-correlation-top``), extraction
-        at 04:33
+RP      routed partition ``rqd_engine``, commit 14a2d36 (layout scripts as of
+        2440d49): global route ``5_1_grt.odb`` of 10:14, ``6_final.odb``,
+        ``6_final.def`` and ``rqd_engine_final.def`` of 10:16, and the
+        flow's stage record ``stage_slack.txt``
+RPS     whole sign-off run of RP, commit 14a2d36 (layout scripts as of
+        2440d49), 10:23 to 11:09, extraction written at 10:24. SIGNOFF PASS
+        with 28 checks passed and 6 not applicable, setup WNS +48.2 ps at SS
+        and hold WNS +12.1 ps at FF
+RT      routed top ``fraser_rqd`` with RP's abstract and views of 10:16,
+        commit 14a2d36 (layout scripts as of 2440d49): global route
+        ``5_1_grt.odb`` of 10:19, ``6_final.odb``, ``6_final.def`` and
+        ``fraser_rqd_final.def`` of 10:21, and the flow's stage record
+RTS     whole sign-off run of RT, commit 14a2d36 (layout scripts as of
+        2440d49), 11:10 to 13:43. SIGNOFF OPEN with 28 checks passed, 5
+        not applicable and the engine and ingress throughput goals open,
+        setup WNS +30.4 ps at SS and hold WNS +13.6 ps at FF
+XRP     layer RC check on RP (``scripts/rc_correlation.py`` with the
+        arguments of ``check-rc-correlation``): OpenRCX extraction at 11:12,
+        judged at 11:13, and judged again from the same extraction at 11:15
+GRP     global-route check on RP against RPS (``check-grt-correlation``),
+        10:39, run again at 11:16 with the same figures
+SMP     stage-margin check on RP against RPS (the partition's half of
+        ``check-stage-margins``), 11:18 to 11:19
+XRT     layer RC check on RT (``scripts/rc_correlation.py`` with the
+        arguments of ``check-rc-correlation-top``): OpenRCX extraction
+        13:03 to 13:05, judged at 13:06
+SMT     stage-margin check on RT against RTS (the top's half of
+        ``check-stage-margins``), 13:47 to 13:48
+GRT     global-route check on RT against RTS, by ``scripts/stage_slack.py
+        grt`` with the top's layout, set-up and sign-off run and RP's slow
+        and fast views, 13:47. It is not one of the project's own checks,
+        which judge global route on the partition only
 ======= ======================================================================
 
-XP and XT extract with the kit's rules (``rcx_patterns.rules``) and the
-kit's via resistance, as sign-off does. The SPEF of XP equals the sign-off
-extraction of PS line for line, apart from its date. From SP on, the
-extraction is the same but unmerged and with node coordinates (section 2.1).
+XRP and XRT extract with the kit's rules (``rcx_patterns.rules``) and the
+kit's via resistance, as sign-off does, but unmerged and with node
+coordinates (section 5.1). GRP and GRT time the global route database in the
+layout tool at the slow corner, with the functional constraints and
+propagated clocks, and take the sign-off slack of each endpoint, output
+ports included, from the sign-off run's own listing. Each also measures the
+wire length that the estimate charges on the routed database (section 5.3).
 
-GP and GT time the global route database in the layout tool, at the slow
-corner with the functional constraints and propagated clocks, and take the
-sign-off slack of each endpoint from the sign-off run's own listing, output
-ports included. Each check also measures the wire length that the estimate
-charges on the routed database (section 3.2).
+1.2  Results
+============
 
-The layer RC figures are made again by the own checks
-``check-rc-correlation`` (partition) and ``check-rc-correlation-top`` (top),
-and the partition's global-route figures by ``check-grt-correlation``. The
-top's global-route figures come from the same script, ``scripts/stage_slack.py
-grt``, given the top's layout, set-up, sign-off run and the partition's
-abstract and slow view.
+The following table gives each correlation target of the specification
+against the release build.
+
+======================== ============= ======================= =======================
+Target                   Limit         Partition               Top
+======================== ============= ======================= =======================
+Layer R and C against    within 5% per M2 to M5 within 1.3%,   M6 and M7 within 4.8%,
+OpenRCX                  judged layer  PASS (XRP)              PASS (XRT)
+Worst 1,000 endpoints    30 ps         34.6 ps, pessimistic,   29.5 ps, pessimistic,
+after global route, mean               FAIL (GRP)              PASS (GRT)
+magnitude
+Stage loss to sign-off   each stage's  every stage within it,  every stage within it,
+                         margin        PASS (SMP)              PASS (SMT)
+======================== ============= ======================= =======================
+
+The partition's global-route figure misses the specification's 30 ps and
+stands in the list of pending items with its figure. Section 3.2 gives what
+is left of the estimate's pessimism and why it was not corrected. The top
+passes that limit by 0.5 ps, and its M7 capacitance passes by 0.2 points
+(section 2.2).
 
 
 ------------------------------------------------------------------------------
 2  Layer RC
 ------------------------------------------------------------------------------
 
-2.1  Method
+2.1  Partition
+==============
+
+The following table gives each layer of RP against OpenRCX (XRP), with the
+kit's own values before the correlation factors and the set-up's values
+after them. Resistance is in ohm/um and capacitance in fF/um, and share is
+the layer's part of the drawn wire. The set-up's capacitance is its
+``set_layer_rc`` value times the length factor 1.172 (section 5.3), and the
+kit's is its value as listed.
+
+======= ===== ======== ================= ================ ================ =======
+Layer   Share Quantity OpenRCX           Kit, error       Set-up, error    Verdict
+======= ===== ======== ================= ================ ================ =======
+M2      16.4% R        29.7354 +- 0.0008 46.2311 +55.5%   29.7266 -0.0%    PASS
+M2            C        0.1743 +- 0.0003  0.1845  +5.9%    0.1748  +0.3%    PASS
+M3      27.9% R        31.2977 +- 0.0006 36.3251 +16.1%   31.2759 -0.1%    PASS
+M3            C        0.1583 +- 0.0002  0.1540  -2.7%    0.1578  -0.3%    PASS
+M4      27.7% R        18.0335 +- 0.0004 20.3083 +12.6%   18.0338 +0.0%    PASS
+M4            C        0.1915 +- 0.0003  0.1894  -1.1%    0.1940  +1.3%    PASS
+M5      28.0% R        18.9863 +- 0.0003 19.3005 +1.7%    18.9917 +0.0%    PASS
+M5            C        0.1841 +- 0.0006  0.1716  -6.8%    0.1819  -1.2%    PASS
+======= ===== ======== ================= ================ ================ =======
+
+With the kit's values five of the eight figures would lie outside the
+specification's 5% (R of M2, M3 and M4, and C of M2 and M5). With the
+factors every layer lies within 1.3%, and the check passes. The factors that
+RP alone asks for are 0.643, 0.862, 0.888 and 0.984 for R and 0.944, 1.028,
+1.011 and 1.073 for C, all within 1.3% of the set-up's factors
+(section 5.2).
+
+The check's printout on RP reads as follows (XRP).
+
+::
+
+    rc_correlation: 86876 nets, 763211 um of wire; the per-net fit explains 1.000 of R
+    rc_correlation: M4  C set-up   0.1940 fF/um  OpenRCX   0.1915 +- 0.0003    +1.3%  PASS  ...
+    rc_correlation: M5  C set-up   0.1819 fF/um  OpenRCX   0.1841 +- 0.0006    -1.2%  PASS  ...
+    rc_correlation: PASS, limit 5% per layer  ...
+
+2.2  Top
+========
+
+The following table gives M6 and M7 of RT against OpenRCX (XRT), in the
+same form. The set-up's capacitance is its value times the top's length
+factor 1.139.
+
+======= ===== ======== ================= ================ ================ =======
+Layer   Share Quantity OpenRCX           Kit, error       Set-up, error    Verdict
+======= ===== ======== ================= ================ ================ =======
+M6      24.9% R        11.8744 +- 0.0002 11.8619 -0.1%    11.8738 -0.0%    PASS
+M6            C        0.2119 +- 0.0005  0.1761  -16.9%   0.2119  +0.0%    PASS
+M7      8.6%  R        12.5069 +- 0.0001 12.5311 +0.2%    12.5060 -0.0%    PASS
+M7            C        0.1538 +- 0.0009  0.1470  -4.4%    0.1464  -4.8%    PASS
+======= ===== ======== ================= ================ ================ =======
+
+Both layers pass. M6 lies on its factors exactly, but M7's capacitance
+stands only 0.2 points inside the specification's 5%, and RT alone asks for
+a C factor of 1.046 on M7 against the 0.996 fitted on T5. M7 read 0.1465
+fF/um on T5, 0.1537 fF/um on T6 and 0.1538 fF/um on RT, so the rise came
+with T6, the first top with the denser M6 and M7 straps over the partitions
+(commit ce1ff8f), and has held since. Whether the straps cause it has not
+been measured, and the M7 factor has not been set again. The kit's own M7
+value lies at -4.4%, slightly nearer extraction than the set-up's.
+
+The partitions are abstracts without metal in the top's extraction, so a top
+wire over a partition is extracted with nothing below it, where the
+partition's own wires and grid would add capacitance. The factors of M6 and
+M7 hold for such wires. The top's M2 to M5 take the partition's factors with
+the top's length factor and are not judged at the top, although they carry
+66.6% of the top's drawn wire in RT (M2 17.8%, M3 8.1%, M4 33.5% and M5
+7.2%). By a per-net fit on T (section 6) their capacitance departed from
+the partition's by -52 to +28%, and no segment split of them at the top has
+been judged.
+
+2.3  Vias
+=========
+
+The following table gives the resistance of one via in the set-up (the
+kit's values, unchanged) against the per-net fit on each level, with each
+cut layer's share of the vias.
+
+========= ========= ========= ========= ========= =========
+Cut layer Set-up    XRP       Share     XRT       Share
+========= ========= ========= ========= ========= =========
+V1        17.20 ohm 17.62 ohm 33.3%     17.61 ohm 22.2%
+V2        17.20 ohm 17.75 ohm 42.5%     17.77 ohm 34.0%
+V3        17.20 ohm 17.69 ohm 15.8%     17.68 ohm 17.2%
+V4        11.80 ohm 12.25 ohm 8.4%      12.25 ohm 14.1%
+V5        11.80 ohm                     12.21 ohm 7.1%
+V6        8.20 ohm                      8.59 ohm  5.4%
+========= ========= ========= ========= ========= =========
+
+The kit's via resistance lies 2.4 to 3.6% under OpenRCX in the partition
+and up to 4.6% (V6) at the top. Vias are listed but not judged, and the
+set-up leaves them at the kit's values.
+
+
+------------------------------------------------------------------------------
+3  Global route against sign-off
+------------------------------------------------------------------------------
+
+3.1  Result
 ===========
+
+The following table gives the slack of the 1,000 worst setup endpoints after
+global route against their slack at sign-off, in the functional mode at the
+slow corner. The difference is sign-off slack less global-route slack, so a
+positive difference is an estimate more pessimistic than sign-off. The
+charged lengths are the wire over which the estimate of the routed database
+charges capacitance and resistance, against the drawn wire.
+
+=========================== ===================== =====================
+Figure                      Partition (GRP)       Top (GRT)
+=========================== ===================== =====================
+Global route WNS            +22.1 ps              -23.4 ps
+Sign-off WNS                +48.2 ps              +30.4 ps
+Mean difference             +32.8 ps              +25.8 ps
+Mean magnitude              34.6 ps               29.5 ps
+Range                       -25.1 to +81.3 ps     -58.4 to +118.1 ps
+Endpoints not at sign-off   0                     2
+Charged with C              886,370 um (1.161)    1,822,830 um (1.132)
+Charged with R              771,899 um (1.011)    1,650,087 um (1.025)
+Drawn                       763,211 um            1,609,608 um
+Length factor of the set-up 1.172                 1.139
+Verdict                     FAIL                  PASS
+=========================== ===================== =====================
+
+The check's printout on RP reads as follows (GRP).
+
+::
+
+    stage_slack: global route WNS 22.1 ps, sign-off WNS 48.2 ps (func, SS)
+    stage_slack: sign-off less global route: mean +32.8 ps, mean magnitude 34.6 ps, range -25.1 to +81.3 ps
+    stage_slack: grt FAIL, mean magnitude 34.6 ps, limit 30 ps  ...
+
+The partition's estimate is pessimistic on the critical paths and misses the
+specification's 30 ps by 4.6 ps. It charges capacitance over 1.161 times
+the drawn wire, where the set-up divides by 1.172, so in total its wire
+capacitance lies slightly under extraction, not over it.
+
+The top passes by 0.5 ps. Its largest differences lie on the registers of
+the pass-through bus in the channels (``u_pass_through.pt_out_data``, up to
++118.1 ps), and its worst endpoint after global route is the output
+``ahb_irq`` at -23.4 ps, which RTS times at +45.7 ps (section 4.2). The two
+endpoints not timed at sign-off are the reset pins of
+``u_fabric_reset_at_core``, which sign-off lists as recovery checks. The
+estimate charges capacitance over 1.132 times the top's drawn wire, against
+the factor of 1.139 that the set-up divides by.
+
+The flow's own stage record of RP reads +28.5 ps after global route, where
+GRP, timing the stored database again, reads +22.1 ps. That difference has
+not been split.
+
+3.2  What is left of the pessimism
+==================================
+
+Two changes of the layout scripts, first built in the clean checkout of
+commit 2440d49 (partition routed at 09:18 on 21 December), brought the
+partition from 48.8 ps (P6, section 6) to 34.6 ps. Global route now routes
+every net afresh once the stock repairs are done and then repairs limits and
+timing, and the partition's floorplan holds an 8 um routing channel between
+the two rows of banks. RP's global route ends 778 tracks over its derated
+capacity with one gcell edge short of tracks, against 7,720 tracks on P6.
+The release build repeats the 34.6 ps of
+that checkout exactly. Over all 31,918 endpoints that both timings list, the
+estimate lies +2.2 ps from sign-off on average, but +40.7 ps where its slack
+is under 100 ps and +12.3 ps from 100 to 200 ps, so it is the critical paths
+that it makes slower.
+
+The rest was split with timing runs of the layout tool on RP and RPS (10:19
+to 10:50), each figure the check's measure unless said otherwise. The results
+are as follows.
+
+* The two timers agree. RPS's netlist and SPEF timed in the layout tool give
+  +47.6 ps (RPS +48.2 ps) and lie 3.1 ps from sign-off on average over the
+  same endpoints.
+* Over all 86,876 nets the estimate's capacitance is 0.983 and its
+  resistance 0.979 times the sign-off extraction's.
+* The estimate charges the 1,016 nets of the clock tree 15.4% more
+  capacitance than sign-off's extraction, and the 31 nets that carry the
+  tree's double-spacing rule 34.8% more. It gives a clock wire the same
+  capacitance per micron as a signal wire, while extraction finds fewer
+  neighbours beside it, and twice the spacing on the trunk.
+* On the 584 nets of 59 of the worst paths the data nets carry 6.0% more
+  capacitance than at sign-off.
+* With the sign-off's parasitics of the clock nets in place of the estimate's,
+  and nothing else changed, the measure falls from 34.6 ps to 27.8 ps
+  (mean +25.6 ps). The clock nets are therefore the largest part that one
+  change would remove.
+* Timed on the layout tool's own extraction, the routed database reads
+  15.0 ps more pessimistic than sign-off over its own worst 1,000
+  endpoints. A stand-in
+  measure against that extraction, used while the changes were tried, read
+  about 11 ps lower than the check for this reason.
+
+Two other estimate models of the layout tool, one that forecasts extraction
+from the kit's rules and one that lays each route through its gcells'
+centres, read 44.4 and 44.8 ps on the same global routes. Global route also
+lays more of its vertical wire on M3 and less on M5 than detailed routing
+(247,147 against 213,282 um on M3 on the layout of 09:18). On an earlier
+trial layout with the bank channel, layer adjustments on M3 and M5 lowered
+the stand-in from 20.0 to 15.5 ps but cut the partition's hold at the
+routing stage from 9.7 to 5.4 ps, and they were not taken.
+
+The set-up gives each layer one capacitance per micron for clock and signal
+wires alike. A correction for the clock nets, either their own capacitance
+per micron or their parasitics taken from an extraction of the routed tree,
+has not been built.
+
+
+------------------------------------------------------------------------------
+4  Stage margins
+------------------------------------------------------------------------------
+
+The loss of a stage is its worst slack less the sign-off slack of the same
+layout, for setup at the slow corner and for hold at the fast corner, both in
+the functional mode (Fraser-RQD specification, section 8.3). A positive loss
+means that sign-off found less slack than the stage. A stage keeps its
+margin while its loss is no larger than the margin, so a negative loss, a
+stage that saw less slack than sign-off, always keeps it. Hold is not
+repaired before the clock tree is built, so the floorplan and placement
+stages are not judged for hold. Section 5.4 gives where each stage's slack
+is taken from.
+
+4.1  Partition
+==============
+
+The following table gives the stages of RP against RPS, in ps (SMP).
+
+========== ========= ======= ====== ========= ======= ==========
+Stage      Setup WNS Loss    Margin Hold WNS  Loss    Margin
+========== ========= ======= ====== ========= ======= ==========
+floorplan  -339.2    -387.3  60     -10.1     -22.2   not judged
+place      +74.9     +26.7   50     +0.8      -11.3   not judged
+cts        +67.9     +19.7   35     +15.0     +2.9    15
+grt        +28.5     -19.7   20     +12.7     +0.6    10
+route      +42.5     -5.7    10     +14.2     +2.1    5
+sign-off   +48.2                    +12.1
+========== ========= ======= ====== ========= ======= ==========
+
+Every stage of the partition keeps its margin. The placement stage loses
+26.7 ps of its 50 ps and the clock-tree stage 19.7 ps of its 35 ps. The
+trial placement of the floorplan stage, ahead of any timing repair, reads
+387.3 ps below sign-off. Global route and detailed route were pessimistic,
+by 19.7 and 5.7 ps.
+
+4.2  Top
+========
+
+The following table gives the stages of RT against RTS, in ps (SMT).
+
+========== ========= ======= ====== ========= ======= ==========
+Stage      Setup WNS Loss    Margin Hold WNS  Loss    Margin
+========== ========= ======= ====== ========= ======= ==========
+floorplan  -61.1     -91.5   60     -6.9      -20.4   not judged
+place      -6.4      -36.7   50     +9.3      -4.2    not judged
+cts        -78.7     -109.1  35     +14.5     +0.9    15
+grt        -23.0     -53.4   20     +13.0     -0.6    10
+route      -22.4     -52.8   10     +13.6     +0.0    5
+sign-off   +30.4                    +13.6
+========== ========= ======= ====== ========= ======= ==========
+
+Every stage of the top keeps its margin, and every setup loss is negative,
+so each stage saw less setup slack than sign-off. In the placement stage and
+after global route (GRT) the worst endpoint is the output ``ahb_irq``, on
+the port path from ``ahb_hresetn``, which RTS times at +45.7 ps. On T5 the
+layout tool was found to time this path's two port budgets with the late
+and early derates on one shared clock path, where sign-off gives the
+reconvergence credit (Second pass: layer RC, the top's grid and own checks,
+section 4). That difference was not split again on RT. The floorplan's
+worst endpoint is ``u_dispatcher.abort_command[3]`` at -61.1 ps. The hold
+losses of the clock-tree and detailed-route stages are
++0.9 and +0.0 ps, well inside their margins.
+
+
+------------------------------------------------------------------------------
+5  Method
+------------------------------------------------------------------------------
+
+5.1  Layer RC check and segment split
+=====================================
 
 The layer RC check extracts the routed layout with OpenRCX, with the kit's
 rules and via resistance, without merging resistors and with node
@@ -116,14 +394,14 @@ layer and the R of one via. The fit explains 1.000 of the variance of R at
 both levels.
 
 Capacitance is OpenRCX's own, laid back onto the wire segments it was
-computed for. A segment's layer follows from its direction and its R per um.
-OpenRCX puts half of a segment's ground C on each of its two nodes and its
-coupling C on one of them, so each net's node C is split back onto its
-segments from the leaves of the net inward. Vias carry no C, and a node
-touches wires of one layer only, so a layer's total does not depend on how
-its segments share C. The C laid on a layer over the layer's drawn length in
-the DEF is the figure judged. The set-up's figure is its ``set_layer_rc``
-value times the level's length factor (section 3.2).
+computed for (the segment split). A segment's layer follows from its
+direction and its R per um. OpenRCX puts half of a segment's ground C on
+each of its two nodes and its coupling C on one of them, so each net's node
+C is split back onto its segments from the leaves of the net inward. Vias
+carry no C, and a node touches wires of one layer only, so a layer's total
+does not depend on how its segments share C. The C laid on a layer over the
+layer's drawn length in the DEF is the figure judged. The set-up's figure is
+its ``set_layer_rc`` value times the level's length factor.
 
 The check fails when a judged layer's R or C is more than 5% from
 extraction, and also when the split does not hold together: when the C laid
@@ -132,268 +410,66 @@ summed net by net, when the segments on a judged layer differ from the
 layer's drawn length by more than 2%, or when the R fit explains less than
 0.95. A net that ends on a block's pin (an SRAM, or at the top a partition)
 is extracted as far as the pin. The following table gives these figures of
-the split in XP6 and XT6.
+the split in XRP and XRT.
 
 =============================================== ================ ================
-Figure                                          XP6              XT6
+Figure                                          XRP              XRT
 =============================================== ================ ================
-Routed nets                                     85,566           57,210
-Drawn wire                                      773.8 mm         1,609.1 mm
-Nets' total C in the SPEF                       137,735.9 fF     288,764.1 fF
+Routed nets                                     86,876           55,748
+Drawn wire                                      763.2 mm         1,609.6 mm
+Nets' total C in the SPEF                       135,339.2 fF     289,780.5 fF
 C not laid on segments, net by net              0.2 fF (0.000%)  0.4 fF (0.000%)
-Nets that end on pins of blocks                 3,549            3,955
-C of those nets, all laid on segments           31,084.8 fF      24,949.6 fF
-Segment length against the DEF, per layer       -0.55 to +0.54%  -0.07 to +0.05%
-Segments off their layer's R by more than 5%    0.08 to 2.34%    0.04 to 1.80%
+Nets that end on pins of blocks                 3,594            3,965
+C of those nets, all laid on segments           31,100.5 fF      20,848.4 fF
+Segment length against the DEF, per layer       -0.52 to +0.51%  -0.07 to +0.04%
+Segments off their layer's R by more than 5%    0.08 to 2.33%    0.05 to 1.90%
 =============================================== ================ ================
 
-2.2  Partition
-==============
+5.2  Correlation factors
+========================
 
-The check took C, like R, from a per-net fit until commit e6df3af, and that
-fit did not hold from one layout to the next (section 2.5). The following
-table gives each layer's capacitance in fF/um on two layouts of the
-partition, P and P5, by the per-net fit (XP, XP5) and by the segment split
-(SP), with the change from P to P5.
+Each layer's kit value is multiplied by a correlation factor, OpenRCX over
+the kit (``LAYER_SCALE`` of the set-up script). The following table gives
+the factors and the layout that each was fitted on (section 6 names the
+layouts).
 
-======= ======== ======== ======== ======== ======== ========
-Layer   Fit P    Fit P5   Change   Split P  Split P5 Change
-======= ======== ======== ======== ======== ======== ========
-M2      0.1311   0.1060   -19.2%   0.1749   0.1747   -0.13%
-M3      0.1746   0.1727   -1.1%    0.1584   0.1578   -0.38%
-M4      0.1906   0.1931   +1.4%    0.1937   0.1939   +0.09%
-M5      0.1686   0.1664   -1.3%    0.1813   0.1820   +0.33%
-======= ======== ======== ======== ======== ======== ========
+======= ======== ======== ======================================================
+Layer   R        C        Fitted on
+======= ======== ======== ======================================================
+M2      0.643    0.947    R on P by the per-net fit, C on P5 by the segment split
+M3      0.861    1.025    R on P by the per-net fit, C on P5 by the segment split
+M4      0.888    1.024    R on P by the per-net fit, C on P5 by the segment split
+M5      0.984    1.060    R on P by the per-net fit, C on P5 by the segment split
+M6      1.001    1.203    R on T by the per-net fit, C on T5 by the segment split
+M7      0.998    0.996    R on T by the per-net fit, C on T5 by the segment split
+======= ======== ======== ======================================================
 
-Judged by the split, the set-up fitted on P lay -24.9% (M2), +10.7% (M3),
--1.7% (M4) and -7.4% (M5) from extraction in P5 (XP5s), so three of the four
-layers failed. The C factors of M2 to M5 were set again from the split of
-P5 (commit 8ca9b3d), to 0.947, 1.025, 1.024 and 1.060 (before 0.711, 1.134,
-1.006 and 0.982). The split of P asks for 0.948, 1.029, 1.023 and 1.057. The
-R factors (0.643, 0.861, 0.888 and 0.984) still come from P.
+Capacitance was first fitted per net like resistance, on each net's total C
+against its drawn length per layer and its vias. That fit gave M2 to M5
+factors of 0.711, 1.134, 1.006 and 0.982 on P, and 0.910 and 0.938 for M6
+and M7 on T. C per um differs from net to net with the neighbours, and a
+net's C lies on all of its layers, so a fitted coefficient also takes up the
+C of other layers that comes with the layer from net to net. On P5 the fit
+put M2 19% under P, and by the segment split the set-up of that time lay
+-24.9% (M2), +10.7% (M3), -1.7% (M4) and -7.4% (M5) from extraction, and at
+the top -24.3% (M6) and -5.9% (M7) on T5. The segment split gave every layer
+of the partition the same C per um on P and P5 within 0.4% (P asks for
+0.948, 1.029, 1.023 and 1.057), so the C factors were taken from it on P5
+and T5. On M2 to M5, P6 and RP, routed since, each asked for factors within
+1.4% of them, while M7 at the top has moved by 5% (section 2.2).
 
-P6 is the partition routed with the new factors. The following table gives
-the set-up against OpenRCX in P6 (XP6). Resistance is in ohm/um and
-capacitance in fF/um, and share is the layer's part of the drawn wire. The
-standard error of each OpenRCX figure is at most 0.0008 ohm/um and 0.0007
-fF/um.
+5.3  Length factor
+==================
 
-======= ===== ========= ========= ========= ======= =======
-Layer   Share Quantity  OpenRCX   Set-up    Error   Verdict
-======= ===== ========= ========= ========= ======= =======
-M2      16.2% R         29.7378   29.7266   -0.0%   PASS
-M2            C         0.1757    0.1748    -0.5%   PASS
-M3      28.8% R         31.2955   31.2759   -0.1%   PASS
-M3            C         0.1589    0.1578    -0.7%   PASS
-M4      27.1% R         18.0334   18.0338   +0.0%   PASS
-M4            C         0.1930    0.1940    +0.5%   PASS
-M5      27.9% R         18.9868   18.9917   +0.0%   PASS
-M5            C         0.1845    0.1819    -1.4%   PASS
-======= ===== ========= ========= ========= ======= =======
-
-Every layer of the partition is within the specification's 5%, and the check
-passes. On this third layout the split moved from P5 by +0.6% (M2), +0.7%
-(M3), -0.5% (M4) and +1.4% (M5).
-
-2.3  Top
-========
-
-The check judges M6 and M7 at the top (``make check-rc-correlation-top``).
-The following table gives both layers before the new factors, in T5 with the
-factors fitted per net on T (XT5), and after them, in T6 (XT6).
-
-======= ========= ======== ======== ======== ======= ======== ======== ======= =======
-Layer   Quantity  Share    OpenRCX  Set-up   Error   Share    OpenRCX  Set-up  Error
-                  T5       T5       before   T5      T6       T6       after   T6
-======= ========= ======== ======== ======== ======= ======== ======== ======= =======
-M6      R         28.4%    11.8752  11.8738  -0.0%   24.5%    11.8743  11.8738 -0.0%
-M6      C                  0.2119   0.1603   -24.3%           0.2127   0.2119  -0.4%
-M7      R         9.1%     12.5067  12.5060  -0.0%   8.5%     12.5062  12.5060 -0.0%
-M7      C                  0.1465   0.1379   -5.9%            0.1537   0.1464  -4.7%
-======= ========= ======== ======== ======== ======= ======== ======== ======= =======
-
-The C factors of M6 and M7 were set from the split of T5 (commit 44656b1),
-to 1.203 and 0.996 (before 0.910 and 0.938). The R factors (1.001 and 0.998)
-still come from T. In T6 both layers pass. M6's split moved by +0.4% from T5
-to T6, but M7's by +4.9%, far more than any layer of the partition, and M7
-stands 0.3 points inside the limit. The cause of that rise has not been
-split.
-
-The partitions are abstracts in the top's extraction and carry no metal, so
-a top wire over a partition is extracted with nothing below it, where the
-partition's own wires and grid would add capacitance. In T5, 14.4% of the M6
-wire and 70% of the M7 wire run over the partitions. Both figures of the
-table are therefore those of wires over empty partitions.
-
-The top's M2 to M5 take the partition's factors with the top's length
-factor and are not judged at the top. They carry 66.9% of the top's drawn
-wire in T6 (18.3%, 8.2%, 33.1% and 7.3% in turn). By the per-net fit of T
-the set-up lay -21.7% (M2) to +106.6% (M3) from extraction on those layers,
-and no split of them at the top has been judged.
-
-2.4  Vias
-=========
-
-The following table gives the resistance of one via in the set-up (the
-kit's values, unchanged) against the per-net fit in XP6 and XT6, with each
-cut layer's share of the vias.
-
-========= ========= ========= ========= ========= =========
-Cut layer Set-up    XP6       Share     XT6       Share
-========= ========= ========= ========= ========= =========
-V1        17.20 ohm 17.62 ohm 32.7%     17.62 ohm 22.4%
-V2        17.20 ohm 17.74 ohm 42.7%     17.76 ohm 34.7%
-V3        17.20 ohm 17.69 ohm 15.8%     17.69 ohm 16.4%
-V4        11.80 ohm 12.25 ohm 8.7%      12.25 ohm 14.2%
-V5        11.80 ohm                     12.21 ohm 6.9%
-V6        8.20 ohm                      8.60 ohm  5.5%
-========= ========= ========= ========= ========= =========
-
-The kit's via resistance lies 2.4 to 3.8% under OpenRCX in the partition and
-up to 4.9% (V6) at the top. Vias are listed but not judged. Until 22:23 on
-20 December the check's extraction set no via resistance, and OpenRCX then
-took each via as about 1 ohm. The layer figures were the same either way.
-
-2.5  Earlier per-net fit of capacitance
-=======================================
-
-From commit ee36fe2 to commit e6df3af the check fitted each net's total C,
-like its R, on its drawn length per layer and its via count, and the
-set-up's C factors made the set-up equal to that fit: 0.711, 1.134, 1.006
-and 0.982 for M2 to M5 from P, and 0.910 and 0.938 for M6 and M7 from T. The
-fit explained 0.959 of the variance of C in P (87,822 nets, 780.7 mm of
-wire) and 0.938 in T (67,008 nets, 1,636.9 mm), the latter below the
-check's least of 0.95. On P5, the first partition routed with those
-factors, the fit put M2 at 0.1060 fF/um, 19% under P, and the set-up 23.8%
-above it, so M2 failed while the other layers passed.
-
-C per um differs from net to net with the neighbours, and a net's C lies on
-all of its layers, so a fitted coefficient also takes up the C of other
-layers that comes with the layer from net to net. SP split each coefficient
-of the fit by the layer on which its C lies. The M2 coefficient of P,
-0.1311 fF/um, is M2's own 0.1605 with -0.0115 from M3, +0.0076 from M4 and
--0.0254 from M5. That of P5, 0.1060 fF/um, is M2's own 0.1553 with -0.0185,
-+0.0040 and -0.0348. Of the fall of 0.0251 fF/um, 0.0052 is M2's own
-and 0.0164 comes from M3 and M5.
-
-Fourteen other forms of the per-net fit were tried on P and P5: a C per via
-of each cut layer, terms for pins and for the segments per layer, the drawn
-length with wire ends, only the nets of 20 um and more, a ridge term, and
-weighting each net by the inverse square of its C. In every unweighted form
-M2 still moved by 12.3 to 22.2% from P to P5. The weighted forms held M2
-within 0.4%, but with P's values they put the nets' summed C in P5 8.0 to
-10.9% low. The split's own per-um values explain 0.956 of the variance of
-the nets' C in both layouts, against 0.959 and 0.961 for the fit, while the
-set-up fitted per net summed to 3.82% (P) and 4.02% (P5) under the nets'
-total C. At the top, the set-up fitted per net on T lay 24.3% (M6) and 5.9%
-(M7) under the split of T5 (section 2.3).
-
-
-------------------------------------------------------------------------------
-3  Global route against sign-off
-------------------------------------------------------------------------------
-
-3.1  Result
-===========
-
-The figures of this section were made with the factors of the per-net fit
-(section 2.5). The correlation is measured again on P6 and T6, and its
-figures follow in the closure record (Closure of the first full pass, class
-by class).
-
-The following table gives the slack of the 1,000 worst setup endpoints
-after global route against their slack at sign-off, for the set-up before
-the fit, with the correlation factors alone, and with the factors and the
-length factor. The difference is sign-off slack less global-route slack.
-
-===== ===================== ========= ========= ======= ========= =================== ========
-Level Set-up                Global    Sign-off  Mean    Mean      Range               Not at
-                            route WNS WNS       diff.   magnitude                     sign-off
-===== ===================== ========= ========= ======= ========= =================== ========
-P     kit values            +33.9 ps  +72.5 ps  +41.2   41.2 ps   +5.0 to +284.5      0
-P     factors               +34.3 ps  +72.5 ps  +30.9   30.9 ps   +4.5 to +225.8      0
-P     factors, length 1.172 +40.0 ps  +72.5 ps  +11.0   12.5 ps   -27.6 to +121.7     0
-Q     kit values            -26.8 ps  +87.2 ps  +43.6   43.6 ps   -4.2 to +179.7      0
-Q     factors, length 1.172 +43.6 ps  +87.2 ps  +1.6    12.8 ps   -30.9 to +90.9      0
-T     kit values            +10.6 ps  +63.8 ps  +100.0  100.4 ps  -28.9 to +286.0     2
-T     factors               +35.9 ps  +63.8 ps  +28.1   30.5 ps   -32.8 to +212.1     2
-T     factors, length 1.139 +46.1 ps  +63.8 ps  +1.7    13.1 ps   -88.3 to +125.1     2
-===== ===================== ========= ========= ======= ========= =================== ========
-
-The P rows come from GP, the Q rows from GQ and the T rows from GT. With the
-new set-up both levels are inside the 30 ps. Q was not used in any fit, so
-its rows test the set-up on a second layout of the partition. Before, global
-route was pessimistic on every one of the partition's 1,000 endpoints. The
-figure of 41.1 ps that the check gave before left out four output ports,
-which it now reads.
-
-On P5, routed with the fitted set-up, GP5 gives a global route WNS of
--18.6 ps against +41.9 ps at sign-off (PS5). Over the 1,000 worst endpoints
-the difference is +18.2 ps on average and 27.3 ps in magnitude, from -32.4
-to +105.8 ps, with every endpoint timed at sign-off. That is inside the
-specification's 30 ps, but with less room than on P and Q. The estimate of
-P5's routed database charges capacitance over 902.4 mm and resistance over
-784.9 mm of wire, 1.156 and 1.006 times the 780.5 mm drawn, against the
-length factor of 1.172 that the set-up divides by. That factor leans
-slightly optimistic on P5. The M2 capacitance of the per-net fit seemed to
-lean pessimistic on P5, but by the segment split the set-up of that time
-summed to 4.02% under the nets' total C (section 2.5), which is optimistic
-too. What moved the mean from +11.0 ps on P to +18.2 ps on P5 has not been
-split.
-
-On P6, routed with the factors of the segment split (commit 8ca9b3d), the
-check (make check-grt-correlation, run at 05:00 on P6 and its whole
-sign-off run of 03:53) gives a global route WNS of +41.4 ps against
-+104.3 ps at sign-off. Over the 1,000 worst endpoints the difference is
-+48.2 ps on average and 48.8 ps in magnitude, from -42.3 to +131.8 ps, with
-every endpoint timed at sign-off: outside the specification's 30 ps, and
-pessimistic. The estimate charges capacitance over 907.8 mm and resistance
-over 785.0 mm of wire, 1.173 and 1.014 times the 773.8 mm drawn. The
-estimate's own charged lengths were probed per layer as in section 3.2
-(with C: M2 158.7, M3 301.1, M4 233.7, M5 214.2 mm; with R: 133.4, 258.7,
-204.2, 188.6 mm). With the set-up's per-um values they give 136.2 pF of
-wire capacitance against 137.7 pF extracted (1.2% under) and 4% more
-resistance than the drawn wire, so the set-up's wire values now match
-extraction in total, and the pessimism lies elsewhere; the earlier factors,
-4% low in total capacitance and 25% low on M2, had offset part of it. A
-layer RC with one length factor per layer for C and for R (each layer's
-charged length over its drawn length), timed on the same global routes,
-gave 69.8 ps in magnitude (WNS +19.2 ps), so it was not adopted. Sign-off
-finds 62.4 ps more setup slack on P6 than on P5, since placement, the tree
-and global route repaired against the higher estimate. The cause of the
-remaining difference was split as in section 3.3, with sessions of the
-layout tool at 05:20 on P6's databases: the final netlist timed on the
-sign-off SPEF gives +103.9 ps (sign-off +104.3 ps), and the same netlist
-timed on the global-route estimate +38.1 ps, as does the netlist of global
-route. So neither the netlist changes after global route nor the two timers
-account for it: it is the estimate's wire parasitics, net by net, on the
-same netlist. Since its capacitance matches extraction in total, the
-estimate must charge too much on the nets of the critical paths and too
-little elsewhere. Over all nets, bins of extracted capacitance show the
-estimate 6.9% over on nets under 0.5 fF and 4.7% under on nets over 16 fF,
-too little to explain it. On the worst path of the estimate (``dout_ready``
-to ``u_symbol_unit.u_emit.dout_data[126]``, +38.1 ps against +122.0 ps on
-the sign-off SPEF) one net makes most of the difference: the output of
-``_117404_`` (OA332x2, fanout 1) carries 30.1 fF in the estimate against
-19.2 fF extracted, so its slew is 144 ps instead of 104 ps, and the inverter
-behind it takes 96.4 ps instead of 52.4 ps; the clock adds 8.7 ps (the
-reference register's latency rises more than the capture register's). The
-partition's global route ends with 7,720 tracks over capacity and 427 gcell
-edges short of tracks, so such nets likely take detours in the global
-route that detailed routing does not. Neither a lower global-route
-congestion nor a correction by net length has been measured or built.
-
-3.2  Source of the pessimism left after the fit
-===============================================
-
-With the factors alone the partition stayed 30.9 ps pessimistic. Three parts
-of the estimate were measured against the drawn wire of P: layer
-assignment, via resistance and wire length. The estimate was probed on the
-global routes of P's ``6_final.odb`` with unit layer values (1 fF/um with no
-resistance, then 1 kohm/um with no capacitance, free vias), so that each
-net's total in the written SPEF is the length that the estimate charges.
-The following table gives the result per layer in mm (LP, whose totals GP
-repeats).
+The global-route estimate charges capacitance over more wire than is drawn
+later. On the nets looked at one by one, the charged capacitance follows the
+net's global-route length, which counts whole routing cells, while the
+charged resistance follows a shorter path between the pins. The length that
+it charges was measured by timing the global routes of P's
+``6_final.odb`` with unit layer values (1 fF/um with no resistance, then
+1 kohm/um with no capacitance, free vias), so that each net's total in the
+written SPEF is the length charged. The following table gives the result
+per layer in mm on P.
 
 ======= ================== ================== ===========
 Layer   Charged with R     Charged with C     Drawn
@@ -405,166 +481,94 @@ M5      193.3              218.4              219.6
 Total   793.1              915.3              780.7
 ======= ================== ================== ===========
 
-Layer assignment shifts wire from M5 to M2 and M3 against the drawn wire.
-With the fitted values this raises the estimate's mean R per um by 2.6% and
-lowers its mean C per um by 0.3%. The vias below more than offset the R, so
-layer assignment is left as it is.
+Each layer's capacitance in ``set_layer_rc`` is divided by the level's length
+factor, charged over drawn (``ESTIMATE_C_LENGTH`` of the set-up script):
+1.172 in the partition (915.3 over 780.7 mm on P) and 1.139 at the top
+(1,864.7 over 1,636.9 mm on T). The per-layer ratio ranged from 1.13 to
+1.20 on P but from 0.87 to 1.20 on T, so one factor per level is used, and
+one factor per layer, tried on P6, read worse (69.8 ps). The length charged
+with resistance is 1.6% (P) and 2.0% (T) over the drawn wire, and
+resistance is not corrected. ``set_wire_rc``, which the placement estimates
+use, keeps the correlated values without the length factor, since the factor
+was measured on global routes only. The global-route checks measure the same
+ratio on every routed database, and on RP it is 1.161 (section 3.1).
 
-The estimate places 849,959 vias, 7.5% fewer than the 918,467 drawn, at the
-kit's via resistance, which is 2 to 4% under OpenRCX (section 2.4). Via
-resistance is therefore slightly optimistic, not pessimistic, and is left as
-it is.
+The following table gives the global-route figure on the layouts that the
+set-up was fitted on, with the kit's values, the factors alone, and the
+factors with the length factor, each timed again on the same global routes.
+Q is a partition routed before P and used in no fit.
 
-The length charged with resistance is 1.6% over the drawn wire, so detours
-add little. The length charged with capacitance is 17.2% over it. On the
-nets looked at one by one, the capacitance follows the net's global-route
-length, which counts whole routing cells, while the resistance follows a
-shorter path between the pins. With the fitted per-um values the estimate
-gave 155.3 pF of net capacitance in P, against 138.3 pF extracted (12.3%
-over), and 31% over on the clock nets (LP).
+====== ====================== ========= ========= ========= ==========
+Layout Set-up                 Global    Sign-off  Mean      Mean
+                              route WNS WNS       diff.     magnitude
+====== ====================== ========= ========= ========= ==========
+P      kit values             +33.9 ps  +72.5 ps  +41.2 ps  41.2 ps
+P      factors                +34.3 ps  +72.5 ps  +30.9 ps  30.9 ps
+P      factors, length 1.172  +40.0 ps  +72.5 ps  +11.0 ps  12.5 ps
+Q      kit values             -26.8 ps  +87.2 ps  +43.6 ps  43.6 ps
+Q      factors, length 1.172  +43.6 ps  +87.2 ps  +1.6 ps   12.8 ps
+T      kit values             +10.6 ps  +63.8 ps  +100.0 ps 100.4 ps
+T      factors                +35.9 ps  +63.8 ps  +28.1 ps  30.5 ps
+T      factors, length 1.139  +46.1 ps  +63.8 ps  +1.7 ps   13.1 ps
+====== ====================== ========= ========= ========= ==========
 
-The set-up corrects this by dividing each layer's capacitance in
-``set_layer_rc`` by the level's length factor, charged length over drawn
-length: 1.172 in P (915.3 over 780.7 mm) and 1.139 in T (1,864.7 over
-1,636.9 mm). The per-layer ratio of the two charged lengths ranged from 1.13
-to 1.20 in P but from 0.87 to 1.20 in T, so one factor per level is used.
-Resistance is not corrected. ``set_wire_rc``, which the placement estimates
-use, keeps the correlated values without the length factor, since the
-factor was measured on global routes only.
-
-3.3  What remains
+5.4  Stage losses
 =================
 
-The remaining +11.0 ps in P was split with timing sessions of P's final
-netlist (DP). The netlist changes after global route account for +0.4 ps (the
-same estimate on ``5_1_grt.odb`` and on ``6_final.odb``). The estimate
-against the sign-off SPEF, both timed in the layout tool, accounts for
-+1.7 ps on average and 6.6 ps in magnitude. The rest, +9.8 ps, lies between
-the layout tool's timing of the sign-off SPEF and the sign-off timing
-itself. Its median is +1.1 ps, and it reaches +57 ps on registers of the row
-reducer's weight array (``u_row_reducer.weight[*]``), so it is a difference
-between the two timers on a few register groups, not a wire estimate.
-
-
-------------------------------------------------------------------------------
-4  Stage margins
-------------------------------------------------------------------------------
-
-Each stage repairs timing to its own margin, which covers the slack that the
-later steps take away before sign-off (Fraser-RQD specification, section
-8.3). The loss of a stage is its worst slack less the sign-off slack of the
-same layout, for setup at the slow corner and for hold at the fast corner,
-both in the functional mode. A positive loss means that sign-off found less
-slack than the stage, and a stage keeps its margin while its loss is no
-larger than the margin. A negative loss is a stage that saw less slack than
-sign-off did. Hold is not repaired before the clock tree is built, so the
-floorplan and placement stages are not judged for hold.
-
-The clock tree, global route and detailed route stages are taken from the
+The clock-tree, global-route and detailed-route stages are taken from the
 flow's own stage record of each layout (``stage_slack.txt``), as the flow
 saw them: the placement estimate after the tree, the global routes, and the
 layout tool's own extraction after detailed routing. The floorplan and
-placement stages are timed again by SM from their databases, the floorplan
-on a trial timing-driven placement between the placed macros. The losses are
-taken against the sign-off slack of PS5 and TS5, from their timing checks.
-
-The stage margins were measured again on P6 and T6 by the own checks of
-06:02 to 07:29 on 21 December, against PS6 (+104.3 ps setup, +12.8 ps hold)
-and TS7 (+30.2 ps, +13.5 ps); section 4.3 gives the figures. Sections 4.1
-and 4.2 keep those of P5 and T5.
-
-SM ran before PS5 and TS5 had written their reports, so it timed the two
-sign-off layouts again itself, and by its rule it then fails. Its own
-sign-off figures are +41.3 ps and +9.9 ps for P5 and -29.2 ps and +13.1 ps
-for T5.
-
-4.1  Partition
-==============
-
-The following table gives the stages of P5 against PS5, in ps.
-
-========== ========= ======= ======== ========= ======= ==========
-Stage      Setup WNS Loss    Margin   Hold WNS  Loss    Margin
-========== ========= ======= ======== ========= ======= ==========
-floorplan  -275.4    -317.3  60       -10.1     -20.3   not judged
-place      +78.2     +36.3   50       +1.2      -9.0    not judged
-cts        +63.2     +21.3   35       +15.0     +4.8    15
-grt        +7.7      -34.2   20       +13.2     +3.0    10
-route      +30.7     -11.2   10       +13.6     +3.4    5
-sign-off   +41.9                      +10.2
-========== ========= ======= ======== ========= ======= ==========
-
-Every stage of the partition keeps its margin, also against SM's own
-sign-off timing, which lies 0.6 ps (setup) and 0.3 ps (hold) below PS5. The
-placement stage loses 36.3 ps of its 50 ps and the clock tree stage 21.3 ps
-of its 35 ps. The trial placement of the floorplan stage, ahead of any
-timing repair, reads 317.3 ps below sign-off. Global route and detailed
-route were pessimistic, by 34.2 ps and 11.2 ps. The global route figure is
-the worst endpoint as the flow saw it, while GP5 timed the same database
-again at -18.6 ps (section 3.1).
-
-4.2  Top
-========
-
-The following table gives the stages of T5 against TS5, in ps, with the loss
-against SM's own sign-off timing of T5 in a column of its own.
-
-========== ========= ======= ========= ======== ========= ======= ==========
-Stage      Setup WNS Loss    Loss, SM  Margin   Hold WNS  Loss    Margin
-========== ========= ======= ========= ======== ========= ======= ==========
-floorplan  -16.3     -60.2   +12.9     60       -6.9      -20.0   not judged
-place      +13.4     -30.5   +42.6     50       +8.6      -4.5    not judged
-cts        -64.6     -108.5  -35.4     35       +15.0     +1.9    15
-grt        -0.1      -44.0   +29.1     20       +12.7     -0.4    10
-route      -6.7      -50.6   +22.5     10       +14.0     +0.9    5
-sign-off   +43.9             -29.2              +13.1
-========== ========= ======= ========= ======== ========= ======= ==========
-
-Against TS5 every stage of the top keeps its margin. From the clock tree on,
-the worst path of every stage is the one from ``ahb_hresetn`` to
-``ahb_irq``, which passes no register and has 265 ps inside the block
-between the two AHB-Lite port budgets. The flow read it at -64.6 ps after
-the tree, -0.1 ps after global route and -6.7 ps after detailed route, and
-TS5 at +49.9 ps. The worst path of TS5 is the input ``sym_in_first`` into
-the ingress's clock gate, at +43.9 ps.
-
-SM's own timing of T5 reads the same port path at -29.2 ps. It times the
-clock arrival from which each of the two budgets counts with the late derate
-at the input (707.8 ps) and the early derate at the output (628.7 ps), while
-sign-off counts both from one arrival, and the 79.1 ps between them is the
-whole difference. Against that figure the global route and detailed route
-stages of the top exceed their margins, by 9.1 ps and 12.5 ps. The
-repository's flat timing of the whole block reads the path at -29.2 ps in
-the same way.
-
-4.3  Rebuilt layouts
-====================
-
-The following table gives the stages of P6 against PS6 and of T6 against
-TS7, in ps (loss, then margin). P6's placement databases had been
-overwritten at 04:10 while its sign-off run went on; its floorplan and
-placement stages were timed on databases rebuilt at 07:32 from the same
-netlist, floorplan script and set-up (record of the second pass, section 7).
-
-========== ============== ============== ============== ==============
-Stage      P6 setup       P6 hold        T6 setup       T6 hold
-========== ============== ============== ============== ==============
-floorplan  -405.7, 60     not judged     -99.3, 60      not judged
-place      -20.3, 50      not judged     -18.1, 50      not judged
-cts        -28.5, 35      +2.2, 15       -124.3, 35     +1.4, 15
-grt        -51.1, 20      +0.9, 10       -32.3, 20      -2.4, 10
-route      -6.3, 10       +0.4, 5        -25.1, 10      +0.5, 5
-========== ============== ============== ============== ==============
-
-Every stage of both levels keeps its margin. Every setup loss is negative:
-each stage saw less slack than sign-off, the global route stage of P6 by
-51.1 ps (section 3.1). The flat timing of the own checks now runs in
-OpenSTA and reads the port path from ``ahb_hresetn`` to ``ahb_irq`` as
-sign-off does (+82.4 ps on T6).
+placement stages are timed again by the check from their databases, the
+floorplan on a trial timing-driven placement between the placed macros. The
+sign-off slack is that of the sign-off run's report. Without the report the
+check times the sign-off layout itself and fails.
 
 
 ------------------------------------------------------------------------------
-5  Not measured
+6  Earlier layouts
+------------------------------------------------------------------------------
+
+The following table gives each earlier layout that the set-up was fitted or
+judged on, with what it decided. Times are UTC on 20 December 2026 for Q, P
+and T and on 21 December for the others. The names in the second column are
+those of the table of runs in the run records.
+
+====== ===================== ======== ========================================
+Layout Run, routed           Commit   Result
+====== ===================== ======== ========================================
+Q      partition, 18:24      not      global route 43.6 ps with the kit's
+                             recorded values, 12.8 ps with the fitted set-up
+P      engine route 3, 19:19 c15fc66  kit values; R factors of M2 to M5 and
+                                      the length factor 1.172 fitted on it
+T      top route 1, 20:01    81e044a  kit values; R factors of M6 and M7 and
+                                      the length factor 1.139 fitted on it
+P5     engine route 5 ECO,   dd58680  set-up of the per-net fit, M2 to M5 C
+       00:11                          -24.9 to +10.7% by the split; C factors
+                                      of M2 to M5 fitted on it; global route
+                                      27.3 ps; every stage kept its margin
+T5     top route 5, 00:18    dd58680  set-up of the per-net fit, M6 C -24.3%
+                                      and M7 C -5.9% by the split; C factors
+                                      of M6 and M7 fitted on it; every stage
+                                      kept its margin against its sign-off
+                                      run
+P6     engine route 6, 03:50 8ca9b3d  M2 to M5 within 1.4%; global route
+                                      48.8 ps, pessimistic; every stage kept
+                                      its margin
+T6     top route 7, 04:27    ce1ff8f  M6 C -0.4% and M7 C -4.7%; every stage
+                                      kept its margin
+P7     clean checkout, 09:18 2440d49  global route 34.6 ps with the fresh
+                                      route and the 8 um bank channel
+====== ===================== ======== ========================================
+
+The set-up factors named in the table took effect in commits ee36fe2 (the
+per-net fit), 8ca9b3d (C of M2 to M5 by the split) and 44656b1 (C of M6 and
+M7 by the split). T6 used the set-up of 44656b1 with the top's grid of
+ce1ff8f.
+
+
+------------------------------------------------------------------------------
+7  Not measured
 ------------------------------------------------------------------------------
 
 The following were not measured.
@@ -572,14 +576,22 @@ The following were not measured.
 * Hold, the fast and typical corners, and the shift mode in sections 2 and
   3. Every figure there is setup at the slow corner in the functional mode.
   Section 4 adds hold at the fast corner.
-* The global-route correlation of T5. The own check runs on the partition
-  only.
 * The top's M2 to M5, which take the partition's factors and are not
-  correlated at the top (section 2.3).
+  correlated at the top (section 2.2).
 * The top's wires over the partitions with the partitions' own metal below
-  them. The extraction sees the partitions as abstracts without metal
-  (section 2.3).
-* The cause of the 4.9% rise of M7's capacitance from T5 to T6.
-* The difference between the two timers in section 3.3.
+  them. The extraction sees the partitions as abstracts without metal.
+* A correction of the global-route estimate for the clock nets. It is not
+  built, and the partition's global-route figure misses the specification's
+  30 ps (section 3.2).
+* The difference between the flow's stage record after global route and the
+  check's timing of the same database (section 3.1).
 * Placement estimates, which use ``set_wire_rc``, against sign-off, beyond
-  the worst slack of the placement and clock tree stages in section 4.
+  the worst slack of the placement and clock-tree stages in section 4.
+* The cause of the rise of M7's capacitance from T5 to T6, which RT repeats
+  (section 2.2). The M7 factor has not been fitted again.
+* The worst paths of the top's clock-tree and detailed-route stages in the
+  flow's stage record, and the port path of section 4.2 on RT.
+* The layer RC, global-route and stage-margin checks inside the own checks
+  of ``make signoff`` on the release build, which had not reached them when
+  these figures were taken. XRP, XRT, GRP, SMP and SMT ran the same scripts
+  with the same arguments on the same files, outside that run.
