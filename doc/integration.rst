@@ -10,48 +10,43 @@ what it receives. The ports and registers are specified in Fraser-RQD ports
 and registers, and the floorplan and budgets in the Fraser-RQD
 specification.
 
-The figures below come from the layouts and runs in the following table, of
-the night of 20 to 21 December 2026 (UTC). Each figure names its run by the
-label in the first column. The layouts are named as in the table of runs
-(Runs, section 1).
+The figures below come from the release build, a clean checkout of commit
+14a2d36 (layout scripts as of commit 2440d49, RTL of commit b2ded08) built by
+``make signoff`` from 10:11 on 21 December 2026. All times are UTC on that
+day. Each figure names its run by the label in the first column of the
+following table, and a figure that the release build did not measure again
+says so and names the document it comes from.
 
-=================== ========================================================
-Run                 Content
-=================== ========================================================
-engine route 6      routed partition: clock tree and global route of 03:49,
-                    DEF of 03:50, GDS, LEF and timing views of 03:51,
-                    set-up of commit 8ca9b3d. Detailed routing ended with
-                    no violation, and no route ECO was needed
-top route 7         routed top: floorplan of 04:24, DEF of 04:27 and GDS of
-                    04:28, with the partition's views of 03:51, set-up of
-                    commit 44656b1 and grid of commit ce1ff8f
-PS6                 whole sign-off run of engine route 6, in
-                    ``build/signoff/rqd_engine``, 03:53 to 04:37, SIGNOFF
-                    PASS
-TD7                 sign-off run of top route 7 with the IR check alone, in
-                    ``build/signoff/fraser_rqd.ir``, 04:30 to 05:03, with
-                    each partition at the 73.4 mW of PS6
-TS7                 whole sign-off run of top route 7, in
-                    ``build/signoff/fraser_rqd``, 05:23 to 07:07, SIGNOFF
-                    OPEN with 28 checks passed, open on the two throughput
-                    goals alone
-views               ``make views`` on engine route 6 and top route 7, 05:15
-                    to 05:25
-views compare       ``make views-compare`` on the views of engine route 6,
-                    05:25 to 05:53
-own checks 7        the repository's own checks (``make own-checks
-                    CHECK_LAYOUT=final``) on engine route 6 and top route
-                    7, with the netlists and parasitics of PS6 and TS7,
-                    06:02 to 07:29, one flat timing session at a time.
-                    The partition's stage margins were judged again after
-                    07:32 on its floorplan and placement databases,
-                    rebuilt from the same netlist, floorplan script and
-                    set-up, because those of engine route 6 had been
-                    overwritten
-workload            the testbench's sustained workload, with the six flows'
-                    block boundaries staggered, run on the RTL by the bench
-                    check of PS6 (Fraser-RQD verification, sections 3 and 4)
-=================== ========================================================
+=============== ==============================================================
+Run             Content
+=============== ==============================================================
+engine release  routed partition: clock tree of 10:13, global route of 10:14,
+                DEF, GDS and netlist of 10:16, and its views for the top
+                (LEF and one timing view a corner) of 10:16. Detailed routing
+                ended with no violation, and no route ECO was needed
+top release     routed top: floorplan of 10:17, DEF of 10:21 and GDS of
+                10:22, with the partition's views of 10:16
+PS              whole sign-off run of engine release, in
+                ``build/signoff/rqd_engine``, 10:23 to 11:09, SIGNOFF PASS
+PR              sign-off run of engine release under the release bars
+                (``signoff run --release``), in
+                ``build/signoff/rqd_engine.release``, 11:59 to 14:17,
+                SIGNOFF PASS with 29 checks passed
+TS              whole sign-off run of top release, in
+                ``build/signoff/fraser_rqd``, 11:10 to 13:44, SIGNOFF OPEN
+                with 28 checks passed, open on the two throughput goals alone
+own checks      the repository's own checks (``make own-checks
+                CHECK_LAYOUT=final``) on engine release and top release, with
+                the netlists and parasitics of PS and TS, 13:44 to 14:38.
+                Thirteen passed and the global-route check failed (section 9)
+views           ``make views`` on engine release and top release, 13:47 to
+                14:03
+views compare   ``make views-compare`` on the views of engine release, 14:03
+                to 14:39
+workload        the testbench's sustained workload, with the six flows' block
+                boundaries staggered, run on the RTL by the bench checks of
+                PS and TS (Fraser-RQD verification, sections 3 and 4)
+=============== ==============================================================
 
 
 ------------------------------------------------------------------------------
@@ -61,11 +56,11 @@ workload            the testbench's sustained workload, with the six flows'
 1.1  Block
 ~~~~~~~~~~
 
-The block's outline is 844.99 x 443.07 um (374,390 um2) in top route 7. Its
+The block's outline is 844.99 x 443.07 um (374,391 um2) in top release. Its
 core is inset by 1.296 um at the west and east edges and by 1.08 um at the
-south and north edges. Besides the six partitions, it holds 54,346
-standard cells of the top's own (TS7), and each partition holds 82,543
-besides its 12 SRAMs (PS6). Fill, tap and decap cells are not counted in
+south and north edges. Besides the six partitions, it holds 52,884
+standard cells of the top's own (TS), and each partition holds 83,854
+besides its 12 SRAMs (PS). Fill, tap and decap cells are not counted in
 either figure. The six partitions stand in two rows of three, and the north
 row is mirrored so that the pin edge of every partition faces the central
 channel between the rows. Their placement is listed in the following table,
@@ -74,12 +69,12 @@ with the lower left corner of each placed outline.
 ============== ====== ===================== ============= ========================
 Instance       Row    Lower left (um)       Orientation   ``clk_core`` pin, x (um)
 ============== ====== ===================== ============= ========================
-``u_engine_0`` north  (11.664, 252.450)     MX            26.17
-``u_engine_1`` north  (289.440, 252.450)    MX            303.95
-``u_engine_2`` north  (567.216, 252.450)    MX            581.72
-``u_engine_3`` south  (11.664, 11.880)      R0            26.17
-``u_engine_4`` south  (289.440, 11.880)     R0            303.95
-``u_engine_5`` south  (567.216, 11.880)     R0            581.72
+``u_engine_0`` north  (11.664, 252.450)     MX            26.08
+``u_engine_1`` north  (289.440, 252.450)    MX            303.85
+``u_engine_2`` north  (567.216, 252.450)    MX            581.63
+``u_engine_3`` south  (11.664, 11.880)      R0            26.08
+``u_engine_4`` south  (289.440, 11.880)     R0            303.85
+``u_engine_5`` south  (567.216, 11.880)     R0            581.63
 ============== ====== ===================== ============= ========================
 
 The central channel runs from y = 190.62 to 252.45 um (61.83 um), and the
@@ -87,10 +82,10 @@ partitions' pin edges lie along its two sides. It holds the logic of the
 top. The plain channels hold wires and buffers only. They are 11.66 um wide
 at the west edge, 11.83 um between the partitions and at the east edge, and
 11.88 um along the south and north edges, each counted to the die edge,
-within the specification's 12 um.
+within the specification's 12 um (channel check of own checks).
 
 Every signal pin of the block is on the die edge. The pin groups are listed
-in the following table, with their stretch of the edge in top route 7.
+in the following table, with their stretch of the edge in top release.
 
 ===== ============================================== ==================== ====== =====
 Edge  Pins                                           Stretch (um)         Layers Count
@@ -101,46 +96,50 @@ north ``sym_in_*`` (from the classifier), ``ahb_*``, x = 409.36 to 435.73 M5, M7
 south ``sym_out_*`` (to the DMA)                     x = 416.56 to 432.30 M5, M7 288
 west  ``pt_in_*`` (from the host interface),         y = 190.67 to 252.43 M4, M6 531
       ``scan_in``, ``scan_en``, ``scan_mode``
-east  ``pt_out_*`` (to the encoder cluster),         y = 191.25 to 251.24 M4, M6 529
+east  ``pt_out_*`` (to the encoder cluster),         y = 191.53 to 251.53 M4, M6 529
       ``scan_out``
 ===== ============================================== ==================== ====== =====
 
-The north and south pins alternate between M5 and M7. ``clk_core`` is at
-x = 414.48 um on M7, and ``clk_fabric``, ``rst_core_n`` and ``ahb_hresetn``
-at x = 413.20, 409.36 and 414.16 um on M5. ``pt_in_data`` and
-``pt_out_data`` stand on M4 in bit order, bit *n* at y = 198.732 + 0.096 *n*
-um on both edges, so the bus crosses the block in a straight line. The pin
-shapes are 0.024 x 0.084 um on M4 and M5 and 0.032 x 0.069 um on M6 and M7.
+The north and south pins stand on M5 and M7, mostly alternating.
+``clk_core`` is at x = 417.94 um and ``ahb_hresetn`` at x = 412.30 um on M7,
+and ``clk_fabric`` and ``rst_core_n`` at x = 417.80 and 409.36 um on M5.
+``pt_in_data`` and ``pt_out_data`` stand on M4 in bit order, bit *n* at
+y = 196.332 + 0.096 *n* um on both edges, so the bus crosses the block in a
+straight line. ``pt_in_valid``, ``pt_out_valid`` and some of the scan pins
+are on M6. The pin shapes are 0.024 x 0.084 um on M4 and M5 and
+0.032 x 0.069 um on M6 and M7.
 
 The block uses every layer within its outline. M1 to M7 carry its signals,
 and M8 and M9 carry its power mesh, so the chip routes nothing across the
-block. The supply pins are given in section 7.
+block, and the block's LEF obstructs M1 to M9 over the whole outline. The
+supply pins are given in section 7.
 
 1.2  Partition
 ~~~~~~~~~~~~~~
 
-The partition's outline is 265.95 x 178.74 um (47,535 um2) in the LEF of
-engine route 6, with its core inset by 2.16 um on every side. All 685
+The partition's outline is 265.95 x 178.74 um (47,536 um2) in the LEF of
+engine release, with its core inset by 2.16 um on every side. All 685
 signal pins lie on M5 along the north edge of the LEF (R0), which faces the
 central channel in both rows of the top. They are 0.024 x 0.084 um, mostly
 two M5 tracks (0.096 um) apart. Their groups are listed in the following
-table, by x in the LEF, which the mirrored north row keeps.
+table, by pin centre x in the LEF, which the mirrored north row keeps.
 
 =================================== ===== ==========================
 Pins                                Count x (um)
 =================================== ===== ==========================
-``din_*`` (from the dispatcher)     298   128.93 to 258.05
-``dout_*`` (to the collector)       288   137.86 to 265.15
-``ctl_*``                           79    24.58 to 135.84
-``scan_*``                          18    0.77 to 232.13
-``rst_core_n``                      1     130.27
-``clk_core``                        1     14.50
+``din_*`` (from the dispatcher)     298   134.41 to 257.29
+``dout_*`` (to the collector)       288   146.41 to 265.16
+``ctl_*``                           79    9.13 to 146.60
+``scan_*``                          18    0.78 to 232.52
+``rst_core_n``                      1     133.84
+``clk_core``                        1     14.41
 =================================== ===== ==========================
 
-The clock pin stands 14.5 um from the west corner, not at the middle of the
+The clock pin stands 14.41 um from the west corner, not at the middle of the
 edge. The LEF obstructs M1 to M5 over the whole outline, so the top crosses a
 partition only on M6 and M7. The supply pins are 49 VDD and 49 VSS straps on
-M5, 0.12 um wide, a pair every 5.4 um, from y = 2.15 to 176.60 um.
+M5, 0.12 um wide, a pair every 5.4 um, each running from y = 2.14 to
+176.60 um.
 
 
 ------------------------------------------------------------------------------
@@ -152,10 +151,10 @@ The chip provides the clocks in the following table.
 ============== ================== ============================ ================================================
 Port           Frequency          Entry                        Requirement
 ============== ================== ============================ ================================================
-``clk_core``   820 MHz            north edge, x = 414.48 um    also the clock of the classifier's ingress, the
+``clk_core``   820 MHz            north edge, x = 417.94 um    also the clock of the classifier's ingress, the
                                                                DMA's egress, the host interface's bus and the
                                                                encoder cluster's input
-``clk_fabric`` 400 MHz            north edge, x = 413.20 um    the AHB-Lite bus clock, asynchronous to
+``clk_fabric`` 400 MHz            north edge, x = 417.80 um    the AHB-Lite bus clock, asynchronous to
                                                                ``clk_core``
 both           100 MHz in shift   as above                     one shift clock on both ports
 ============== ================== ============================ ================================================
@@ -183,63 +182,82 @@ its clock pin plus the partition's own insertion.
 ========== ============== ======= ======= ======= ======== ================== =====
 Level      Clock          SS      TT      FF      Spread   Port skew (limit)  Run
 ========== ============== ======= ======= ======= ======== ================== =====
-partition  ``clk_core``   338.0   252.5   205.0   56.4     19.6 (61.0)        PS6
-top        ``clk_core``   705.0   531.5   431.9   55.1     12.0 (61.0)        TS7
-top        ``clk_fabric`` 711.7   529.5   421.0   \-       1.3 (125.0)        TS7
-top        shift          705.2   531.4   431.6   55.1     18.0 (500.0)       TS7
+partition  ``clk_core``   333.5   248.9   201.7   47.7     26.2 (61.0)        PS
+top        ``clk_core``   706.9   536.9   438.0   46.7     18.5 (61.0)        TS
+top        ``clk_fabric`` 712.5   535.1   429.0   \-       1.5 (125.0)        TS
+top        shift          707.0   536.8   437.7   46.7     20.7 (500.0)       TS
 ========== ============== ======= ======= ======= ======== ================== =====
 
 The top's spread in the functional mode covers both clocks together, and
 shift is the one tester clock on both ports. At the slow corner the fabric
-registers see the clock 6.7 ps after the core registers, so one tester clock
+registers see the clock 5.6 ps after the core registers, so one tester clock
 on both ports in shift mode meets the budgets, which count from the mean of
 all registers.
 
 Sign-off times the partitions at the top by their timing views, so the
 balance between the top's registers and the partitions' is measured by the
 repository's clock tree check, which times the top flat with the netlists
-and parasitics of both levels at the slow corner (own checks 7). In its
-timing the partition's registers see the clock 343.6 ps after its clock pin
-on average (323.5 to 379.6 ps), above the specification's estimate of 250
-to 300 ps, and its 12 SRAM clock pins lie within 29.8 ps of the registers
+and parasitics of both levels at the slow corner (own checks). In its
+timing the partition's registers see the clock 339.1 ps after its clock pin
+on average (320.8 to 370.0 ps), above the specification's estimate of 250
+to 300 ps, and its 12 SRAM clock pins lie within 26.3 ps of the registers
 around them, against a target of 30 ps. The check's means lie 5.6 ps
-(partition) and 8.1 ps (top) later than those of PS6 and TS7.
+(partition) and 8.4 ps (top) later than those of PS and TS.
 
 Inside the top, the registers of each partition must see the clock within
 30 ps of the mean of the top's own registers, which the check puts at
-713.1 ps. The mean arrival at each partition's registers is listed in the
-following table, in ps at the slow corner (own checks 7).
+715.3 ps. The mean arrival at each partition's registers is listed in the
+following table, in ps at the slow corner (own checks).
 
 ============== ============ ======================== ==========
 Instance       Mean arrival From the top's registers Target met
 ============== ============ ======================== ==========
-``u_engine_0`` 699.5        -13.6                    yes
-``u_engine_1`` 690.7        -22.4                    yes
-``u_engine_2`` 696.2        -16.9                    yes
-``u_engine_3`` 697.1        -16.0                    yes
-``u_engine_4`` 672.3        -40.8                    no
-``u_engine_5`` 704.2        -8.9                     yes
+``u_engine_0`` 708.9        -6.3                     yes
+``u_engine_1`` 718.2        +2.9                     yes
+``u_engine_2`` 727.7        +12.4                    yes
+``u_engine_3`` 709.3        -6.0                     yes
+``u_engine_4`` 716.7        +1.4                     yes
+``u_engine_5`` 725.8        +10.5                    yes
 ============== ============ ======================== ==========
 
-The registers of every partition see the clock before the top's own, and
-``u_engine_4`` misses the target by 10.8 ps, because the top's tree reaches
-its clock pin earlier than the others'. The check fails on it (section 9).
-Setup and hold are met with this balance in TS7 and in the flat timing of
-the whole block (section 5), and the top's tree has not been rebuilt for it.
+The tree builder balances a partition by the clock tree path of its timing
+view, which leaves its registers early. After the tree is built, the top's
+flow therefore counts each partition's registers at the arrival at its
+clock pin plus the mean register insertion that the partition's slow view
+records (315.9 ps over 14,851 registers in engine release), and puts a
+``BUFx12_ASAP7_75t_L`` in front of the clock pin of each partition that is
+more than 12 ps early, at most two. In top release the flow's estimate on
+placement wires put the six partitions 18.5 to 25.2 ps early, each got one
+buffer, and the estimate then put every partition within 5.1 ps of the
+top's mean.
 
 The block's port budgets count from the mean clock arrival at its own
 registers. The chip balances its clock tree to that arrival, which the
-block's Liberty view gives as the insertion delay behind each clock pin.
-The slow view of engine route 6 gives 340.6 ps at the latest and 273.7 ps at
-the earliest for a sharp rising edge at its ``clk_core`` pin (views).
+Liberty views give as the insertion delay behind each clock pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``). The insertion of the
+functional models of views is listed in the following table, in ps for a
+sharp rising edge at the clock pin, earliest to latest.
+
+========== ============== ============== ============== ==============
+Level      Clock pin      SS             TT             FF
+========== ============== ============== ============== ==============
+partition  ``clk_core``   273.7 to 331.5 208.6 to 254.0 170.3 to 210.2
+block      ``clk_core``   651.6 to 733.7 494.6 to 562.0 403.3 to 463.5
+block      ``clk_fabric`` 694.9 to 711.0 520.9 to 532.8 417.1 to 426.8
+========== ============== ============== ============== ==============
+
+These arcs leave out the 5% on-chip variation derate that sign-off applies
+to the clock tree (section 8.3). The partition's views for the top (engine
+release) carry the same partition figures. The shift models of the block
+carry the arcs on ``clk_core`` alone (651.6 to 757.7 ps at SS).
 
 The tree builder balances each clock net alone, while in shift mode one
 tester clock drives both clock ports. After the trees are built, the top's
 flow therefore inserts buffers at the ``clk_fabric`` root until the fabric's
 mean arrival is within one buffer of the core's (Closure of the first full
-pass, class by class, section 4). In top route 7 the fabric tree arrived
-480.8 ps before the core tree, and 19 ``BUFx4_ASAP7_75t_L`` left it 1.0 ps
-after the core tree in the flow's own estimate on placement wires.
+pass, class by class, section 4). In top release the fabric tree arrived
+514.5 ps before the core tree, and 20 ``BUFx4_ASAP7_75t_L`` left it 7.4 ps
+before the core tree in the flow's own estimate on placement wires.
 
 
 ------------------------------------------------------------------------------
@@ -283,9 +301,10 @@ In ``scan_mode`` each reset synchronizer is bypassed, so that the tester
 drives the resets directly from ``rst_core_n`` and ``ahb_hresetn``. The
 bypass is a kept ``AO22x1_ASAP7_75t_R`` with an ``INVx1_ASAP7_75t_R`` on its
 select, because synthesis had mapped it to a cell whose consensus term passed
-the raw reset with ``scan_mode`` at 0. ``scan_mode`` must change only while
-``rst_core_n`` is asserted. A change while both inputs of a bypass are high
-can glitch its output, which has not been checked.
+the raw reset with ``scan_mode`` at 0. The routed netlist of top release has
+all three. ``scan_mode`` must change only while ``rst_core_n`` is asserted.
+A change while both inputs of a bypass are high can glitch its output, which
+has not been checked.
 
 3.2  Start-up
 ~~~~~~~~~~~~~
@@ -310,14 +329,18 @@ contents. After a fabric reset alone, steps 4 and 5 are repeated.
 The host interface's 512-bit bus to the encoder cluster crosses the block
 from west to east through two register stages on ``clk_core``. Its latency is
 fixed at exactly two cycles, for ``pt_in_valid`` and ``pt_in_data`` alike.
-The bus has no handshake, and the block never holds or drops a beat.
+The bus has no handshake, and the block never holds or drops a beat. The
+testbench compares ``pt_out_`` with ``pt_in_`` of two cycles earlier in
+every cycle of every run. In TS its 12 runs on the RTL checked 356,505
+beats and its 48 runs on the final netlist 1,426,020 beats, with no error.
 
-In top route 7 the first stage stands in the central channel at the west
-edge (x = 5.13 to 16.42 um) and the second at the east edge (x = 828.58 to
-837.11 um), so the wire between the stages is about 812 um long and stays
-inside the block. In TS7 the path between the stages has 103.9 ps of setup
-slack at the slow corner, and ``pt_out_`` meets its output budget with
-309.4 ps to spare.
+In top release the first stage (513 flip-flops) stands in the central
+channel at the west edge (x = 4.54 to 16.42 um) and the second at the east
+edge (x = 828.58 to 837.92 um), so the wire between the stages is about
+812 um long and stays inside the block. In TS the path between the stages
+has 177.5 ps of setup slack at the slow corner, ``pt_in_`` meets its input
+budget with 165.2 ps to spare and ``pt_out_`` its output budget with
+304.1 ps.
 
 The two stages have no reset. After power-up ``pt_out_valid`` is unknown
 until two cycles after ``pt_in_valid`` is driven, so the encoder cluster must
@@ -373,38 +396,42 @@ Ports                                       Clock (func)   func          shift (
 every port except ``clk_core``              ``clk_core``   609.5 ps      5.0 ns
 =========================================== ============== ============= ==============
 
-In PS6 and TS7 every port path meets these budgets at every corner in both
-modes. At the top the tightest are the input ``sym_in_data`` into the
-ingress's beat register, with 30.2 ps of setup slack at the slow corner, and
-the path from ``ahb_hresetn`` to ``ahb_irq``, with 82.4 ps. That path passes
-no register, because ``ahb_irq`` is 0 during a fabric reset, so the AHB-Lite
+In PS and TS every port path meets these budgets at every corner in both
+modes. At the top the tightest are the input ``sym_in_first`` into the
+clock gate of the ingress's beat register (``u_ingress.u_main_gate``), with
+30.4 ps of setup slack at the slow corner, and the path from
+``ahb_hresetn`` to ``ahb_irq``, with 45.7 ps. The clock gate's clock pin
+sees the clock 207 ps before the register from which the budget counts,
+which is where the first path loses its slack. The second passes no
+register, because ``ahb_irq`` is 0 during a fabric reset, so the AHB-Lite
 budgets of both ports add up on it and leave 265 ps inside the block, of
-which the path takes 182.6 ps. In the partition the tightest port path is
-the hold of ``ctl_wdata`` into the control port's request register, with
-19.6 ps at the fast corner.
+which the path takes 219.3 ps. In the partition the tightest port paths are
+the hold of ``din_data`` into the input buffer's registers, with 27.1 ps at
+the fast corner, and the setup of ``dout_ready`` into the emit's data
+register, with 84.1 ps at the slow corner.
 
 The repository's flat timing times the whole block in OpenSTA with the
 netlists and parasitics of both levels, in both modes at every corner. It
 counts both budgets of a port-to-port path from one clock arrival, as
-sign-off does. Every session passed in own checks 7, with the worst slacks
-in the following table, in ps.
+sign-off does. Every mode and corner passed in own checks, with the worst
+slacks in the following table, in ps.
 
 ====== ====== ========= =====
 Mode   Corner Setup     Hold
 ====== ====== ========= =====
-func   SS     +49.6     +39.8
-func   TT     +110.7    +25.2
-func   FF     +126.9    +12.8
-shift  SS     +3,119.3  +39.8
-shift  TT     +3,382.4  +25.2
-shift  FF     +3,530.2  +12.8
+func   SS     +27.8     +41.5
+func   TT     +81.9     +26.2
+func   FF     +102.8    +12.1
+shift  SS     +2,857.8  +41.5
+shift  TT     +3,220.2  +26.2
+shift  FF     +3,424.3  +12.1
 ====== ====== ========= =====
 
-As in TS7, the worst setup path of the functional mode at the slow corner is
-the input ``sym_in_data`` into the ingress's beat register, which flat
-timing reads at +49.6 ps and TS7 at +30.2 ps. The path from ``ahb_hresetn``
-to ``ahb_irq`` reads +82.4 ps in both. The worst hold path is a scan input
-inside a partition, at +12.8 ps at the fast corner, as in PS6.
+As in TS, the worst setup path of the functional mode at the slow corner is
+the input ``sym_in_first`` into the ingress's clock gate, which flat timing
+reads at +27.8 ps and TS at +30.4 ps. The path from ``ahb_hresetn`` to
+``ahb_irq`` reads +45.7 ps in both. The worst hold path is a scan input
+inside a partition, at +12.1 ps at the fast corner, as in PS.
 
 
 ------------------------------------------------------------------------------
@@ -419,7 +446,7 @@ invert. The chains shift on one clock at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1 (Fraser-RQD ports and registers, section 5).
 
 Each partition has eight chains, from ``scan_in[c]`` to ``scan_out[c]``,
-stitched by location after global placement. In engine route 6 they hold
+stitched by location after global placement. In engine release they hold
 14,851 flip-flops, 1,856 or 1,857 a chain. The block has 16 chains, from
 ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. Chain *i*
 runs through the partition chains numbered 3 *i*, 3 *i* + 1 and 3 *i* + 2,
@@ -430,7 +457,7 @@ global placement, the north half of them to chains 0 to 7, which leave the
 north row, and the south half to chains 8 to 15, each chain in a horizontal
 band from west to east.
 
-The chains of top route 7 are listed in the following table, where *e.c*
+The chains of top release are listed in the following table, where *e.c*
 is chain *c* of ``u_engine_e``.
 
 ======== ============================================== ============ ==========
@@ -458,11 +485,11 @@ The block holds 98,464 scan flip-flops, 89,106 in the partitions and 9,358
 in the top, of which 1,026 are the pass-through stages. A load of the longest
 chain takes 6,155 shift cycles, 61.6 us at 100 MHz. The repository's scan
 check shifted through the eight chains of a partition alone in simulation of
-the netlist of PS6, and through the 16 chains of the block in simulation of
-the netlists of TS7 and PS6 (own checks 7). Every chain of both levels
-passed. The stitched order is recorded in
-``build/rqd_engine/scan_chains.txt`` and ``build/fraser_rqd/scan_chains.txt``,
-one line for each flip-flop with its chain and position.
+the netlist of PS, and through the 16 chains of the block in simulation of
+the netlists of TS and PS (own checks). Every chain of both levels passed.
+The stitched order is recorded in ``build/rqd_engine/scan_chains.txt`` and
+``build/fraser_rqd/scan_chains.txt``, one line for each flip-flop with its
+chain and position.
 
 
 ------------------------------------------------------------------------------
@@ -473,7 +500,7 @@ one line for each flip-flop with its chain and position.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block has one supply, VDD with VSS, and no power domains. Its supply pins
-are the straps of its M9 mesh in top route 7: 140 VDD and 141 VSS straps,
+are the straps of its M9 mesh in top release: 140 VDD and 141 VSS straps,
 2.0 um wide and 440.9 um long, a VDD and VSS pair every 6.0 um. The M8 mesh
 under them has straps of the same width and pitch. M7 straps (0.544 um) and
 M6 straps (0.288 um) carry the supply down. Over each partition they stand a
@@ -484,7 +511,7 @@ tracks to the channels' wires.
 
 The chip must provide a bump array over the block that feeds the M9 straps.
 The array assumed by the block's IR budget is the one that its floorplan
-script writes, listed in the following table.
+script writes, listed in the following table for top release.
 
 ================================ ==============================================
 Item                             Value
@@ -499,7 +526,8 @@ Feed points                      1,890 VDD and 1,260 VSS, on the M9 straps of
 ================================ ==============================================
 
 Sign-off takes the same feed points as the grid's sources (``power.sources``
-in the top's sign-off configuration), never a feed over all straps.
+in the top's sign-off configuration, the same points as the floorplan of top
+release wrote), never a feed over all straps.
 
 7.2  IR drop
 ~~~~~~~~~~~~
@@ -513,48 +541,49 @@ outside this budget.
 ========== ======= ======== ============================================ ================ =====
 Level      Share   At 0.7 V Path                                         Measured         Run
 ========== ======= ======== ============================================ ================ =====
-partition  1.0%    7.0 mV   from its M5 pins to the cells and SRAMs      2.32 mV (0.33%)  PS6
-top        1.5%    10.5 mV  from the bumps to the partitions' M5 pins    9.49 mV (1.36%)  TS7
+partition  1.0%    7.0 mV   from its M5 pins to the cells and SRAMs      2.53 mV (0.36%)  PS
+top        1.5%    10.5 mV  from the bumps to the partitions' M5 pins    9.49 mV (1.36%)  TS
 total      2.5%    17.5 mV
 ========== ======= ======== ============================================ ================ =====
 
-The measured figure is the worse of the two rails, VSS at both levels. VDD
-drops 2.21 mV (0.32%) in the partition, where both rails are worst at the
-clock buffer of an SRAM in the symbol unit, and 9.40 mV (1.34%) at the top,
-where VDD is worst at ``u_engine_0`` and VSS at ``u_engine_4``. TD7, the IR
-check alone on the same layout, read 9.38 mV (VDD) and 9.47 mV (VSS) at the
-same places. Added, the worst figures of the two levels come to 11.81 mV
-(1.69%), within the 17.5 mV of the budget.
+The measured figure is the worse of the two rails, VDD in the partition and
+VSS at the top. VSS drops 2.43 mV (0.35%) in the partition, where both rails
+are worst at the clock buffer of an SRAM in the symbol unit, and VDD drops
+9.40 mV (1.34%) at the top, where VDD is worst at ``u_engine_0`` and VSS at
+``u_engine_4``. Added rail by rail, the two levels come to 11.93 mV (1.70%)
+on VDD and 11.92 mV (1.70%) on VSS, within the 17.5 mV of the budget.
 
 Sign-off's IR check of the top feeds the grid at the bump feed points and
 draws the current of the top's own cells and of each partition at the
-73.4 mW of PS6, which the top's sign-off configuration gives it. It joins a
-partition's whole current to the partition's M5 pins along the one row
-through the partition's centre, so the current reaches that row through the
-few M6 straps and vias nearest to it, and the top's worst drop lies on that
-row of a partition. The partition's cells draw the current along the whole
-length of its pins, so the figure is pessimistic for the top. The denser M6
-and M7 straps over the partitions bring it within the top's share (Drop of
-the top's grid with the partitions' power, sections 2 and 3). The
-repository's check of the top's grid spreads each partition's current over
-every node of its pins instead. On top route 7 it reads a worst drop of
-4.31 mV (0.615%) on VDD and 3.17 mV (0.452%) on VSS, both at clock buffers
-of ``clk_core`` near the west end of the central channel, and 0.088% (VDD)
-and 0.112% (VSS) at the pins of every partition (own checks 7), each within
-the top's share of 1.5%.
+73.4 mW that the top's sign-off configuration gives it, which PS confirms
+(section 7.3). It joins a partition's whole current to the partition's M5
+pins along the one row through the partition's centre, so the current
+reaches that row through the few M6 straps and vias nearest to it, and the
+top's worst drop lies on that row of a partition. The partition's cells draw
+the current along the whole length of its pins, so the figure is
+pessimistic for the top. The denser M6 and M7 straps over the partitions
+bring it within the top's share (Drop of the top's grid with the partitions'
+power, sections 2 and 3). The repository's check of the top's grid spreads
+each partition's current over every node of its pins instead. On top
+release it reads a worst drop of 3.66 mV (0.523%) on VDD, at a clock buffer
+of ``clk_core`` at the west end of the central channel, and 3.01 mV
+(0.430%) on VSS, at a clock buffer of ``clk_core`` in the plain channel
+between ``u_engine_0`` and ``u_engine_1``, and 0.088% (VDD) and 0.112% (VSS)
+at the pins of every partition (own checks), each within the top's share of
+1.5%.
 
 7.3  Power
 ~~~~~~~~~~
 
 Sign-off measures power on the workload run of the final netlist at the
-typical corner (TT, 0.7 V) with extracted parasitics. PS6 gives 73.4 mW
-for a partition, of which 58.1 mW is counted for its 12 SRAMs. TS7 gives
-457.9 mW for the block, of which 440.4 mW are the six partitions at the
-73.4 mW that the top's sign-off configuration gives each, and 17.5 mW the
+typical corner (TT, 0.7 V) with extracted parasitics. PS gives 73.4 mW
+for a partition, of which 58.1 mW is counted for its 12 SRAMs. TS gives
+459.2 mW for the block, of which 440.4 mW are the six partitions at the
+73.4 mW that the top's sign-off configuration gives each, and 18.8 mW the
 top's own cells. That is against the specification's estimate of about
 310 mW (Fraser-RQD specification, section 7.2). The SRAM figure rests on the
 kit's abstract SRAM models, which give each macro about 2.3 mW on the
-workload, and on the power that the partition's sign-off configuration
+workload in PS, and on the power that the partition's sign-off configuration
 assigns to each macro (3 mW for a 64x256, 1.5 mW for a 256x32), so it is an
 estimate.
 
@@ -566,87 +595,120 @@ estimate.
 The views of both levels are written by ``make views`` from the routed
 layouts into ``build/views/rqd_engine`` and ``build/views/fraser_rqd``, and
 each is read back once by a tool that would use it. The files are listed in
-the following table, where ``LEVEL`` is ``rqd_engine`` or ``fraser_rqd``.
+the following table, where ``LEVEL`` is ``rqd_engine`` or ``fraser_rqd``,
+with the time at which views wrote each of them (partition, then block).
 
-=========================== ============================================ =========== ==========
-File                        Contents                                     Corner      Mode
-=========================== ============================================ =========== ==========
-``LEVEL.gds``               the routed layout, merged: the partition     \-           \-
-                            with its 12 SRAM cells, the block with its
-                            six partitions and 72 SRAM cells
-``LEVEL.lef``               abstract with pins, obstructions by layer    \-           \-
-                            and the supply pins (partition: M5 straps,
-                            block: M9 straps)
-``LEVEL_MODE_CORNER.lib``   timing model, one cell                       ``ss``,     ``func``,
-                                                                         ``tt``,     ``shift``
-                                                                         ``ff``
-``LEVEL.v``                 routed netlist without physical-only cells   \-           \-
-``LEVEL_physical.v``        routed netlist with the fill, tap and decap  \-           \-
-                            cells, and with the supply connections
-``LEVEL_nom.spef``          parasitics of the routed layout              ``nom``     \-
-``LEVEL_func.sdc``,         the mode's sign-off constraints as           \-           ``func``,
-``LEVEL_shift.sdc``         committed                                                ``shift``
-=========================== ============================================ =========== ==========
+=========================== ======================================= =========== ========== =============
+File                        Contents                                Corner      Mode       Written
+=========================== ======================================= =========== ========== =============
+``LEVEL.gds``               the routed layout, merged: the          \-          \-         10:16, 10:22
+                            partition with its 12 SRAM cells, the                          (copied from
+                            block with its six partitions and 72                           engine and
+                            SRAM cells                                                     top release)
+``LEVEL.lef``               abstract with pins, obstructions by     \-          \-         13:47, 13:50
+                            layer and the supply pins (partition:
+                            M5 straps, block: M9 straps)
+``LEVEL_MODE_CORNER.lib``   timing model, one cell                  ``ss``,     ``func``,  13:48 to 13:50,
+                                                                    ``tt``,     ``shift``  13:51 to 13:52
+                                                                    ``ff``
+``LEVEL.v``                 routed netlist without physical-only    \-          \-         13:47, 13:50
+                            cells
+``LEVEL_physical.v``        routed netlist with the fill, tap and   \-          \-         13:47, 13:50
+                            decap cells, and with the supply
+                            connections
+``LEVEL_nom.spef``          parasitics of the routed layout         ``nom``     \-         13:47, 13:50
+``LEVEL_func.sdc``,         the mode's sign-off constraints as      \-          ``func``,  13:47, 13:50
+``LEVEL_shift.sdc``         committed                                           ``shift``
+=========================== ======================================= =========== ========== =============
 
-The views were last written from engine route 6 and top route 7 (views),
-and every read-back check passed at both levels, 22 of 22 each. Every view
-follows the layout it was written from, so they are written again with each
-new layout.
+Every read-back check passed at both levels, 22 of 22 each (views). Every
+view follows the layout it was written from, so they are written again with
+each new layout.
+
+The top's own flow and TS do not use these models. They time the partitions
+by the partition's views for the top in ``build/rqd_engine/views``, written
+with the partition's layout at 10:16 (engine release): its LEF, which equals
+the hand-off LEF, and one functional model for each corner
+(``rqd_engine_slow.lib``, ``rqd_engine_typical.lib``,
+``rqd_engine_fast.lib``), written under the flow's constraints, which leave
+the scan enable free so that the models keep their scan arcs. The slow one's
+run also records the mean register insertion that the top's tree balance
+uses (section 2).
 
 The scan chains of the block are 16, from ``scan_in[i]`` to ``scan_out[i]``,
-of 6,153 to 6,155 flip-flops each (section 5). The chains may invert.
+of 6,153 to 6,155 flip-flops each (section 6). The chains may invert.
 
 8.1  Timing models
 ~~~~~~~~~~~~~~~~~~
 
-Each model is written in a session of its own, with one corner's libraries
-and one mode's constraints loaded, so that no model takes another corner's
-delays. The constraints are the mode's sign-off SDC without
-``set_driving_cell``, because a model written with the port driver would
-count that driver's delay into every arc and show hold better than flat
-timing does. The block's models time each partition by the partition's own
-model of the same corner and mode. Clock insertion is given by the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock pins.
+Each timing view is written by a tool run of its own, with one corner's
+libraries and one mode's constraints loaded. With several corners loaded, a
+fast model would take the slow corner's clock-to-output and hide hold misses
+at the top. The hand-off models are written this way by ``flow/views.mk``,
+one run of ``flow/scripts/view_model.tcl`` for each mode and corner, and the
+partition's views for the top by the repository's makefile, one run of
+``flow/scripts/views.tcl`` for each corner. The logs of engine release and
+views show that every run read the 15 standard-cell libraries of its own
+corner alone, besides the SRAMs' typical-only libraries, and that each model
+of the block read the partition's model of the same mode and corner.
 
-The corners are SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C) of the kit. The
-kit has one set of extraction rules, which sign-off applies at every corner,
-so each level has one extraction corner (``nom``), and its SPEF serves all
-three.
+The constraints are the mode's sign-off SDC without ``set_driving_cell``,
+because a model written with the port driver would count that driver's
+delay into every arc and show hold better than flat timing does. Clock
+insertion is given by the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the clock pins (section 2).
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+of the kit. The kit has one set of extraction rules, which sign-off applies
+at every corner, so each level has one extraction corner (``nom``), and its
+SPEF serves all three.
+
+The run that wrote the block's functional SS model reported a worst setup
+slack of -14.2 ps, and those of TT and FF +41.0 and +72.6 ps, where TS finds
++30.4, +81.9 and +102.8 ps, and the read-back of the block's netlist, SPEF
+and functional SDC finds +30.2 ps at SS. The worst hold slack of these runs
+lies within 2 ps of TS, and the partition's model runs agree with PS within
+6 ps. The cause of the block's difference has not been traced, and the
+block's models have not been compared with flat timing (section 8.3), so
+their setup arcs are not confirmed.
 
 The SRAM timing in the models rests on the kit's typical-only SRAM model
 with a 10% derate, so timing through an SRAM is an estimate. The SDC views
 source the sign-off command's SDC helper for ``at_mean_arrival``, which must
 be at the same path where they are read. Their times and loads are in ps and
-fF, so a session must read a standard-cell library first, since the first
-library read sets the units. A session that read the SRAM libraries first
-took the loads as pF and the delays as ns.
+fF, so a run must read a standard-cell library first, since the first
+library read sets the units.
 
 8.2  Read-back
 ~~~~~~~~~~~~~~
 
 Every view is read back by the check of ``make views``, which fails on a
-missing, empty or unreadable view. The reading of each view is listed in the
-following table.
+missing, empty or unreadable view. The reading of each view and what it
+found in views are listed in the following table.
 
-===================== ============================================================
-View                  Read-back
-===================== ============================================================
-GDS                   KLayout: one top cell, the partitions' and SRAMs' placements
-                      counted below it
-LEF                   OpenROAD ``read_lef``; pins against the netlist's ports,
-                      supply pins on their layer, obstructions present
-Liberty               OpenSTA ``read_liberty`` and ``report_lib_cell``; OpenROAD
-                      ``read_lef`` and ``read_liberty``, and a link of a design
-                      with one instance of the level
-Netlist               OpenSTA ``read_verilog`` and ``link_design``
-Netlist, physical     OpenROAD ``read_verilog`` and ``link_design`` on the LEFs
-SPEF                  OpenSTA timing run (netlist, ``read_spef``,
+===================== ================================================= ===========================================
+View                  Read-back                                         Result (partition, block)
+===================== ================================================= ===========================================
+GDS                   KLayout: one top cell, the partitions' and SRAMs' 12 SRAM cells, empty; six partitions and
+                      placements counted below it                       72 SRAM cells, empty
+LEF                   OpenROAD ``read_lef``; pins against the           685 and 1,734 signal pins, as the
+                      netlist's ports, supply pins on their layer,      netlists; supplies on M5 and M9
+                      obstructions present
+Liberty               OpenSTA ``read_liberty`` and ``report_lib_cell``; all six models of each level read and
+                      OpenROAD ``read_lef`` and ``read_liberty``, and a linked, 685 and 1,734 pins
+                      link of a design with one instance of the level
+Netlist               OpenSTA ``read_verilog`` and ``link_design``      83,866 and 52,890 cells linked
+Netlist, physical     OpenROAD ``read_verilog`` and ``link_design`` on  186,374 and 368,721 instances
+                      the LEFs
+SPEF                  OpenSTA timing run (netlist, ``read_spef``,       no loaded net unannotated
                       ``report_checks``) with no loaded net unannotated
-SDC                   OpenSTA timing run of each mode on the netlist and SPEF
-===================== ============================================================
+SDC                   OpenSTA timing run of each mode on the netlist    func at SS: setup +43.1 and +30.2 ps,
+                      and SPEF                                          hold +41.7 and +42.3 ps
+===================== ================================================= ===========================================
 
-The netlist is checked against the GDS by the sign-off run's lvs check of
-each level, not by this check.
+The block's SDC runs time the partitions by their hand-off SS models. The
+netlist is checked against the GDS by the sign-off run's lvs check of each
+level, not by this check.
 
 The kit's SRAMs have an abstract and no layout, so the 12 SRAM cells of each
 partition are empty in both GDS files. The chip's GDS must take the SRAM
@@ -657,68 +719,72 @@ those two arcs, after the model itself has been read whole.
 8.3  Partition model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's functional models are compared with flat timing of the
-routed partition (netlist and SPEF of the views) under the same constraints,
-by ``make views-compare``. Both are timed by OpenSTA, and every figure counts
+The partition's models are compared with flat timing of the routed
+partition (netlist and SPEF of the views) under the same constraints, by
+``make views-compare``. Both are timed by OpenSTA, and every figure counts
 from the edge at the clock port: the latest and earliest arrival at each
-input that meets setup and hold, the latest and earliest arrival at each
-output from a register, the delay from input to output, and the clock
-insertion. A difference larger than the clock uncertainty (35 ps) is a
-finding.
+input that meets setup and hold (input to register), the latest and
+earliest arrival at each output from a register (register to output), the
+delay from input to output, and the clock insertion. A difference larger
+than the clock uncertainty (35 ps) is a finding.
 
 The worst difference over all ports of the functional models, model minus
 flat, is given in the following table in ps, with the port where it occurs.
 A negative difference in the latest arrival at an input, or a positive one
 in the earliest, means that the model asks more of the driver than the
-layout does. The figures were made by views compare on the views of
-engine route 6.
+layout does. The figures were made by views compare on the views of engine
+release.
 
 ================================= ===================== ===================== =====================
 Figure                            SS                    TT                    FF
 ================================= ===================== ===================== =====================
-Input, latest arrival for setup   -16.5 (din_data[103]) -12.9 (din_data[103]) -7.5 (din_data[135])
-Input, earliest arrival for hold  +18.2 (din_data[225]) +13.4 (din_data[225]) +11.0 (din_data[114])
-Output, latest arrival            +0.7 (dout_data[131]) +0.6 (dout_data[89])  +0.4 (dout_data[87])
-Output, earliest arrival          -0.5 (dout_data[172]) -0.4 (scan_out[0])    -0.3 (dout_data[100])
+Input, latest arrival for setup   -17.3 (din_data[178]) -11.2 (din_data[178]) -6.4 (din_data[183])
+Input, earliest arrival for hold  +19.2 (din_data[96])  +14.6 (din_data[96])  +11.8 (din_data[96])
+Output, latest arrival            +1.3 (dout_data[180]) +1.0 (dout_data[18])  +0.6 (dout_data[177])
+Output, earliest arrival          -0.3 (dout_data[96])  -0.3 (dout_data[106]) -0.3 (dout_data[176])
 Input to output                   none                  none                  none
-Clock insertion, latest           -17.1                 -13.1                 -10.7
-Clock insertion, earliest         +13.7                 +10.5                 +8.6
+Clock insertion, latest           -16.6                 -12.7                 -10.5
+Clock insertion, earliest         +13.7                 +10.4                 +8.5
 ================================= ===================== ===================== =====================
 
 The partition has no path from an input to an output since its reset
 became registered (second-review case S6).
 
-No difference reaches the clock uncertainty. At the ports the model is
-pessimistic wherever it differs by more than 0.3 ps. The clock tree path
-arcs of the models leave out the on-chip variation derate of 5%, which flat
-timing applies to the clock tree, so their difference is mostly the derate
-itself. Those arcs give the insertion that the block's clock tree balances
-to. OpenSTA times no path by them, since the clock-to-output arcs and the
-checks already hold the insertion.
+No difference reaches the clock uncertainty, and the comparison reported no
+finding in either mode. Wherever the model is optimistic at a port, it is
+by 0.1 ps at most. The clock insertion of flat timing at SS is 260.1 to
+348.1 ps and that of the model's arcs 273.7 to 331.5 ps. The clock tree
+path arcs of the models leave out the on-chip variation derate of 5%, which
+flat timing applies to the clock tree, so their difference is mostly the
+derate itself. Those arcs give the insertion that the block's clock tree
+balances to. OpenSTA times no path by them, since the clock-to-output arcs
+and the checks already hold the insertion.
 
 The shift models, compared under the shift constraints by the same run,
 give the same worst differences at the ports. Their clock insertion differs
-from flat timing by -3.1 ps (SS), -5.0 ps (TT) and -7.6 ps (FF) at the
+from flat timing by -13.6 ps (SS), -12.6 ps (TT) and -10.5 ps (FF) at the
 latest, and as in the functional mode at the earliest. No difference of
 either mode reaches 35 ps.
 
 Flat timing of the whole block, with each partition's netlist and SPEF, is
 checked in OpenSTA by the repository's own checks, and it is met in own
-checks 7 (section 5).
+checks (section 5).
 
 
 ------------------------------------------------------------------------------
 9  Known misses
 ------------------------------------------------------------------------------
 
-The block is not signed off. TS7 passed 28 checks, DRC, LVS, IR drop and
+The block is not signed off. TS passed 28 checks, DRC, LVS, IR drop and
 the levels check included, and ended in SIGNOFF OPEN on the two throughput
-goals alone. What is open is listed in the following table, with its figure
-and the run that made it, together with the stage margins, which are met on
-rebuilt placement databases. The two throughput goals, the global-route
-correlation and the clock balance stand in the sign-off pending list. The
-flat timing of the whole block is met at every corner in both modes (own
-checks 7, section 5).
+goals alone. The partition passed the release bars (PR). The top was not
+run under them, because they allow nothing open. What is open is listed in the following table, with its figure
+and the run that made it. The two throughput goals and the global-route
+correlation stand in the sign-off pending list with their figures. The clock
+balance of the partitions against the top's registers, which missed its
+target on the earlier layouts, is met in the release build (section 2), and
+the flat timing of the whole block is met at every corner in both modes
+(section 5).
 
 ================== ===================================== ============== ============
 Miss               Figure                                Goal or limit  Run
@@ -727,45 +793,42 @@ Engine throughput  49.45 cycles per received symbol      at most 12     workload
                    (bench_engine_cycles_per_symbol)
 Ingress throughput 30.29 cycles per symbol               at most 2.0    workload
                    (bench_ingress_cycles_per_symbol)
-Global route       48.8 ps in magnitude on average over  30 ps          own checks 7
+Global route       34.6 ps in magnitude on average over  30 ps          own checks
                    the partition's 1,000 worst setup
-                   endpoints, pessimistic (Fraser-RQD
-                   correlation record, section 3.1)
-Clock balance      registers of ``u_engine_4`` 40.8 ps   within 30 ps   own checks 7
-                   before the mean of the top's own
-                   registers at the slow corner, the
-                   other five 8.9 to 22.4 ps before it
-                   (section 2)
-Stage margin       met on both levels, the partition's   loss within    own checks 7
-                   floorplan and placement stages on     margin
-                   databases rebuilt from the same
-                   netlist and set-up
+                   endpoints, pessimistic, global route
+                   WNS +22.1 ps against +48.2 ps in PS
+                   (Fraser-RQD correlation record,
+                   section 3.1)
 ================== ===================================== ============== ============
 
-The losses of the stages are listed in the following table, in ps, for setup
-at the slow corner and hold at the fast corner in the functional mode. The
-loss of a stage is its worst slack less the sign-off slack of the same
-layout (PS6 and TS7), and a positive loss means that sign-off found less
-slack than the stage (Fraser-RQD correlation record, section 4). The
-floorplan and placement stages are not judged for hold.
+Beside these, the difference between the run that wrote the block's SS
+model and TS (section 8.1) is open, with no limit of its own.
+
+The stage margins are met on both levels (own checks). The losses of the
+stages are listed in the following table, in ps, for setup at the slow
+corner and hold at the fast corner in the functional mode. The loss of a
+stage is its worst slack less the sign-off slack of the same layout (PS and
+TS), and a positive loss means that sign-off found less slack than the
+stage (Fraser-RQD correlation record, section 4). The floorplan and
+placement stages are timed again from their databases of the release build
+and are not judged for hold, and the later stages come from the flow's own
+record.
 
 ========== ============== ========== ========== ========== ==========
 Stage      Margin (setup, Partition, Partition, Top, setup Top, hold
            hold)          setup      hold
 ========== ============== ========== ========== ========== ==========
-floorplan  60, \-         -405.7     -22.9      -99.3      -20.3
-place      50, \-         -20.3      -11.8      -18.1      -4.2
-cts        35, 15         -28.5      +2.2       -124.3     +1.4
-grt        20, 10         -51.1      +0.9       -32.3      -2.4
-route      10, 5          -6.3       +0.4       -25.1      +0.5
+floorplan  60, \-         -387.3     -22.2      -91.5      -20.4
+place      50, \-         +26.7      -11.3      -36.7      -4.2
+cts        35, 15         +19.7      +2.9       -109.1     +0.9
+grt        20, 10         -19.7      +0.6       -53.4      -0.6
+route      10, 5          -5.7       +2.1       -52.8      +0.0
 ========== ============== ========== ========== ========== ==========
 
-Every setup loss is negative, so no stage saw more setup slack than
-sign-off. The largest hold loss is 2.2 ps, at the partition's clock tree
-stage, against its 15 ps. Of the cells that the rebuilt placement of the
-partition shares with the clock tree database of engine route 6, 92% stand
-at the same place, the rest having been moved or resized by the tree step's
-repair (own checks 7).
+The partition's placement and clock-tree stages saw 26.7 and 19.7 ps more
+setup slack than sign-off, within their margins of 50 and 35 ps. Every other
+setup loss is negative. The largest hold loss is 2.9 ps, at the partition's
+clock tree stage, against its 15 ps.
 
 The global-route estimate is pessimistic, so the flow repairs timing against
 slack that sign-off does not find. The sign-off figures of these notes are
@@ -779,11 +842,12 @@ that chooses the elimination order with the whole block in view is designed
 and reviewed (Decode algorithm and cycle budget, section 7.2, and rows T4 to
 T17 of Fraser-RQD design review). Its model gives 10.32 cycles per received
 symbol at K' = 101, and 11.94 engine and 2.00 ingress cycles per symbol in
-the sustained workload. It is not built in RTL, because it needs 90 SRAMs in
-the cluster against the specification's 72, and about 170,000 cells in the
-partition against the specification's limit of 136,000. The ingress miss
-follows from the dispatch rules. The in-order ingress stops at every block
-boundary while the flow's engine finishes its tail (Fraser-RQD design
+the sustained workload. These model figures were not measured again by the
+release build. The schedule is not built in RTL, because it needs 90 SRAMs
+in the cluster against the specification's 72, and about 170,000 cells in
+the partition against the specification's limit of 136,000. The ingress
+miss follows from the dispatch rules. The in-order ingress stops at every
+block boundary while the flow's engine finishes its tail (Fraser-RQD design
 review, row S3), and in the workload run it took a beat in only 3,828 of
 57,980 cycles.
 

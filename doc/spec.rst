@@ -110,15 +110,15 @@ it, and the constraints bound each crossing path with a maximum delay of one
 2.2  Clock trees
 ================
 
-Each partition has one ``clk_core`` tree, rooted at its clock pin at the
-middle of its channel edge. The SRAM clock pins are on the same tree as the
+Each partition has one ``clk_core`` tree, rooted at its clock pin on its
+channel edge. The SRAM clock pins are on the same tree as the
 registers, so that an SRAM and the flip-flops around it see the same clock
 within the skew target. The tree uses M4 and M5 and LVT buffers. Its
 insertion delay is estimated at 250 to 300 ps at the slow corner, for about
 11,500 flip-flops and 12 macros in seven or eight buffer levels. The figure
 is read from the routed partition's timing views, which the top uses. As
-built, with 14,851 flip-flops, the insertion is 338 to 344 ps at the slow
-corner (Fraser-RQD integration notes, section 2).
+built, with 14,851 flip-flops, the insertion is 321 to 370 ps at the slow
+corner, 339 ps on average (Fraser-RQD integration notes, section 2).
 
 The top's ``clk_core`` tree runs from the pin at the middle of the north edge
 down to the central channel, and there branches to the six partition clock
@@ -727,9 +727,9 @@ vias from the rails beside them to M5 in the channels between macros. The straps
 are the only signal tracks over the macros.
 
 The top's grid has M6 and M7 straps, which reach the partitions' M5 pins
-and the top's own rows, and an M8 and M9 mesh of 1.6 um straps. As built
+and the top's own rows, and an M8 and M9 mesh of 2.0 um straps. As built
 the M7 straps are 0.544 um wide and the mesh has a pair of straps every
-8.0 um (flow/fraser_rqd/pdn.tcl). The mesh is fed from the
+6.0 um (flow/fraser_rqd/pdn.tcl). The mesh is fed from the
 chip's bump array, which sign-off receives as the grid's sources
 (``power.sources``) at the bump positions, never as a feed over all straps.
 
@@ -754,9 +754,9 @@ Cluster                          about 310 mW   about 1.0 W/mm2 over the die
 ================================ ============== ===========================================
 
 Sign-off measures the power from the workload run on the final netlist, with
-extracted parasitics. On the final layouts it gave 73.2 mW for the partition
+extracted parasitics. On the final layouts it gave 73.4 mW for the partition
 (runs/rqd_engine_signoff.txt); the cluster's figure is given in Fraser-RQD
-integration notes, section 6.
+integration notes, section 7.3.
 
 7.3  IR drop split
 ==================

@@ -130,9 +130,13 @@ each mode's and corner's Liberty model in OpenROAD and OpenSTA, the
 netlists with and without physical-only cells, the SPEF and each mode's SDC
 in OpenSTA. ``make views-compare`` then ran until 14:39 and found no
 difference between the partition's models and its flat timing over the
-35 ps of clock uncertainty, in either mode. The worst differences in the
-functional mode were -17.3 ps (input setup, SS) and -16.6 ps (latest clock
-insertion, SS). The Fraser-RQD integration notes, section 8, give the
+35 ps of clock uncertainty, in either mode. The largest differences in the
+functional mode were +19.2 ps (input hold, SS), -17.3 ps (input setup, SS)
+and -16.6 ps (latest clock insertion, SS). The top's own models were read
+back but not compared with flat timing; the session that wrote the top's
+slow functional model reported a worst setup slack of -14.2 ps, where
+sign-off reads +30.4 ps, and the cause has not been found (Fraser-RQD
+integration notes, section 9). The Fraser-RQD integration notes, section 8, give the
 tables. The netlist against the GDS is the sign-off runs' LVS check.
 
 5. Not run
