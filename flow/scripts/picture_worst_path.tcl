@@ -44,9 +44,14 @@ foreach point $path_points {
     if {![get_property $pin is_port]} {
         lappend path_insts [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
     }
+    # A net that the timer names but the database does not (the port net
+    # of a path from port to port) has no wire to draw.
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
-        lappend path_nets [[sta::sta_to_db_net $net] getName]
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL"} {
+            lappend path_nets [$db_net getName]
+        }
     }
 }
 set path_insts [lsort -unique $path_insts]
