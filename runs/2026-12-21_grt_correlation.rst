@@ -161,7 +161,7 @@ the release build. The item stays pending.
 ==================================
 
 The release build of 10:11 on 21 December (commit 14a2d36, whose layout
-scripts equal those of 2440d49; partition routed at 10:17, sign-off run
+scripts equal those of 2440d49; partition routed at 10:16, sign-off run
 from 10:23) gave the same figure again: 34.6 ps of mean magnitude, mean
 +32.8 ps, global route WNS +22.1 ps against +48.2 ps at sign-off. The
 build repeats.

@@ -122,32 +122,32 @@ The runs that decided something have a record of their own:
 
 The pictures are drawn by OpenROAD's layout viewer from DEF, with the make
 targets ``picture-engine`` and ``image-top``, and are drawn again by the same
-rules from every new layout. The pictures in this folder show engine route 3
-(placed at 19:13, routed at 19:19) and top route 1 (placed at 19:40, routed
-at 20:01), both on 2026-12-20. Each placed picture shows the placement from
+rules from every new layout. The pictures in this folder show engine route 7
+(routed at 10:16) and top route 8 (routed at 10:21), both of the
+clean-checkout build on 2026-12-21, drawn at 14:39 to 14:49. Each placed picture shows the placement from
 which that run was routed. The pictures are listed in the following table.
 
 ==============================  ===========================  ==============================================
 Picture                         Drawn from                   Shows
 ==============================  ===========================  ==============================================
-``rqd_engine_placed.png``       engine route 3, placed DEF   standard cells in cyan, the twelve SRAMs in
+``rqd_engine_placed.png``       engine route 7, placed DEF   standard cells in cyan, the twelve SRAMs in
                                                              dark red, die pins as yellow crosses
-``rqd_engine_routed.png``       engine route 3, routed DEF   signal and clock wiring in layer colours over
+``rqd_engine_routed.png``       engine route 7, routed DEF   signal and clock wiring in layer colours over
                                                              the SRAMs in dark red, die pins as yellow
                                                              crosses, supply wiring left out
-``rqd_engine_congestion.png``   engine route 3, routed DEF   RUDY wire density with its legend, SRAM
+``rqd_engine_congestion.png``   engine route 7, routed DEF   RUDY wire density with its legend, SRAM
                                                              outlines
-``rqd_engine_worst_path.png``   engine route 3, routed DEF   worst setup path, whole partition on the left
+``rqd_engine_worst_path.png``   engine route 7, routed DEF   worst setup path, whole partition on the left
                                 and SPEF                     and the path enlarged on the right
-``fraser_rqd_placed.png``       top route 1, placed DEF      the top's cells in cyan, the six partitions in
+``fraser_rqd_placed.png``       top route 8, placed DEF      the top's cells in cyan, the six partitions in
                                                              dark red with their names, die pins as yellow
                                                              crosses
-``fraser_rqd_routed.png``       top route 1, routed DEF      the top's wiring in layer colours over the
+``fraser_rqd_routed.png``       top route 8, routed DEF      the top's wiring in layer colours over the
                                                              partitions in dark red, die pins as yellow
                                                              crosses
-``fraser_rqd_congestion.png``   top route 1, routed DEF      RUDY wire density with its legend, partition
+``fraser_rqd_congestion.png``   top route 8, routed DEF      RUDY wire density with its legend, partition
                                                              outlines
-``fraser_rqd_worst_path.png``   top route 1, routed DEF      worst setup path, whole top on the left and
+``fraser_rqd_worst_path.png``   top route 8, routed DEF      worst setup path, whole top on the left and
                                 and SPEF                     the path enlarged on the right
 ==============================  ===========================  ==============================================
 
@@ -168,11 +168,14 @@ constraints, with the partitions on their slow timing view at the top. The
 path's cells are drawn in yellow and its nets in red, its start and end are
 labelled, and its slack is printed in the picture. That session is not the
 sign-off command's, so its slack can differ from the table. The worst path
-of engine route 3 runs from ``u_row_builder.u_tuple.tree_sum[1]`` to
-``u_row_builder.u_tuple.y_value[31]`` on ``clk_core``, with 69.8 ps against
-+72.5 ps at sign-off. The worst path of top route 1 runs from
-``u_command_fifo.read_gray[0]`` to ``u_ctl_bridge.command_wdata[13]`` on
-``clk_core``, with 54.1 ps against +63.8 ps at sign-off.
+of engine route 7 runs from ``u_row_builder.u_tuple.tree_carry[1]`` to
+``u_row_builder.u_tuple.y_value[31]`` on ``clk_core``, with 43.1 ps against
++48.2 ps at sign-off. The worst path of top route 8 in that session runs
+from the input ``ahb_hresetn`` to the reset pin of
+``u_fabric_reset_at_core.reset_stage2``, with 30.9 ps, where sign-off's
+worst setup path is another one (``sym_in_first`` into the ingress clock
+gate, +30.4 ps) and it times this path as a recovery check at +196.7 ps. The
+difference between the two sessions on this path has not been traced.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by the sign-off command's ``--record``.
