@@ -5,7 +5,7 @@ Fraser-RQD correlation record
 The layout flow estimates wire resistance and capacitance from the
 technology set-up's layer values until the layout is extracted. This record
 holds those values against OpenRCX extraction on the routed layouts of the
-release build at both levels, the slack that the flow sees after global
+clean-checkout build at both levels, the slack that the flow sees after global
 route against the slack at sign-off, and each stage's slack loss to sign-off
 against its margin. A later block on this flow starts from it (Fraser-RQD
 specification, section 8.4). The limits are the specification's. Each
@@ -16,13 +16,13 @@ be no larger than its margin (Fraser-RQD specification, section 8.3).
 
 
 ------------------------------------------------------------------------------
-1  Release build
+1  Clean-checkout build
 ------------------------------------------------------------------------------
 
 1.1  Runs
 =========
 
-The release build is a clean checkout of commit 14a2d36, whose layout
+The clean-checkout build is a clean checkout of commit 14a2d36, whose layout
 scripts equal those of commit 2440d49, started at 10:11 on 21 December 2026
 with ``make signoff``. Every figure in sections 1 to 4 names one of the runs
 in the following table. All times are UTC on 21 December 2026, and every
@@ -77,7 +77,7 @@ wire length that the estimate charges on the routed database (section 5.3).
 ============
 
 The following table gives each correlation target of the specification
-against the release build.
+against the clean-checkout build.
 
 ======================== ============= ======================= =======================
 Target                   Limit         Partition               Top
@@ -265,7 +265,7 @@ every net afresh once the stock repairs are done and then repairs limits and
 timing, and the partition's floorplan holds an 8 um routing channel between
 the two rows of banks. RP's global route ends 778 tracks over its derated
 capacity with one gcell edge short of tracks, against 7,720 tracks on P6.
-The release build repeats the 34.6 ps of
+The clean-checkout build repeats the 34.6 ps of
 that checkout exactly. Over all 31,918 endpoints that both timings list, the
 estimate lies +2.2 ps from sign-off on average, but +40.7 ps where its slack
 is under 100 ps and +12.3 ps from 100 to 200 ps, so it is the critical paths
@@ -592,6 +592,6 @@ The following were not measured.
 * The worst paths of the top's clock-tree and detailed-route stages in the
   flow's stage record, and the port path of section 4.2 on RT.
 * The layer RC, global-route and stage-margin checks inside the own checks
-  of ``make signoff`` on the release build, which had not reached them when
+  of ``make signoff`` on the clean-checkout build, which had not reached them when
   these figures were taken. XRP, XRT, GRP, SMP and SMT ran the same scripts
   with the same arguments on the same files, outside that run.

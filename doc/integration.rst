@@ -10,38 +10,38 @@ what it receives. The ports and registers are specified in Fraser-RQD ports
 and registers, and the floorplan and budgets in the Fraser-RQD
 specification.
 
-The figures below come from the release build, a clean checkout of commit
+The figures below come from the clean-checkout build, a clean checkout of commit
 14a2d36 (layout scripts as of commit 2440d49, RTL of commit b2ded08) built by
 ``make signoff`` from 10:11 on 21 December 2026. All times are UTC on that
 day. Each figure names its run by the label in the first column of the
-following table, and a figure that the release build did not measure again
+following table, and a figure that the clean-checkout build did not measure again
 says so and names the document it comes from.
 
 =============== ==============================================================
 Run             Content
 =============== ==============================================================
-engine release  routed partition: clock tree of 10:13, global route of 10:14,
+engine route 7  routed partition: clock tree of 10:13, global route of 10:14,
                 DEF, GDS and netlist of 10:16, and its views for the top
                 (LEF and one timing view a corner) of 10:16. Detailed routing
                 ended with no violation, and no route ECO was needed
-top release     routed top: floorplan of 10:17, DEF of 10:21 and GDS of
+top route 8     routed top: floorplan of 10:17, DEF of 10:21 and GDS of
                 10:22, with the partition's views of 10:16
-PS              whole sign-off run of engine release, in
+PS              whole sign-off run of engine route 7, in
                 ``build/signoff/rqd_engine``, 10:23 to 11:09, SIGNOFF PASS
-PR              sign-off run of engine release under the release bars
+PR              sign-off run of engine route 7 under the release bars
                 (``signoff run --release``), in
                 ``build/signoff/rqd_engine.release``, 11:59 to 14:17,
                 SIGNOFF PASS with 29 checks passed
-TS              whole sign-off run of top release, in
+TS              whole sign-off run of top route 8, in
                 ``build/signoff/fraser_rqd``, 11:10 to 13:44, SIGNOFF OPEN
                 with 28 checks passed, open on the two throughput goals alone
 own checks      the repository's own checks (``make own-checks
-                CHECK_LAYOUT=final``) on engine release and top release, with
+                CHECK_LAYOUT=final``) on engine route 7 and top route 8, with
                 the netlists and parasitics of PS and TS, 13:44 to 14:38.
                 Thirteen passed and the global-route check failed (section 9)
-views           ``make views`` on engine release and top release, 13:47 to
+views           ``make views`` on engine route 7 and top route 8, 13:47 to
                 14:03
-views compare   ``make views-compare`` on the views of engine release, 14:03
+views compare   ``make views-compare`` on the views of engine route 7, 14:03
                 to 14:39
 workload        the testbench's sustained workload, with the six flows' block
                 boundaries staggered, run on the RTL by the bench checks of
@@ -56,7 +56,7 @@ workload        the testbench's sustained workload, with the six flows' block
 1.1  Block
 ~~~~~~~~~~
 
-The block's outline is 844.99 x 443.07 um (374,391 um2) in top release. Its
+The block's outline is 844.99 x 443.07 um (374,391 um2) in top route 8. Its
 core is inset by 1.296 um at the west and east edges and by 1.08 um at the
 south and north edges. Besides the six partitions, it holds 52,884
 standard cells of the top's own (TS), and each partition holds 83,854
@@ -85,7 +85,7 @@ at the west edge, 11.83 um between the partitions and at the east edge, and
 within the specification's 12 um (channel check of own checks).
 
 Every signal pin of the block is on the die edge. The pin groups are listed
-in the following table, with their stretch of the edge in top release.
+in the following table, with their stretch of the edge in top route 8.
 
 ===== ============================================== ==================== ====== =====
 Edge  Pins                                           Stretch (um)         Layers Count
@@ -118,7 +118,7 @@ supply pins are given in section 7.
 ~~~~~~~~~~~~~~
 
 The partition's outline is 265.95 x 178.74 um (47,536 um2) in the LEF of
-engine release, with its core inset by 2.16 um on every side. All 685
+engine route 7, with its core inset by 2.16 um on every side. All 685
 signal pins lie on M5 along the north edge of the LEF (R0), which faces the
 central channel in both rows of the top. They are 0.024 x 0.084 um, mostly
 two M5 tracks (0.096 um) apart. Their groups are listed in the following
@@ -224,9 +224,9 @@ The tree builder balances a partition by the clock tree path of its timing
 view, which leaves its registers early. After the tree is built, the top's
 flow therefore counts each partition's registers at the arrival at its
 clock pin plus the mean register insertion that the partition's slow view
-records (315.9 ps over 14,851 registers in engine release), and puts a
+records (315.9 ps over 14,851 registers in engine route 7), and puts a
 ``BUFx12_ASAP7_75t_L`` in front of the clock pin of each partition that is
-more than 12 ps early, at most two. In top release the flow's estimate on
+more than 12 ps early, at most two. In top route 8 the flow's estimate on
 placement wires put the six partitions 18.5 to 25.2 ps early, each got one
 buffer, and the estimate then put every partition within 5.1 ps of the
 top's mean.
@@ -255,7 +255,7 @@ The tree builder balances each clock net alone, while in shift mode one
 tester clock drives both clock ports. After the trees are built, the top's
 flow therefore inserts buffers at the ``clk_fabric`` root until the fabric's
 mean arrival is within one buffer of the core's (Closure of the first full
-pass, class by class, section 4). In top release the fabric tree arrived
+pass, class by class, section 4). In top route 8 the fabric tree arrived
 514.5 ps before the core tree, and 20 ``BUFx4_ASAP7_75t_L`` left it 7.4 ps
 before the core tree in the flow's own estimate on placement wires.
 
@@ -301,7 +301,7 @@ In ``scan_mode`` each reset synchronizer is bypassed, so that the tester
 drives the resets directly from ``rst_core_n`` and ``ahb_hresetn``. The
 bypass is a kept ``AO22x1_ASAP7_75t_R`` with an ``INVx1_ASAP7_75t_R`` on its
 select, because synthesis had mapped it to a cell whose consensus term passed
-the raw reset with ``scan_mode`` at 0. The routed netlist of top release has
+the raw reset with ``scan_mode`` at 0. The routed netlist of top route 8 has
 all three. ``scan_mode`` must change only while ``rst_core_n`` is asserted.
 A change while both inputs of a bypass are high can glitch its output, which
 has not been checked.
@@ -334,7 +334,7 @@ testbench compares ``pt_out_`` with ``pt_in_`` of two cycles earlier in
 every cycle of every run. In TS its 12 runs on the RTL checked 356,505
 beats and its 48 runs on the final netlist 1,426,020 beats, with no error.
 
-In top release the first stage (513 flip-flops) stands in the central
+In top route 8 the first stage (513 flip-flops) stands in the central
 channel at the west edge (x = 4.54 to 16.42 um) and the second at the east
 edge (x = 828.58 to 837.92 um), so the wire between the stages is about
 812 um long and stays inside the block. In TS the path between the stages
@@ -446,7 +446,7 @@ invert. The chains shift on one clock at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1 (Fraser-RQD ports and registers, section 5).
 
 Each partition has eight chains, from ``scan_in[c]`` to ``scan_out[c]``,
-stitched by location after global placement. In engine release they hold
+stitched by location after global placement. In engine route 7 they hold
 14,851 flip-flops, 1,856 or 1,857 a chain. The block has 16 chains, from
 ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. Chain *i*
 runs through the partition chains numbered 3 *i*, 3 *i* + 1 and 3 *i* + 2,
@@ -457,7 +457,7 @@ global placement, the north half of them to chains 0 to 7, which leave the
 north row, and the south half to chains 8 to 15, each chain in a horizontal
 band from west to east.
 
-The chains of top release are listed in the following table, where *e.c*
+The chains of top route 8 are listed in the following table, where *e.c*
 is chain *c* of ``u_engine_e``.
 
 ======== ============================================== ============ ==========
@@ -500,7 +500,7 @@ chain and position.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block has one supply, VDD with VSS, and no power domains. Its supply pins
-are the straps of its M9 mesh in top release: 140 VDD and 141 VSS straps,
+are the straps of its M9 mesh in top route 8: 140 VDD and 141 VSS straps,
 2.0 um wide and 440.9 um long, a VDD and VSS pair every 6.0 um. The M8 mesh
 under them has straps of the same width and pitch. M7 straps (0.544 um) and
 M6 straps (0.288 um) carry the supply down. Over each partition they stand a
@@ -511,7 +511,7 @@ tracks to the channels' wires.
 
 The chip must provide a bump array over the block that feeds the M9 straps.
 The array assumed by the block's IR budget is the one that its floorplan
-script writes, listed in the following table for top release.
+script writes, listed in the following table for top route 8.
 
 ================================ ==============================================
 Item                             Value
@@ -603,8 +603,8 @@ File                        Contents                                Corner      
 =========================== ======================================= =========== ========== =============
 ``LEVEL.gds``               the routed layout, merged: the          \-          \-         10:16, 10:22
                             partition with its 12 SRAM cells, the                          (copied from
-                            block with its six partitions and 72                           engine and
-                            SRAM cells                                                     top release)
+                            block with its six partitions and 72                           engine route 7
+                            SRAM cells                                                     and top route 8)
 ``LEVEL.lef``               abstract with pins, obstructions by     \-          \-         13:47, 13:50
                             layer and the supply pins (partition:
                             M5 straps, block: M9 straps)
@@ -627,7 +627,7 @@ each new layout.
 
 The top's own flow and TS do not use these models. They time the partitions
 by the partition's views for the top in ``build/rqd_engine/views``, written
-with the partition's layout at 10:16 (engine release): its LEF, which equals
+with the partition's layout at 10:16 (engine route 7): its LEF, which equals
 the hand-off LEF, and one functional model for each corner
 (``rqd_engine_slow.lib``, ``rqd_engine_typical.lib``,
 ``rqd_engine_fast.lib``), written under the flow's constraints, which leave
@@ -647,7 +647,7 @@ fast model would take the slow corner's clock-to-output and hide hold misses
 at the top. The hand-off models are written this way by ``flow/views.mk``,
 one run of ``flow/scripts/view_model.tcl`` for each mode and corner, and the
 partition's views for the top by the repository's makefile, one run of
-``flow/scripts/views.tcl`` for each corner. The logs of engine release and
+``flow/scripts/views.tcl`` for each corner. The logs of engine route 7 and
 views show that every run read the 15 standard-cell libraries of its own
 corner alone, besides the SRAMs' typical-only libraries, and that each model
 of the block read the partition's model of the same mode and corner.
@@ -782,7 +782,7 @@ run under them, because they allow nothing open. What is open is listed in the f
 and the run that made it. The two throughput goals and the global-route
 correlation stand in the sign-off pending list with their figures. The clock
 balance of the partitions against the top's registers, which missed its
-target on the earlier layouts, is met in the release build (section 2), and
+target on the earlier layouts, is met in the clean-checkout build (section 2), and
 the flat timing of the whole block is met at every corner in both modes
 (section 5).
 
@@ -810,7 +810,7 @@ corner and hold at the fast corner in the functional mode. The loss of a
 stage is its worst slack less the sign-off slack of the same layout (PS and
 TS), and a positive loss means that sign-off found less slack than the
 stage (Fraser-RQD correlation record, section 4). The floorplan and
-placement stages are timed again from their databases of the release build
+placement stages are timed again from their databases of the clean-checkout build
 and are not judged for hold, and the later stages come from the flow's own
 record.
 
@@ -843,7 +843,7 @@ and reviewed (Decode algorithm and cycle budget, section 7.2, and rows T4 to
 T17 of Fraser-RQD design review). Its model gives 10.32 cycles per received
 symbol at K' = 101, and 11.94 engine and 2.00 ingress cycles per symbol in
 the sustained workload. These model figures were not measured again by the
-release build. The schedule is not built in RTL, because it needs 90 SRAMs
+clean-checkout build. The schedule is not built in RTL, because it needs 90 SRAMs
 in the cluster against the specification's 72, and about 170,000 cells in
 the partition against the specification's limit of 136,000. The ingress
 miss follows from the dispatch rules. The in-order ingress stops at every

@@ -131,7 +131,7 @@ before), and the routed repair leaves no pin over a limit (2 before).
 5. Result
 =========
 
-The release build from a clean checkout (commit 2440d49, partition routed at
+The clean-checkout build from a clean checkout (commit 2440d49, partition routed at
 09:18 on 21 December, sign-off run of 09:23 to 09:52) rebuilt the partition
 with both changes. Its global route ends 778 tracks over (one gcell edge
 short), and the check reads 34.6 ps of mean magnitude against 30 ps (mean
@@ -155,12 +155,12 @@ in the layout. One trial on the layout of D, with layer adjustments of 0.35
 on M3 and 0.15 on M5, brought the split to 235,312 and 191,247 um and the
 routed stand-in to 15.5 ps, but the partition's hold at the fast corner fell
 to 5.4 ps at the routing stage (9.7 ps with D), and it was not taken into
-the release build. The item stays pending.
+the clean-checkout build. The item stays pending.
 
 6. Against the sign-off extraction
 ==================================
 
-The release build of 10:11 on 21 December (commit 14a2d36, whose layout
+The clean-checkout build of 10:11 on 21 December (commit 14a2d36, whose layout
 scripts equal those of 2440d49; partition routed at 10:16, sign-off run
 from 10:23) gave the same figure again: 34.6 ps of mean magnitude, mean
 +32.8 ps, global route WNS +22.1 ps against +48.2 ps at sign-off. The
@@ -213,4 +213,4 @@ signal wires alike, and the global-route estimate has no separate value
 for clock wires. A correction for the clock nets (their own capacitance
 per micron, or their parasitics taken from an extraction of the routed
 tree) has not been built. The item stays pending with the figure of the
-release build.
+clean-checkout build.
