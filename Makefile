@@ -46,13 +46,14 @@ $(BUILD)/tech/%/setup.stamp: setup/tech_setup.py
 
 .PRECIOUS: $(BUILD)/tech/%/setup.stamp
 
-$(BUILD)/tech/%/setup.mk $(BUILD)/tech/%/layer_rc.tcl $(BUILD)/tech/%/margins.tcl $(BUILD)/tech/%/dont_use.txt \
+$(BUILD)/tech/%/setup.mk $(BUILD)/tech/%/layer_rc.tcl $(BUILD)/tech/%/margins.tcl $(BUILD)/tech/%/dont_use.txt $(BUILD)/tech/%/clock_rc.tcl \
 $(BUILD)/tech/%/libs_slow.txt $(BUILD)/tech/%/libs_fast.txt $(BUILD)/tech/%/setup.json: $(BUILD)/tech/%/setup.stamp
 	@test -f $@
 
 # what synthesis reads of a level's set-up, and what the layout stages read
 setup_synth  = $(BUILD)/tech/$(1)/libs_slow.txt $(BUILD)/tech/$(1)/dont_use.txt
 setup_layout = $(BUILD)/tech/$(1)/setup.mk $(BUILD)/tech/$(1)/layer_rc.tcl $(BUILD)/tech/$(1)/margins.tcl
+setup_grt    = $(BUILD)/tech/$(1)/clock_rc.tcl flow/scripts/grt_estimate.tcl flow/scripts/clock_estimate.py
 
 setup: $(BUILD)/tech/rqd_engine/setup.mk $(BUILD)/tech/fraser_rqd/setup.mk
 
@@ -171,7 +172,7 @@ $(ENGINE_CTS_ODB): $(ENGINE_RESULTS)/3_place.odb $(ENGINE_ROUTE_CONFIG) constrai
 	rm -f $(ENGINE_BUILD)/stage_slack.txt
 	$(ENGINE_ROUTE_FLOW) do-cts
 
-$(ENGINE_GRT_ODB): $(ENGINE_CTS_ODB) flow/scripts/grt_setup.tcl flow/scripts/grt_finish.tcl
+$(ENGINE_GRT_ODB): $(ENGINE_CTS_ODB) flow/scripts/grt_setup.tcl flow/scripts/grt_finish.tcl $(call setup_grt,rqd_engine)
 	$(ENGINE_ROUTE_FLOW) clean_route
 	$(ENGINE_ROUTE_FLOW) do-5_1_grt
 

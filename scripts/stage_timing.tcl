@@ -7,6 +7,8 @@
 # (none, placement, global_routing, extraction or spef), STAGE_TREE (1 once
 # the clock tree is built), STAGE_LAYER_RC, STAGE_RULES, STAGE_RESULT and
 # STAGE_ENDPOINTS.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow scripts grt_estimate.tcl]
+
 foreach lib $::env(STAGE_LIBS) {
     read_liberty $lib
 }
@@ -48,6 +50,14 @@ proc stage_parasitics {} {
         }
         extraction {
             extract_parasitics -for_timing -ext_model_file $::env(STAGE_RULES)
+        }
+        global_routing {
+            # the flow's global-route estimate, with the set-up's clock-net
+            # correction from the folder of the layer RC
+            source $::env(STAGE_LAYER_RC)
+            estimate_global_route_parasitics \
+                [file join [file dirname $::env(STAGE_LAYER_RC)] clock_rc.tcl] \
+                [file dirname $::env(STAGE_RESULT)]
         }
         default {
             source $::env(STAGE_LAYER_RC)

@@ -75,6 +75,21 @@ ESTIMATE_C_LENGTH = {
     "fraser_rqd": 1.139,
 }
 
+# Capacitance factors on the global-route estimate of clock nets, for nets
+# with the tree's non-default rule (double spacing) and for the other clock
+# nets. The estimate gives a clock wire the capacitance per micron of its
+# layer, as for a signal wire, while extraction gives it less: it has fewer
+# neighbours, and twice the spacing on the trunk. Each factor is the sum of
+# the sign-off extraction's net capacitance over the estimate's, on the
+# clock nets of the clean-checkout build of 14a2d36 (partition routed at
+# 10:16 and top at 10:21 on 21 December 2026), as scripts/clock_rc_fit.py
+# gives it: partition 31 and 1,000 nets, top 214 and 475. Signal nets stay
+# as estimated (partition 1.025, top 0.974 over all of them).
+CLOCK_C_FACTORS = {
+    "rqd_engine": {"ndr": 0.742, "other": 0.870},
+    "fraser_rqd": {"ndr": 0.841, "other": 0.849},
+}
+
 # Stage margins in ps, setup then hold. Each stage repairs to its own margin,
 # which covers the slack it loses before sign-off.
 STAGE_MARGINS = {
@@ -273,6 +288,14 @@ def main():
             os.remove(link)
         os.symlink(target, link)
 
+    # clock-net correction of the global-route estimate
+    factors = CLOCK_C_FACTORS[args.level]
+    text = "# " + "-" * 75 + "\n"
+    text += "# clock_rc.tcl   Clock-net capacitance factors of the global-route estimate\n"
+    text += "# " + "-" * 75 + "\n\n"
+    text += "set ::clock_c_factors {ndr %.3f other %.3f}\n" % (factors["ndr"], factors["other"])
+    write_text(os.path.join(args.out, "clock_rc.tcl"), text)
+
     # cell lists
     write_text(os.path.join(args.out, "dont_use.txt"), "".join(pattern + "\n" for pattern, _, _ in dont_use))
     write_text(os.path.join(args.out, "libs_slow.txt"), "\n".join(slow_libs) + "\n")
@@ -317,6 +340,7 @@ def main():
         "layer_scale": {layer: list(scale) for layer, scale in LAYER_SCALE.items()
                         if layer in layers[: layers.index(high) + 1]},
         "estimate_c_length": ESTIMATE_C_LENGTH[args.level],
+        "clock_c_factors": CLOCK_C_FACTORS[args.level],
         "stage_margins_ps": {k: {"setup": s, "hold": h} for k, (s, h) in STAGE_MARGINS.items()},
         "libs_slow": slow_libs,
         "libs_fast": fast_libs,

@@ -586,3 +586,81 @@ def test_ir_top_fails_without_inputs(tmp_path):
                           "--power", "x", "--partition-report", "x", "--sources", "x", "--limits", "x", "--set-rc", "x",
                           "--out", str(tmp_path / "out"), "--tool", "false")
     assert status == 1 and "could not run" in text
+
+
+# ===========================================================================
+# Clock-net correction of the global-route estimate
+# ===========================================================================
+
+SMALL_SPEF = "\n".join([
+    '*SPEF "ieee 1481-1999"', '*DESIGN "unit"', "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "",
+    "*NAME_MAP", "*1 clk_trunk", "*2 clk_leaf", "*3 data", "",
+    "*D_NET *1 0.010", "*CONN", "*I *4:Y O", "*CAP", "1 *4:Y 0.004", "2 *1:1 0.006", "*RES", "1 *4:Y *1:1 20.0", "*END", "",
+    "*D_NET *2 0.020", "*CONN", "*I *5:Y O", "*CAP", "1 *5:Y 0.020", "*RES", "1 *5:Y *2:1 10.0", "*END", "",
+    "*D_NET *3 0.030", "*CONN", "*I *6:Y O", "*CAP", "1 *6:Y 0.030", "*RES", "1 *6:Y *3:1 5.0", "*END", ""])
+
+FLOW_SCRIPTS = os.path.join(ROOT, "flow", "scripts")
+
+
+def clock_estimate(tmp_path, spef, nets, ndr="0.5", other="0.8"):
+    (tmp_path / "estimate.spef").write_text(spef)
+    (tmp_path / "nets.txt").write_text(nets)
+    out = tmp_path / "clock.spef"
+    result = subprocess.run([sys.executable, os.path.join(FLOW_SCRIPTS, "clock_estimate.py"),
+                             "--spef", str(tmp_path / "estimate.spef"), "--nets", str(tmp_path / "nets.txt"),
+                             "--ndr", ndr, "--other", other, "--out", str(out)],
+                            capture_output=True, text=True, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr, out
+
+
+def test_clock_estimate_scales_clock_nets_only(tmp_path):
+    status, text, out = clock_estimate(tmp_path, SMALL_SPEF, "clk_trunk ndr\nclk_leaf other\n")
+    assert status == 0, text
+    totals = stage_slack.spef_total(str(out), 0)
+    # clock nets only, each total scaled: 0.010 x 0.5 + 0.020 x 0.8 pF
+    assert totals == pytest.approx(21.0)
+    written = out.read_text()
+    assert "*D_NET *3" not in written and "20.0" in written
+    assert "2 *1:1 0.003" in written and "1 *5:Y 0.016" in written
+
+
+def test_clock_estimate_fails_on_missing_net(tmp_path):
+    status, text, _ = clock_estimate(tmp_path, SMALL_SPEF, "clk_trunk ndr\nclk_gone other\n")
+    assert status != 0 and "not in" in text
+
+
+def test_clock_estimate_fails_on_unparsed_line(tmp_path):
+    status, text, _ = clock_estimate(tmp_path, SMALL_SPEF.replace("2 *1:1 0.006", "2 *1:1"),
+                                     "clk_trunk ndr\n")
+    assert status != 0 and "unparsed" in text
+
+
+def test_clock_estimate_refuses_wild_factor(tmp_path):
+    status, text, _ = clock_estimate(tmp_path, SMALL_SPEF, "clk_trunk ndr\n", ndr="0.1")
+    assert status != 0 and "outside" in text
+
+
+def test_clock_rc_fit_factors(tmp_path):
+    (tmp_path / "estimate.spef").write_text(SMALL_SPEF)
+    (tmp_path / "extracted.spef").write_text(
+        SMALL_SPEF.replace("*D_NET *1 0.010", "*D_NET *1 0.008").replace("*D_NET *2 0.020", "*D_NET *2 0.017"))
+    (tmp_path / "nets.txt").write_text("clk_trunk ndr\nclk_leaf other\n")
+    out = tmp_path / "fit.json"
+    status, text = script("clock_rc_fit.py", "--estimate", str(tmp_path / "estimate.spef"),
+                          "--extracted", str(tmp_path / "extracted.spef"), "--nets", str(tmp_path / "nets.txt"),
+                          "--out", str(out))
+    assert status == 0, text
+    import json
+    fit = json.loads(out.read_text())
+    assert fit["ndr"]["factor"] == pytest.approx(0.8)
+    assert fit["other"]["factor"] == pytest.approx(0.85)
+    assert fit["signal"]["factor"] == pytest.approx(1.0)
+
+
+def test_clock_rc_fit_fails_without_clock_nets(tmp_path):
+    (tmp_path / "estimate.spef").write_text(SMALL_SPEF)
+    (tmp_path / "nets.txt").write_text("clk_trunk ndr\n")
+    status, text = script("clock_rc_fit.py", "--estimate", str(tmp_path / "estimate.spef"),
+                          "--extracted", str(tmp_path / "estimate.spef"), "--nets", str(tmp_path / "nets.txt"),
+                          "--out", str(tmp_path / "fit.json"))
+    assert status != 0 and "no other net" in text

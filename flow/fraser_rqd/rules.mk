@@ -150,7 +150,7 @@ $(TOP_CTS_ODB): $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_CONFIG) constraints/frase
 	rm -f $(TOP_BUILD)/stage_slack.txt
 	$(TOP_ROUTE_FLOW) do-cts
 
-$(TOP_GRT_ODB): $(TOP_CTS_ODB) flow/fraser_rqd/grt_setup.tcl flow/scripts/grt_finish.tcl
+$(TOP_GRT_ODB): $(TOP_CTS_ODB) flow/fraser_rqd/grt_setup.tcl flow/scripts/grt_finish.tcl $(call setup_grt,fraser_rqd)
 	$(TOP_ROUTE_FLOW) clean_route
 	$(TOP_ROUTE_FLOW) do-5_1_grt
 
