@@ -862,6 +862,33 @@ layers (M4 and M5, and M4 to M7). The kit's own clock estimate (51 ohm/um)
 lies well above the resistance of M4 and M5, which the tree uses, and would
 overstate clock wire delay.
 
+The global-route estimate charges a clock wire the capacitance per micron
+of its layer, as it does a signal wire, while extraction gives the tree's
+wires less: they have fewer neighbours, and the trunk's non-default rule
+doubles their spacing. The set-up therefore gives the global-route estimate
+one capacitance factor for the clock nets with the non-default rule and one
+for the other clock nets (``clock_rc.tcl``), and the global-route step
+scales those nets' estimated capacitance by them; signal nets keep the
+estimate. The factors are the sign-off extraction's clock-net capacitance
+over the estimate's on the clean-checkout build of commit 14a2d36, as the
+fitting script of the set-up (``scripts/clock_rc_fit.py``) gives them.
+
+========== ================= ==================
+Level      Trunk (NDR) nets  Other clock nets
+========== ================= ==================
+Partition  0.742             0.870
+Top        0.841             0.849
+========== ================= ==================
+
+Global route holds back a share of each layer's tracks for pin access and
+vias. The platform's share of 0.25 on every layer left the partition's
+global route 778 tracks over in the channels between the banks, and the
+nets of the accumulators' paths, led round them, were estimated up to half
+again as heavy as detailed routing drew them. The partition therefore holds
+back 0.25 on M2, where the pins are reached, and 0.15, 0.10 and 0.05 on M3,
+M4 and M5 (``GRT_LAYER_ADJUSTMENTS`` in its route settings); the top keeps
+the platform's share, with 0.10 on M6 and M7.
+
 The correlation record keeps each layer's R and C against extraction, the
 slack of the worst 1,000 endpoints after global route against sign-off
 (within 30 ps on average), and each stage's slack loss to sign-off against
@@ -921,7 +948,13 @@ measurement. The resistance factors depend only on the kit's rules and
 carry over. The capacitance factors follow the routing density, and the
 length factor the nets' shapes, so both must be measured again on the
 block's first routed layout with the layer RC check and the global-route
-correlation check (which also judges the 30 ps limit). The stage margins are
+correlation check (which also judges the 30 ps limit). The clock-net
+factors follow the tree's rules and neighbours: they are fitted again with
+the fitting script from the block's global-route estimate and its sign-off
+extraction. The layer shares follow the block's congestion: a block whose
+global route ends far over its capacity while detailed routing finishes
+clean leads its critical nets round, and reads pessimistic at global
+route. The stage margins are
 the summed losses of the later steps and must be derived again from the
 block's own stage record against its sign-off.
 

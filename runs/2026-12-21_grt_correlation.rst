@@ -214,3 +214,71 @@ for clock wires. A correction for the clock nets (their own capacitance
 per micron, or their parasitics taken from an extraction of the routed
 tree) has not been built. The item stays pending with the figure of the
 clean-checkout build.
+
+7. Clock-net factors and the layer room
+=======================================
+
+Two changes followed from section 6, both in the global-route step and in
+the stage timing of the own checks, which time its database again.
+
+Clock nets. The set-up now gives the estimate of each clock net a factor on
+its capacitance (``clock_rc.tcl`` of the set-up, applied by
+``flow/scripts/grt_estimate.tcl``): the estimate is written as SPEF, each
+clock net's capacitances are scaled by ``flow/scripts/clock_estimate.py``,
+and those nets are read back over the estimate. The factors are the sums
+of the sign-off extraction's net capacitance over the estimate's, on the
+clean-checkout build of 14a2d36, as ``scripts/clock_rc_fit.py`` gives them:
+
+==========  ==================  ==================  ===============
+Level       Trunk nets (NDR)    Other clock nets    Signal nets
+==========  ==================  ==================  ===============
+Partition   0.742 (31 nets)     0.870 (1,000)       1.025 (85,845)
+Top         0.841 (214)         0.849 (475)         0.974 (54,935)
+==========  ==================  ==================  ===============
+
+Signal nets stay as estimated. Timed again on that build's global-route
+database with the factors, in a session like the check's (15:47, not a
+flow run), the measure went from 35.0 to 33.0 ps (34.6 ps in the check
+itself without them): the clock arrivals come close, but the
+data paths stay slow. On one worst path of the accumulator family (from
+``execute_row_select[3]`` to ``g_acc[0].value[361]``) the estimate now puts
+the launching clock 4.8 ps and the capturing one 0.9 ps later than
+sign-off, while its data path is 105.6 ps slower, and every one of its ten
+nets is estimated 16 to 55% heavier than extracted (the INVx5 that drives
+17 pins: 17.7 against 12.6 fF, 146 against 103 ps).
+
+Layer room. Those nets lie in the channels between the banks, where the
+congestion picture is red and global route ended 778 tracks over the
+capacity left after the platform's adjustment of 0.25 on every layer.
+Global route led them round the congestion; detailed routing, with every
+track, drew them straight. The adjustment leaves room for pin access and
+vias, which M2 needs and the upper layers much less. Trial layouts of the
+partition were run from that build's clock-tree database (the same
+database, by its hash) with the clock factors, each through detailed
+routing, and each timed by ``signoff run --only slack`` and the check
+(15:58 to 16:42 on 21 December):
+
+===================================  =========  =======  =======  =======  =======  =========
+Adjustments M2 / M3 / M4 / M5        Overflow   GRT WNS  Setup    Hold     Mean     Magnitude
+===================================  =========  =======  =======  =======  =======  =========
+0.25 / 0.25 / 0.25 / 0.25 (build)    778        +22.1    +48.2    +12.1    +32.8    34.6
+0.25 / 0.35 / 0.25 / 0.15            2,115      +25.1    +71.5    +14.3    +47.0    47.3
+0.25 / 0.45 / 0.25 / 0.05            2,860      -4.6     +78.9    +14.1    +35.9    35.9
+0.25 / 0.15 / 0.10 / 0.05            7          +63.6    +70.4    +10.0    +8.6     15.7
+0.25 / 0.10 / 0.10 / 0.10            3          +41.7    +82.6    +9.7     +25.3    26.8
+===================================  =========  =======  =======  =======  =======  =========
+
+Overflow is global route's last count in tracks; GRT WNS is the check's
+timing of the global-route database; setup and hold are the sign-off
+slack (SS and FF) of the routed trial, all in ps. The first row is the
+clean-checkout build without the clock factors. Holding more back on M3,
+so as to move vertical wire to M5 as section 5 suggested, made global
+route detour more, and the measure worse, though the routed layouts
+gained 23 to 31 ps of setup slack. Holding less back above M2 ended the
+overflow and brought the estimate to the routed layout: with 0.15, 0.10
+and 0.05 the accumulator family reads -3.2 ps on average (290 endpoints),
+and the nets of the path above are estimated 0.83 to 1.20 times their
+extraction. Those adjustments are taken into the
+partition's route settings (``flow/rqd_engine/route.mk``); the top keeps
+its own. Its hold slack is 2.1 ps less than the build's, and nothing else
+of its sign-off was run on the trials.
