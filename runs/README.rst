@@ -37,6 +37,12 @@ top route 6                 44656b1     grt         -15.1      -15.1    +12.7   
 top route 7                 ce1ff8f     sign-off    +30.2      0        +13.5     225 (0)        0     7,456 [11]
 engine route 7              2440d49     sign-off    +48.2      0        +12.1     778 (1)        0     12,336 [12]
 top route 8                 2440d49     sign-off    +30.4      0        +13.6     63 (0)         0     7,456 [13]
+engine trial 1              d94a682     sign-off    +71.5      0        +14.3     2,115 (74)     0     not read [14]
+engine trial 2              d94a682     sign-off    +78.9      0        +14.1     2,860 (277)    0     not read [14]
+engine trial 3              d94a682     sign-off    +70.4      0        +10.0     7 (0)          0     not read [14]
+engine trial 4              d94a682     sign-off    +82.6      0        +9.7      3 (0)          0     not read [14]
+engine route 8              16a8b89     sign-off    +70.4      0        +10.0     7 (0)          0     12,208 [15]
+top route 9                 16a8b89     sign-off    +48.8      0        +12.4     87 (0)         0     7,690 [16]
 ==========================  ==========  ==========  =========  =======  ========  =============  ====  ==========
 
 The runs of 22:45 to 00:18 are described in ``2026-12-21_closure.rst``, and
@@ -44,9 +50,12 @@ those of 03:50 and later in ``2026-12-21_second_pass.rst``. Their figures
 come from the flow's own stage record (stage "route" or "grt") or from a
 sign-off run of slack and electrical checks alone (stage "sign-off"),
 except the rows of engine route 5 ECO, top route 5, engine route 6, top
-route 7, engine route 7 and top route 8, which come from whole sign-off
-runs. Engine route 7 and top route 8 are the clean-checkout build of commit
-14a2d36, described in ``2026-12-21_release_build.rst``.
+route 7, engine route 7, top route 8, engine route 8 and top route 9, which
+come from whole sign-off runs. Engine route 7 and top route 8 are the
+clean-checkout build of commit 14a2d36, described in
+``2026-12-21_release_build.rst``, and engine route 8 and top route 9 the
+clean-checkout build of commit 16a8b89, described in
+``2026-12-21_closure_build.rst``.
 
 [4] partition of 22:45, RTL of the second freeze step (case S6) and the
 fitted layer RC.
@@ -84,6 +93,20 @@ gave the same figures.
 [13] top of 10:21 from the same build, each partition balanced against the
 top's own registers by up to two buffers at its clock pin (commit 3b28e95);
 whole sign-off run 11:10 to 13:44.
+
+[14] trial partitions of 15:58 to 16:42 from the clock-tree database of
+engine route 7, with the global-route estimate's clock-net factors and the
+global-route layer shares of M2 / M3 / M4 / M5 set to 0.25 / 0.35 / 0.25 /
+0.15 (trial 1), 0.25 / 0.45 / 0.25 / 0.05 (trial 2), 0.25 / 0.15 / 0.10 /
+0.05 (trial 3) and 0.25 / 0.10 / 0.10 / 0.10 (trial 4); each timed by a
+sign-off run of slack alone (``2026-12-21_grt_correlation.rst``, section 7).
+
+[15] partition of 16:49 from the clean-checkout build of commit 16a8b89,
+the shares of trial 3 and the clock-net factors; its global and detailed
+routes equal trial 3's by the databases' hashes; whole sign-off run 16:55
+to 17:49.
+
+[16] top of 16:54 from the same build; whole sign-off run 17:50 to 20:24.
 
 [1] cell and macro area of the placed partition, 56% of its core.
 [2] synthesized area of the top's own cells, before placement repair.
@@ -168,14 +191,12 @@ constraints, with the partitions on their slow timing view at the top. The
 path's cells are drawn in yellow and its nets in red, its start and end are
 labelled, and its slack is printed in the picture. That session is not the
 sign-off command's, so its slack can differ from the table. The worst path
-of engine route 7 runs from ``u_row_builder.u_tuple.tree_carry[1]`` to
-``u_row_builder.u_tuple.y_value[31]`` on ``clk_core``, with 43.1 ps against
-+48.2 ps at sign-off. The worst path of top route 8 in that session runs
-from the input ``ahb_hresetn`` to the reset pin of
-``u_fabric_reset_at_core.reset_stage2``, with 30.9 ps, where sign-off's
-worst setup path is another one (``sym_in_first`` into the ingress clock
-gate, +30.4 ps) and it times this path as a recovery check at +196.7 ps. The
-difference between the two sessions on this path has not been traced.
+of engine route 8 runs from ``u_row_builder.u_tuple.tree_carry[1]`` to
+``u_row_builder.u_tuple.y_value[31]`` on ``clk_core``, with 65.5 ps against
++70.4 ps at sign-off. The worst path of top route 9 in that session runs
+from the input ``ahb_hresetn`` to the output ``ahb_irq`` on ``clk_fabric``,
+with 60.6 ps, and sign-off's worst setup path is the same one, at
++48.8 ps.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by the sign-off command's ``--record``.
