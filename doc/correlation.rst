@@ -22,56 +22,60 @@ be no larger than its margin (Fraser-RQD specification, section 8.3).
 1.1  Runs
 =========
 
-The clean-checkout build is a clean checkout of commit 14a2d36, whose layout
-scripts equal those of commit 2440d49, started at 10:11 on 21 December 2026
-with ``make signoff``. Every figure in sections 1 to 4 names one of the runs
-in the following table. All times are UTC on 21 December 2026, and every
-check ran the scripts of the same checkout.
+The clean-checkout build is a clean checkout of commit 16a8b89, started at
+16:43 on 21 December 2026 with ``make signoff``. It differs from the build
+of commit 14a2d36 that this record gave before in the global-route step
+alone: the clock nets' capacitance factors (section 3.2) at both levels and
+the partition's layer shares (section 3.3). Every figure in sections 1 to 4
+names one of the runs in the following table. All times are UTC on 21
+December 2026, and every check ran the scripts of the same checkout.
 
 ======= ======================================================================
 Run     Content
 ======= ======================================================================
-RP      routed partition ``rqd_engine``, commit 14a2d36 (layout scripts as of
-        2440d49): global route ``5_1_grt.odb`` of 10:14, ``6_final.odb``,
-        ``6_final.def`` and ``rqd_engine_final.def`` of 10:16, and the
-        flow's stage record ``stage_slack.txt``
-RPS     whole sign-off run of RP, commit 14a2d36 (layout scripts as of
-        2440d49), 10:23 to 11:09, extraction written at 10:24. SIGNOFF PASS
-        with 28 checks passed and 6 not applicable, setup WNS +48.2 ps at SS
-        and hold WNS +12.1 ps at FF
-RT      routed top ``fraser_rqd`` with RP's abstract and views of 10:16,
-        commit 14a2d36 (layout scripts as of 2440d49): global route
-        ``5_1_grt.odb`` of 10:19, ``6_final.odb``, ``6_final.def`` and
-        ``fraser_rqd_final.def`` of 10:21, and the flow's stage record
-RTS     whole sign-off run of RT, commit 14a2d36 (layout scripts as of
-        2440d49), 11:10 to 13:43. SIGNOFF OPEN with 28 checks passed, 5
+RP      routed partition ``rqd_engine``, commit 16a8b89: global route
+        ``5_1_grt.odb`` of 16:47, ``6_final.odb``, ``6_final.def`` and
+        ``rqd_engine_final.def`` of 16:49, and the flow's stage record
+        ``stage_slack.txt``
+RPS     whole sign-off run of RP, commit 16a8b89, 16:55 to 17:49, extraction
+        written at 16:56. SIGNOFF PASS with 28 checks passed and 6 not
+        applicable, setup WNS +70.4 ps at SS and hold WNS +10.0 ps at FF
+RT      routed top ``fraser_rqd`` with RP's abstract and views of 16:50,
+        commit 16a8b89: global route ``5_1_grt.odb`` of 16:53,
+        ``6_final.odb``, ``6_final.def`` and ``fraser_rqd_final.def`` of
+        16:54, and the flow's stage record
+RTS     whole sign-off run of RT, commit 16a8b89, 17:50 to 20:24, extraction
+        written at 17:51. SIGNOFF OPEN with 28 checks passed, 5
         not applicable and the engine and ingress throughput goals open,
-        setup WNS +30.4 ps at SS and hold WNS +13.6 ps at FF
-XRP     layer RC check on RP (``scripts/rc_correlation.py`` with the
-        arguments of ``check-rc-correlation``): OpenRCX extraction at 11:12,
-        judged at 11:13, and judged again from the same extraction at 11:15
+        setup WNS +48.8 ps at SS and hold WNS +12.4 ps at FF
+XRP     layer RC check on RP (``check-rc-correlation``): OpenRCX
+        extraction and verdict 18:32 to 18:35
+XRT     layer RC check on RT (``check-rc-correlation-top``): OpenRCX
+        extraction and verdict 18:35 to 18:37
 GRP     global-route check on RP against RPS (``check-grt-correlation``),
-        10:39, run again at 11:16 with the same figures
+        18:37 to 18:38
 SMP     stage-margin check on RP against RPS (the partition's half of
-        ``check-stage-margins``), 11:18 to 11:19
-XRT     layer RC check on RT (``scripts/rc_correlation.py`` with the
-        arguments of ``check-rc-correlation-top``): OpenRCX extraction
-        13:03 to 13:05, judged at 13:06
+        ``check-stage-margins``), 20:24 to 20:25
 SMT     stage-margin check on RT against RTS (the top's half of
-        ``check-stage-margins``), 13:47 to 13:48
+        ``check-stage-margins``), 20:25
 GRT     global-route check on RT against RTS, by ``scripts/stage_slack.py
         grt`` with the top's layout, set-up and sign-off run and RP's slow
-        and fast views, 13:47. It is not one of the project's own checks,
-        which judge global route on the partition only
+        and fast views, 19:16 to 19:17. It is not one of the project's own
+        checks, which judge global route on the partition only
 ======= ======================================================================
+
+XRP, XRT, GRP, SMP and SMT are the build's own checks, which ran in groups
+beside the top's sign-off run (Clean-checkout build with the corrected
+estimate, section 3).
 
 XRP and XRT extract with the kit's rules (``rcx_patterns.rules``) and the
 kit's via resistance, as sign-off does, but unmerged and with node
 coordinates (section 5.1). GRP and GRT time the global route database in the
-layout tool at the slow corner, with the functional constraints and
-propagated clocks, and take the sign-off slack of each endpoint, output
-ports included, from the sign-off run's own listing. Each also measures the
-wire length that the estimate charges on the routed database (section 5.3).
+layout tool at the slow corner, with the functional constraints, propagated
+clocks and the set-up's clock-net factors, as the flow's global-route step
+does, and take the sign-off slack of each endpoint, output ports included,
+from the sign-off run's own listing. Each also measures the wire length
+that the estimate charges on the routed database (section 5.3).
 
 1.2  Results
 ============
@@ -82,20 +86,17 @@ against the clean-checkout build.
 ======================== ============= ======================= =======================
 Target                   Limit         Partition               Top
 ======================== ============= ======================= =======================
-Layer R and C against    within 5% per M2 to M5 within 1.3%,   M6 and M7 within 4.8%,
+Layer R and C against    within 5% per M2 to M5 within 2.5%,   M6 and M7 within 2.8%,
 OpenRCX                  judged layer  PASS (XRP)              PASS (XRT)
-Worst 1,000 endpoints    30 ps         34.6 ps, pessimistic,   29.5 ps, pessimistic,
-after global route, mean               FAIL (GRP)              PASS (GRT)
+Worst 1,000 endpoints    30 ps         15.7 ps, pessimistic,   12.7 ps, pessimistic,
+after global route, mean               PASS (GRP)              PASS (GRT)
 magnitude
 Stage loss to sign-off   each stage's  every stage within it,  every stage within it,
                          margin        PASS (SMP)              PASS (SMT)
 ======================== ============= ======================= =======================
 
-The partition's global-route figure misses the specification's 30 ps and
-stands in the list of pending items with its figure. Section 3.2 gives what
-is left of the estimate's pessimism and why it was not corrected. The top
-passes that limit by 0.5 ps, and its M7 capacitance passes by 0.2 points
-(section 2.2).
+The partition's global-route figure, 34.6 ps on the build of 14a2d36, now
+lies at 15.7 ps, inside the specification's 30 ps (section 3).
 
 
 ------------------------------------------------------------------------------
@@ -115,30 +116,32 @@ kit's is its value as listed.
 ======= ===== ======== ================= ================ ================ =======
 Layer   Share Quantity OpenRCX           Kit, error       Set-up, error    Verdict
 ======= ===== ======== ================= ================ ================ =======
-M2      16.4% R        29.7354 +- 0.0008 46.2311 +55.5%   29.7266 -0.0%    PASS
-M2            C        0.1743 +- 0.0003  0.1845  +5.9%    0.1748  +0.3%    PASS
-M3      27.9% R        31.2977 +- 0.0006 36.3251 +16.1%   31.2759 -0.1%    PASS
-M3            C        0.1583 +- 0.0002  0.1540  -2.7%    0.1578  -0.3%    PASS
-M4      27.7% R        18.0335 +- 0.0004 20.3083 +12.6%   18.0338 +0.0%    PASS
-M4            C        0.1915 +- 0.0003  0.1894  -1.1%    0.1940  +1.3%    PASS
-M5      28.0% R        18.9863 +- 0.0003 19.3005 +1.7%    18.9917 +0.0%    PASS
-M5            C        0.1841 +- 0.0006  0.1716  -6.8%    0.1819  -1.2%    PASS
+M2      16.4% R        29.7355 +- 0.0008 46.2311 +55.5%   29.7266 -0.0%    PASS
+M2            C        0.1753 +- 0.0003  0.1845  +5.2%    0.1748  -0.3%    PASS
+M3      29.0% R        31.2961 +- 0.0005 36.3251 +16.1%   31.2759 -0.1%    PASS
+M3            C        0.1612 +- 0.0003  0.1540  -4.5%    0.1578  -2.1%    PASS
+M4      27.4% R        18.0333 +- 0.0004 20.3083 +12.6%   18.0338 +0.0%    PASS
+M4            C        0.1918 +- 0.0004  0.1894  -1.3%    0.1940  +1.1%    PASS
+M5      27.1% R        18.9864 +- 0.0003 19.3005 +1.7%    18.9917 +0.0%    PASS
+M5            C        0.1865 +- 0.0007  0.1716  -8.0%    0.1819  -2.5%    PASS
 ======= ===== ======== ================= ================ ================ =======
 
 With the kit's values five of the eight figures would lie outside the
 specification's 5% (R of M2, M3 and M4, and C of M2 and M5). With the
-factors every layer lies within 1.3%, and the check passes. The factors that
-RP alone asks for are 0.643, 0.862, 0.888 and 0.984 for R and 0.944, 1.028,
-1.011 and 1.073 for C, all within 1.3% of the set-up's factors
-(section 5.2).
+factors every layer lies within 2.5%, and the check passes. The factors that
+RP alone asks for are 0.643, 0.862, 0.888 and 0.984 for R and 0.950, 1.047,
+1.013 and 1.087 for C, within 2.5% of the set-up's factors (section 5.2).
+The layer shares moved wire from M5 to M3 (M3 219.8 mm and M5 205.4 mm,
+against 213.2 and 213.8 mm on the build of 14a2d36), and the capacitance
+per micron of M3 and M5 rose by 1.8 and 1.3%.
 
 The check's printout on RP reads as follows (XRP).
 
 ::
 
-    rc_correlation: 86876 nets, 763211 um of wire; the per-net fit explains 1.000 of R
-    rc_correlation: M4  C set-up   0.1940 fF/um  OpenRCX   0.1915 +- 0.0003    +1.3%  PASS  ...
-    rc_correlation: M5  C set-up   0.1819 fF/um  OpenRCX   0.1841 +- 0.0006    -1.2%  PASS  ...
+    rc_correlation: 85770 nets, 757000 um of wire; the per-net fit explains 1.000 of R
+    rc_correlation: M3  C set-up   0.1578 fF/um  OpenRCX   0.1612 +- 0.0003    -2.1%  PASS  ...
+    rc_correlation: M5  C set-up   0.1819 fF/um  OpenRCX   0.1865 +- 0.0007    -2.5%  PASS  ...
     rc_correlation: PASS, limit 5% per layer  ...
 
 2.2  Top
@@ -151,30 +154,27 @@ factor 1.139.
 ======= ===== ======== ================= ================ ================ =======
 Layer   Share Quantity OpenRCX           Kit, error       Set-up, error    Verdict
 ======= ===== ======== ================= ================ ================ =======
-M6      24.9% R        11.8744 +- 0.0002 11.8619 -0.1%    11.8738 -0.0%    PASS
-M6            C        0.2119 +- 0.0005  0.1761  -16.9%   0.2119  +0.0%    PASS
-M7      8.6%  R        12.5069 +- 0.0001 12.5311 +0.2%    12.5060 -0.0%    PASS
-M7            C        0.1538 +- 0.0009  0.1470  -4.4%    0.1464  -4.8%    PASS
+M6      26.0% R        11.8746 +- 0.0002 11.8619 -0.1%    11.8738 -0.0%    PASS
+M6            C        0.2142 +- 0.0006  0.1761  -17.8%   0.2119  -1.0%    PASS
+M7      8.8%  R        12.5066 +- 0.0001 12.5311 +0.2%    12.5060 -0.0%    PASS
+M7            C        0.1506 +- 0.0007  0.1470  -2.4%    0.1464  -2.8%    PASS
 ======= ===== ======== ================= ================ ================ =======
 
-Both layers pass. M6 lies on its factors exactly, but M7's capacitance
-stands only 0.2 points inside the specification's 5%, and RT alone asks for
-a C factor of 1.046 on M7 against the 0.996 fitted on T5. M7 read 0.1465
-fF/um on T5, 0.1537 fF/um on T6 and 0.1538 fF/um on RT, so the rise came
-with T6, the first top with the denser M6 and M7 straps over the partitions
-(commit ce1ff8f), and has held since. Whether the straps cause it has not
-been measured, and the M7 factor has not been set again. The kit's own M7
-value lies at -4.4%, slightly nearer extraction than the set-up's.
+Both layers pass. RT alone asks for C factors of 1.216 (M6) and 1.024 (M7)
+against the 1.203 and 0.996 fitted on T5. M7 read 0.1465 fF/um on T5,
+0.1537 fF/um on T6, 0.1538 fF/um on the top of the build of 14a2d36 and
+0.1506 fF/um on RT, so it has stood 3 to 5% over T5 since T6, the first
+top with the denser M6 and M7 straps over the partitions (commit ce1ff8f).
+Whether the straps cause it has not been measured, and the M7 factor has
+not been set again.
 
 The partitions are abstracts without metal in the top's extraction, so a top
 wire over a partition is extracted with nothing below it, where the
 partition's own wires and grid would add capacitance. The factors of M6 and
 M7 hold for such wires. The top's M2 to M5 take the partition's factors with
-the top's length factor and are not judged at the top, although they carry
-66.6% of the top's drawn wire in RT (M2 17.8%, M3 8.1%, M4 33.5% and M5
-7.2%). By a per-net fit on T (section 6) their capacitance departed from
-the partition's by -52 to +28%, and no segment split of them at the top has
-been judged.
+the top's length factor and are not judged at the top. By a per-net fit on
+T (section 6) their capacitance departed from the partition's by -52 to
++28%, and no segment split of them at the top has been judged.
 
 2.3  Vias
 =========
@@ -186,17 +186,19 @@ cut layer's share of the vias.
 ========= ========= ========= ========= ========= =========
 Cut layer Set-up    XRP       Share     XRT       Share
 ========= ========= ========= ========= ========= =========
-V1        17.20 ohm 17.62 ohm 33.3%     17.61 ohm 22.2%
-V2        17.20 ohm 17.75 ohm 42.5%     17.77 ohm 34.0%
-V3        17.20 ohm 17.69 ohm 15.8%     17.68 ohm 17.2%
-V4        11.80 ohm 12.25 ohm 8.4%      12.25 ohm 14.1%
-V5        11.80 ohm                     12.21 ohm 7.1%
-V6        8.20 ohm                      8.59 ohm  5.4%
+V1        17.20 ohm 17.62 ohm 32.9%     17.61 ohm 23.0%
+V2        17.20 ohm 17.74 ohm 42.8%     17.76 ohm 34.0%
+V3        17.20 ohm 17.69 ohm 16.0%     17.69 ohm 16.7%
+V4        11.80 ohm 12.25 ohm 8.3%      12.25 ohm 13.8%
+V5        11.80 ohm                     12.21 ohm 7.0%
+V6        8.20 ohm                      8.59 ohm  5.5%
 ========= ========= ========= ========= ========= =========
 
-The kit's via resistance lies 2.4 to 3.6% under OpenRCX in the partition
-and up to 4.6% (V6) at the top. Vias are listed but not judged, and the
-set-up leaves them at the kit's values.
+The kit's via resistance lies 2.4 to 3.7% under OpenRCX in the partition
+and up to 4.5% (V6) at the top.
+
+Vias are listed but not judged, and the set-up leaves them at the kit's
+values.
 
 
 ------------------------------------------------------------------------------
@@ -216,100 +218,95 @@ charges capacitance and resistance, against the drawn wire.
 =========================== ===================== =====================
 Figure                      Partition (GRP)       Top (GRT)
 =========================== ===================== =====================
-Global route WNS            +22.1 ps              -23.4 ps
-Sign-off WNS                +48.2 ps              +30.4 ps
-Mean difference             +32.8 ps              +25.8 ps
-Mean magnitude              34.6 ps               29.5 ps
-Range                       -25.1 to +81.3 ps     -58.4 to +118.1 ps
-Endpoints not at sign-off   0                     2
-Charged with C              886,370 um (1.161)    1,822,830 um (1.132)
-Charged with R              771,899 um (1.011)    1,650,087 um (1.025)
-Drawn                       763,211 um            1,609,608 um
+Global route WNS            +63.6 ps              -29.7 ps
+Sign-off WNS                +70.4 ps              +48.8 ps
+Mean difference             +8.6 ps               +3.2 ps
+Mean magnitude              15.7 ps               12.7 ps
+Range                       -34.2 to +63.4 ps     -48.8 to +147.7 ps
+Endpoints not at sign-off   0                     0
+Charged with C              884,594 um (1.169)    1,837,514 um (1.134)
+Charged with R              761,624 um (1.006)    1,660,367 um (1.025)
+Drawn                       757,000 um            1,620,483 um
 Length factor of the set-up 1.172                 1.139
-Verdict                     FAIL                  PASS
+Verdict                     PASS                  PASS
 =========================== ===================== =====================
 
 The check's printout on RP reads as follows (GRP).
 
 ::
 
-    stage_slack: global route WNS 22.1 ps, sign-off WNS 48.2 ps (func, SS)
-    stage_slack: sign-off less global route: mean +32.8 ps, mean magnitude 34.6 ps, range -25.1 to +81.3 ps
-    stage_slack: grt FAIL, mean magnitude 34.6 ps, limit 30 ps  ...
+    stage_slack: global route WNS 63.6 ps, sign-off WNS 70.4 ps (func, SS)
+    stage_slack: sign-off less global route: mean +8.6 ps, mean magnitude 15.7 ps, range -34.2 to +63.4 ps
+    stage_slack: grt PASS, mean magnitude 15.7 ps, limit 30 ps  ...
 
-The partition's estimate is pessimistic on the critical paths and misses the
-specification's 30 ps by 4.6 ps. It charges capacitance over 1.161 times
-the drawn wire, where the set-up divides by 1.172, so in total its wire
-capacitance lies slightly under extraction, not over it.
+By family of registers, the partition's largest groups among the 1,000
+read: accumulators (``u_symbol_unit.g_acc``, 290 endpoints) -3.2 ps on
+average, the emitter's output registers (226) +19.8 ps, the tail
+sequencer's next-row register (115) +25.3 ps and its dense rows (100)
++10.7 ps. On the build of 14a2d36 the accumulators were 600 of the 1,000,
+at +41.7 ps.
 
-The top passes by 0.5 ps. Its largest differences lie on the registers of
-the pass-through bus in the channels (``u_pass_through.pt_out_data``, up to
-+118.1 ps), and its worst endpoint after global route is the output
-``ahb_irq`` at -23.4 ps, which RTS times at +45.7 ps (section 4.2). The two
-endpoints not timed at sign-off are the reset pins of
-``u_fabric_reset_at_core``, which sign-off lists as recovery checks. The
-estimate charges capacitance over 1.132 times the top's drawn wire, against
-the factor of 1.139 that the set-up divides by.
+The top reads 12.7 ps, against 29.5 ps on the build of 14a2d36. Its
+worst endpoint after global route is the output ``ahb_irq``, on the port
+path from ``ahb_hresetn``, at -29.7 ps, which RTS times at +48.8 ps
+(section 4.2). The largest differences lie on the pass-through bus's
+second stage in the channels (``u_pass_through.pt_out_data``, 21
+endpoints, +66.8 ps on average and up to +147.7 ps). Every endpoint of the
+1,000 is timed at sign-off. The estimate charges capacitance over 1.134
+times the top's drawn wire, against the factor of 1.139 that the set-up
+divides by.
 
-The flow's own stage record of RP reads +28.5 ps after global route, where
-GRP, timing the stored database again, reads +22.1 ps. That difference has
-not been split.
+The flow's own stage record of RP reads +63.6 ps after global route, as GRP
+does; on the build of 14a2d36 the two read +28.5 and +22.1 ps, and that
+difference was not split.
 
-3.2  What is left of the pessimism
-==================================
+3.2  Clock nets
+===============
 
-Two changes of the layout scripts, first built in the clean checkout of
-commit 2440d49 (partition routed at 09:18 on 21 December), brought the
-partition from 48.8 ps (P6, section 6) to 34.6 ps. Global route now routes
-every net afresh once the stock repairs are done and then repairs limits and
-timing, and the partition's floorplan holds an 8 um routing channel between
-the two rows of banks. RP's global route ends 778 tracks over its derated
-capacity with one gcell edge short of tracks, against 7,720 tracks on P6.
-The clean-checkout build repeats the 34.6 ps of
-that checkout exactly. Over all 31,918 endpoints that both timings list, the
-estimate lies +2.2 ps from sign-off on average, but +40.7 ps where its slack
-is under 100 ps and +12.3 ps from 100 to 200 ps, so it is the critical paths
-that it makes slower.
+On the build of 14a2d36 the estimate matched the sign-off extraction in
+total (capacitance 0.983 and resistance 0.979 times the sign-off SPEF's over
+all 86,876 nets), but charged the 1,016 clock nets 15.4% more capacitance,
+and the 31 nets with the tree's double-spacing rule 34.8% more: it gives a
+clock wire the capacitance per micron of its layer, as a signal wire, while
+extraction finds fewer neighbours beside it, and twice the spacing on the
+trunk. Substituting the sign-off's clock parasitics in the estimate brought
+the measure from 34.6 to 27.8 ps there.
 
-The rest was split with timing runs of the layout tool on RP and RPS (10:19
-to 10:50), each figure the check's measure unless said otherwise. The results
-are as follows.
+The set-up now gives the global-route estimate a capacitance factor for the
+clock nets with the non-default rule and one for the other clock nets
+(``clock_rc.tcl``). ``flow/scripts/grt_estimate.tcl`` writes the estimate
+as SPEF, scales each clock net's capacitances by its factor
+(``flow/scripts/clock_estimate.py``) and reads those nets back over the
+estimate. The flow's own hook of the global-route step and the stage
+timing of GRP, GRT, SMP and SMT use it; the stock step before the hook
+still repairs on the plain estimate. The factors are the sign-off extraction's net
+capacitance over the estimate's on the build of 14a2d36
+(``scripts/clock_rc_fit.py``): 0.742 and 0.870 on the partition (31 and
+1,000 nets), 0.841 and 0.849 at the top (214 and 475 nets). Signal nets
+keep the estimate (1.025 and 0.974 over all of them). On that build's
+global routes the factors alone took the measure from 35.0 to 33.0 ps in
+a session like the check's, with the clock arrivals of the worst
+accumulator path within 5 ps of sign-off and its data path still 105.6 ps
+slower.
 
-* The two timers agree. RPS's netlist and SPEF timed in the layout tool give
-  +47.6 ps (RPS +48.2 ps) and lie 3.1 ps from sign-off on average over the
-  same endpoints.
-* Over all 86,876 nets the estimate's capacitance is 0.983 and its
-  resistance 0.979 times the sign-off extraction's.
-* The estimate charges the 1,016 nets of the clock tree 15.4% more
-  capacitance than sign-off's extraction, and the 31 nets that carry the
-  tree's double-spacing rule 34.8% more. It gives a clock wire the same
-  capacitance per micron as a signal wire, while extraction finds fewer
-  neighbours beside it, and twice the spacing on the trunk.
-* On the 584 nets of 59 of the worst paths the data nets carry 6.0% more
-  capacitance than at sign-off.
-* With the sign-off's parasitics of the clock nets in place of the estimate's,
-  and nothing else changed, the measure falls from 34.6 ps to 27.8 ps
-  (mean +25.6 ps). The clock nets are therefore the largest part that one
-  change would remove.
-* Timed on the layout tool's own extraction, the routed database reads
-  15.0 ps more pessimistic than sign-off over its own worst 1,000
-  endpoints. A stand-in
-  measure against that extraction, used while the changes were tried, read
-  about 11 ps lower than the check for this reason.
+3.3  Layer shares
+=================
 
-Two other estimate models of the layout tool, one that forecasts extraction
-from the kit's rules and one that lays each route through its gcells'
-centres, read 44.4 and 44.8 ps on the same global routes. Global route also
-lays more of its vertical wire on M3 and less on M5 than detailed routing
-(247,147 against 213,282 um on M3 on the layout of 09:18). On an earlier
-trial layout with the bank channel, layer adjustments on M3 and M5 lowered
-the stand-in from 20.0 to 15.5 ps but cut the partition's hold at the
-routing stage from 9.7 to 5.4 ps, and they were not taken.
-
-The set-up gives each layer one capacitance per micron for clock and signal
-wires alike. A correction for the clock nets, either their own capacitance
-per micron or their parasitics taken from an extraction of the routed tree,
-has not been built.
+The rest sat on the data nets of the paths through the channels between
+the banks. Global route holds back the platform's share of 0.25 of the
+tracks on every layer; it ended 778 tracks over that capacity there and led
+the nets round, while detailed routing, with every track, drew them
+straight. On the worst accumulator path every one of the ten nets was
+estimated 16 to 55% heavier than extracted. The partition now holds back
+0.25 on M2, for pin access, and 0.15, 0.10 and 0.05 on M3, M4 and M5.
+Global route ends 7 tracks over, and the same path's nets are estimated
+0.83 to 1.20 times their extraction. Four trial layouts from the build's
+clock-tree database, each timed by a sign-off run of slack alone, decided
+the shares (Global-route estimate against the sign-off, section 7): holding
+more back on M3 (0.35 and 0.45) made the measure worse (47.3 and 35.9 ps),
+0.10 on M3 to M5 read 26.8 ps and 0.15, 0.10 and 0.05 read 15.7 ps, which
+the clean-checkout build repeats to the database's hash. The top keeps the
+platform's shares, with 0.10 on M6 and M7.
 
 
 ------------------------------------------------------------------------------
@@ -334,19 +331,19 @@ The following table gives the stages of RP against RPS, in ps (SMP).
 ========== ========= ======= ====== ========= ======= ==========
 Stage      Setup WNS Loss    Margin Hold WNS  Loss    Margin
 ========== ========= ======= ====== ========= ======= ==========
-floorplan  -339.2    -387.3  60     -10.1     -22.2   not judged
-place      +74.9     +26.7   50     +0.8      -11.3   not judged
-cts        +67.9     +19.7   35     +15.0     +2.9    15
-grt        +28.5     -19.7   20     +12.7     +0.6    10
-route      +42.5     -5.7    10     +14.2     +2.1    5
-sign-off   +48.2                    +12.1
+floorplan  -339.2    -409.6  60     -10.1     -20.1   not judged
+place      +74.9     +4.5    50     +0.8      -9.2    not judged
+cts        +67.9     -2.5    35     +15.0     +5.0    15
+grt        +63.6     -6.8    20     +12.6     +2.6    10
+route      +64.9     -5.5    10     +10.5     +0.5    5
+sign-off   +70.4                    +10.0
 ========== ========= ======= ====== ========= ======= ==========
 
-Every stage of the partition keeps its margin. The placement stage loses
-26.7 ps of its 50 ps and the clock-tree stage 19.7 ps of its 35 ps. The
-trial placement of the floorplan stage, ahead of any timing repair, reads
-387.3 ps below sign-off. Global route and detailed route were pessimistic,
-by 19.7 and 5.7 ps.
+Every stage of the partition keeps its margin. Placement and the clock tree
+are unchanged from the build of 14a2d36, whose sign-off slack was 22.2 ps
+lower, so their losses fell by as much. Global route and detailed route
+are pessimistic by 6.8 and 5.5 ps. The hold loss of detailed routing is
+0.5 ps of its 5 ps.
 
 4.2  Top
 ========
@@ -356,25 +353,24 @@ The following table gives the stages of RT against RTS, in ps (SMT).
 ========== ========= ======= ====== ========= ======= ==========
 Stage      Setup WNS Loss    Margin Hold WNS  Loss    Margin
 ========== ========= ======= ====== ========= ======= ==========
-floorplan  -61.1     -91.5   60     -6.9      -20.4   not judged
-place      -6.4      -36.7   50     +9.3      -4.2    not judged
-cts        -78.7     -109.1  35     +14.5     +0.9    15
-grt        -23.0     -53.4   20     +13.0     -0.6    10
-route      -22.4     -52.8   10     +13.6     +0.0    5
-sign-off   +30.4                    +13.6
+floorplan  -61.1     -109.9  60     -6.9      -19.2   not judged
+place      -11.9     -60.7   50     +9.4      -3.0    not judged
+cts        -102.8    -151.6  35     +14.8     +2.4    15
+grt        -29.4     -78.2   20     +13.4     +1.0    10
+route      -17.0     -65.8   10     +12.7     +0.3    5
+sign-off   +48.8                    +12.4
 ========== ========= ======= ====== ========= ======= ==========
 
 Every stage of the top keeps its margin, and every setup loss is negative,
-so each stage saw less setup slack than sign-off. In the placement stage and
-after global route (GRT) the worst endpoint is the output ``ahb_irq``, on
-the port path from ``ahb_hresetn``, which RTS times at +45.7 ps. On T5 the
-layout tool was found to time this path's two port budgets with the late
-and early derates on one shared clock path, where sign-off gives the
-reconvergence credit (Second pass: layer RC, the top's grid and own checks,
-section 4). That difference was not split again on RT. The floorplan's
-worst endpoint is ``u_dispatcher.abort_command[3]`` at -61.1 ps. The hold
-losses of the clock-tree and detailed-route stages are
-+0.9 and +0.0 ps, well inside their margins.
+so each stage saw less setup slack than sign-off. After global route the
+worst endpoint is the output ``ahb_irq``, on the port path from
+``ahb_hresetn`` (section 3.1), which RTS times at +48.8 ps as its worst
+setup path. On T5 the layout tool was found to time this path's two port
+budgets with the late and early derates on one shared clock path, where
+sign-off gives the reconvergence credit (Second pass: layer RC, the top's
+grid and own checks, section 4). That difference was not split again on
+RT. The hold losses of the clock-tree and detailed-route stages are +2.4
+and +0.3 ps, well inside their margins.
 
 
 ------------------------------------------------------------------------------
@@ -491,7 +487,7 @@ with resistance is 1.6% (P) and 2.0% (T) over the drawn wire, and
 resistance is not corrected. ``set_wire_rc``, which the placement estimates
 use, keeps the correlated values without the length factor, since the factor
 was measured on global routes only. The global-route checks measure the same
-ratio on every routed database, and on RP it is 1.161 (section 3.1).
+ratio on every routed database, and on RP it is 1.169 (section 3.1).
 
 The following table gives the global-route figure on the layouts that the
 set-up was fitted on, with the kit's values, the factors alone, and the
@@ -559,6 +555,12 @@ T6     top route 7, 04:27    ce1ff8f  M6 C -0.4% and M7 C -4.7%; every stage
                                       kept its margin
 P7     clean checkout, 09:18 2440d49  global route 34.6 ps with the fresh
                                       route and the 8 um bank channel
+P8     engine route 7, 10:16 14a2d36  global route 34.6 ps again; the clock
+                                      nets' factors of the partition fitted
+                                      on it, and the trial layouts of the
+                                      layer shares run from its clock tree
+T8     top route 8, 10:21    14a2d36  global route 29.5 ps; the clock nets'
+                                      factors of the top fitted on it
 ====== ===================== ======== ========================================
 
 The set-up factors named in the table took effect in commits ee36fe2 (the
@@ -580,18 +582,17 @@ The following were not measured.
   correlated at the top (section 2.2).
 * The top's wires over the partitions with the partitions' own metal below
   them. The extraction sees the partitions as abstracts without metal.
-* A correction of the global-route estimate for the clock nets. It is not
-  built, and the partition's global-route figure misses the specification's
-  30 ps (section 3.2).
-* The difference between the flow's stage record after global route and the
-  check's timing of the same database (section 3.1).
+* The clock nets' factors on the layouts of this build. They were fitted
+  on P8 and T8 and not fitted again on RP and RT.
+* The stock global-route step before the flow's own hook repairs on the
+  plain estimate, without the clock nets' factors (section 3.2).
 * Placement estimates, which use ``set_wire_rc``, against sign-off, beyond
   the worst slack of the placement and clock-tree stages in section 4.
 * The cause of the rise of M7's capacitance from T5 to T6, which RT repeats
   (section 2.2). The M7 factor has not been fitted again.
 * The worst paths of the top's clock-tree and detailed-route stages in the
   flow's stage record, and the port path of section 4.2 on RT.
-* The layer RC, global-route and stage-margin checks inside the own checks
-  of ``make signoff`` on the clean-checkout build, which had not reached them when
-  these figures were taken. XRP, XRT, GRP, SMP and SMT ran the same scripts
-  with the same arguments on the same files, outside that run.
+* The layer RC, global-route and stage-margin checks inside ``make
+  signoff`` itself. They ran as ``make own-checks`` in groups beside the
+  top's sign-off run, with the same scripts and arguments on the same
+  files (section 1.1).

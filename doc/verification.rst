@@ -720,12 +720,14 @@ weight write). They are the same changes as mutants 2, 4, 99, 101, 103 and
 what the specification defines. The sign-off command did not try whether a
 survivor changes any output, because the design is too large.
 
-The clean-checkout build of commit 14a2d36 (same RTL and benches) measured
-the figures of the following table in its whole sign-off runs of both
-levels (partition 10:23 to 11:09, top 11:10 to 13:44 on 21 December,
+The clean-checkout builds of commits 14a2d36 and 16a8b89 (same RTL and
+benches) measured the figures of the following table in their whole
+sign-off runs of both levels (partition 10:23 to 11:09 and 16:55 to 17:49,
+top 11:10 to 13:44 and 17:50 to 20:24 on 21 December; the later in
 ``runs/rqd_engine_signoff.txt`` and ``runs/fraser_rqd_signoff.txt``). Both
-draws left the survivors named above: 6, 27 and 108 on the partition, and
-2, 4, 99, 101, 103 and 105 on the top.
+builds gave the same figures, and every draw left the survivors named
+above: 6, 27 and 108 on the partition, and 2, 4, 99, 101, 103 and 105 on
+the top.
 
 .. list-table::
    :header-rows: 1
