@@ -10,39 +10,46 @@ what it receives. The ports and registers are specified in Fraser-RQD ports
 and registers, and the floorplan and budgets in the Fraser-RQD
 specification.
 
-The figures below come from the clean-checkout build, a clean checkout of commit
-14a2d36 (layout scripts as of commit 2440d49, RTL of commit b2ded08) built by
-``make signoff`` from 10:11 on 21 December 2026. All times are UTC on that
-day. Each figure names its run by the label in the first column of the
-following table, and a figure that the clean-checkout build did not measure again
-says so and names the document it comes from.
+The figures below come from the clean-checkout build, a clean checkout of
+commit 16a8b89 (RTL of commit b2ded08) built by ``make signoff`` from 16:43
+on 21 December 2026. All times are UTC on that day. ``make signoff`` was
+stopped at 18:30 while TS was running. TS went on to its end, and the own
+checks were run on their own from 18:31. Each figure names its run by the
+label in the first column of the following table, and a figure that the
+clean-checkout build did not measure again says so and names the document it
+comes from.
 
 =============== ==============================================================
 Run             Content
 =============== ==============================================================
-engine route 7  routed partition: clock tree of 10:13, global route of 10:14,
-                DEF, GDS and netlist of 10:16, and its views for the top
-                (LEF and one timing view a corner) of 10:16. Detailed routing
+engine route 8  routed partition: clock tree of 16:46, global route of 16:47,
+                DEF, GDS and netlist of 16:49, and its views for the top
+                (LEF and one timing view a corner) of 16:50. Detailed routing
                 ended with no violation, and no route ECO was needed
-top route 8     routed top: floorplan of 10:17, DEF of 10:21 and GDS of
-                10:22, with the partition's views of 10:16
-PS              whole sign-off run of engine route 7, in
-                ``build/signoff/rqd_engine``, 10:23 to 11:09, SIGNOFF PASS
-PR              sign-off run of engine route 7 under the release bars
+top route 9     routed top: DEF of 16:54 and GDS of 16:55, with the
+                partition's views of 16:50
+PS              whole sign-off run of engine route 8, in
+                ``build/signoff/rqd_engine``, 16:55 to 17:49, SIGNOFF PASS
+PR              sign-off run of engine route 8 under the release bars
                 (``signoff run --release``), in
-                ``build/signoff/rqd_engine.release``, 11:59 to 14:17,
-                SIGNOFF PASS with 29 checks passed
-TS              whole sign-off run of top route 8, in
-                ``build/signoff/fraser_rqd``, 11:10 to 13:44, SIGNOFF OPEN
+                ``build/signoff/rqd_engine.release``, started at 18:39 and
+                stopped at 18:59 before it finished, to leave the machine to
+                TS, so it gave no verdict. Two earlier starts were stopped
+                when memory ran short
+TS              whole sign-off run of top route 9, in
+                ``build/signoff/fraser_rqd``, 17:50 to 20:24, SIGNOFF OPEN
                 with 28 checks passed, open on the two throughput goals alone
 own checks      the repository's own checks (``make own-checks
-                CHECK_LAYOUT=final``) on engine route 7 and top route 8, with
-                the netlists and parasitics of PS and TS, 13:44 to 14:38.
-                Thirteen passed and the global-route check failed (section 9)
-views           ``make views`` on engine route 7 and top route 8, 13:47 to
-                14:03
-views compare   ``make views-compare`` on the views of engine route 7, 14:03
-                to 14:39
+                CHECK_LAYOUT=final``) on engine route 8 and top route 9, with
+                the netlists and parasitics of PS and TS, in groups from
+                18:31 to 20:50, the stage margins after TS (20:24 to 20:25).
+                All 14 passed. The reset state check first failed at 18:31,
+                because its file list held no RTL, and passed when run again
+                at 18:39
+views           ``make views`` on engine route 8 and top route 9, in a copy
+                of the build's layouts, 17:01 to 17:16
+views compare   ``make views-compare`` on the views of engine route 8, 17:27
+                to 18:02
 workload        the testbench's sustained workload, with the six flows' block
                 boundaries staggered, run on the RTL by the bench checks of
                 PS and TS (Fraser-RQD verification, sections 3 and 4)
@@ -56,10 +63,10 @@ workload        the testbench's sustained workload, with the six flows' block
 1.1  Block
 ~~~~~~~~~~
 
-The block's outline is 844.99 x 443.07 um (374,391 um2) in top route 8. Its
+The block's outline is 844.99 x 443.07 um (374,391 um2) in top route 9. Its
 core is inset by 1.296 um at the west and east edges and by 1.08 um at the
-south and north edges. Besides the six partitions, it holds 52,884
-standard cells of the top's own (TS), and each partition holds 83,854
+south and north edges. Besides the six partitions, it holds 56,141
+standard cells of the top's own (TS), and each partition holds 82,748
 besides its 12 SRAMs (PS). Fill, tap and decap cells are not counted in
 either figure. The six partitions stand in two rows of three, and the north
 row is mirrored so that the pin edge of every partition faces the central
@@ -85,7 +92,7 @@ at the west edge, 11.83 um between the partitions and at the east edge, and
 within the specification's 12 um (channel check of own checks).
 
 Every signal pin of the block is on the die edge. The pin groups are listed
-in the following table, with their stretch of the edge in top route 8.
+in the following table, with their stretch of the edge in top route 9.
 
 ===== ============================================== ==================== ====== =====
 Edge  Pins                                           Stretch (um)         Layers Count
@@ -118,7 +125,7 @@ supply pins are given in section 7.
 ~~~~~~~~~~~~~~
 
 The partition's outline is 265.95 x 178.74 um (47,536 um2) in the LEF of
-engine route 7, with its core inset by 2.16 um on every side. All 685
+engine route 8, with its core inset by 2.16 um on every side. All 685
 signal pins lie on M5 along the north edge of the LEF (R0), which faces the
 central channel in both rows of the top. They are 0.024 x 0.084 um, mostly
 two M5 tracks (0.096 um) apart. Their groups are listed in the following
@@ -182,15 +189,15 @@ its clock pin plus the partition's own insertion.
 ========== ============== ======= ======= ======= ======== ================== =====
 Level      Clock          SS      TT      FF      Spread   Port skew (limit)  Run
 ========== ============== ======= ======= ======= ======== ================== =====
-partition  ``clk_core``   333.5   248.9   201.7   47.7     26.2 (61.0)        PS
-top        ``clk_core``   706.9   536.9   438.0   46.7     18.5 (61.0)        TS
-top        ``clk_fabric`` 712.5   535.1   429.0   \-       1.5 (125.0)        TS
-top        shift          707.0   536.8   437.7   46.7     20.7 (500.0)       TS
+partition  ``clk_core``   332.2   247.9   200.9   43.3     26.8 (61.0)        PS
+top        ``clk_core``   647.9   494.2   405.5   66.3     29.1 (61.0)        TS
+top        ``clk_fabric`` 655.1   492.8   395.8   \-       1.4 (125.0)        TS
+top        shift          648.1   494.2   405.2   66.3     29.3 (500.0)       TS
 ========== ============== ======= ======= ======= ======== ================== =====
 
 The top's spread in the functional mode covers both clocks together, and
 shift is the one tester clock on both ports. At the slow corner the fabric
-registers see the clock 5.6 ps after the core registers, so one tester clock
+registers see the clock 7.3 ps after the core registers, so one tester clock
 on both ports in shift mode meets the budgets, which count from the mean of
 all registers.
 
@@ -198,38 +205,39 @@ Sign-off times the partitions at the top by their timing views, so the
 balance between the top's registers and the partitions' is measured by the
 repository's clock tree check, which times the top flat with the netlists
 and parasitics of both levels at the slow corner (own checks). In its
-timing the partition's registers see the clock 339.1 ps after its clock pin
-on average (320.8 to 370.0 ps), above the specification's estimate of 250
-to 300 ps, and its 12 SRAM clock pins lie within 26.3 ps of the registers
-around them, against a target of 30 ps. The check's means lie 5.6 ps
-(partition) and 8.4 ps (top) later than those of PS and TS.
+timing the partition's registers see the clock 337.9 ps after its clock pin
+on average (320.6 to 367.4 ps), above the specification's estimate of 250
+to 300 ps, and its 12 SRAM clock pins lie within 25.4 ps of the registers
+around them, against a target of 30 ps. The check's means lie 5.7 ps
+(partition) and 7.6 ps (top) later than those of PS and TS.
 
 Inside the top, the registers of each partition must see the clock within
 30 ps of the mean of the top's own registers, which the check puts at
-715.3 ps. The mean arrival at each partition's registers is listed in the
+655.5 ps. The mean arrival at each partition's registers is listed in the
 following table, in ps at the slow corner (own checks).
 
 ============== ============ ======================== ==========
 Instance       Mean arrival From the top's registers Target met
 ============== ============ ======================== ==========
-``u_engine_0`` 708.9        -6.3                     yes
-``u_engine_1`` 718.2        +2.9                     yes
-``u_engine_2`` 727.7        +12.4                    yes
-``u_engine_3`` 709.3        -6.0                     yes
-``u_engine_4`` 716.7        +1.4                     yes
-``u_engine_5`` 725.8        +10.5                    yes
+``u_engine_0`` 678.4        +22.9                    yes
+``u_engine_1`` 681.7        +26.1                    yes
+``u_engine_2`` 682.4        +26.8                    yes
+``u_engine_3`` 677.1        +21.5                    yes
+``u_engine_4`` 681.0        +25.4                    yes
+``u_engine_5`` 681.4        +25.9                    yes
 ============== ============ ======================== ==========
 
 The tree builder balances a partition by the clock tree path of its timing
 view, which leaves its registers early. After the tree is built, the top's
 flow therefore counts each partition's registers at the arrival at its
 clock pin plus the mean register insertion that the partition's slow view
-records (315.9 ps over 14,851 registers in engine route 7), and puts a
+records (314.7 ps over 14,851 registers in engine route 8), and puts a
 ``BUFx12_ASAP7_75t_L`` in front of the clock pin of each partition that is
-more than 12 ps early, at most two. In top route 8 the flow's estimate on
-placement wires put the six partitions 18.5 to 25.2 ps early, each got one
-buffer, and the estimate then put every partition within 5.1 ps of the
-top's mean.
+more than 12 ps early, at most two. In top route 9 the flow's estimate on
+placement wires put ``u_engine_1`` and ``u_engine_4`` 33.5 ps early and the
+other four 10.9 to 11.6 ps late. The two early ones got two buffers each,
+and the estimate then put every partition 10.3 to 11.6 ps after the top's
+mean.
 
 The block's port budgets count from the mean clock arrival at its own
 registers. The chip balances its clock tree to that arrival, which the
@@ -241,22 +249,22 @@ sharp rising edge at the clock pin, earliest to latest.
 ========== ============== ============== ============== ==============
 Level      Clock pin      SS             TT             FF
 ========== ============== ============== ============== ==============
-partition  ``clk_core``   273.7 to 331.5 208.6 to 254.0 170.3 to 210.2
-block      ``clk_core``   651.6 to 733.7 494.6 to 562.0 403.3 to 463.5
-block      ``clk_fabric`` 694.9 to 711.0 520.9 to 532.8 417.1 to 426.8
+partition  ``clk_core``   273.4 to 328.8 208.2 to 253.9 169.9 to 210.1
+block      ``clk_core``   586.7 to 691.3 445.1 to 530.3 362.8 to 440.0
+block      ``clk_fabric`` 639.8 to 655.0 480.6 to 492.5 385.5 to 395.7
 ========== ============== ============== ============== ==============
 
 These arcs leave out the 5% on-chip variation derate that sign-off applies
 to the clock tree (section 8.3). The partition's views for the top (engine
-release) carry the same partition figures. The shift models of the block
-carry the arcs on ``clk_core`` alone (651.6 to 757.7 ps at SS).
+route 8) carry the same partition figures. The shift models of the block
+carry the arcs on ``clk_core`` alone (586.7 to 701.7 ps at SS).
 
 The tree builder balances each clock net alone, while in shift mode one
 tester clock drives both clock ports. After the trees are built, the top's
 flow therefore inserts buffers at the ``clk_fabric`` root until the fabric's
 mean arrival is within one buffer of the core's (Closure of the first full
-pass, class by class, section 4). In top route 8 the fabric tree arrived
-514.5 ps before the core tree, and 20 ``BUFx4_ASAP7_75t_L`` left it 7.4 ps
+pass, class by class, section 4). In top route 9 the fabric tree arrived
+458.8 ps before the core tree, and 18 ``BUFx4_ASAP7_75t_L`` left it 1.0 ps
 before the core tree in the flow's own estimate on placement wires.
 
 
@@ -301,7 +309,7 @@ In ``scan_mode`` each reset synchronizer is bypassed, so that the tester
 drives the resets directly from ``rst_core_n`` and ``ahb_hresetn``. The
 bypass is a kept ``AO22x1_ASAP7_75t_R`` with an ``INVx1_ASAP7_75t_R`` on its
 select, because synthesis had mapped it to a cell whose consensus term passed
-the raw reset with ``scan_mode`` at 0. The routed netlist of top route 8 has
+the raw reset with ``scan_mode`` at 0. The routed netlist of top route 9 has
 all three. ``scan_mode`` must change only while ``rst_core_n`` is asserted.
 A change while both inputs of a bypass are high can glitch its output, which
 has not been checked.
@@ -334,13 +342,13 @@ testbench compares ``pt_out_`` with ``pt_in_`` of two cycles earlier in
 every cycle of every run. In TS its 12 runs on the RTL checked 356,505
 beats and its 48 runs on the final netlist 1,426,020 beats, with no error.
 
-In top route 8 the first stage (513 flip-flops) stands in the central
-channel at the west edge (x = 4.54 to 16.42 um) and the second at the east
-edge (x = 828.58 to 837.92 um), so the wire between the stages is about
+In top route 9 the first stage (513 flip-flops) stands in the central
+channel at the west edge (x = 4.59 to 16.42 um) and the second at the east
+edge (x = 828.58 to 838.19 um), so the wire between the stages is about
 812 um long and stays inside the block. In TS the path between the stages
-has 177.5 ps of setup slack at the slow corner, ``pt_in_`` meets its input
-budget with 165.2 ps to spare and ``pt_out_`` its output budget with
-304.1 ps.
+has 196.1 ps of setup slack at the slow corner, ``pt_in_`` meets its input
+budget with 143.5 ps to spare and ``pt_out_`` its output budget with
+290.0 ps.
 
 The two stages have no reset. After power-up ``pt_out_valid`` is unknown
 until two cycles after ``pt_in_valid`` is driven, so the encoder cluster must
@@ -397,18 +405,20 @@ every port except ``clk_core``              ``clk_core``   609.5 ps      5.0 ns
 =========================================== ============== ============= ==============
 
 In PS and TS every port path meets these budgets at every corner in both
-modes. At the top the tightest are the input ``sym_in_first`` into the
-clock gate of the ingress's beat register (``u_ingress.u_main_gate``), with
-30.4 ps of setup slack at the slow corner, and the path from
-``ahb_hresetn`` to ``ahb_irq``, with 45.7 ps. The clock gate's clock pin
-sees the clock 207 ps before the register from which the budget counts,
-which is where the first path loses its slack. The second passes no
-register, because ``ahb_irq`` is 0 during a fabric reset, so the AHB-Lite
-budgets of both ports add up on it and leave 265 ps inside the block, of
-which the path takes 219.3 ps. In the partition the tightest port paths are
-the hold of ``din_data`` into the input buffer's registers, with 27.1 ps at
+modes. At the top the tightest for setup are the path from ``ahb_hresetn``
+to ``ahb_irq``, with 48.8 ps of slack at the slow corner, and the input
+``sym_in_valid`` into the clock gate of the ingress's skid register
+(``u_ingress.u_skid_gate``), with 98.1 ps. The first passes no register,
+because ``ahb_irq`` is 0 during a fabric reset, so the AHB-Lite budgets of
+both ports add up on it and leave 265 ps inside the block, of which the
+path takes 216.2 ps. The clock gate's clock pin sees the clock 195 ps
+before the register from which the budget counts, which is where the second
+path loses its slack. The tightest hold at a port of the top is the input
+``sym_in_k[3]`` into the skid register, with 16.7 ps at the slow corner and
+19.5 ps at the fast corner. In the partition the tightest port paths are
+the hold of ``din_data`` into the input buffer's registers, with 24.2 ps at
 the fast corner, and the setup of ``dout_ready`` into the emit's data
-register, with 84.1 ps at the slow corner.
+register, with 108.0 ps at the slow corner.
 
 The repository's flat timing times the whole block in OpenSTA with the
 netlists and parasitics of both levels, in both modes at every corner. It
@@ -419,19 +429,22 @@ slacks in the following table, in ps.
 ====== ====== ========= =====
 Mode   Corner Setup     Hold
 ====== ====== ========= =====
-func   SS     +27.8     +41.5
-func   TT     +81.9     +26.2
-func   FF     +102.8    +12.1
-shift  SS     +2,857.8  +41.5
-shift  TT     +3,220.2  +26.2
-shift  FF     +3,424.3  +12.1
+func   SS     +48.8     +37.4
+func   TT     +85.1     +25.4
+func   FF     +105.6    +10.0
+shift  SS     +3,173.7  +37.0
+shift  TT     +3,420.2  +25.4
+shift  FF     +3,558.8  +10.0
 ====== ====== ========= =====
 
 As in TS, the worst setup path of the functional mode at the slow corner is
-the input ``sym_in_first`` into the ingress's clock gate, which flat timing
-reads at +27.8 ps and TS at +30.4 ps. The path from ``ahb_hresetn`` to
-``ahb_irq`` reads +45.7 ps in both. The worst hold path is a scan input
-inside a partition, at +12.1 ps at the fast corner, as in PS.
+the path from ``ahb_hresetn`` to ``ahb_irq``, which reads +48.8 ps in both.
+The worst hold path at the slow corner is the input ``sym_in_k[3]`` into
+the ingress's skid register, which flat timing reads at +37.4 ps and TS at
++16.7 ps. Flat timing counts the input budget of that path from a clock
+arrival of 628.9 ps and TS from 608.3 ps, and both see the register's clock
+at 685.2 ps. The worst hold path at the fast corner is a scan input inside a
+partition, at +10.0 ps, as in PS.
 
 
 ------------------------------------------------------------------------------
@@ -446,7 +459,7 @@ invert. The chains shift on one clock at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1 (Fraser-RQD ports and registers, section 5).
 
 Each partition has eight chains, from ``scan_in[c]`` to ``scan_out[c]``,
-stitched by location after global placement. In engine route 7 they hold
+stitched by location after global placement. In engine route 8 they hold
 14,851 flip-flops, 1,856 or 1,857 a chain. The block has 16 chains, from
 ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. Chain *i*
 runs through the partition chains numbered 3 *i*, 3 *i* + 1 and 3 *i* + 2,
@@ -457,7 +470,7 @@ global placement, the north half of them to chains 0 to 7, which leave the
 north row, and the south half to chains 8 to 15, each chain in a horizontal
 band from west to east.
 
-The chains of top route 8 are listed in the following table, where *e.c*
+The chains of top route 9 are listed in the following table, where *e.c*
 is chain *c* of ``u_engine_e``.
 
 ======== ============================================== ============ ==========
@@ -500,7 +513,7 @@ chain and position.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The block has one supply, VDD with VSS, and no power domains. Its supply pins
-are the straps of its M9 mesh in top route 8: 140 VDD and 141 VSS straps,
+are the straps of its M9 mesh in top route 9: 140 VDD and 141 VSS straps,
 2.0 um wide and 440.9 um long, a VDD and VSS pair every 6.0 um. The M8 mesh
 under them has straps of the same width and pitch. M7 straps (0.544 um) and
 M6 straps (0.288 um) carry the supply down. Over each partition they stand a
@@ -511,7 +524,7 @@ tracks to the channels' wires.
 
 The chip must provide a bump array over the block that feeds the M9 straps.
 The array assumed by the block's IR budget is the one that its floorplan
-script writes, listed in the following table for top route 8.
+script writes, listed in the following table for top route 9.
 
 ================================ ==============================================
 Item                             Value
@@ -527,7 +540,7 @@ Feed points                      1,890 VDD and 1,260 VSS, on the M9 straps of
 
 Sign-off takes the same feed points as the grid's sources (``power.sources``
 in the top's sign-off configuration, the same points as the floorplan of top
-release wrote), never a feed over all straps.
+route 9 wrote), never a feed over all straps.
 
 7.2  IR drop
 ~~~~~~~~~~~~
@@ -541,42 +554,42 @@ outside this budget.
 ========== ======= ======== ============================================ ================ =====
 Level      Share   At 0.7 V Path                                         Measured         Run
 ========== ======= ======== ============================================ ================ =====
-partition  1.0%    7.0 mV   from its M5 pins to the cells and SRAMs      2.53 mV (0.36%)  PS
+partition  1.0%    7.0 mV   from its M5 pins to the cells and SRAMs      3.08 mV (0.44%)  PS
 top        1.5%    10.5 mV  from the bumps to the partitions' M5 pins    9.49 mV (1.36%)  TS
 total      2.5%    17.5 mV
 ========== ======= ======== ============================================ ================ =====
 
 The measured figure is the worse of the two rails, VDD in the partition and
-VSS at the top. VSS drops 2.43 mV (0.35%) in the partition, where both rails
+VSS at the top. VSS drops 2.80 mV (0.40%) in the partition, where both rails
 are worst at the clock buffer of an SRAM in the symbol unit, and VDD drops
 9.40 mV (1.34%) at the top, where VDD is worst at ``u_engine_0`` and VSS at
-``u_engine_4``. Added rail by rail, the two levels come to 11.93 mV (1.70%)
-on VDD and 11.92 mV (1.70%) on VSS, within the 17.5 mV of the budget.
+``u_engine_4``. Added rail by rail, the two levels come to 12.48 mV (1.78%)
+on VDD and 12.29 mV (1.76%) on VSS, within the 17.5 mV of the budget.
 
 Sign-off's IR check of the top feeds the grid at the bump feed points and
 draws the current of the top's own cells and of each partition at the
-73.4 mW that the top's sign-off configuration gives it, which PS confirms
-(section 7.3). It joins a partition's whole current to the partition's M5
-pins along the one row through the partition's centre, so the current
-reaches that row through the few M6 straps and vias nearest to it, and the
-top's worst drop lies on that row of a partition. The partition's cells draw
-the current along the whole length of its pins, so the figure is
+73.4 mW that the top's sign-off configuration gives it, which PS confirms to
+within 0.1 mW (section 7.3). It joins a partition's whole current to the
+partition's M5 pins along the one row through the partition's centre, so the
+current reaches that row through the few M6 straps and vias nearest to it,
+and the top's worst drop lies on that row of a partition. The partition's
+cells draw the current along the whole length of its pins, so the figure is
 pessimistic for the top. The denser M6 and M7 straps over the partitions
 bring it within the top's share (Drop of the top's grid with the partitions'
 power, sections 2 and 3). The repository's check of the top's grid spreads
-each partition's current over every node of its pins instead. On top
-release it reads a worst drop of 3.66 mV (0.523%) on VDD, at a clock buffer
-of ``clk_core`` at the west end of the central channel, and 3.01 mV
-(0.430%) on VSS, at a clock buffer of ``clk_core`` in the plain channel
-between ``u_engine_0`` and ``u_engine_1``, and 0.088% (VDD) and 0.112% (VSS)
-at the pins of every partition (own checks), each within the top's share of
-1.5%.
+each partition's current over every node of its pins instead, and takes each
+partition at the 73.5 mW of PS. On top route 9 it reads a worst drop of
+3.28 mV (0.468%) on VDD, at a clock buffer of ``clk_core`` at the west end of
+the central channel, and 3.18 mV (0.454%) on VSS, at a clock buffer of
+``clk_core`` in the plain channel between ``u_engine_0`` and ``u_engine_1``,
+and 0.088% (VDD) and 0.112% (VSS) at the pins of every partition (own
+checks), each within the top's share of 1.5%.
 
 7.3  Power
 ~~~~~~~~~~
 
 Sign-off measures power on the workload run of the final netlist at the
-typical corner (TT, 0.7 V) with extracted parasitics. PS gives 73.4 mW
+typical corner (TT, 0.7 V) with extracted parasitics. PS gives 73.5 mW
 for a partition, of which 58.1 mW is counted for its 12 SRAMs. TS gives
 459.2 mW for the block, of which 440.4 mW are the six partitions at the
 73.4 mW that the top's sign-off configuration gives each, and 18.8 mW the
@@ -601,23 +614,23 @@ with the time at which views wrote each of them (partition, then block).
 =========================== ======================================= =========== ========== =============
 File                        Contents                                Corner      Mode       Written
 =========================== ======================================= =========== ========== =============
-``LEVEL.gds``               the routed layout, merged: the          \-          \-         10:16, 10:22
+``LEVEL.gds``               the routed layout, merged: the          \-          \-         16:49, 16:55
                             partition with its 12 SRAM cells, the                          (copied from
-                            block with its six partitions and 72                           engine route 7
-                            SRAM cells                                                     and top route 8)
-``LEVEL.lef``               abstract with pins, obstructions by     \-          \-         13:47, 13:50
+                            block with its six partitions and 72                           engine route 8
+                            SRAM cells                                                     and top route 9)
+``LEVEL.lef``               abstract with pins, obstructions by     \-          \-         17:01, 17:03
                             layer and the supply pins (partition:
                             M5 straps, block: M9 straps)
-``LEVEL_MODE_CORNER.lib``   timing model, one cell                  ``ss``,     ``func``,  13:48 to 13:50,
-                                                                    ``tt``,     ``shift``  13:51 to 13:52
+``LEVEL_MODE_CORNER.lib``   timing model, one cell                  ``ss``,     ``func``,  17:02 to 17:03,
+                                                                    ``tt``,     ``shift``  17:04 to 17:05
                                                                     ``ff``
-``LEVEL.v``                 routed netlist without physical-only    \-          \-         13:47, 13:50
+``LEVEL.v``                 routed netlist without physical-only    \-          \-         17:01, 17:03
                             cells
-``LEVEL_physical.v``        routed netlist with the fill, tap and   \-          \-         13:47, 13:50
+``LEVEL_physical.v``        routed netlist with the fill, tap and   \-          \-         17:01, 17:03
                             decap cells, and with the supply
                             connections
-``LEVEL_nom.spef``          parasitics of the routed layout         ``nom``     \-         13:47, 13:50
-``LEVEL_func.sdc``,         the mode's sign-off constraints as      \-          ``func``,  13:47, 13:50
+``LEVEL_nom.spef``          parasitics of the routed layout         ``nom``     \-         17:01, 17:04
+``LEVEL_func.sdc``,         the mode's sign-off constraints as      \-          ``func``,  17:01, 17:04
 ``LEVEL_shift.sdc``         committed                                           ``shift``
 =========================== ======================================= =========== ========== =============
 
@@ -627,8 +640,8 @@ each new layout.
 
 The top's own flow and TS do not use these models. They time the partitions
 by the partition's views for the top in ``build/rqd_engine/views``, written
-with the partition's layout at 10:16 (engine route 7): its LEF, which equals
-the hand-off LEF, and one functional model for each corner
+with the partition's layout at 16:49 and 16:50 (engine route 8): its LEF,
+which equals the hand-off LEF, and one functional model for each corner
 (``rqd_engine_slow.lib``, ``rqd_engine_typical.lib``,
 ``rqd_engine_fast.lib``), written under the flow's constraints, which leave
 the scan enable free so that the models keep their scan arcs. The slow one's
@@ -647,7 +660,7 @@ fast model would take the slow corner's clock-to-output and hide hold misses
 at the top. The hand-off models are written this way by ``flow/views.mk``,
 one run of ``flow/scripts/view_model.tcl`` for each mode and corner, and the
 partition's views for the top by the repository's makefile, one run of
-``flow/scripts/views.tcl`` for each corner. The logs of engine route 7 and
+``flow/scripts/views.tcl`` for each corner. The logs of engine route 8 and
 views show that every run read the 15 standard-cell libraries of its own
 corner alone, besides the SRAMs' typical-only libraries, and that each model
 of the block read the partition's model of the same mode and corner.
@@ -664,13 +677,14 @@ at every corner, so each level has one extraction corner (``nom``), and its
 SPEF serves all three.
 
 The run that wrote the block's functional SS model reported a worst setup
-slack of -14.2 ps, and those of TT and FF +41.0 and +72.6 ps, where TS finds
-+30.4, +81.9 and +102.8 ps, and the read-back of the block's netlist, SPEF
-and functional SDC finds +30.2 ps at SS. The worst hold slack of these runs
-lies within 2 ps of TS, and the partition's model runs agree with PS within
-6 ps. The cause of the block's difference has not been traced, and the
-block's models have not been compared with flat timing (section 8.3), so
-their setup arcs are not confirmed.
+slack of -7.8 ps, and those of TT and FF +45.0 and +75.2 ps, where TS finds
++48.8, +85.1 and +105.6 ps, and the read-back of the block's netlist, SPEF
+and functional SDC finds +60.6 ps at SS. The worst hold slack of these runs
+is +9.4, +11.9 and +12.7 ps, where TS finds +16.7, +16.5 and +12.4 ps. The
+partition's functional model runs agree with PS within 6 ps and its shift
+model runs within 7 ps. The cause of the block's differences has not been
+traced, and the block's models have not been compared with flat timing
+(section 8.3), so their setup and hold arcs are not confirmed.
 
 The SRAM timing in the models rests on the kit's typical-only SRAM model
 with a 10% derate, so timing through an SRAM is an estimate. The SDC views
@@ -697,13 +711,13 @@ LEF                   OpenROAD ``read_lef``; pins against the           685 and 
 Liberty               OpenSTA ``read_liberty`` and ``report_lib_cell``; all six models of each level read and
                       OpenROAD ``read_lef`` and ``read_liberty``, and a linked, 685 and 1,734 pins
                       link of a design with one instance of the level
-Netlist               OpenSTA ``read_verilog`` and ``link_design``      83,866 and 52,890 cells linked
-Netlist, physical     OpenROAD ``read_verilog`` and ``link_design`` on  186,374 and 368,721 instances
+Netlist               OpenSTA ``read_verilog`` and ``link_design``      82,760 and 56,147 cells linked
+Netlist, physical     OpenROAD ``read_verilog`` and ``link_design`` on  186,003 and 370,625 instances
                       the LEFs
 SPEF                  OpenSTA timing run (netlist, ``read_spef``,       no loaded net unannotated
                       ``report_checks``) with no loaded net unannotated
-SDC                   OpenSTA timing run of each mode on the netlist    func at SS: setup +43.1 and +30.2 ps,
-                      and SPEF                                          hold +41.7 and +42.3 ps
+SDC                   OpenSTA timing run of each mode on the netlist    func at SS: setup +65.5 and +60.6 ps,
+                      and SPEF                                          hold +41.5 and +13.8 ps
 ===================== ================================================= ===========================================
 
 The block's SDC runs time the partitions by their hand-off SS models. The
@@ -733,18 +747,18 @@ flat, is given in the following table in ps, with the port where it occurs.
 A negative difference in the latest arrival at an input, or a positive one
 in the earliest, means that the model asks more of the driver than the
 layout does. The figures were made by views compare on the views of engine
-release.
+route 8.
 
 ================================= ===================== ===================== =====================
 Figure                            SS                    TT                    FF
 ================================= ===================== ===================== =====================
-Input, latest arrival for setup   -17.3 (din_data[178]) -11.2 (din_data[178]) -6.4 (din_data[183])
-Input, earliest arrival for hold  +19.2 (din_data[96])  +14.6 (din_data[96])  +11.8 (din_data[96])
-Output, latest arrival            +1.3 (dout_data[180]) +1.0 (dout_data[18])  +0.6 (dout_data[177])
-Output, earliest arrival          -0.3 (dout_data[96])  -0.3 (dout_data[106]) -0.3 (dout_data[176])
+Input, latest arrival for setup   -23.3 (din_data[143]) -14.5 (din_data[98])  -8.3 (din_data[143])
+Input, earliest arrival for hold  +18.8 (din_data[225]) +13.8 (din_data[15])  +12.1 (din_data[96])
+Output, latest arrival            +1.3 (dout_data[180]) +1.0 (dout_data[115]) +0.7 (dout_data[183])
+Output, earliest arrival          -0.4 (dout_data[106]) -0.3 (dout_data[19])  -0.3 (dout_data[67])
 Input to output                   none                  none                  none
-Clock insertion, latest           -16.6                 -12.7                 -10.5
-Clock insertion, earliest         +13.7                 +10.4                 +8.5
+Clock insertion, latest           -16.5                 -12.8                 -10.5
+Clock insertion, earliest         +13.6                 +10.4                 +8.5
 ================================= ===================== ===================== =====================
 
 The partition has no path from an input to an output since its reset
@@ -752,8 +766,8 @@ became registered (second-review case S6).
 
 No difference reaches the clock uncertainty, and the comparison reported no
 finding in either mode. Wherever the model is optimistic at a port, it is
-by 0.1 ps at most. The clock insertion of flat timing at SS is 260.1 to
-348.1 ps and that of the model's arcs 273.7 to 331.5 ps. The clock tree
+by 0.1 ps at most. The clock insertion of flat timing at SS is 259.7 to
+345.3 ps and that of the model's arcs 273.4 to 328.8 ps. The clock tree
 path arcs of the models leave out the on-chip variation derate of 5%, which
 flat timing applies to the clock tree, so their difference is mostly the
 derate itself. Those arcs give the insertion that the block's clock tree
@@ -761,10 +775,8 @@ balances to. OpenSTA times no path by them, since the clock-to-output arcs
 and the checks already hold the insertion.
 
 The shift models, compared under the shift constraints by the same run,
-give the same worst differences at the ports. Their clock insertion differs
-from flat timing by -13.6 ps (SS), -12.6 ps (TT) and -10.5 ps (FF) at the
-latest, and as in the functional mode at the earliest. No difference of
-either mode reaches 35 ps.
+give the same worst differences at the ports and in the clock insertion as
+the functional models. No difference of either mode reaches 35 ps.
 
 Flat timing of the whole block, with each partition's netlist and SPEF, is
 checked in OpenSTA by the repository's own checks, and it is met in own
@@ -777,14 +789,24 @@ checks (section 5).
 
 The block is not signed off. TS passed 28 checks, DRC, LVS, IR drop and
 the levels check included, and ended in SIGNOFF OPEN on the two throughput
-goals alone. The partition passed the release bars (PR). The top was not
-run under them, because they allow nothing open. What is open is listed in the following table, with its figure
-and the run that made it. The two throughput goals and the global-route
-correlation stand in the sign-off pending list with their figures. The clock
-balance of the partitions against the top's registers, which missed its
-target on the earlier layouts, is met in the clean-checkout build (section 2), and
-the flat timing of the whole block is met at every corner in both modes
+goals alone. PR gave no verdict on engine route 8, because it was stopped
+before it finished. The partition passed the release bars, with 29 checks
+passed, in the clean-checkout build of commit 14a2d36, and this was not
+measured again. The top was not run under the release bars, because they
+allow nothing open. What is open is listed in the following table, with its
+figure and the run that made it. The two throughput goals stand in the
+sign-off pending list with their figures. The clock balance of the
+partitions against the top's registers is met (section 2), with every
+partition 21.5 to 26.8 ps after the top's registers against 30 ps, and the
+flat timing of the whole block is met at every corner in both modes
 (section 5).
+
+The global-route correlation, which missed its limit in the clean-checkout
+build of commit 14a2d36 (34.6 ps), is met on engine route 8 (own checks).
+Over the partition's 1,000 worst setup endpoints the global-route estimate
+lies 15.7 ps from sign-off on average, against the limit of 30 ps, with a
+global-route WNS of +63.6 ps against +70.4 ps in PS (Fraser-RQD correlation
+record, section 3.1).
 
 ================== ===================================== ============== ============
 Miss               Figure                                Goal or limit  Run
@@ -793,16 +815,16 @@ Engine throughput  49.45 cycles per received symbol      at most 12     workload
                    (bench_engine_cycles_per_symbol)
 Ingress throughput 30.29 cycles per symbol               at most 2.0    workload
                    (bench_ingress_cycles_per_symbol)
-Global route       34.6 ps in magnitude on average over  30 ps          own checks
-                   the partition's 1,000 worst setup
-                   endpoints, pessimistic, global route
-                   WNS +22.1 ps against +48.2 ps in PS
-                   (Fraser-RQD correlation record,
-                   section 3.1)
 ================== ===================================== ============== ============
 
 Beside these, the difference between the run that wrote the block's SS
-model and TS (section 8.1) is open, with no limit of its own.
+model and TS (section 8.1) is open, with no limit of its own. Two figures
+stand close to their limits or differ without a traced cause. The
+partitions' registers see the clock 21.5 to 26.8 ps after the top's own,
+against 30 ps, because the top's flow adds balance buffers only in front of
+partitions that its estimate finds early (section 2). The top's worst hold
+slack at SS is 16.7 ps in TS, on ``sym_in_k[3]``, where the flat timing
+reads the same path at 37.4 ps; the difference has not been traced.
 
 The stage margins are met on both levels (own checks). The losses of the
 stages are listed in the following table, in ps, for setup at the slow
@@ -810,29 +832,30 @@ corner and hold at the fast corner in the functional mode. The loss of a
 stage is its worst slack less the sign-off slack of the same layout (PS and
 TS), and a positive loss means that sign-off found less slack than the
 stage (Fraser-RQD correlation record, section 4). The floorplan and
-placement stages are timed again from their databases of the clean-checkout build
-and are not judged for hold, and the later stages come from the flow's own
-record.
+placement stages are timed again from their databases of the
+clean-checkout build and are not judged for hold, and the later stages come
+from the flow's own record.
 
 ========== ============== ========== ========== ========== ==========
 Stage      Margin (setup, Partition, Partition, Top, setup Top, hold
            hold)          setup      hold
 ========== ============== ========== ========== ========== ==========
-floorplan  60, \-         -387.3     -22.2      -91.5      -20.4
-place      50, \-         +26.7      -11.3      -36.7      -4.2
-cts        35, 15         +19.7      +2.9       -109.1     +0.9
-grt        20, 10         -19.7      +0.6       -53.4      -0.6
-route      10, 5          -5.7       +2.1       -52.8      +0.0
+floorplan  60, \-         -409.6     -20.1      -109.9     -19.2
+place      50, \-         +4.5       -9.2       -60.7      -3.0
+cts        35, 15         -2.5       +5.0       -151.6     +2.4
+grt        20, 10         -6.8       +2.6       -78.2      +1.0
+route      10, 5          -5.5       +0.5       -65.8      +0.3
 ========== ============== ========== ========== ========== ==========
 
-The partition's placement and clock-tree stages saw 26.7 and 19.7 ps more
-setup slack than sign-off, within their margins of 50 and 35 ps. Every other
-setup loss is negative. The largest hold loss is 2.9 ps, at the partition's
-clock tree stage, against its 15 ps.
+The partition's placement stage saw 4.5 ps more setup slack than sign-off,
+within its margin of 50 ps. Every other setup loss is negative. The largest
+hold loss is 5.0 ps, at the partition's clock tree stage, against its 15 ps.
 
-The global-route estimate is pessimistic, so the flow repairs timing against
-slack that sign-off does not find. The sign-off figures of these notes are
-timed on extracted parasitics and do not depend on it.
+The global-route estimate is still pessimistic on average, since sign-off
+finds 8.6 ps more slack than it over the partition's 1,000 worst setup
+endpoints (own checks), so the flow repairs some timing against slack that
+sign-off does not find. The sign-off figures of these notes are timed on
+extracted parasitics and do not depend on it.
 
 The engine's throughput miss comes from the algorithm. The online echelon
 reducer of Decode algorithm and cycle budget meets fill-in that grows with

@@ -117,8 +117,8 @@ within the skew target. The tree uses M4 and M5 and LVT buffers. Its
 insertion delay is estimated at 250 to 300 ps at the slow corner, for about
 11,500 flip-flops and 12 macros in seven or eight buffer levels. The figure
 is read from the routed partition's timing views, which the top uses. As
-built, with 14,851 flip-flops, the insertion is 321 to 370 ps at the slow
-corner, 339 ps on average (Fraser-RQD integration notes, section 2).
+built, with 14,851 flip-flops, the insertion is 321 to 367 ps at the slow
+corner, 338 ps on average (Fraser-RQD integration notes, section 2).
 
 The top's ``clk_core`` tree runs from the pin at the middle of the north edge
 down to the central channel, and there branches to the six partition clock

@@ -99,7 +99,8 @@ by ``make own-checks CHECK_LAYOUT=final`` with ``OWN_CHECKS`` naming the
 group, while the top's sign-off run was still in DRC: the checks that need
 no sign-off figure of the top from 18:31 to 18:39, flat timing from 18:41
 to 20:49 (one flat session at a time, to stay within the machine's memory
-beside the top's run), the clock tree from 19:06 to 19:08, and the stage
+beside the top's run), the clock tree from 19:06 to 19:08 (and again from
+20:49 to 20:50, with the same figures), and the stage
 margins after the top's run, from 20:24 to 20:25. ``make signoff`` itself
 was stopped at 18:30, while the top's run went on, so that its own pass of
 the checks would not run beside these. In the first group the reset-state
