@@ -68,6 +68,14 @@ XRP, XRT, GRP, SMP and SMT are the build's own checks, which ran in groups
 beside the top's sign-off run (Clean-checkout build with the corrected
 estimate, section 3).
 
+The release build (a clean checkout of commit 6dd0dc3, whose scripts and
+RTL are those of 16a8b89, built by ``make signoff`` from 21:45 on 21
+December to 01:57 on 22 December) made RP and RT again, equal by their
+databases' hashes. Its sign-off runs gave the figures of RPS and RTS, and
+its own checks, run inside that command from 01:10 to 01:57, gave the
+figures of XRP, XRT, GRP, SMP and SMT (Release 1.0: clean-checkout build
+and release, sections 2 and 3). GRT was not run again.
+
 XRP and XRT extract with the kit's rules (``rcx_patterns.rules``) and the
 kit's via resistance, as sign-off does, but unmerged and with node
 coordinates (section 5.1). GRP and GRT time the global route database in the

@@ -10,46 +10,47 @@ what it receives. The ports and registers are specified in Fraser-RQD ports
 and registers, and the floorplan and budgets in the Fraser-RQD
 specification.
 
-The figures below come from the clean-checkout build, a clean checkout of
-commit 16a8b89 (RTL of commit b2ded08) built by ``make signoff`` from 16:43
-on 21 December 2026. All times are UTC on that day. ``make signoff`` was
-stopped at 18:30 while TS was running. TS went on to its end, and the own
-checks were run on their own from 18:31. Each figure names its run by the
-label in the first column of the following table, and a figure that the
-clean-checkout build did not measure again says so and names the document it
-comes from.
+The figures below come from release 1.0: a clean checkout of commit
+6dd0dc3 (RTL of commit b2ded08) built by ``make signoff`` from 21:45 on 21
+December 2026 to 01:57 on 22 December, with an empty ``build/``. Its
+layouts equal those of the earlier clean-checkout build of commit 16a8b89
+(built from 16:43 on 21 December) by the databases' hashes, and its
+sign-off runs measured the same figures. The views were made from the
+layouts of the build of 16a8b89. All times are UTC. Each figure names its
+run by the label in the first column of the following table, and a figure
+that neither build measured says so and names the document it comes from.
 
 =============== ==============================================================
 Run             Content
 =============== ==============================================================
-engine route 8  routed partition: clock tree of 16:46, global route of 16:47,
-                DEF, GDS and netlist of 16:49, and its views for the top
-                (LEF and one timing view a corner) of 16:50. Detailed routing
-                ended with no violation, and no route ECO was needed
-top route 9     routed top: DEF of 16:54 and GDS of 16:55, with the
-                partition's views of 16:50
-PS              whole sign-off run of engine route 8, in
-                ``build/signoff/rqd_engine``, 16:55 to 17:49, SIGNOFF PASS
+engine route 8  routed partition: DEF, GDS and netlist, and its views for the
+                top (LEF and one timing view a corner), made at 16:46 to
+                16:50 on 21 December and made again at 21:47 to 21:51 in
+                the release build, equal by their hashes (the GDS but for
+                its header dates). Detailed routing ended with
+                no violation, and no route ECO was needed
+top route 9     routed top: DEF and GDS made at 16:54 to 16:55 and made
+                again at 21:52 to 21:56, with the partition's views above
+PS              whole sign-off run of engine route 8 in the release build,
+                in ``build/signoff/rqd_engine``, 21:56 to 22:44, SIGNOFF PASS
+                (the same figures as the run of 16:55 to 17:49)
 PR              sign-off run of engine route 8 under the release bars
                 (``signoff run --release``), in
-                ``build/signoff/rqd_engine.release``, started at 18:39 and
-                stopped at 18:59 before it finished, to leave the machine to
-                TS, so it gave no verdict. Two earlier starts were stopped
-                when memory ran short
-TS              whole sign-off run of top route 9, in
-                ``build/signoff/fraser_rqd``, 17:50 to 20:24, SIGNOFF OPEN
+                ``build/signoff/rqd_engine.release``, 23:10 to 01:16,
+                SIGNOFF PASS with 29 checks passed
+TS              whole sign-off run of top route 9 in the release build, in
+                ``build/signoff/fraser_rqd``, 22:44 to 01:10, SIGNOFF OPEN
                 with 28 checks passed, open on the two throughput goals alone
+                (the same figures as the run of 17:50 to 20:24)
 own checks      the repository's own checks (``make own-checks
-                CHECK_LAYOUT=final``) on engine route 8 and top route 9, with
-                the netlists and parasitics of PS and TS, in groups from
-                18:31 to 20:50, the stage margins after TS (20:24 to 20:25).
-                All 14 passed. The reset state check first failed at 18:31,
-                because its file list held no RTL, and passed when run again
-                at 18:39
+                CHECK_LAYOUT=final``, inside ``make signoff``) on engine
+                route 8 and top route 9, with the netlists and parasitics of
+                PS and TS, 01:10 to 01:57. All 14 passed
 views           ``make views`` on engine route 8 and top route 9, in a copy
-                of the build's layouts, 17:01 to 17:16
+                of the layouts of the build of 16a8b89, 17:01 to 17:16 on
+                21 December
 views compare   ``make views-compare`` on the views of engine route 8, 17:27
-                to 18:02
+                to 18:02 on 21 December
 workload        the testbench's sustained workload, with the six flows' block
                 boundaries staggered, run on the RTL by the bench checks of
                 PS and TS (Fraser-RQD verification, sections 3 and 4)
@@ -789,11 +790,12 @@ checks (section 5).
 
 The block is not signed off. TS passed 28 checks, DRC, LVS, IR drop and
 the levels check included, and ended in SIGNOFF OPEN on the two throughput
-goals alone. PR gave no verdict on engine route 8, because it was stopped
-before it finished. The partition passed the release bars, with 29 checks
-passed, in the clean-checkout build of commit 14a2d36, and this was not
-measured again. The top was not run under the release bars, because they
-allow nothing open. What is open is listed in the following table, with its
+goals alone. The partition passed the release bars on engine route 8 (PR,
+SIGNOFF PASS with 29 checks passed). They count the testbench alone, so
+PR caught 26 of 30 mutants over all modules against the locked 85%: the
+two that only the partition bench catches survive there (Fraser-RQD
+verification plan, section 5). The top was not run under the release
+bars, because they allow nothing open. What is open is listed in the following table, with its
 figure and the run that made it. The two throughput goals stand in the
 sign-off pending list with their figures. The clock balance of the
 partitions against the top's registers is met (section 2), with every

@@ -749,6 +749,18 @@ the top.
      - 19 of 20 (95.0%)
      - 16 of 20 (80.0%)
 
+The release build, a clean checkout of commit 6dd0dc3 built by ``make
+signoff`` (partition run 21:56 to 22:44 and top run 22:44 to 01:10, 21 and
+22 December), measured the same figures and drew the same mutants, with
+the same survivors. The partition's run under the release bars
+(``signoff run --release``, 23:10 to 01:16, ``runs/rqd_engine_release.txt``)
+counts the testbench alone and not the partition bench. It drew the same 50
+mutants and caught 26 of the 30 over all modules (86.7%, against the locked
+85%) and 19 of the 20 in control logic (95.0%), and covered 97.6% of lines
+and 97.0% of branches. Its survivors are 6, 9, 23, 27 and 108: mutants 9
+and 23 are the two of the table above that only the partition bench
+catches. The top was not run under the release bars.
+
 ------------------------------------------------------------------------------
 6  Limits of the testbench
 ------------------------------------------------------------------------------

@@ -43,6 +43,8 @@ engine trial 3              d94a682     sign-off    +70.4      0        +10.0   
 engine trial 4              d94a682     sign-off    +82.6      0        +9.7      3 (0)          0     not read [14]
 engine route 8              16a8b89     sign-off    +70.4      0        +10.0     7 (0)          0     12,208 [15]
 top route 9                 16a8b89     sign-off    +48.8      0        +12.4     87 (0)         0     7,690 [16]
+engine release 1.0          16a8b89     sign-off    +70.4      0        +10.0     7 (0)          0     12,208 [17]
+top release 1.0             16a8b89     sign-off    +48.8      0        +12.4     87 (0)         0     7,690 [17]
 ==========================  ==========  ==========  =========  =======  ========  =============  ====  ==========
 
 The runs of 22:45 to 00:18 are described in ``2026-12-21_closure.rst``, and
@@ -50,12 +52,14 @@ those of 03:50 and later in ``2026-12-21_second_pass.rst``. Their figures
 come from the flow's own stage record (stage "route" or "grt") or from a
 sign-off run of slack and electrical checks alone (stage "sign-off"),
 except the rows of engine route 5 ECO, top route 5, engine route 6, top
-route 7, engine route 7, top route 8, engine route 8 and top route 9, which
-come from whole sign-off runs. Engine route 7 and top route 8 are the
+route 7, engine route 7, top route 8, engine route 8, top route 9 and the
+two release 1.0 rows, which come from whole sign-off runs. Engine route 7 and top route 8 are the
 clean-checkout build of commit 14a2d36, described in
 ``2026-12-21_release_build.rst``, and engine route 8 and top route 9 the
 clean-checkout build of commit 16a8b89, described in
-``2026-12-21_closure_build.rst``.
+``2026-12-21_closure_build.rst``. The release 1.0 rows are the release
+build, a clean checkout of commit 6dd0dc3, described in
+``2026-12-21_release_1_0.rst``.
 
 [4] partition of 22:45, RTL of the second freeze step (case S6) and the
 fitted layer RC.
@@ -108,6 +112,14 @@ to 17:49.
 
 [16] top of 16:54 from the same build; whole sign-off run 17:50 to 20:24.
 
+[17] release 1.0: ``make signoff`` on a clean checkout of commit 6dd0dc3
+(whose scripts and RTL are those of 16a8b89),
+from 21:45 on 21 December to 01:57 on 22 December. Both levels' final
+databases equal those of engine route 8 and top route 9 by their hashes; whole sign-off
+runs 21:56 to 22:44 (partition) and 22:44 to 01:10 (top), with the figures
+of engine route 8 and top route 9. The partition passed the release bars
+(``signoff run --release``) from 23:10 to 01:16.
+
 [1] cell and macro area of the placed partition, 56% of its core.
 [2] synthesized area of the top's own cells, before placement repair.
 
@@ -137,40 +149,46 @@ The runs that decided something have a record of their own:
   sign-off, the fresh route and the channel between the bank rows, and the
   clock nets' share of what remains.
 * ``2026-12-21_release_build.rst``: both levels rebuilt by ``make signoff``
-  from a clean checkout, compared with the earlier runs, and the release
-  bars.
+  from a clean checkout of commit 14a2d36, compared with the earlier runs,
+  and the release bars.
+* ``2026-12-21_closure_build.rst``: both levels rebuilt from a clean
+  checkout of commit 16a8b89 with the corrected global-route estimate.
+* ``2026-12-21_release_1_0.rst``: release 1.0, ``make signoff`` on a clean
+  checkout of commit 6dd0dc3 run to its end, compared with the README, and
+  the partition's run under the release bars.
 
 3. Pictures and figures
 =======================
 
 The pictures are drawn by OpenROAD's layout viewer from DEF, with the make
 targets ``picture-engine`` and ``image-top``, and are drawn again by the same
-rules from every new layout. The pictures in this folder show engine route 7
-(routed at 10:16) and top route 8 (routed at 10:21), both of the
-clean-checkout build on 2026-12-21, drawn at 14:39 to 14:49. Each placed picture shows the placement from
-which that run was routed. The pictures are listed in the following table.
+rules from every new layout. The pictures in this folder show engine route 8
+(routed at 16:49) and top route 9 (routed at 16:54), both of the
+clean-checkout build of commit 16a8b89 on 2026-12-21, drawn at 17:27 to
+17:35 from a copy of that build's layouts. Each placed picture shows the
+placement from which that run was routed. The pictures are listed in the following table.
 
 ==============================  ===========================  ==============================================
 Picture                         Drawn from                   Shows
 ==============================  ===========================  ==============================================
-``rqd_engine_placed.png``       engine route 7, placed DEF   standard cells in cyan, the twelve SRAMs in
+``rqd_engine_placed.png``       engine route 8, placed DEF   standard cells in cyan, the twelve SRAMs in
                                                              dark red, die pins as yellow crosses
-``rqd_engine_routed.png``       engine route 7, routed DEF   signal and clock wiring in layer colours over
+``rqd_engine_routed.png``       engine route 8, routed DEF   signal and clock wiring in layer colours over
                                                              the SRAMs in dark red, die pins as yellow
                                                              crosses, supply wiring left out
-``rqd_engine_congestion.png``   engine route 7, routed DEF   RUDY wire density with its legend, SRAM
+``rqd_engine_congestion.png``   engine route 8, routed DEF   RUDY wire density with its legend, SRAM
                                                              outlines
-``rqd_engine_worst_path.png``   engine route 7, routed DEF   worst setup path, whole partition on the left
+``rqd_engine_worst_path.png``   engine route 8, routed DEF   worst setup path, whole partition on the left
                                 and SPEF                     and the path enlarged on the right
-``fraser_rqd_placed.png``       top route 8, placed DEF      the top's cells in cyan, the six partitions in
+``fraser_rqd_placed.png``       top route 9, placed DEF      the top's cells in cyan, the six partitions in
                                                              dark red with their names, die pins as yellow
                                                              crosses
-``fraser_rqd_routed.png``       top route 8, routed DEF      the top's wiring in layer colours over the
+``fraser_rqd_routed.png``       top route 9, routed DEF      the top's wiring in layer colours over the
                                                              partitions in dark red, die pins as yellow
                                                              crosses
-``fraser_rqd_congestion.png``   top route 8, routed DEF      RUDY wire density with its legend, partition
+``fraser_rqd_congestion.png``   top route 9, routed DEF      RUDY wire density with its legend, partition
                                                              outlines
-``fraser_rqd_worst_path.png``   top route 8, routed DEF      worst setup path, whole top on the left and
+``fraser_rqd_worst_path.png``   top route 9, routed DEF      worst setup path, whole top on the left and
                                 and SPEF                     the path enlarged on the right
 ==============================  ===========================  ==============================================
 
