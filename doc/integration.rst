@@ -15,8 +15,7 @@ The figures below come from release 1.0: a clean checkout of commit
 December 2026 to 01:57 on 22 December, with an empty ``build/``. Its
 layouts equal those of the earlier clean-checkout build of commit 16a8b89
 (built from 16:43 on 21 December) by the databases' hashes, and its
-sign-off runs measured the same figures. The views were made from the
-layouts of the build of 16a8b89. All times are UTC. Each figure names its
+sign-off runs measured the same figures. All times are UTC. Each figure names its
 run by the label in the first column of the following table, and a figure
 that neither build measured says so and names the document it comes from.
 
@@ -46,11 +45,13 @@ own checks      the repository's own checks (``make own-checks
                 CHECK_LAYOUT=final``, inside ``make signoff``) on engine
                 route 8 and top route 9, with the netlists and parasitics of
                 PS and TS, 01:10 to 01:57. All 14 passed
-views           ``make views`` on engine route 8 and top route 9, in a copy
-                of the layouts of the build of 16a8b89, 17:01 to 17:16 on
-                21 December
-views compare   ``make views-compare`` on the views of engine route 8, 17:27
-                to 18:02 on 21 December
+views           ``make views`` on engine route 8 and top route 9 in the
+                release build, 02:04 to 02:17 on 22 December; every view
+                equals the one written from the build of 16a8b89 (17:01 to
+                17:16 on 21 December), the GDS but for its header dates
+views compare   ``make views-compare`` on the views of engine route 8 in the
+                release build, 02:17 to 02:50 on 22 December, with the same
+                tables as the run of 17:27 to 18:02 on 21 December
 workload        the testbench's sustained workload, with the six flows' block
                 boundaries staggered, run on the RTL by the bench checks of
                 PS and TS (Fraser-RQD verification, sections 3 and 4)
@@ -634,6 +635,11 @@ File                        Contents                                Corner      
 ``LEVEL_func.sdc``,         the mode's sign-off constraints as      \-          ``func``,  17:01, 17:04
 ``LEVEL_shift.sdc``         committed                                           ``shift``
 =========================== ======================================= =========== ========== =============
+
+The times in the table are those of the first run, on a copy of the
+layouts of the build of 16a8b89 on 21 December. The release build wrote the
+same files again from 02:04 to 02:17 on 22 December (views), each equal to
+the first by its hash, the GDS but for its header dates.
 
 Every read-back check passed at both levels, 22 of 22 each (views). Every
 view follows the layout it was written from, so they are written again with

@@ -162,7 +162,22 @@ RTL simulation time (33.4 against 36.3 s).
 An earlier start of the same run at 21:47, beside PS, was stopped by the
 memory guard at 22:04, when free memory fell to 1 GB; it gave no verdict.
 
-5. Not run
+5. Views
+========
+
+After ``make signoff`` ended, ``make views`` ran in the same clone from
+02:04:02 to 02:16:58 on 22 December and wrote the hand-off views of both
+levels from its layouts. Each level's 22 read-back checks passed. Every
+view equals, by its SHA-256 hash, the one that ``make views`` wrote from the
+layouts of the build of 16a8b89 (``2026-12-21_closure_build.rst``,
+section 4): the LEF abstracts, the netlists with and without physical-only
+cells, the SPEF, the SDC and the twelve timing models; the GDS files differ
+in their header dates. ``make views-compare`` then ran from 02:16:58 to
+02:49:35 and found no difference between the partition's models and its
+flat timing over the 35 ps of clock uncertainty, in either mode; its tables
+equal those of the earlier run line for line.
+
+6. Not run
 ==========
 
 The top was not run under ``signoff run --release``. The release bars fail
@@ -170,8 +185,6 @@ every open item, and the top's two throughput goals are open by
 ``signoff/pending``, so such a run would end in SIGNOFF FAIL on them. A
 whole top run takes about 2.5 hours, and none was started after the
 build. The top's ``goals`` check passed its third
-item (the die area) in TS. The views of both levels were not built again:
-``make views`` and ``make views-compare`` ran on the layouts of the build of
-16a8b89, which equal this build's by their hashes
-(``2026-12-21_closure_build.rst``, section 4). No CI trial ran on the
-layouts; CI does not build them.
+item (the die area) in TS. CI does not build the layouts; its trial on a
+clean clone of commit 6dd0dc3 with an empty home folder (``.ci/run``,
+01:20 to 01:43) passed.
