@@ -47,9 +47,27 @@ foreach pin [lrange $loaded 0 19] {
 # The constraints take the built clock tree's arrivals, and pick their port
 # reference registers by them; the parasitics are read again for the
 # constraints' loads.
+# Port budgets count from the mean arrival at the top's own registers, as at
+# sign-off, where each partition is its timing view. The clock is therefore
+# held at each partition's clock pin while the constraints are read, so that
+# the partitions' registers and SRAMs are left out of that mean.
+set block_clock_loads {}
+foreach {instance spef} $::env(FLAT_BLOCK_SPEFS) {
+    set net [get_nets -quiet $instance/clk_core]
+    if {$net eq ""} {
+        error "no clock net clk_core inside $instance"
+    }
+    lappend block_clock_loads {*}[get_pins -of_objects $net -filter "direction == input && !is_hierarchical"]
+}
+if {[llength $block_clock_loads] > 0} {
+    set_case_analysis 0 $block_clock_loads
+}
 set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) {
     read_sdc $sdc
+}
+if {[llength $block_clock_loads] > 0} {
+    unset_case_analysis $block_clock_loads
 }
 read_parasitics
 
