@@ -13,6 +13,10 @@ VIEW_CORNERS    := ss tt ff
 # corner, so each level has one extraction corner.
 VIEW_RC_CORNER  := nom
 VIEW_RC_RULES   := $(KIT_DIR)/rcx_patterns.rules
+VIEW_OPENROAD   ?= openroad -exit -no_init -no_splash -threads $(VIEW_THREADS)
+
+VIEW_TECH_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+VIEW_SRAM_LEFS  := $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
 
 # Clock uncertainty, the limit of a difference between model and flat timing
 VIEW_COMPARE_LIMIT_PS ?= 35
@@ -20,7 +24,7 @@ VIEW_COMPARE_LIMIT_PS ?= 35
 ENGINE_VIEWS_OUT := $(VIEWS_OUT)/rqd_engine
 TOP_VIEWS_OUT    := $(VIEWS_OUT)/fraser_rqd
 
-.PHONY: views views-compare
+.PHONY: views views-compare views-spef
 
 # ===========================================================================
 # Corners and modes
@@ -39,16 +43,23 @@ view_cell_libs  = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.lo
 # Views of one level
 # ===========================================================================
 
-# $(call level_views,LEVEL,OUT,FINAL_DEF,ODB,GDS,SETUP_DIR,MACRO_LIBS)
+# $(call level_views,LEVEL,OUT,FINAL_DEF,ODB,GDS,SETUP_DIR,MACRO_LIBS,DEF_LEFS)
 # MACRO_LIBS may hold a %, which stands for the model's mode and corner.
 define level_views
 
-$(2)/$(1).lef $(2)/$(1).v $(2)/$(1)_physical.v $(2)/$(1)_$(VIEW_RC_CORNER).spef &: $(3) flow/scripts/view_layout.tcl
+$(2)/$(1).lef $(2)/$(1).v $(2)/$(1)_physical.v &: $(3) flow/scripts/view_layout.tcl
 	mkdir -p $(2)/logs
 	VIEW_ODB=$(4) VIEW_LEF=$(2)/$(1).lef VIEW_NETLIST=$(2)/$(1).v VIEW_PHYSICAL_NETLIST=$(2)/$(1)_physical.v \
-	VIEW_LAYER_RC=$(6)/layer_rc.tcl VIEW_RC_CORNER=$(VIEW_RC_CORNER) VIEW_RC_RULES=$(VIEW_RC_RULES) \
-	VIEW_SPEF=$(2)/$(1)_$(VIEW_RC_CORNER).spef \
 	    $$(call view_script,flow/scripts/view_layout.tcl,$(2)/logs/layout.log)
+
+# The parasitics are extracted as at sign-off, in OpenROAD from the final
+# DEF, because the layout tool's own extractor gives other values.
+$(2)/$(1)_$(VIEW_RC_CORNER).spef: $(3) $(8) $(6)/layer_rc.tcl flow/scripts/view_spef.tcl
+	mkdir -p $(2)/logs
+	VIEW_LEFS="$(8)" VIEW_DEF=$(3) VIEW_LAYER_RC=$(6)/layer_rc.tcl \
+	VIEW_RC_CORNER=$(VIEW_RC_CORNER) VIEW_RC_RULES=$(VIEW_RC_RULES) VIEW_SPEF=$$@ \
+	    $(VIEW_OPENROAD) -log $(2)/logs/spef.log flow/scripts/view_spef.tcl > $(2)/logs/spef.out 2>&1 \
+	    || (tail -20 $(2)/logs/spef.out; exit 1)
 
 $(2)/$(1).gds: $(3)
 	mkdir -p $(2)
@@ -81,18 +92,16 @@ $(1)_VIEW_FILES := $(2)/$(1).gds $(2)/$(1).lef $(2)/$(1).v $(2)/$(1)_physical.v 
 
 endef
 
-$(eval $(call level_views,rqd_engine,$(ENGINE_VIEWS_OUT),$(ENGINE_FINAL_DEF),$(ENGINE_RESULTS)/6_final.odb,$(ENGINE_FINAL_GDS),$(BUILD)/tech/rqd_engine,$(MACRO_LIBS)))
+$(eval $(call level_views,rqd_engine,$(ENGINE_VIEWS_OUT),$(ENGINE_FINAL_DEF),$(ENGINE_RESULTS)/6_final.odb,$(ENGINE_FINAL_GDS),$(BUILD)/tech/rqd_engine,$(MACRO_LIBS),$(VIEW_TECH_LEFS) $(VIEW_SRAM_LEFS)))
 
 # The top's models time each partition by its own model of the same mode
-# and corner.
-$(eval $(call level_views,fraser_rqd,$(TOP_VIEWS_OUT),$(TOP_FINAL_DEF),$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL_GDS),$(TOP_SETUP),$(ENGINE_VIEWS_OUT)/rqd_engine_%.lib))
+# and corner. Its DEF is read with the partition abstract that its layout
+# used.
+$(eval $(call level_views,fraser_rqd,$(TOP_VIEWS_OUT),$(TOP_FINAL_DEF),$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL_GDS),$(TOP_SETUP),$(ENGINE_VIEWS_OUT)/rqd_engine_%.lib,$(VIEW_TECH_LEFS) $(VIEW_SRAM_LEFS) $(ENGINE_VIEW_DIR)/rqd_engine.lef))
 
 # ===========================================================================
 # Read-back
 # ===========================================================================
-
-VIEW_TECH_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
-VIEW_SRAM_LEFS  := $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram7_256x32.lef
 
 # Each view is read once by a tool that would use it. Physical verification
 # of the netlist against the GDS is the sign-off run's lvs check.
@@ -121,3 +130,38 @@ views-compare: $(rqd_engine_VIEW_FILES)
 	        || status=1; \
 	done; \
 	exit $$status
+
+# ===========================================================================
+# Parasitics against sign-off
+# ===========================================================================
+
+# Sign-off extracts once and reads that SPEF at every corner. Each level's
+# hand-off SPEF must equal it net by net, and the target fails where the
+# sign-off run has not written it.
+VIEW_SPEF_LEVELS := rqd_engine fraser_rqd
+
+views-spef: $(foreach level,$(VIEW_SPEF_LEVELS),$(VIEWS_OUT)/$(level)/$(level)_$(VIEW_RC_CORNER).spef)
+	status=0; \
+	for level in $(VIEW_SPEF_LEVELS); do \
+	    signoff_spef=$(SIGNOFF_OUT)/$$level/parasitics/SS.spef; \
+	    for corner in TT FF; do \
+	        cmp $$signoff_spef $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef || status=1; \
+	    done; \
+	    $(PYTHON) flow/scripts/compare_spef.py --level $$level --reference $$signoff_spef \
+	        --candidate $(VIEWS_OUT)/$$level/$${level}_$(VIEW_RC_CORNER).spef > $(VIEWS_OUT)/$$level/spef_vs_signoff.txt || status=1; \
+	    cat $(VIEWS_OUT)/$$level/spef_vs_signoff.txt; \
+	done; \
+	exit $$status
+
+# make views runs the comparison once a sign-off run has written both levels'
+# parasitics, and says so where it has not.
+ifeq ($(words $(wildcard $(foreach level,$(VIEW_SPEF_LEVELS),$(SIGNOFF_OUT)/$(level)/parasitics/SS.spef))),$(words $(VIEW_SPEF_LEVELS)))
+views: views-spef
+else
+views: views-spef-absent
+endif
+
+.PHONY: views-spef-absent
+views-spef-absent:
+	@echo "views: no sign-off parasitics of both levels under $(SIGNOFF_OUT), so the hand-off SPEF is not compared; make views-spef fails until they exist"
+

@@ -77,7 +77,9 @@ def session(tool, name, body, options):
     return passed, text
 
 
-# A driver whose net has no load has no wire, so it has no parasitics.
+# A driver whose net has no load has no wire, so it has no parasitics. An
+# input port that drives nothing is among them, and the timer gives the net
+# of a port only by its name.
 UNANNOTATED = r"""
 with_output_to_variable report { report_parasitic_annotation -report_unannotated }
 set loaded 0
@@ -86,8 +88,12 @@ foreach name [split $report "\n"] {
     set name [string trim $name]
     if {$name eq "" || [string match "Found *" $name]} continue
     set driver [get_pins -quiet $name]
-    if {$driver eq ""} { set driver [get_ports -quiet $name] }
-    set net [get_nets -quiet -of_objects $driver]
+    if {$driver ne ""} {
+        set net [get_nets -quiet -of_objects $driver]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    if {$net eq ""} { error "no net of the unannotated driver $name" }
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                       [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {[llength $loads]} { incr loaded } else { incr floating }
@@ -293,6 +299,19 @@ def block_libs(options, mode):
     return libs
 
 
+def spef_program(spef):
+    """The *PROGRAM and *VERSION of a SPEF header."""
+    fields = {}
+    with open(spef, errors="replace") as text:
+        for line in text:
+            if line.startswith("*NAME_MAP") or line.startswith("*D_NET"):
+                break
+            found = re.match(r'\*(PROGRAM|VERSION)\s+"(.*)"', line)
+            if found:
+                fields[found.group(1)] = found.group(2)
+    return " ".join(fields.get(key, "?") for key in ("PROGRAM", "VERSION"))
+
+
 def check_timing(options, results):
     netlist = options.views / f"{options.level}.v"
     for rc_corner in RC_CORNERS:
@@ -303,7 +322,9 @@ def check_timing(options, results):
 read_verilog {netlist}
 link_design {options.level}
 puts "READBACK-CELLS [llength [get_cells *]]"
+puts "READBACK-SPEF-START"
 read_spef {spef}
+puts "READBACK-SPEF-END"
 set ::clock_tree_built 1
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
@@ -318,12 +339,20 @@ puts "READBACK-SLACK [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
             loaded = re.search(r"READBACK-UNANNOTATED (\d+) (\d+)", log)
             slack = re.search(r"READBACK-SLACK (\S+) (\S+)", log)
             annotated = len(unannotated) == 2 and unannotated[1] == 0 and bool(loaded) and loaded.group(1) == "0"
+
+            # A name that the netlist lacks is only a warning of read_spef.
+            spef_read = re.search(r"READBACK-SPEF-START\n(.*?)READBACK-SPEF-END", log, re.S)
+            spef_warnings = [line for line in spef_read.group(1).splitlines() if "WARNING" in line] if spef_read else []
             if mode == MODES[0]:
                 results.add(netlist.name, "sta read_verilog, link", passed and bool(cells),
                             f"{cells.group(1)} cells" if cells else "not linked")
-                results.add(spef.name, "sta read_spef", passed and annotated,
+                program = spef_program(spef)
+                results.add(spef.name, "sta read_spef", passed and annotated and bool(spef_read) and not spef_warnings,
+                            f"written by {program}, {len(spef_warnings)} warnings, "
                             f"unannotated drivers: {loaded.group(1)} of loaded nets, {loaded.group(2)} of nets with no load, "
                             f"{unannotated[1]} partly" if loaded and len(unannotated) == 2 else "no annotation report")
+                for warning in spef_warnings[:3]:
+                    print(f"      {warning}")
             results.add(sdc.name, "sta read_sdc, report_checks", passed and bool(slack),
                         f"SS, {rc_corner} RC: worst setup {slack.group(1)} ps, hold {slack.group(2)} ps" if slack else "no slack")
 

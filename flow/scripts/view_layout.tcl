@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# view_layout.tcl   Routed level's abstract, netlists and parasitics
+# view_layout.tcl   Routed level's abstract and netlists
 # ---------------------------------------------------------------------------
 
 read_db $::env(VIEW_ODB)
@@ -37,25 +37,3 @@ write_verilog -remove_cells $physical_masters $::env(VIEW_NETLIST)
 # The netlist with physical cells also carries the supplies, which are all
 # that those cells connect.
 write_verilog -include_pwr_gnd $::env(VIEW_PHYSICAL_NETLIST)
-
-# ===========================================================================
-# Parasitics
-# ===========================================================================
-
-# The extraction rules hold no via resistance, so the cut layers take the
-# set-up's values, given there in kilohms.
-set layer_rc [open $::env(VIEW_LAYER_RC)]
-foreach line [split [read $layer_rc] "\n"] {
-    if {[regexp {^set_layer_rc -via (\S+) +-resistance (\S+)} $line -> via kilohms]} {
-        set layer [[ord::get_db_tech] findLayer $via]
-        if {$layer ne "NULL"} {
-            $layer setResistance [expr {$kilohms * 1000.0}]
-        }
-    }
-}
-close $layer_rc
-
-# The kit has one set of extraction rules, so there is one extraction corner.
-define_process_corner -ext_model_index 0 $::env(VIEW_RC_CORNER)
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $::env(VIEW_SPEF)
