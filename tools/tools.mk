@@ -27,6 +27,9 @@ ORFS_TOOL_VARS  = OPENROAD_EXE=$(LAYPNR)
 # hook lives here and is added to the flow stages after placement.
 ROUTE_TOOL_VARS = POST_DETAIL_ROUTE_TCL=tools/route_repair.tcl
 
+# The same repair, kept to new cells, ends the functional ECO of the top.
+ECO_TOOL_VARS   = ECO_REPAIR_TCL=tools/eco_repair.tcl
+
 # $(call layout_script,SCRIPT,LOG), variables passed in the environment
 layout_script = $(LAYPNR) -exit -no_init -no_splash -threads $(TOOL_THREADS) -log $(2) $(1)
 
