@@ -28,10 +28,11 @@ MACRO_LIBS      := $(KIT_DIR)/lib/NLDM/fakeram7_64x256.lib $(KIT_DIR)/lib/NLDM/f
 
 all: place-engine
 
-# Every landing: bench with coverage and mutants, the model's and the own checks' tests,
+# Every landing: bench with coverage and mutants, the release 1.1 bench's
+# runs on the patched copy, the model's and the own checks' tests,
 # the partition through placement with its checks and equivalence, and the
 # early sign-off of both levels.
-ci: bench test-model test-checks place-engine check-floorplan early-engine equiv-engine early-top
+ci: bench bench-eco-runs test-model test-checks place-engine check-floorplan early-engine equiv-engine early-top
 
 # ===========================================================================
 # Technology set-up

@@ -15,7 +15,10 @@ T17 from an independent review of the whole-block decode schedule, before
 any RTL of it was written. The fixes of T4 to T17 are those of the revised
 schedule, which is not adopted: it needs more SRAMs and cells than the
 requirements and the specification allow (T13), so its tests are model
-tests and the bench runs named stay to be run on its RTL.
+tests and the bench runs named stay to be run on its RTL. Rows E1 to E11
+came from an independent review of the release 1.1 ECO (the MISALIGNED
+interrupt), of its interface section and its plan, before the ECO layout
+and its testbench patch were made (section 2).
 
 Bench runs are named by their test argument (``+test=NAME``). The model
 command runs the decoder's reference model from the repository root. The
@@ -435,3 +438,118 @@ The findings are listed in the following table.
        pair in the cycle after issue like a STORE, 14.2 a block at
        K' = 101, counted in the model's figures.
      - model test ``test_revised_pair_takes_one_access_a_cycle``
+
+
+------------------------------------------------------------------------------
+2  Release 1.1 ECO
+------------------------------------------------------------------------------
+
+The review of the MISALIGNED interrupt worked each case through the patched
+RTL, the changed sections of Fraser-RQD ports and registers and the ECO plan
+of the run record, and confirmed several by simulation of the patched
+bridge and register block and of the release 1.0 testbench on the patched
+RTL. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - The release 1.0 testbench fails three runs on the patched RTL: the
+       misaligned beats of the reset and alignment cases now set IRQ_STATUS
+       bit 3, which it expects at 0, and it expects IRQ_ENABLE to read 0x7
+       after writing 0xF.
+     - high
+     - A testbench patch beside the RTL patch makes the bench expect bit 3
+       with every count of DROP_MISALIGNED and adds the directed cases of
+       the new bit.
+     - the patched bench on the patched RTL, every run, and its new run on
+       the released RTL, which must fail
+   * - E2
+     - The release test of section 7.1, written as a plain write of 0x8 to
+       IRQ_ENABLE, raises ``ahb_irq`` when MISALIGNED is already set (after
+       a core reset alone) and disables the other three sources meanwhile.
+     - medium
+     - Section 7.1 gives a four-step sequence that clears MISALIGNED first,
+       writes the old value OR 0x8, reads it back and restores the old
+       value.
+     - bench case of the sequence with MISALIGNED set beforehand,
+       ``ahb_irq`` held at 0 throughout
+   * - E3
+     - Release 1.0 never said that unused bits are written as 0. A 1.0
+       driver that enables all bits and clears only bits 2:0 gets a level
+       interrupt that it cannot clear on release 1.1.
+     - medium
+     - Section 7 requires unused bits to be written as 0, and section 7.1
+       states the hazard and that a handler clears the bits it read.
+     - document; bench case of a write of 0xF with a misaligned beat
+   * - E4
+     - The text said a read of IRQ_STATUS after either reset returns the
+       bits set since the reset. IRQ_STATUS keeps its bits through a core
+       reset.
+     - low
+     - Section 7 gives the two resets apart.
+     - bench case with a bit left set across a core reset, read in the
+       first access after STATUS.CORE_RESET falls
+   * - E5
+     - A misaligned beat in the cycle of CTRL.CLEAR is not counted but sets
+       the bit (confirmed in simulation); section 9 gave no outcome for the
+       bit. Bits 0 to 2 behave alike.
+     - low
+     - Section 9 states that such an event still sets its bit.
+     - unit simulation of the review; the cluster bench can sweep, not
+       force, that alignment
+   * - E6
+     - Section 3.2, which defines the misaligned drop, did not name the new
+       interrupt.
+     - low
+     - Section 3.2 names it.
+     - document
+   * - E7
+     - The plan replaced the last gate of ``ahb_irq``, which carries the
+       release's worst path (+48.8 ps from ``ahb_hresetn``), with a new
+       cone that reads the reset itself. A first ECO layout built that way
+       lost 84 ps on the path in the flow's own timing.
+     - high
+     - The last gate (``remap20207``) and its reset input stay. Only the
+       cone of its other input is replaced, by the new cone with the reset
+       held at 1 and inverted.
+     - the ECO's sign-off timing, path from ``ahb_hresetn`` to ``ahb_irq``
+       at SS, and the frozen check showing the gate kept
+   * - E8
+     - The configuration excepted only fill from the frozen check, while
+       the ECO removes cone gates and adds clock sinks, and the check wants
+       names as it prints them.
+     - medium
+     - The removed gates and the nine new flip-flops are listed by name,
+       with their reasons.
+     - ``signoff run signoff/fraser_rqd_eco.toml --only frozen``
+   * - E9
+     - The pending rows of the throughput goals are keyed to the top's
+       configuration, so the ECO's run would end in SIGNOFF FAIL.
+     - medium
+     - Rows keyed ``fraser_rqd_eco`` hold the same two goals.
+     - the ECO's whole sign-off run
+   * - E10
+     - A new flip-flop that takes the clock of the nearest flip-flop could
+       land on a leaf behind a clock gate and lose events.
+     - low
+     - Each new flip-flop takes the leaf, scan enable and chain place of
+       its sibling of bit 2, and the script refuses a sibling on another
+       clock root.
+     - clock root check of the ECO script; gate simulation of the ECO
+       netlist
+   * - E11
+     - The plan repaired only functional timing, while the new scan links
+       sit among hops with 19 to 23 ps of hold at FF.
+     - low
+     - The repair of the routed ECO works on the flow's constraints, which
+       time hold between both clocks and along the chains, at the routing
+       stage's margins.
+     - the ECO's sign-off timing in both modes at FF
+

@@ -159,7 +159,8 @@ with ``sym_in_first`` = 1. A second beat that arrives without a first beat
 before it is taken, dropped and counted in DROP_MISALIGNED. A first beat that
 arrives while a second beat is expected drops the held first beat, which is
 counted in DROP_MISALIGNED, and starts a new symbol. A dropped beat is always
-taken, so that the stream never stalls on it.
+taken, so that the stream never stalls on it. In release 1.1 each count of
+DROP_MISALIGNED also sets IRQ_STATUS.MISALIGNED (section 7).
 
 ``sym_in_ready`` is driven from registers and follows the reset rule of
 section 1, with the ingress as the logic behind the port. After the
@@ -385,7 +386,9 @@ is still in the FIFO, and applied whole if the core has taken it.
 ------------------------------------------------------------------------------
 
 The registers are 32 bits wide at byte addresses in the 4 KB window. They are
-listed in the following table. Unused bits read 0 and ignore writes. A write
+listed in the following table for release 1.1. Release 1.0 has the same
+registers at the same addresses, with the differences given in section 7.1.
+Unused bits read 0 and ignore writes, and software must write them as 0. A write
 to a read-only register is ignored and gets OKAY. A read of a write-only
 register returns 0. Counters are 32 bits and wrap to 0.
 
@@ -395,8 +398,10 @@ Address       Name                    Domain   Access Reset value Description
 0x000         ID                      fabric   RO     0x52514431  "RQD1"
 0x004         CTRL                    fabric   RW     0x00000000  bit 0 ENABLE, bit 1 CLEAR (reads 0)
 0x008         STATUS                  fabric   RO     see text    bit 0 CORE_RESET, bit 1 COMMAND_PENDING
-0x00C         IRQ_STATUS              fabric   W1C    0x00000000  bit 0 FAILED, bit 1 NO_ENGINE, bit 2 LATE
-0x010         IRQ_ENABLE              fabric   RW     0x00000000  bits 2:0, one for each IRQ_STATUS bit
+0x00C         IRQ_STATUS              fabric   W1C    0x00000000  bit 0 FAILED, bit 1 NO_ENGINE, bit 2 LATE,
+                                                                  bit 3 MISALIGNED (release 1.1)
+0x010         IRQ_ENABLE              fabric   RW     0x00000000  bits 3:0, one for each IRQ_STATUS bit
+                                                                  (bits 2:0 in release 1.0)
 0x014         IDLE_TIMEOUT            core     RW     0x00000000  cycles of ``clk_core``, 0 disables the timeout
 0x018         TABLE_ADDR              core     RW     0x00000000  bits 9:0 table word address, bits 9:8 table
 0x01C         TABLE_DATA              core     WO     none        word for all six engines
@@ -427,12 +432,72 @@ STATUS.COMMAND_PENDING is 1 while the command FIFO holds a word. STATUS reads
 and no command is pending.
 
 IRQ_STATUS bits are set by core events. FAILED is set with each count of
-BLOCKS_FAILED, NO_ENGINE with each count of DROP_NO_ENGINE, and LATE with each
-count of DROP_LATE. A bit is set within eight ``clk_fabric`` cycles of its
-event. Writing 1 clears a bit. When an event and a clear meet in one cycle,
-the bit stays set. Events during a fabric reset do not set the bits, but the
-counters still count them. ``ahb_irq`` is 1 while any bit of IRQ_STATUS AND
-IRQ_ENABLE is 1, and follows a change within one cycle.
+BLOCKS_FAILED, NO_ENGINE with each count of DROP_NO_ENGINE, LATE with each
+count of DROP_LATE, and MISALIGNED with each count of DROP_MISALIGNED. A
+``clk_core`` cycle that drops two misaligned beats adds 2 to DROP_MISALIGNED
+and is one MISALIGNED event. A bit is set within eight ``clk_fabric`` cycles
+of its event, at any event rate up to one event every ``clk_core`` cycle.
+Writing 1 clears a bit. When an event and a clear meet in one cycle, the bit
+stays set. Events during a fabric reset do not set the bits, but the counters
+still count them. ``ahb_irq`` is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE
+is 1, and follows a change within one cycle.
+
+Each event reaches the fabric domain as the rise of a request line of its
+own, which is held high for three ``clk_core`` cycles and low for at least
+three. Events that come while the line is busy are sent with its next rise,
+so a bit can be set once for several events. The line of the core side is
+reset by the core reset and by the fabric reset brought into the core
+domain. The resets act on an event in flight as given in the following
+table.
+
+=========================================== ====================================================
+Reset and state of the event                Effect on the IRQ_STATUS bit
+=========================================== ====================================================
+Core reset alone, event waiting behind a    The event is lost and never sets the bit. Its count
+busy line                                   is cleared with the counters.
+Core reset alone, line high for fewer than  The line falls at the first ``clk_core`` edge after
+three ``clk_core`` cycles                   the reset is asserted. The bit may or may not be
+                                            set, and is never set twice.
+Core reset alone, rise already taken by the The bit is set as for any event. IRQ_STATUS and
+fabric registers                            IRQ_ENABLE keep their values through a core reset.
+Fabric reset alone, at any point            IRQ_STATUS is 0 when the reset ends. Events from
+                                            the assertion of ``ahb_hresetn`` to the third
+                                            ``clk_core`` edge after its release may or may not
+                                            be sent, and their counts are kept.
+=========================================== ====================================================
+
+An access in the first ``clk_fabric`` cycle after either reset ends behaves
+as sections 6.3 and 6.4 give. After a fabric reset, a read of IRQ_STATUS
+returns the bits set since the reset and a read of IRQ_ENABLE returns 0.
+After a core reset, both return the values held before the reset, with the
+bits that were set during it.
+
+7.1  Release 1.0
+================
+
+Release 1.0 has no MISALIGNED interrupt. Its IRQ_STATUS has bits 2:0 (FAILED,
+NO_ENGINE and LATE), and its IRQ_ENABLE has bits 2:0. Bit 3 of both reads 0
+and ignores writes, as every unused bit does. The misaligned beats are counted
+in DROP_MISALIGNED in both releases. Every other register, address, reset
+value and port is the same in both releases.
+
+Software tells release 1.1 from release 1.0 by setting bit 3 of IRQ_ENABLE
+and reading it back. Release 1.1 returns bit 3 set and release 1.0 returns
+it clear. MISALIGNED can already be set when the test runs (after a core
+reset alone, say), so the test must not raise ``ahb_irq`` or disable another
+source. The sequence is as follows.
+
+1. Read IRQ_ENABLE and keep its value *e*.
+2. Write 0x8 to IRQ_STATUS, which clears MISALIGNED in release 1.1 and has no
+   effect in release 1.0.
+3. Write *e* OR 0x8 to IRQ_ENABLE and read it back. Bit 3 tells the release.
+4. Write *e* to IRQ_ENABLE.
+
+A misaligned beat between steps 2 and 4 raises ``ahb_irq`` in release 1.1,
+as it would with MISALIGNED enabled. Software for release 1.0 that writes 1
+to bit 3 of IRQ_ENABLE enables MISALIGNED on release 1.1, and a handler that
+clears only bits 2:0 then leaves ``ahb_irq`` at 1. A handler clears the bits
+that it read from IRQ_STATUS. ID reads 0x52514431 in both releases.
 
 TABLE_ADDR selects a word of the four random-number tables V0 to V3, with the
 table in bits 9:8 and the index in bits 7:0. Each write to TABLE_DATA writes
@@ -614,9 +679,15 @@ symbol                                           taken at the edge at which ``sy
                                                  taken, dropped and counted in DROP_MISALIGNED.
 A core reset between the two beats of an egress  The symbol is not completed. The DMA discards it at the next
 symbol                                           first beat.
-A counter event and a CTRL.CLEAR in one cycle    The clear wins and the event is not counted.
+A counter event and a CTRL.CLEAR in one cycle    The clear wins and the event is not counted. The event still
+                                                 sets its IRQ_STATUS bit.
 An IRQ event and a write of 1 to its bit in one  The bit stays set.
 cycle
+Misaligned beats in every ``clk_core`` cycle     MISALIGNED is set within eight ``clk_fabric`` cycles of the
+                                                 first, and set again after each clear while they go on.
+                                                 DROP_MISALIGNED counts every beat.
+A core reset or a fabric reset while an IRQ      As given in section 7.
+event is in flight
 A CTRL.ENABLE change in the middle of a symbol   The symbol is completed. The change applies at the next first
                                                  beat.
 An IDLE_TIMEOUT write while engines count        The new value applies from the cycle in which it is written.

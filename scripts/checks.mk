@@ -39,6 +39,11 @@ CHECK_ENGINE_VIEWS   ?= $(BUILD)/rqd_engine/views
 CHECK_ENGINE_LEF     ?= $(CHECK_ENGINE_VIEWS)/rqd_engine.lef
 CHECK_ENGINE_ROUTED_DEF ?= $(BUILD)/rqd_engine/rqd_engine_final.def
 CHECK_ENGINE_GRT_ENDPOINTS ?= $(BUILD)/rqd_engine/grt_endpoints.rpt
+CHECK_TOP_CONFIG     ?= signoff/fraser_rqd.toml
+CHECK_TOP_RECORD     ?= $(BUILD)/fraser_rqd/stage_slack.txt
+CHECK_TOP_FILE       ?= rtl/top/fraser_rqd.sv
+CHECK_TOP_RTL        ?= $(TOP_RTL)
+CHECK_TOP_STAGES     ?=
 
 CELL_MODELS     ?= $(KIT_DIR)/verilog/stdcell
 MACRO_MODELS    := sim/models/fakeram7_64x256.sv sim/models/fakeram7_256x32.sv
@@ -79,8 +84,8 @@ check-scan-top:
 # ===========================================================================
 
 check-xstate:
-	$(PYTHON) scripts/xstate_reset.py bench --top fraser_rqd --top-file rtl/top/fraser_rqd.sv \
-	    --files $(TOP_RTL) $(MACRO_MODELS) sim/models/ICGx1_ASAP7_75t_R.sv sim/models/AO22x1_ASAP7_75t_R.sv sim/models/INVx1_ASAP7_75t_R.sv \
+	$(PYTHON) scripts/xstate_reset.py bench --top fraser_rqd --top-file $(CHECK_TOP_FILE) \
+	    --files $(CHECK_TOP_RTL) $(MACRO_MODELS) sim/models/ICGx1_ASAP7_75t_R.sv sim/models/AO22x1_ASAP7_75t_R.sv sim/models/INVx1_ASAP7_75t_R.sv \
 	    --clock clk_core=1.219 clk_fabric=2.5 --reset rst_core_n ahb_hresetn --hold ahb_hready=1 \
 	    --inner-instance $(ENGINES) --inner-port din_ready din_state dout_valid dout_first ctl_rvalid \
 	    --out $(CHECKS_OUT)/xstate
@@ -100,7 +105,7 @@ FLAT_TIMING_JOBS ?= 2
 
 check-flat-timing:
 	$(PYTHON) scripts/flat_timing.py run --engine-signoff $(CHECK_ENGINE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) \
-	    --config signoff/fraser_rqd.toml --setup $(BUILD)/tech/fraser_rqd/setup.json --kit-dir $(KIT_DIR) \
+	    --config $(CHECK_TOP_CONFIG) --setup $(BUILD)/tech/fraser_rqd/setup.json --kit-dir $(KIT_DIR) \
 	    --engines $(ENGINES) --out $(CHECKS_OUT)/flat_timing --tool "$(FLAT_TIMING_TOOL)" --tool-log output \
 	    --jobs $(FLAT_TIMING_JOBS)
 
@@ -179,7 +184,7 @@ check-stage-margins:
 	    --signoff $(CHECK_TOP_SIGNOFF) --sdc constraints/fraser_rqd_func.sdc \
 	    --setup $(BUILD)/tech/fraser_rqd/setup.json --layer-rc $(BUILD)/tech/fraser_rqd/layer_rc.tcl \
 	    --extra-lib slow=$(CHECK_ENGINE_VIEWS)/rqd_engine_slow.lib fast=$(CHECK_ENGINE_VIEWS)/rqd_engine_fast.lib \
-	    --record $(BUILD)/fraser_rqd/stage_slack.txt \
+	    --record $(CHECK_TOP_RECORD) $(CHECK_TOP_STAGES) \
 	    --kit-dir $(KIT_DIR) --out $(CHECKS_OUT)/stage_margins/fraser_rqd --tool "$(TIMING_TOOL)" || status=1; \
 	exit $$status
 
@@ -209,7 +214,7 @@ own-checks:
 test-checks:
 	CHECKS_NETLIST_SIMULATOR="$(NETLIST_SIMULATOR)" CHECKS_RTL_SIMULATOR="$(RTL_SIMULATOR)" \
 	CHECKS_TIMING_TOOL="$(TIMING_TOOL)" CHECKS_KIT_DIR=$(KIT_DIR) \
-	    $(PYTHON) -m pytest -q tests/test_checks.py
+	    $(PYTHON) -m pytest -q tests/test_checks.py tests/test_spef.py
 
 # ===========================================================================
 # Drop of the top's grid with the partitions' current over their pins

@@ -30,6 +30,10 @@ STAGES = [
     ("route", "5_route.odb", "extraction", 1),
 ]
 
+# A functional ECO on the routed layout is timed as routing is, and keeps
+# the routing stage's margin.
+ECO_STAGE = ("eco", "5_route.odb", "extraction", 1)
+
 WORST_ENDPOINTS = 1000
 GRT_MEAN_LIMIT_PS = 30.0
 MISSING_SHARE_MAX = 0.01
@@ -263,6 +267,10 @@ def stage_verdict(setup_loss, hold_loss, margin, tree):
 def stage_margins(args):
     with open(signoff_data.need(args.setup, "technology set-up")) as handle:
         margins = json.load(handle)["stage_margins_ps"]
+    stages = STAGES
+    if args.eco:
+        stages = [ECO_STAGE]
+        margins = dict(margins, eco=margins["route"])
     # The sign-off run's own figures are the reference; without its report
     # the sign-off layout is timed again here, which fails the check.
     try:
@@ -279,7 +287,7 @@ def stage_margins(args):
     recorded = read_record(args.record)
 
     failed = False
-    for stage, database, parasitics, tree in STAGES:
+    for stage, database, parasitics, tree in stages:
         if stage not in margins:
             print("stage_slack: %-9s FAIL, the set-up writes no margin for it" % stage)
             failed = True
@@ -321,6 +329,7 @@ def main():
     parser.add_argument("--extra-lib", nargs="*", default=[], help="ROLE=LIB of hardened blocks")
     parser.add_argument("--record", help="the flow's stage slack record")
     parser.add_argument("--grt-endpoints", help="the flow's endpoint listing after global route")
+    parser.add_argument("--eco", action="store_true", help="judge the ECO stage alone")
     parser.add_argument("--out", required=True)
     parser.add_argument("--tool", required=True)
     args = parser.parse_args()

@@ -242,3 +242,6 @@ image-top: runs/fraser_rqd_routed.png runs/fraser_rqd_congestion.png runs/fraser
 # The partition's own run comes first, since the top's levels check reads it.
 signoff-top: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(ENGINE_SIGNOFF_REPORT)
 	signoff run signoff/fraser_rqd.toml --out $(SIGNOFF_OUT)/fraser_rqd -j $(SIGNOFF_CORES) --record
+
+# Release 1.1
+include flow/fraser_rqd/eco.mk
