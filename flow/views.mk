@@ -131,6 +131,9 @@ views-compare: $(rqd_engine_VIEW_FILES)
 	done; \
 	exit $$status
 
+# The top's models against its flat timing, partitions included.
+include flow/views_top.mk
+
 # ===========================================================================
 # Parasitics against sign-off
 # ===========================================================================

@@ -214,7 +214,7 @@ own-checks:
 test-checks:
 	CHECKS_NETLIST_SIMULATOR="$(NETLIST_SIMULATOR)" CHECKS_RTL_SIMULATOR="$(RTL_SIMULATOR)" \
 	CHECKS_TIMING_TOOL="$(TIMING_TOOL)" CHECKS_KIT_DIR=$(KIT_DIR) \
-	    $(PYTHON) -m pytest -q tests/test_checks.py tests/test_spef.py
+	    $(PYTHON) -m pytest -q tests/test_checks.py tests/test_spef.py tests/test_compare_model.py
 
 # ===========================================================================
 # Drop of the top's grid with the partitions' current over their pins
