@@ -185,13 +185,19 @@ fraser_rqd_VIEW_FILES   := $(RELEASE_VIEW_FILES)
 
 .PHONY: views-eco
 
-# The ECO top's views are read back as release 1.0's are, and the views
-# that the ECO must leave alone are compared with release 1.0's by hash.
+# The ECO top's views are read back as release 1.0's are, its SPEF is
+# compared with the extraction of the ECO's sign-off run (which must exist),
+# and the views that the ECO must leave alone are compared with release
+# 1.0's by hash.
 views-eco: $(ECO_VIEW_FILES) $(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES)
 	$(PYTHON) flow/scripts/check_views.py --level fraser_rqd --views $(ECO_TOP_VIEWS_OUT) --threads $(VIEW_THREADS) \
 	    --lefs $(VIEW_TECH_LEFS) $(ENGINE_VIEWS_OUT)/rqd_engine.lef --cell-libs $(call view_cell_libs,$(TOP_SETUP),ss) \
 	    --block rqd_engine:$(ENGINE_VIEWS_OUT) --supply-layer M9 \
 	    --gds-cells rqd_engine:6 fakeram7_64x256:48:abstract fakeram7_256x32:24:abstract
+	$(PYTHON) flow/scripts/compare_spef.py --level fraser_rqd_eco --reference $(SIGNOFF_OUT)/fraser_rqd_eco/parasitics/SS.spef \
+	    --candidate $(ECO_TOP_VIEWS_OUT)/fraser_rqd_$(VIEW_RC_CORNER).spef > $(ECO_VIEWS_OUT)/spef_vs_signoff.txt \
+	    || (cat $(ECO_VIEWS_OUT)/spef_vs_signoff.txt; exit 1)
+	cat $(ECO_VIEWS_OUT)/spef_vs_signoff.txt
 	cd $(ECO_TOP_VIEWS_OUT) && sha256sum fraser_rqd.lef > $(abspath $(ECO_VIEWS_OUT))/unchanged.sha256
 	cd $(TOP_VIEWS_OUT) && sha256sum -c $(abspath $(ECO_VIEWS_OUT))/unchanged.sha256
 	cd $(ENGINE_VIEWS_OUT) && sha256sum $(notdir $(rqd_engine_VIEW_FILES)) > $(abspath $(ECO_VIEWS_OUT))/partition.sha256
