@@ -183,7 +183,12 @@ $(eval $(call level_views,fraser_rqd,$(ECO_TOP_VIEWS_OUT),$(ECO_FINAL_DEF),$(ECO
 ECO_VIEW_FILES          := $(fraser_rqd_VIEW_FILES)
 fraser_rqd_VIEW_FILES   := $(RELEASE_VIEW_FILES)
 
-.PHONY: views-eco
+.PHONY: views-eco views-compare-eco
+
+# The ECO top's models against its flat timing, as views-compare-top does
+# for release 1.0's.
+views-compare-eco: $(rqd_engine_VIEW_FILES) $(ECO_VIEW_FILES)
+	$(call compare_top_models,$(ECO_TOP_VIEWS_OUT))
 
 # The ECO top's views are read back as release 1.0's are, its SPEF is
 # compared with the extraction of the ECO's sign-off run (which must exist),
@@ -202,3 +207,19 @@ views-eco: $(ECO_VIEW_FILES) $(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES)
 	cd $(TOP_VIEWS_OUT) && sha256sum -c $(abspath $(ECO_VIEWS_OUT))/unchanged.sha256
 	cd $(ENGINE_VIEWS_OUT) && sha256sum $(notdir $(rqd_engine_VIEW_FILES)) > $(abspath $(ECO_VIEWS_OUT))/partition.sha256
 	@echo "views-eco: the top's LEF equals release 1.0's; the partition's views are release 1.0's, listed in $(ECO_VIEWS_OUT)/partition.sha256"
+
+# ===========================================================================
+# Manifest
+# ===========================================================================
+
+# SHA-256 of every hand-off view of both releases, for the release record
+# (runs/release_1_1_views.txt is a copy of it).
+VIEWS_MANIFEST := $(BUILD)/views_manifest.txt
+
+.PHONY: views-manifest
+views-manifest: $(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES) $(ECO_VIEW_FILES)
+	{ echo "# SHA-256 of the hand-off views, written by make views-manifest from $(BUILD)"; \
+	  echo "# views/: release 1.0 (both levels, with the SPEF and models of the corrected hand-off);"; \
+	  echo "# views_eco/: release 1.1 ECO top. The partition's views serve both releases."; \
+	  cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES) $(ECO_VIEW_FILES)); } > $(VIEWS_MANIFEST)
+	cat $(VIEWS_MANIFEST)
