@@ -553,3 +553,25 @@ RTL. Its findings are listed in the following table.
        stage's margins.
      - the ECO's sign-off timing in both modes at FF
 
+The tests named in the last column were run on release 1.1 (the ECO's run
+record) as follows. E1: the patched bench passed every run on the patched
+RTL in ES, and its run ``resets`` failed on the released RTL (BENCH FAIL,
+40 bench errors, first IRQ_ENABLE reading 0x7 after a write of 0xF). E4:
+the core-reset cases of the patched bench read the bit kept across a core
+reset in the first access after STATUS.CORE_RESET falls, and passed in ES.
+E7: ES times the path from ``ahb_hresetn`` to ``ahb_irq`` at +47.0 ps at
+SS, and its frozen check passed with ``remap20207`` outside the exception
+list, so the gate stayed. E8: the frozen check passed 7 of 7 with the
+exceptions by name. E9: ES ended in SIGNOFF OPEN on the two throughput
+goals alone. E10: the ECO script's clock-root check passed for all nine
+flip-flops, and the gate simulation of ES passed 24 of 24 items. E11: ES
+holds +12.4 ps of hold at FF in both modes. E3 and E6 are met in the
+document, and E5 by the review's unit simulation, which was not repeated.
+
+Two tests are missing. The bench case of E2, the four-step release test
+run with MISALIGNED already set and ``ahb_irq`` watched throughout, is not
+in the patched bench: it checks the read-back of 0x8 and of 0xF, but not
+the sequence. The bench case of E3 runs with IRQ_ENABLE at 0xF while
+misaligned beats are taken, but does not check that a clear of bits 2:0
+alone leaves ``ahb_irq`` high. Both stay open for the next change of the
+bench.

@@ -10,6 +10,13 @@ what it receives. The ports and registers are specified in Fraser-RQD ports
 and registers, and the floorplan and budgets in the Fraser-RQD
 specification.
 
+Release 1.1 adds the MISALIGNED interrupt as a functional ECO of the top's
+released routed database. Section 10 gives what it changes and what
+integration takes again; every other section describes release 1.0 and
+holds for release 1.1 unless section 10 says otherwise. Section 8 gives the
+hand-off views as corrected after release 1.0 (the sign-off extraction as
+SPEF, and the top's timing models written anew).
+
 The figures below come from release 1.0: a clean checkout of commit
 6dd0dc3 (RTL of commit b2ded08) built by ``make signoff`` from 21:45 on 21
 December 2026 to 01:57 on 22 December, with an empty ``build/``. Its
@@ -52,6 +59,28 @@ views           ``make views`` on engine route 8 and top route 9 in the
 views compare   ``make views-compare`` on the views of engine route 8 in the
                 release build, 02:17 to 02:50 on 22 December, with the same
                 tables as the run of 17:27 to 18:02 on 21 December
+release 1.1     clean checkout of commit 0de6ce0 built by ``make signoff-eco``
+                from 14:35 to 16:32 on 22 December, with an empty
+                ``build/``: release 1.0 rebuilt (both final databases equal
+                by hash to those above), then the ECO layout (eco route 1,
+                14:41 to 14:42)
+PS 1.1          sign-off run of the rebuilt partition in release 1.1,
+                14:42 to 15:06, SIGNOFF PASS with the figures of PS
+ES              whole sign-off run of eco route 1 (``fraser_rqd_eco``), in
+                release 1.1, 15:06 to 16:10, SIGNOFF OPEN with 28 checks
+                passed, open on the two throughput goals alone
+own checks 1.1  the seven own checks that a change of the top can move,
+                on eco route 1, 16:10 to 16:32 in release 1.1. All 7 passed
+flat 1.0        the flat timing check with the fix of 22 December on the
+                rebuilt release 1.0 layouts in release 1.1, 17:04 to 17:23,
+                with the netlist and SPEF of a run of the top's
+                parasitics and slack checks alone (16:56 to 16:59)
+views 1.1       ``make views-eco`` and ``make views`` in release 1.1, 17:01
+                to 17:16 on 22 December: the hand-off views of both
+                levels of release 1.0 with the corrections of section 8, and
+                those of the ECO top
+model compare   ``make views-compare-top`` on the views of views 1.1,
+                17:16 to 17:20 on 22 December
 workload        the testbench's sustained workload, with the six flows' block
                 boundaries staggered, run on the RTL by the bench checks of
                 PS and TS (Fraser-RQD verification, sections 3 and 4)
@@ -425,28 +454,39 @@ register, with 108.0 ps at the slow corner.
 The repository's flat timing times the whole block in OpenSTA with the
 netlists and parasitics of both levels, in both modes at every corner. It
 counts both budgets of a port-to-port path from one clock arrival, as
-sign-off does. Every mode and corner passed in own checks, with the worst
-slacks in the following table, in ps.
+sign-off does, and it counts every port budget from the top's own
+registers, as the constraints and sign-off do: the partitions' clock is
+held while the constraints pick their reference register, and released
+before any timing is reported. Every mode and corner passed on release
+1.0's layouts (flat 1.0) and on release 1.1's (own checks 1.1), with the
+worst slacks in the following table, in ps.
 
-====== ====== ========= =====
-Mode   Corner Setup     Hold
-====== ====== ========= =====
-func   SS     +48.8     +37.4
-func   TT     +85.1     +25.4
-func   FF     +105.6    +10.0
-shift  SS     +3,173.7  +37.0
-shift  TT     +3,420.2  +25.4
-shift  FF     +3,558.8  +10.0
-====== ====== ========= =====
+====== ====== ============= ========== ============= ==========
+Mode   Corner Setup, 1.0    Hold, 1.0  Setup, 1.1    Hold, 1.1
+====== ====== ============= ========== ============= ==========
+func   SS     +48.8         +16.7      +47.0         +16.9
+func   TT     +85.1         +16.5      +84.3         +19.2
+func   FF     +105.6        +10.0      +105.3        +10.0
+shift  SS     +3,173.7      +17.1      +3,155.5      +15.8
+shift  TT     +3,420.2      +19.0      +3,407.5      +18.3
+shift  FF     +3,558.8      +10.0      +3,549.7      +10.0
+====== ====== ============= ========== ============= ==========
 
-As in TS, the worst setup path of the functional mode at the slow corner is
-the path from ``ahb_hresetn`` to ``ahb_irq``, which reads +48.8 ps in both.
-The worst hold path at the slow corner is the input ``sym_in_k[3]`` into
-the ingress's skid register, which flat timing reads at +37.4 ps and TS at
-+16.7 ps. Flat timing counts the input budget of that path from a clock
-arrival of 628.9 ps and TS from 608.3 ps, and both see the register's clock
-at 685.2 ps. The worst hold path at the fast corner is a scan input inside a
-partition, at +10.0 ps, as in PS.
+At SS and TT in both modes, and for setup at FF, each figure equals TS's
+(release 1.0) or ES's (release 1.1) to the tenth of a ps. The worst paths
+of TS and ES there are setup from ``ahb_hresetn`` to ``ahb_irq`` in the functional mode and
+from ``rst_core_n`` to ``ahb_hrdata[0]`` in shift, hold of ``sym_in_k[3]``
+into the ingress's skid register. Flat timing's worst hold at FF is a scan
+input inside a partition, at +10.0 ps, as in PS; TS and ES time the partitions by
+their models and find +12.4 ps at the top.
+
+Before the fix, the check had counted the top's port budgets from a
+register inside ``u_engine_0``, because the mean clock arrival that picks
+the reference took in the partitions' registers and SRAMs, and so read the
+hold of ``sym_in_k[3]`` at +37.4 ps where TS reads +16.7 ps. The trace of
+that difference, path by path, is recorded in the top's hold trace of 22
+December; the parasitics, the input driver and the partitions' timing views
+play no part in it.
 
 
 ------------------------------------------------------------------------------
@@ -505,6 +545,15 @@ the netlists of TS and PS (own checks). Every chain of both levels passed.
 The stitched order is recorded in ``build/rqd_engine/scan_chains.txt`` and
 ``build/fraser_rqd/scan_chains.txt``, one line for each flip-flop with its
 chain and position.
+
+In release 1.1 the ECO adds nine scan flip-flops to the top, each right
+after its bit-2 sibling: chain 9 gains four (top share 589, length 6,158),
+chain 11 four (589, 6,158) and chain 12 one (586, 6,155). The block then
+holds 98,473 flip-flops in its chains, of which 9,367 are in the top, and
+a load of the longest chain takes 6,158 shift cycles, 61.6 us at 100 MHz.
+Every other chain keeps its length and order. The scan check shifted
+through all 16 chains of eco route 1 (own checks 1.1), and the ECO's order
+is recorded in ``build/fraser_rqd_eco/scan_chains.txt``.
 
 
 ------------------------------------------------------------------------------
@@ -639,7 +688,12 @@ File                        Contents                                Corner      
 The times in the table are those of the first run, on a copy of the
 layouts of the build of 16a8b89 on 21 December. The release build wrote the
 same files again from 02:04 to 02:17 on 22 December (views), each equal to
-the first by its hash, the GDS but for its header dates.
+the first by its hash, the GDS but for its header dates. After the
+corrections of sections 8.1, 8.4 and 8.5, views 1.1 wrote them again from
+the rebuilt release 1.0 layouts: the SPEF of both levels and the twelve
+models are new, and every other view is written by the same scripts from
+layouts equal by hash. Their hashes are listed in
+``runs/release_1_1_views.txt``.
 
 Every read-back check passed at both levels, 22 of 22 each (views). Every
 view follows the layout it was written from, so they are written again with
@@ -683,15 +737,25 @@ of the kit. The kit has one set of extraction rules, which sign-off applies
 at every corner, so each level has one extraction corner (``nom``), and its
 SPEF serves all three.
 
-The run that wrote the block's functional SS model reported a worst setup
-slack of -7.8 ps, and those of TT and FF +45.0 and +75.2 ps, where TS finds
-+48.8, +85.1 and +105.6 ps, and the read-back of the block's netlist, SPEF
-and functional SDC finds +60.6 ps at SS. The worst hold slack of these runs
-is +9.4, +11.9 and +12.7 ps, where TS finds +16.7, +16.5 and +12.4 ps. The
-partition's functional model runs agree with PS within 6 ps and its shift
-model runs within 7 ps. The cause of the block's differences has not been
-traced, and the block's models have not been compared with flat timing
-(section 8.3), so their setup and hold arcs are not confirmed.
+The runs that write the block's models report the worst slacks of their
+own session, and these are not figures of the models. In views 1.1 the
+functional SS run reports -20.5 ps of setup (TT +33.0, FF +63.7 ps), where
+TS finds +48.8, +85.1 and +105.6 ps, and +9.8 ps of hold (TT +13.9, FF
++12.4 ps) against +16.7, +16.5 and +12.4 ps. In release 1.0, with the
+flow's SPEF, the same runs had reported -7.8, +45.0 and +75.2 ps. A report
+of the same session (17:12 on 22 December) shows the cause of the setup
+figure. Its worst path is the one from ``ahb_hresetn`` to ``ahb_irq``,
+whose input and output budgets both refer to the clock pin of
+``u_command_fifo.storage[74]``; the session launches it at that pin's late
+arrival (688.6 ps) and captures it at its early arrival (610.8 ps) with no
+reconvergence credit, which costs it 77.8 ps that sign-off, taking one
+arrival for both budgets, does not count. Its worst hold path is
+``sym_in_k[3]`` into the skid register, as in TS; the session counts the
+input budget from another reference register (602.2 ps against 608.3 ps),
+without the port driver, which the model constraints leave out, and with
+other derates on the data and capture paths. The block's models were
+compared with flat timing port by port (section 8.5), which is where their
+arcs are judged.
 
 The SRAM timing in the models rests on the kit's typical-only SRAM model
 with a 10% derate, so timing through an SRAM is an estimate. The SDC views
@@ -790,11 +854,134 @@ checked in OpenSTA by the repository's own checks, and it is met in own
 checks (section 5).
 
 
+8.4  Parasitics
+~~~~~~~~~~~~~~~
+
+Each level's SPEF (``LEVEL_nom.spef``) is the extraction that sign-off
+times: OpenROAD's extractor (OpenRCX, ``extract_parasitics``) run by
+``flow/scripts/view_spef.tcl`` on the level's final DEF, with the ASAP7
+platform's extraction rules (``rcx_patterns.rules``, one corner) and the
+cut resistances of the technology set-up, as the sign-off run extracts. In
+release 1.0 as first handed off, the SPEF came from the layout tool's own
+extraction in the flow's final step, which gave 6 to 8% more capacitance
+than sign-off's; that SPEF is withdrawn.
+
+``make views-spef`` compares each level's hand-off SPEF with the sign-off
+run's own, net by net: the same nets, pins and node names, and each net's
+capacitance (ground and coupling) and resistance within a relative
+difference of 1e-5, the rounding of two files that both write six
+significant digits. It fails where the sign-off run has written no SPEF,
+and its test (``tests/test_spef.py``) shows it failing on a capacitance or
+a resistance over the tolerance, a missing net, another pin, an unparsed
+line and a missing file. In views 1.1 every net was equal and
+no difference was above 0, as the following table gives.
+
+=================== ======================= ======== ================= ===================
+Level               Sign-off run            Nets     Capacitance       Resistance
+=================== ======================= ======== ================= ===================
+``rqd_engine``      PS 1.1                  85,770   135,329 fF        33,802,300 ohm
+``fraser_rqd``      top of release 1.0      59,005   293,072 fF        40,919,900 ohm
+                    (``--only parasitics``)
+``fraser_rqd`` 1.1  ES                      59,090   293,317 fF        40,971,100 ohm
+=================== ======================= ======== ================= ===================
+
+The read-back reads each SPEF in OpenSTA with no warning and no loaded net
+unannotated. The timing models read this SPEF, so the twelve models of
+release 1.0 changed with it: against the models first handed off, the
+partition's moved by up to +17.5 ps of setup and +16.7 ps of hold, at
+``din_data[86]``, and its LEF, GDS, netlists and SDC stayed equal by hash.
+The partition's views for the top, which the top's flow and sign-off use,
+are written in the flow and did not change.
+
+8.5  Block models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's twelve models are compared with flat timing by ``make
+views-compare-top``, as ``views-compare`` does for the partition (section
+8.3): the same figures at every port and clock pin, model minus flat, with
+the clock uncertainty (35 ps) as the limit of a finding. The models are
+timed in OpenSTA, the flat block, with each partition's netlist and SPEF, in
+the layout tool, which takes minutes a session where OpenSTA took hours;
+the figures of a port are read from its arrivals and slacks, and a
+port-to-port delay from its two ends, so the layout tool's shared-clock
+reporting (section 8.1) does not enter them. The run of model compare
+compared 10,341 figures of the functional models and 10,386 of the shift
+models over the three corners. Its worst differences are given in the
+following table, in ps, with the port where each occurs; the signs mean
+what they mean in section 8.3.
+
+================================= ====================== ====================== ======================
+Figure                            SS                     TT                     FF
+================================= ====================== ====================== ======================
+func, input, latest for setup     +57.2 (rst_core_n)     +44.9 (rst_core_n)     +31.6 (rst_core_n)
+func, input, earliest for hold    +6.9 (scan_in[10])     +6.7 (ahb_haddr[1])    +5.9 (ahb_hsize[2])
+func, output, latest              +1.1 (sym_out_data)    +1.3 (sym_out_data)    +1.4 (sym_out_data)
+func, output, earliest            -1.1 (sym_out_data)    -0.7 (sym_out_data)    -0.6 (sym_out_data)
+func, input to output             +0.1 (ahb_hresetn)     +0.1 (ahb_hresetn)     +0.1 (ahb_hresetn)
+func, clock insertion, latest     -32.9 (clk_fabric)     -24.7 (clk_fabric)     -20.8 (clk_core)
+func, clock insertion, earliest   +32.1 (clk_fabric)     +24.1 (clk_fabric)     +19.4 (clk_fabric)
+shift, input, latest for setup    -12.8 (ahb_haddr[2])   -8.4 (ahb_haddr[7])    -6.2 (ahb_haddr[11])
+shift, input, earliest for hold   +245.7 (rst_core_n)    +168.4 (rst_core_n)    +119.1 (rst_core_n)
+shift, output, latest             +49.7 (ahb_hrdata[1])  +36.1 (ahb_hresp)      +26.5 (ahb_hresp)
+================================= ====================== ====================== ======================
+
+The functional run reports 5 findings and the shift run 27; they are the
+following.
+
+* Fixed in the model writing. The model writer takes each register's clock
+  latency off its checks, while the constraints bound ``rst_core_n`` and
+  ``ahb_hresetn`` by a ``set_max_delay -ignore_clock_latency``, which counts
+  without that latency. Those two ports' setup checks were therefore
+  optimistic by nearly the whole insertion: +634 ps and +144 ps at SS in a
+  first comparison on 22 December (07:27 to 07:41, views written with the
+  flow's SPEF). ``flow/scripts/view_model.tcl`` now writes the model a
+  second time with the registers behind those bounds clocked ideally and
+  takes those two ports' pin groups from it. In model compare
+  ``ahb_hresetn`` agrees with flat timing within 0.1 ps in every figure,
+  the path to ``ahb_irq`` included. The partition's models and the shift
+  models are not touched by the second write.
+* Open, optimistic: ``rst_core_n`` in the functional mode. The model allows
+  the reset to arrive 57.2 ps (SS) and 44.9 ps (TT) later than flat timing
+  does (1,007.1 against 950.0 ps after the clock edge at SS; 31.6 ps at FF,
+  inside the limit). The cause was not found. A chip-level timing of
+  ``rst_core_n`` should take flat timing's figure, or 60 ps of margin on
+  the model's.
+* Pessimistic: ``scan_in`` setup in the functional mode, at all three
+  corners. The model keeps a setup check at ``scan_in`` that flat timing
+  does not have, since the model writer leaves out path exceptions with
+  ``-through`` or ``-to`` (its warning in every model run), among them the
+  functional mode's exception on the scan inputs.
+* Pessimistic: ``rst_core_n`` hold in shift mode (+245.7, +168.4 and
+  +119.1 ps), for the same reason: the constraints' hold exception on that
+  port is one that the writer leaves out.
+* Pessimistic: the AHB ports in shift mode, by 35.6 to 54.8 ps at SS and
+  TT (hold of the inputs, latest arrival of the outputs; under 35 ps at
+  FF). The shift mode has one clock, entering at both clock ports, and the
+  difference was not traced further.
+
+The clock insertion of the models differs from flat timing's by up to 32.9
+ps, mostly the 5% derate that flat timing applies to the clock tree and the
+models' clock tree path arcs leave out, as for the partition. The same
+comparison on release 1.1's models (``make views-compare-eco``, 17:27 to
+17:31 on 22 December) gives the same findings, 5 in the functional mode
+and 27 in shift, with every worst difference of the table above within
+2.3 ps of release 1.0's (``rst_core_n`` hold in shift: +245.7, +170.6 and
++121.4 ps).
+
+Both targets end with an error while a finding stands, as they did here;
+their tables are in ``build/views/fraser_rqd`` and
+``build/views_eco/fraser_rqd`` (``model_vs_flat_MODE.txt``), and the test
+of the comparison (``tests/test_compare_model.py``) shows it failing on an
+optimistic reset check and on a missing arc.
+
+
 ------------------------------------------------------------------------------
 9  Known misses
 ------------------------------------------------------------------------------
 
-The block is not signed off. TS passed 28 checks, DRC, LVS, IR drop and
+The block is not signed off, in either release. ES, on release 1.1's top,
+passed 28 checks and ended in SIGNOFF OPEN on the two throughput goals
+alone, as TS did. TS passed 28 checks, DRC, LVS, IR drop and
 the levels check included, and ended in SIGNOFF OPEN on the two throughput
 goals alone. The partition passed the release bars on engine route 8 (PR,
 SIGNOFF PASS with 29 checks passed). They count the testbench alone, so
@@ -825,14 +1012,21 @@ Ingress throughput 30.29 cycles per symbol               at most 2.0    workload
                    (bench_ingress_cycles_per_symbol)
 ================== ===================================== ============== ============
 
-Beside these, the difference between the run that wrote the block's SS
-model and TS (section 8.1) is open, with no limit of its own. Two figures
-stand close to their limits or differ without a traced cause. The
-partitions' registers see the clock 21.5 to 26.8 ps after the top's own,
-against 30 ps, because the top's flow adds balance buffers only in front of
+Beside these, the top's functional model allows ``rst_core_n`` to arrive
+57.2 ps (SS) and 44.9 ps (TT) later than flat timing does, over the clock
+uncertainty, and the cause was not found (section 8.5). The other
+differences of the models over 35 ps are pessimistic. The partitions'
+registers see the clock 21.5 to 26.8 ps after the top's own, against 30
+ps, because the top's flow adds balance buffers only in front of
 partitions that its estimate finds early (section 2). The top's worst hold
-slack at SS is 16.7 ps in TS, on ``sym_in_k[3]``, where the flat timing
-reads the same path at 37.4 ps; the difference has not been traced.
+at SS, 16.7 ps on ``sym_in_k[3]``, is the same in TS and in flat timing
+since the flat check's fix (section 5). Release 1.1's ECO leaves the
+18.2 ps that the shift-mode path from ``rst_core_n`` to ``ahb_hrdata[0]``
+lost at SS untraced (3,155.5 ps remain), and its DRC ran on the default
+draw of windows alone. The deck's draws cover at least 196 of the
+partition's 486 windows and at least 765 of the top's 3,825 (release
+record of release 1.0, section 7); the rest of either layout was not
+checked by the deck.
 
 The stage margins are met on both levels (own checks). The losses of the
 stages are listed in the following table, in ps, for setup at the slow
@@ -885,3 +1079,81 @@ review, row S3), and in the workload run it took a beat in only 3,828 of
 At the workload run's figure the six engines together take one symbol every
 8.2 cycles, about a quarter of the ingress rate, and in that run the cluster
 took one symbol every 30.29 cycles.
+
+
+------------------------------------------------------------------------------
+10  Release 1.1
+------------------------------------------------------------------------------
+
+10.1  What changes
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds bit 3 MISALIGNED to IRQ_STATUS and IRQ_ENABLE, with the
+rules of bits 0 to 2, and ``ahb_irq`` covers it (Fraser-RQD ports and
+registers, sections 3.2, 7 and 7.1, which give the register map of both
+releases and how software tells them apart). No port, pin, register
+address, reset value or other bit changes. The change is a functional ECO
+of the top's released routed database (eco route 1), recorded in the ECO's
+run record with its method and figures. The partition, its layout and its
+views are not changed, and the ECO top holds the released partition.
+
+ES ended in SIGNOFF OPEN on the two throughput goals alone, as TS did, and
+all seven own checks that a change of the top can move passed on eco route
+1 (own checks 1.1). Every port budget of section 5 is met, with the same
+worst paths: setup from ``ahb_hresetn`` to ``ahb_irq`` at +47.0 ps (SS;
++48.8 ps in release 1.0), and hold of ``sym_in_k[3]`` at +16.9 ps (SS) and
+of a pass-through chain link at +12.4 ps (FF). Flat timing passes at every
+corner in both modes (own checks 1.1; section 5). The clock arrival at the
+partitions, +21.5 to +26.8 ps after the top's registers, the power of
+459.2 mW and the IR drop of 1.36% are those of release 1.0 (ES, own checks
+1.1).
+
+10.2  What integration takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.1 are written by ``make views-eco`` into
+``build/views_eco/fraser_rqd``, read back by the checks of section 8.2 (22
+of 22 passed in views 1.1), and their SPEF is compared with ES's
+extraction (59,090 nets equal within 1e-5). Their SHA-256 hashes, and
+those of release 1.0's views as corrected in section 8, are listed in the
+release manifest (``runs/release_1_1_views.txt``, a copy of ``make
+views-manifest``). What integration takes again and what stays is listed
+in the following table.
+
+=============================== =========================== =================================
+View                            Release 1.1                 Integration
+=============================== =========================== =================================
+``fraser_rqd.gds``              new: 79 ECO cells and 11    take again
+                                repair buffers in the rows
+``fraser_rqd.v``,               new: 56,232 cells; 370,711  take again
+``fraser_rqd_physical.v``       instances with 314,479
+                                physical-only
+``fraser_rqd_nom.spef``         new, equal to ES's          take again
+                                extraction
+``fraser_rqd_MODE_CORNER.lib``  new (six)                   take again
+``fraser_rqd.lef``              equal by hash to release    stays
+                                1.0's
+``fraser_rqd_func.sdc``,        equal by hash to release    stays
+``fraser_rqd_shift.sdc``        1.0's
+``rqd_engine`` views            release 1.0's (the          stay, with the SPEF and models
+                                partition's layout is       of section 8.4 in place of those
+                                equal by hash)              first handed off with 1.0
+scan chains 9, 11, 12           6,158, 6,158 and 6,155      regenerate the test patterns of
+                                flip-flops (section 6)      these chains
+register map                    IRQ_STATUS and IRQ_ENABLE   software: the release test of
+                                bit 3                       Fraser-RQD ports and registers,
+                                                            section 7.1
+=============================== =========================== =================================
+
+The nine new flip-flops are scan flip-flops in the chains of their bit-2
+siblings: four in chain 9 (the control bridge's request line), four in
+chain 11 (the register block's synchronizer, edge and status bits) and one
+in chain 12 (the enable bit), each right after its sibling. The order of
+every other flip-flop in every chain is that of release 1.0. The scan
+shift simulation passed through all 16 chains of eco route 1 (own checks
+1.1).
+
+The ECO is not metal-only: the released layouts hold no spare cells, so
+the new cells stand in the rows where fill and decap cells gave way, and
+the base layers change there. A chip that has taken release 1.0's GDS
+takes the whole ``fraser_rqd.gds`` of release 1.1 again.

@@ -314,6 +314,12 @@ drives the synchronized core reset directly. In the RTL ``scan_out`` is tied
 to 0, and the flow stitches the chains. Chains may invert, because the kit's
 scan flip-flop has only an inverting output.
 
+The chains hold 6,153 to 6,155 flip-flops each in release 1.0. Release 1.1
+adds the nine flip-flops of IRQ_STATUS and IRQ_ENABLE bit 3 and of their
+request line to chains 9 (four), 11 (four) and 12 (one), which then hold
+6,158, 6,158 and 6,155 flip-flops; the longest chain takes 6,158 shift
+cycles. Fraser-RQD integration notes, sections 6 and 10, list the chains.
+
 
 ------------------------------------------------------------------------------
 6  AHB-Lite slave

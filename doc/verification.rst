@@ -797,3 +797,59 @@ beat taken at a partition is not traced to that partition's ENGINE_SYMBOLS.
 Whether a beat taken at the edge at which ready falls is lost is seen only
 through the counters and recovered symbols after the reset, because the
 ports do not show the state that the reset clears.
+
+
+------------------------------------------------------------------------------
+7  Release 1.1 testbench patch
+------------------------------------------------------------------------------
+
+Release 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 3 MISALIGNED (Fraser-RQD
+ports and registers, sections 3.2, 7 and 7.1). The released testbench stays
+as it is; its change is the patch ``eco/misaligned_irq_bench.patch``,
+which make applies with the RTL patch to a copy in
+``build/fraser_rqd_eco/src``. The ECO's sign-off configuration
+(``signoff/fraser_rqd_eco.toml``) runs the patched bench, and CI runs its
+12 runs (``make bench-eco-runs``).
+
+In every run the patched bench expects IRQ_STATUS bit 3 to be set by each
+count of DROP_MISALIGNED and to be taken back only by a clear or a fabric
+reset. The run ``resets`` also runs the new checks, so that the bench keeps
+its 12 runs, in the following order.
+
+* Release detection: a write of 0x8 to IRQ_ENABLE reads back 0x8, a write
+  of all ones reads back 0xF, and IRQ_STATUS reads 0 before any event.
+* A second beat alone (the ingress's drop) and a first beat followed by
+  another first beat (the dispatcher's drop) each set the bit within its
+  time, and ``ahb_irq`` follows it with only bit 3 enabled.
+* The enable: with bit 3 off the event sets the bit and leaves ``ahb_irq``
+  low; bit 3 alone then drives ``ahb_irq`` whatever the other enable bits
+  are, and a write of 0 to the status bit leaves it set.
+* Both sources: patterns whose gaps are swept so that the dispatcher's and
+  the ingress's drops come as close as the ports allow; each adds 2 to
+  DROP_MISALIGNED and sets the bit.
+* An event meeting a clear: one second beat alone while the bit is written
+  with 1 in every fabric cycle; the bit must end set.
+* The fastest event rate: 1,200 second beats alone, one in every
+  ``clk_core`` cycle, cleared one write at a time and then by a burst of
+  clears; DROP_MISALIGNED counts every beat, and ``ahb_irq`` rises again
+  within its time after each clear.
+* Each reset alone in mid-traffic with misaligned beats in flight: a core
+  reset at six offsets after a clear, and two with the bit already set (one
+  with a beat held), and a fabric reset at three points (IRQ_ENABLE written
+  first, IRQ_STATUS read first, after the stream), each followed by an
+  access in the first cycle after the reset ends.
+
+Results. In ES (release 1.1) the patched bench passed every run on the
+patched RTL, reached 97.9% of lines and 97.0% of branches, and caught 28 of
+30 mutants (93.3%) and 16 of 20 in control logic (80%), with the survivors
+of release 1.0's top (section 5). Run on the released RTL, the run
+``resets`` of the patched bench fails (BENCH FAIL, 40 bench errors,
+IRQ_ENABLE reading 0x7 after a write of 0xF), as it must; the released bench
+passes its 12 runs on the released RTL (the ECO's run record, section 8).
+
+Limits. An event from both sources in one cycle cannot be made at the
+ports, so the OR of the two sources is checked by the equivalence of the ECO
+netlist to the patched RTL and not by the bench. A hand mutant that leaves
+the new request line out of the core reset survives the bench; why no
+check at the ports sees it was not analysed. The sign-off's mutants were
+drawn over the whole design and not aimed at the new logic.

@@ -57,32 +57,32 @@ them again, as the following table shows. Of the 86 figures of the
 partition's report and the 97 of the top's, only the RTL simulation time
 differs (36.3 against 36.1 s, and 36.1 against 48.6 s).
 
-================================  ================  ================
-Figure                            Build of 16a8b89  This build
-================================  ================  ================
-partition verdict                 SIGNOFF PASS      SIGNOFF PASS
-partition setup, SS               +70.4 ps          +70.4 ps
-partition hold, FF                +10.0 ps          +10.0 ps
-partition shift setup, SS         +4,498.5 ps       +4,498.5 ps
-partition cells placed            82,748            82,748
-partition cell area               12,208 um2        12,208 um2
-partition wire                    757,000 um        757,000 um
-partition power                   73.46 mW          73.46 mW
-partition IR drop                 0.44%             0.44%
-partition mutants (control)       28 of 30 (19)     28 of 30 (19)
-partition lines, branches         97.8%, 97.3%      97.8%, 97.3%
-top verdict                       SIGNOFF OPEN      SIGNOFF OPEN
-top setup, SS                     +48.8 ps          +48.8 ps
-top hold, FF                      +12.4 ps          +12.4 ps
-top shift setup, SS               +3,173.7 ps       +3,173.7 ps
-top cells placed                  56,141            56,141
-top cell area                     7,690 um2         7,690 um2
-top power                         459.2 mW          459.2 mW
-top IR drop                       1.36%             1.36%
-top mutants (control)             28 of 30 (16)     28 of 30 (16)
-top lines, branches               97.9%, 97.0%      97.9%, 97.0%
-top DRC                           pass, 765 windows pass, 765 windows
-================================  ================  ================
+================================  ==================  ==================
+Figure                            Build of 16a8b89    This build
+================================  ==================  ==================
+partition verdict                 SIGNOFF PASS        SIGNOFF PASS
+partition setup, SS               +70.4 ps            +70.4 ps
+partition hold, FF                +10.0 ps            +10.0 ps
+partition shift setup, SS         +4,498.5 ps         +4,498.5 ps
+partition cells placed            82,748              82,748
+partition cell area               12,208 um2          12,208 um2
+partition wire                    757,000 um          757,000 um
+partition power                   73.46 mW            73.46 mW
+partition IR drop                 0.44%               0.44%
+partition mutants (control)       28 of 30 (19)       28 of 30 (19)
+partition lines, branches         97.8%, 97.3%        97.8%, 97.3%
+top verdict                       SIGNOFF OPEN        SIGNOFF OPEN
+top setup, SS                     +48.8 ps            +48.8 ps
+top hold, FF                      +12.4 ps            +12.4 ps
+top shift setup, SS               +3,173.7 ps         +3,173.7 ps
+top cells placed                  56,141              56,141
+top cell area                     7,690 um2           7,690 um2
+top power                         459.2 mW            459.2 mW
+top IR drop                       1.36%               1.36%
+top mutants (control)             28 of 30 (16)       28 of 30 (16)
+top lines, branches               97.9%, 97.0%        97.9%, 97.0%
+top DRC                           pass, 765 windows   pass, 765 windows
+================================  ==================  ==================
 
 Both runs' verdicts are the README's: the partition SIGNOFF PASS with 28
 checks passed, the top SIGNOFF OPEN with 28 passed and only the goals open,
@@ -188,3 +188,35 @@ build. The top's ``goals`` check passed its third
 item (the die area) in TS. CI does not build the layouts; its trial on a
 clean clone of commit 6dd0dc3 with an empty home folder (``.ci/run``,
 01:20 to 01:43) passed.
+
+7. DRC coverage with further seeds
+==================================
+
+The sign-off run's drc check runs the deck on a draw of windows: 98 of the
+partition's 486 and 765 of the top's 3,825 in PS and TS, by the default
+draw. On 22 December the check ran again on the release build's layouts,
+each draw with its own output folder (``signoff run CONFIG --only drc
+--seed N --out DIR``), beside other work. The results are listed in the
+following table (UTC).
+
+========== ====== ============== ====== ============= =====================
+Level      Seed   Time           Result Windows       Markers in the rules
+                                                      that stock blocks
+                                                      break (not judged)
+========== ====== ============== ====== ============= =====================
+partition  2      05:56 to 06:51 pass   98 of 486     not kept
+partition  3      05:56 to 06:53 pass   98 of 486     not kept
+top        2      05:56 to 08:55 pass   765 of 3,825  1,039,754 in 16 rules
+========== ====== ============== ====== ============= =====================
+
+The partition's draws took 3,276 s and 3,413 s, and the top's 10,691 s.
+No draw found a violation of a judged rule. The windows of the partition's
+three draws (default, seed 2, seed 3) were told apart by the size of each
+window's clipped GDS file, as the check leaves them in its output folder:
+each pair of draws shares 37 to 40 windows, and the three draws together
+cover 196 distinct windows of 486 (40%). Two windows of equal file size
+would count as one, so the count is a lower bound. The union of the top's
+default draw and seed 2 was not counted: the build folder that held both
+was lost with the machine it stood on before they were compared, so the top's draws cover at least 765 and at
+most 1,530 of its 3,825 windows. The rest of either layout was not checked
+by the deck.

@@ -45,6 +45,8 @@ engine route 8              16a8b89     sign-off    +70.4      0        +10.0   
 top route 9                 16a8b89     sign-off    +48.8      0        +12.4     87 (0)         0     7,690 [16]
 engine release 1.0          16a8b89     sign-off    +70.4      0        +10.0     7 (0)          0     12,208 [17]
 top release 1.0             16a8b89     sign-off    +48.8      0        +12.4     87 (0)         0     7,690 [17]
+engine release 1.1          16a8b89     sign-off    +70.4      0        +10.0     7 (0)          0     12,208 [18]
+top ECO release 1.1         a5ccedc     sign-off    +47.0      0        +12.4     not read       0     7,698 [18]
 ==========================  ==========  ==========  =========  =======  ========  =============  ====  ==========
 
 The runs of 22:45 to 00:18 are described in ``2026-12-21_closure.rst``, and
@@ -53,7 +55,7 @@ come from the flow's own stage record (stage "route" or "grt") or from a
 sign-off run of slack and electrical checks alone (stage "sign-off"),
 except the rows of engine route 5 ECO, top route 5, engine route 6, top
 route 7, engine route 7, top route 8, engine route 8, top route 9 and the
-two release 1.0 rows, which come from whole sign-off runs. Engine route 7 and top route 8 are the
+two release 1.0 and two release 1.1 rows, which come from whole sign-off runs. Engine route 7 and top route 8 are the
 clean-checkout build of commit 14a2d36, described in
 ``2026-12-21_release_build.rst``, and engine route 8 and top route 9 the
 clean-checkout build of commit 16a8b89, described in
@@ -218,3 +220,14 @@ with 60.6 ps, and sign-off's worst setup path is the same one, at
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by the sign-off command's ``--record``.
+
+[18] release 1.1: ``make signoff-eco`` on a clean checkout of commit
+0de6ce0 (ECO scripts of commit a5ccedc), from 14:35 to 16:32 on 22
+December. Release 1.0 was rebuilt first, both final databases equal by
+their hashes to those of [17]; the partition's whole sign-off run (14:42 to
+15:06) measured the figures of [17]. The top row is the ECO layout of the
+MISALIGNED interrupt, made by ``make eco`` at 14:41 to 14:42 from the
+rebuilt top of release 1.0 with incremental global and detailed routing,
+whose overflow was not read; whole sign-off run 15:06 to 16:10 (SIGNOFF
+OPEN on the two throughput goals alone). Its record is
+``2026-12-22_eco_misaligned_irq.rst``.
