@@ -925,8 +925,8 @@ shift, input, earliest for hold   +245.7 (rst_core_n)    +168.4 (rst_core_n)    
 shift, output, latest             +49.7 (ahb_hrdata[1])  +36.1 (ahb_hresp)      +26.5 (ahb_hresp)
 ================================= ====================== ====================== ======================
 
-The functional run reports 5 findings and the shift run 27; they are the
-following.
+The functional run reports 5 findings and the shift run 27; with the
+mended reset checks, they are the following.
 
 * Fixed in the model writing. The model writer takes each register's clock
   latency off its checks, while the constraints bound ``rst_core_n`` and
@@ -940,12 +940,25 @@ following.
   ``ahb_hresetn`` agrees with flat timing within 0.1 ps in every figure,
   the path to ``ahb_irq`` included. The partition's models and the shift
   models are not touched by the second write.
-* Open, optimistic: ``rst_core_n`` in the functional mode. The model allows
-  the reset to arrive 57.2 ps (SS) and 44.9 ps (TT) later than flat timing
-  does (1,007.1 against 950.0 ps after the clock edge at SS; 31.6 ps at FF,
-  inside the limit). The cause was not found. A chip-level timing of
-  ``rst_core_n`` should take flat timing's figure, or 60 ps of margin on
-  the model's.
+* Not a fault of the model: ``rst_core_n`` setup in the functional mode.
+  The comparison gives the model a latest arrival 57.2 ps (SS) and 44.9 ps
+  (TT) later than flat timing's (1,007.1 against 950.0 ps after the clock
+  edge at SS; 31.6 ps at FF, inside the limit). A report of both sessions
+  at SS (18:08 and 18:09 on 22 December, the comparison's own scripts with
+  ``report_checks -from rst_core_n``) shows the cause. The model's arc,
+  211.9 ps, equals flat timing's recovery check at
+  ``u_core_reset_sync.reset_stage2`` (slack 1,007.13 ps in both, the
+  reset's buffer chain taking 223.7 ps and the recovery time adding
+  11.8 ps). Flat timing's 950.0 ps is a path that ends at the input A1 of
+  the core reset synchronizer's scan bypass gate (``u_bypass_mux``, 269.0
+  ps from the port): ``scan_mode`` is 0 by case analysis in the functional
+  mode, so no timing arc leaves that pin, and the ``set_max_delay`` from
+  ``rst_core_n``, which has no ``-to``, makes it an endpoint of its own.
+  No register captures there, and the model, whose arcs end at registers
+  and ports, has no such check. The comparison takes that endpoint as the
+  port's worst, so it reports a difference that no register sees; it was
+  not changed, and the finding stays in its table. TT was not reported
+  separately.
 * Pessimistic: ``scan_in`` setup in the functional mode, at all three
   corners. The model keeps a setup check at ``scan_in`` that flat timing
   does not have, since the model writer leaves out path exceptions with
@@ -1012,10 +1025,12 @@ Ingress throughput 30.29 cycles per symbol               at most 2.0    workload
                    (bench_ingress_cycles_per_symbol)
 ================== ===================================== ============== ============
 
-Beside these, the top's functional model allows ``rst_core_n`` to arrive
-57.2 ps (SS) and 44.9 ps (TT) later than flat timing does, over the clock
-uncertainty, and the cause was not found (section 8.5). The other
-differences of the models over 35 ps are pessimistic. The partitions'
+Beside these, the comparison of the top's models with flat timing
+reports 5 findings in the functional mode and 27 in shift (section 8.5).
+Those at ``rst_core_n`` in the functional mode (57.2 ps at SS) come from a
+flat path that ends at the input of the reset synchronizer's scan bypass
+gate, which the functional mode blocks and no register captures; the model
+equals flat timing at the register. The others are pessimistic. The partitions'
 registers see the clock 21.5 to 26.8 ps after the top's own, against 30
 ps, because the top's flow adds balance buffers only in front of
 partitions that its estimate finds early (section 2). The top's worst hold
