@@ -969,8 +969,18 @@ mended reset checks, they are the following.
   port is one that the writer leaves out.
 * Pessimistic: the AHB ports in shift mode, by 35.6 to 54.8 ps at SS and
   TT (hold of the inputs, latest arrival of the outputs; under 35 ps at
-  FF). The shift mode has one clock, entering at both clock ports, and the
-  difference was not traced further.
+  FF). The shift mode has one clock, ``shift``, entering at both clock
+  ports, and the model refers every arc to ``clk_core``. A report of both
+  sessions at SS (18:16 to 18:19 on 22 December) shows ``ahb_hrdata[1]``
+  launched in flat timing from a register on the ``clk_fabric`` tree
+  (clock at 689.9 ps, output at 1,391.4 ps), where the model's arc gives
+  1,441.1 ps: 49.7 ps more, which is exactly the difference between the
+  latest insertion of the two trees in flat timing (739.7 ps for
+  ``clk_core``, 690.0 ps for ``clk_fabric``). The model thus counts the
+  fabric registers' clock as the core tree's; the hold of ``ahb_haddr[1]``
+  (+54.8 ps) carries the same 49.7 ps and 5.1 ps more that was not split
+  further. A chip that drives one shift clock into both ports can take
+  these arcs as they are, on the safe side.
 
 The clock insertion of the models differs from flat timing's by up to 32.9
 ps, mostly the 5% derate that flat timing applies to the clock tree and the
@@ -1030,7 +1040,9 @@ reports 5 findings in the functional mode and 27 in shift (section 8.5).
 Those at ``rst_core_n`` in the functional mode (57.2 ps at SS) come from a
 flat path that ends at the input of the reset synchronizer's scan bypass
 gate, which the functional mode blocks and no register captures; the model
-equals flat timing at the register. The others are pessimistic. The partitions'
+equals flat timing at the register. The others are pessimistic, each with
+its cause: exceptions that the model writer leaves out, and the shift
+mode's one clock, which the model refers to the core tree. The partitions'
 registers see the clock 21.5 to 26.8 ps after the top's own, against 30
 ps, because the top's flow adds balance buffers only in front of
 partitions that its estimate finds early (section 2). The top's worst hold
