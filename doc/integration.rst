@@ -971,7 +971,7 @@ mended reset checks, they are the following.
   TT (hold of the inputs, latest arrival of the outputs; under 35 ps at
   FF). The shift mode has one clock, ``shift``, entering at both clock
   ports, and the model refers every arc to ``clk_core``. A report of both
-  sessions at SS (18:16 to 18:19 on 22 December) shows ``ahb_hrdata[1]``
+  sessions at SS (18:17 on 22 December) shows ``ahb_hrdata[1]``
   launched in flat timing from a register on the ``clk_fabric`` tree
   (clock at 689.9 ps, output at 1,391.4 ps), where the model's arc gives
   1,441.1 ps: 49.7 ps more, which is exactly the difference between the
