@@ -340,9 +340,10 @@ signoff: signoff-top
 
 TOP_NETLIST     := $(TOP_BUILD)/synth/fraser_rqd.v
 
-$(TOP_NETLIST): $(wildcard design.json) $(TOP_RTL) constraints/fraser_rqd_func.sdc tools/synth.tcl $(call setup_synth,fraser_rqd)
+$(TOP_NETLIST): $(wildcard design.json) $(TOP_RTL) constraints/fraser_rqd_synth.sdc constraints/fraser_rqd_func.sdc tools/synth.tcl \
+                $(call setup_synth,fraser_rqd)
 	mkdir -p $(TOP_BUILD)/synth
-	$(call synthesize,fraser_rqd,constraints/fraser_rqd_func.sdc,$(BUILD)/tech/fraser_rqd,$(TOP_BUILD)/synth,$(MACRO_LIBS),rqd_engine,$(TOP_RTL)) \
+	$(call synthesize,fraser_rqd,constraints/fraser_rqd_synth.sdc,$(BUILD)/tech/fraser_rqd,$(TOP_BUILD)/synth,$(MACRO_LIBS),rqd_engine,$(TOP_RTL)) \
 	    > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -40 $(TOP_BUILD)/synth/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(TOP_BUILD)/synth/synth.log
 
