@@ -1,23 +1,65 @@
 # ---------------------------------------------------------------------------
-# eco.mk   Release 1.1 ECO on the released top layout
+# eco.mk   Functional ECO on the routed top layout
 # ---------------------------------------------------------------------------
 
+ECO_PATCH_DIR   ?= eco
+ECO_PATCHES     := $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
 ECO_BUILD       := $(BUILD)/fraser_rqd_eco
 ECO_SRC         := $(ECO_BUILD)/src
-ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN      := $(ECO_BUILD)/design.json
 ECO_RESULTS     := $(ECO_BUILD)/results/asap7/fraser_rqd/base
 ECO_THREADS     ?= $(NUM_CORES)
 
-.PHONY: eco eco-src eco-synth signoff-eco own-checks-eco bench-eco bench-eco-runs
+# outputs that the patched RTL changes, exactly (eco_cones.py fails otherwise)
+ECO_OUTPUTS     ?=
+
+# outputs whose last gate stays, each with the port on its other input
+ECO_KEEP_LAST   ?=
+
+# synthesis constraints of the released top
+ECO_SYNTH_SDC   ?= constraints/fraser_rqd_synth.sdc
+
+# [frozen] reason and the ECO's own targets
+ECO_REASON      ?=
+ECO_MAX_CELLS_ADDED   ?= 400
+ECO_MAX_NETS_REROUTED ?= 300
+
+ECO_GOALS       := eco eco-src eco-synth signoff-eco own-checks-eco bench-eco
+
+.PHONY: $(ECO_GOALS) eco-patches
+
+# ===========================================================================
+# Patches
+# ===========================================================================
+
+# Without patches the copy holds the released RTL, and the ECO would fail
+# only at the cones, after both syntheses. Every ECO goal therefore stops
+# before anything is made, and other targets that reach the ECO stop at
+# the patched sources.
+ifneq ($(filter $(ECO_GOALS) $(ECO_BUILD)/%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCHES),)
+$(error eco: no *.patch in $(ECO_PATCH_DIR); set ECO_PATCH_DIR to the folder of the ECO's patches)
+endif
+endif
+
+# The reason is checked here too, because the configuration that needs it
+# is written only after the layout ECO.
+ifneq ($(filter signoff-eco own-checks-eco,$(MAKECMDGOALS)),)
+ifeq ($(strip $(ECO_REASON)),)
+$(error eco: ECO_REASON is not given; the sign-off's [frozen] table needs the ECO's reason)
+endif
+endif
+
+eco-patches:
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no *.patch in $(ECO_PATCH_DIR)"; exit 1; }
 
 # ===========================================================================
 # Patched sources
 # ===========================================================================
 
-# The released RTL, bench and design description are copied and patched;
-# the copy's design description names the copied files.
-$(ECO_BUILD)/src.stamp: $(ECO_PATCHES) $(wildcard design.json) $(TOP_RTL) $(wildcard tb/*.sv)
+# The RTL, bench and design description are copied and patched; the
+# copy's design description names the copied files.
+$(ECO_BUILD)/src.stamp: $(ECO_PATCHES) $(wildcard design.json) $(TOP_RTL) $(wildcard tb/*.sv) | eco-patches
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
@@ -42,9 +84,9 @@ ECO_RTL          = $(call rtl_files,$(ECO_DESIGN))
 
 ECO_NETLIST     := $(ECO_BUILD)/synth/fraser_rqd.v
 
-$(ECO_NETLIST): $(ECO_BUILD)/rtl.sha constraints/fraser_rqd_func.sdc tools/synth.tcl $(call setup_synth,fraser_rqd)
+$(ECO_NETLIST): $(ECO_BUILD)/rtl.sha $(ECO_SYNTH_SDC) constraints/fraser_rqd_func.sdc tools/synth.tcl $(call setup_synth,fraser_rqd)
 	mkdir -p $(ECO_BUILD)/synth
-	$(call synthesize,fraser_rqd,constraints/fraser_rqd_func.sdc,$(BUILD)/tech/fraser_rqd,$(ECO_BUILD)/synth,$(MACRO_LIBS),rqd_engine,$(ECO_RTL)) \
+	$(call synthesize,fraser_rqd,$(ECO_SYNTH_SDC),$(BUILD)/tech/fraser_rqd,$(ECO_BUILD)/synth,$(MACRO_LIBS),rqd_engine,$(ECO_RTL)) \
 	    > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -40 $(ECO_BUILD)/synth/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack|total negative slack) " $(ECO_BUILD)/synth/synth.log
 
@@ -58,26 +100,29 @@ ECO_CONES       := $(ECO_BUILD)/cones.tcl
 
 $(ECO_CONES): $(ECO_NETLIST) $(TOP_NETLIST) flow/scripts/eco_cones.py $(ENGINE_VIEWS)/rqd_engine_slow.lib
 	$(PYTHON) flow/scripts/eco_cones.py --released $(TOP_NETLIST) --patched $(ECO_NETLIST) \
-	    --macro-libs $(ENGINE_VIEWS)/rqd_engine_slow.lib $(MACRO_LIBS) --expect-outputs ahb_irq 'ahb_hrdata[3]' --out $@.new
+	    --macro-libs $(ENGINE_VIEWS)/rqd_engine_slow.lib $(MACRO_LIBS) --expect-outputs $(foreach port,$(ECO_OUTPUTS),'$(port)') \
+	    --out $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
 # The ECO runs in the stock flow's environment, in a work folder of its
 # own, from a copy of the released final database. Its stage record starts
 # from the release's, and the final step adds the ECO's line.
-# The release's worst path runs from ahb_hresetn through the last gate of
-# ahb_irq, so that gate and its reset input stay as they are.
-ECO_KEEP_LAST   := ahb_irq ahb_hresetn
-
 ECO_FLOW        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=flow/fraser_rqd/route.mk $(TOP_FLOW_ARGS) ENGINE_GDS=$(ENGINE_FINAL_GDS) \
                   WORK_HOME=$(ECO_BUILD) NUM_CORES=$(ECO_THREADS) \
                   STAGE_SLACK_RECORD=$(abspath $(ECO_BUILD))/stage_slack.txt POST_FINAL_REPORT_TCL=flow/scripts/eco_record.tcl
 
-$(ECO_RESULTS)/5_0_eco_start.odb: $(TOP_FINAL_DEF)
+# The final step writes the database before the DEF, and cp -p keeps its
+# date, so the start copy depends on the database itself. It is copied
+# again only when the routed top changes.
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc: $(TOP_FINAL_DEF)
+	@test -f $@
+
+$(ECO_RESULTS)/5_0_eco_start.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc
 	mkdir -p $(ECO_RESULTS)
-	cp -p $(TOP_RESULTS)/6_final.odb $@
 	cp -p $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_0_eco_start.sdc
+	cp -p $(TOP_RESULTS)/6_final.odb $@
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_0_eco_start.odb $(ECO_CONES) flow/fraser_rqd/eco.tcl flow/scripts/route_eco.tcl \
                             flow/fraser_rqd/eco.mk tools/eco_repair.tcl
@@ -89,6 +134,9 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_0_eco_start.odb $(ECO_CONES) flow/f
 	    || (tail -30 $(ECO_BUILD)/eco.log; exit 1)
 	test -f $@
 	grep -E "^eco: " $(ECO_BUILD)/eco.log
+
+$(ECO_BUILD)/changes.txt: $(ECO_RESULTS)/5_route.odb
+	@test -f $@
 
 ECO_FINAL_DEF   := $(ECO_BUILD)/fraser_rqd_final.def
 ECO_FINAL_GDS   := $(ECO_BUILD)/fraser_rqd_final.gds
@@ -107,16 +155,50 @@ $(ECO_FINAL_GDS) $(ECO_FINAL_V): $(ECO_FINAL_DEF)
 eco: $(ECO_FINAL_DEF)
 
 # ===========================================================================
+# Sign-off configuration
+# ===========================================================================
+
+# The configuration is the top's, with the ECO's design, files, [frozen]
+# table and targets. The sign-off command takes a configuration's level
+# name from its file name, not from its limits file, and its lock check
+# holds a level only to locked limits of the same name. A level of its own
+# (fraser_rqd_eco) would need locked limits of its own, so the file is
+# named fraser_rqd.toml and the ECO is judged as the top, on the top's
+# locked limits.
+ECO_CONFIG_ARGS  = --config signoff/fraser_rqd.toml --design $(ECO_DESIGN) --synth $(ECO_NETLIST) \
+                   --def $(ECO_FINAL_DEF) --gds $(ECO_FINAL_GDS)
+ECO_CONFIG      := $(ECO_BUILD)/signoff/fraser_rqd.toml
+ECO_BENCH_CONFIG := $(ECO_BUILD)/bench/fraser_rqd.toml
+
+# Rewritten on every call, since ECO_REASON and the goals are make
+# variables, and replaced only when its content changes.
+$(ECO_CONFIG): $(ECO_BUILD)/changes.txt signoff/fraser_rqd.toml flow/scripts/eco_config.py FORCE
+	$(PYTHON) flow/scripts/eco_config.py $(ECO_CONFIG_ARGS) \
+	    --changes $(ECO_BUILD)/changes.txt --start $(TOP_FINAL_DEF) \
+	    --cells-added $(ECO_MAX_CELLS_ADDED) --nets-rerouted $(ECO_MAX_NETS_REROUTED) --out $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(ECO_CONFIG): export ECO_REASON := $(ECO_REASON)
+
+$(ECO_BENCH_CONFIG): $(ECO_DESIGN) signoff/fraser_rqd.toml flow/scripts/eco_config.py
+	$(PYTHON) flow/scripts/eco_config.py $(ECO_CONFIG_ARGS) --bench-only --out $@
+
+.PHONY: FORCE
+FORCE:
+
+# ===========================================================================
 # Sign-off of the ECO
 # ===========================================================================
 
-# The partition is judged first, since the ECO top's levels check reads
-# its run; then the ECO top, whose figures go into runs/signoff.csv, and the
-# own checks that a change of the top can move.
+# The partition is judged first, since the top's levels check reads its
+# run; then the ECO top and the own checks that a change of the top can
+# move. The ECO's run has the top's level name, so it is not recorded: its
+# figures would replace the released top's in runs/signoff.csv.
 ECO_SIGNOFF_REPORT := $(SIGNOFF_OUT)/fraser_rqd_eco/report.json
 
-$(ECO_SIGNOFF_REPORT): $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_NETLIST) $(ECO_DESIGN) $(ENGINE_SIGNOFF_REPORT)
-	signoff run signoff/fraser_rqd_eco.toml --out $(SIGNOFF_OUT)/fraser_rqd_eco -j $(SIGNOFF_CORES) --record
+$(ECO_SIGNOFF_REPORT): $(ECO_CONFIG) $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_NETLIST) $(ECO_DESIGN) $(ENGINE_SIGNOFF_REPORT)
+	signoff run $(ECO_CONFIG) --out $(SIGNOFF_OUT)/fraser_rqd_eco -j $(SIGNOFF_CORES)
 
 signoff-eco: $(ECO_SIGNOFF_REPORT)
 	$(MAKE) --no-print-directory own-checks-eco
@@ -124,20 +206,15 @@ signoff-eco: $(ECO_SIGNOFF_REPORT)
 ECO_OWN_CHECKS  := check-flat-timing check-scan-top check-xstate check-clock-tree check-ir-top \
                    check-rc-correlation-top check-stage-margins
 
-own-checks-eco:
+own-checks-eco: $(ECO_CONFIG)
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" CHECK_LAYOUT=final \
 	    CHECKS_OUT=$(BUILD)/checks_eco CHECK_TOP_SIGNOFF=$(SIGNOFF_OUT)/fraser_rqd_eco \
 	    CHECK_TOP_DEF=$(ECO_FINAL_DEF) CHECK_TOP_ROUTED_DEF=$(ECO_FINAL_DEF) CHECK_TOP_RESULTS=$(ECO_RESULTS) \
-	    CHECK_TOP_CHAINS=$(ECO_BUILD)/scan_chains.txt CHECK_TOP_CONFIG=signoff/fraser_rqd_eco.toml \
+	    CHECK_TOP_CHAINS=$(ECO_BUILD)/scan_chains.txt CHECK_TOP_CONFIG=$(ECO_CONFIG) \
 	    CHECK_TOP_RECORD=$(ECO_BUILD)/stage_slack.txt CHECK_TOP_STAGES=--eco \
 	    CHECK_TOP_FILE=$(ECO_SRC)/rtl/top/fraser_rqd.sv CHECK_TOP_RTL="$(ECO_RTL)"
 
-# The patched bench with coverage and mutants, as its sign-off runs them,
-# and its runs alone, as every landing runs them.
-bench-eco: $(ECO_DESIGN)
-	signoff run signoff/fraser_rqd_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+# The patched bench with coverage and mutants, as its sign-off runs them.
+bench-eco: $(ECO_BENCH_CONFIG)
+	signoff run $(ECO_BENCH_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	    --out $(SIGNOFF_OUT)/fraser_rqd_eco.bench
-
-bench-eco-runs: $(ECO_DESIGN)
-	signoff run signoff/fraser_rqd_eco.toml --only lock,design,bench -j $(NUM_CORES) \
-	    --out $(SIGNOFF_OUT)/fraser_rqd_eco.runs

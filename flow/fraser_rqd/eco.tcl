@@ -206,17 +206,25 @@ foreach output $eco_outputs {
 # New flip-flops
 # ===========================================================================
 
-# Each new flip-flop stands beside its sibling of bit 2, takes that
-# flip-flop's clock leaf and scan enable, and follows it in its chain.
+# Each new flip-flop stands beside its sibling, the released flip-flop of
+# the next lower bit of the same register (else the next higher), takes
+# that flip-flop's clock leaf and scan enable, and follows it in its chain.
+# Indices are tried from the last one in the name.
 proc sibling_of {block name} {
-    set position [string last {\[3\]} $name]
-    while {$position >= 0} {
-        set candidate [string replace $name $position [expr {$position + 4}] {\[2\]}]
-        set inst [$block findInst $candidate]
-        if {$inst ne "NULL"} {
-            return $inst
+    global start_insts
+    set matches [regexp -all -inline -indices {\\\[(\d+)\\\]} $name]
+    for {set index [expr {[llength $matches] - 1}]} {$index > 0} {incr index -2} {
+        lassign [lindex $matches $index] first last
+        set bit [string range $name $first $last]
+        foreach other [list [expr {$bit - 1}] [expr {$bit + 1}]] {
+            if {$other < 0} continue
+            set candidate [string replace $name $first $last $other]
+            if {![dict exists $start_insts $candidate]} continue
+            set inst [$block findInst $candidate]
+            if {$inst ne "NULL"} {
+                return $inst
+            }
         }
-        set position [string last {\[3\]} $name [expr {$position - 1}]]
     }
     return NULL
 }
