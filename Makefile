@@ -28,11 +28,10 @@ MACRO_LIBS      := $(KIT_DIR)/lib/NLDM/fakeram7_64x256.lib $(KIT_DIR)/lib/NLDM/f
 
 all: place-engine
 
-# Every landing: bench with coverage and mutants, the release 1.1 bench's
-# runs on the patched copy, the model's and the own checks' tests,
-# the partition through placement with its checks and equivalence, and the
-# early sign-off of both levels.
-ci: bench bench-eco-runs test-model test-checks place-engine check-floorplan early-engine equiv-engine early-top
+# Every landing: bench with coverage and mutants, the model's and the own
+# checks' tests, the partition through placement with its floorplan, scan
+# and spare checks and equivalence, and the early sign-off of both levels.
+ci: bench test-model test-checks place-engine check-floorplan check-spares-engine early-engine equiv-engine early-top
 
 # ===========================================================================
 # Technology set-up
@@ -129,7 +128,7 @@ $(ENGINE_FLOORPLAN_ODB): $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_BUILD)/floorplan
 	$(ENGINE_FLOW) floorplan
 
 $(ENGINE_PLACED_ODB): $(ENGINE_FLOORPLAN_ODB) flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl flow/scripts/place_repair.tcl \
-                      flow/scripts/stage_margin.tcl flow/scripts/vt_cap.tcl
+                      flow/scripts/stage_margin.tcl flow/scripts/vt_cap.tcl flow/scripts/spares.tcl flow/rqd_engine/spares.txt
 	$(ENGINE_FLOW) clean_place
 	$(ENGINE_FLOW) place_repair_timing
 

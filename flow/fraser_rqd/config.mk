@@ -75,6 +75,18 @@ export DISPATCH_DENSITY     = 30
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/fraser_rqd/place_finish.tcl
 
+# Spare modules for metal-only changes, among the top's own registers once
+# global placement has spread them; further modules go among the
+# dispatcher's, the collector's and the register block's registers.
+export PRE_RESIZE_TCL       = flow/scripts/spares.tcl
+export SPARE_SPEC           = flow/fraser_rqd/spares.txt
+export SPARE_REACH          = 40
+export SPARE_CLOCK_REACH    = 65
+export SPARE_FOCUS          = u_dispatcher.* u_row_north.* u_row_south.* u_collector.* u_regs.* u_ahb_slave.* u_ctl_bridge.*
+export SPARE_FOCUS_REACH    = 20
+export SPARE_SHARE          = 0.015
+export SPARE_RECORD         = $(TOP_BUILD)/spares.txt
+
 export SCAN_CHAINS          = 16
 export SCAN_CHAIN_RECORD    = $(TOP_BUILD)/scan_chains.txt
 

@@ -20,6 +20,7 @@ proc draw_picture {} {
     }
     picture_highlight_macros 4
     picture_mark_pins yellow $::env(PICTURE_MARK_SIZE)
+    picture_mark_spares magenta $::env(PICTURE_MARK_SIZE)
 
     # partition names
     set block [ord::get_db_block]

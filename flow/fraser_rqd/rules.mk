@@ -79,7 +79,7 @@ $(TOP_FLOORPLAN_ODB): $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/floorplan/floorpla
 $(TOP_PLACED_ODB): $(TOP_FLOORPLAN_ODB) flow/fraser_rqd/pins.tcl flow/fraser_rqd/scan_stitch.tcl \
                    flow/fraser_rqd/spread_begin.tcl flow/fraser_rqd/spread_end.tcl \
                    flow/fraser_rqd/place_finish.tcl flow/scripts/place_repair.tcl flow/scripts/stage_margin.tcl \
-                   flow/scripts/vt_cap.tcl
+                   flow/scripts/vt_cap.tcl flow/scripts/spares.tcl flow/fraser_rqd/spares.txt
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place_repair_timing
 
@@ -243,5 +243,5 @@ image-top: runs/fraser_rqd_routed.png runs/fraser_rqd_congestion.png runs/fraser
 signoff-top: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(ENGINE_SIGNOFF_REPORT)
 	signoff run signoff/fraser_rqd.toml --out $(SIGNOFF_OUT)/fraser_rqd -j $(SIGNOFF_CORES) --record
 
-# Release 1.1
+# Functional ECO of the released top
 include flow/fraser_rqd/eco.mk

@@ -59,6 +59,18 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/port_buffers.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/vt_cap.tcl
 
+# Spare modules for metal-only changes, placed once global placement has
+# spread the logic. Further modules go among the reducer's and the control
+# registers, where a late fix is most likely.
+export PRE_RESIZE_TCL       = flow/scripts/spares.tcl
+export SPARE_SPEC           = flow/rqd_engine/spares.txt
+export SPARE_REACH          = 40
+export SPARE_CLOCK_REACH    = 65
+export SPARE_FOCUS          = u_row_reducer.* u_block_control.* u_tail_sequencer.* u_ctl_port.*
+export SPARE_FOCUS_REACH    = 20
+export SPARE_SHARE          = 0.015
+export SPARE_RECORD         = $(ENGINE_BUILD)/spares.txt
+
 export SCAN_CHAINS          = 8
 export SCAN_CHAIN_RECORD    = $(ENGINE_BUILD)/scan_chains.txt
 

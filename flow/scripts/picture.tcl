@@ -19,6 +19,7 @@ proc draw_picture {} {
     }
     picture_highlight_macros 4
     picture_mark_pins yellow $::env(PICTURE_MARK_SIZE)
+    picture_mark_spares magenta $::env(PICTURE_MARK_SIZE)
 
     save_image -resolution $::env(PICTURE_RESOLUTION) [file normalize $::env(PICTURE_PNG)]
 }

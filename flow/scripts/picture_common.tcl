@@ -71,3 +71,26 @@ proc picture_mark_pins {color size} {
         }
     }
 }
+
+# Spare modules, too small to see at these scales, each get a marker at the
+# mean position of their cells.
+proc picture_mark_spares {color size} {
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set modules {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_m[0-9]+)_} [$inst getName] -> module]} continue
+        set box [$inst getBBox]
+        dict lappend modules $module [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    dict for {module points} $modules {
+        set x 0.0
+        set y 0.0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        set count [llength $points]
+        add_label -position [list [expr {$x / $count / $scale}] [expr {$y / $count / $scale}]] -color $color -size $size "o"
+    }
+}
