@@ -54,7 +54,7 @@ ENGINES         := u_engine_0 u_engine_1 u_engine_2 u_engine_3 u_engine_4 u_engi
 
 OWN_CHECKS      := check-scan-engine check-scan-top check-xstate check-partition-ready check-flat-timing check-slvt check-utilization \
                    check-channels check-clock-tree check-rc-correlation check-rc-correlation-top check-grt-correlation \
-                   check-stage-margins check-ir-top
+                   check-stage-margins check-ir-top check-spares-engine check-spares-top
 
 .PHONY: own-checks test-checks $(OWN_CHECKS)
 
@@ -144,6 +144,21 @@ check-channels:
 	$(PYTHON) scripts/channels.py --def $(CHECK_TOP_DEF) --block-lef $(CHECK_ENGINE_LEF) --block rqd_engine
 
 # ===========================================================================
+# Spare cell modules
+# ===========================================================================
+
+CHECK_ENGINE_SPARES ?= flow/rqd_engine/spares.txt
+CHECK_TOP_SPARES    ?= flow/fraser_rqd/spares.txt
+
+check-spares-engine:
+	$(PYTHON) scripts/check_spares.py --def $(CHECK_ENGINE_DEF) --lef $(KIT_LEFS) --spares $(CHECK_ENGINE_SPARES) \
+	    --json $(CHECKS_OUT)/spares_engine.json
+
+check-spares-top:
+	$(PYTHON) scripts/check_spares.py --def $(CHECK_TOP_DEF) --lef $(KIT_LEFS) $(CHECK_ENGINE_LEF) \
+	    --spares $(CHECK_TOP_SPARES) --json $(CHECKS_OUT)/spares_top.json
+
+# ===========================================================================
 # Correlation of the flow's estimates with sign-off
 # ===========================================================================
 
@@ -214,7 +229,7 @@ own-checks:
 test-checks:
 	CHECKS_NETLIST_SIMULATOR="$(NETLIST_SIMULATOR)" CHECKS_RTL_SIMULATOR="$(RTL_SIMULATOR)" \
 	CHECKS_TIMING_TOOL="$(TIMING_TOOL)" CHECKS_KIT_DIR=$(KIT_DIR) \
-	    $(PYTHON) -m pytest -q tests/test_checks.py tests/test_spef.py tests/test_compare_model.py
+	    $(PYTHON) -m pytest -q tests/test_checks.py tests/test_spef.py tests/test_compare_model.py tests/test_eco_config.py
 
 # ===========================================================================
 # Drop of the top's grid with the partitions' current over their pins

@@ -16,9 +16,11 @@ TIMEOUT = 3600
 CORNER = "SS"
 CLOCK = "clk_core"
 
-# The SRAMs stand on the register tree, and the top's registers are balanced
-# to the partitions' insertion delay, both within the skew target.
+# The SRAMs stand on the register tree within the skew target. The
+# partitions' registers are held within a tighter 20 ps of the top's own,
+# since a metal-only change cannot rebalance the tree later.
 SKEW_TARGET_PS = 30.0
+BALANCE_TARGET_PS = 20.0
 INSERTION_ESTIMATE_PS = (250.0, 300.0)
 
 MACRO_PIN = re.compile(r"/clk$")
@@ -88,7 +90,7 @@ def sram_spread(offsets):
 def balance(top_flops, engine_flops):
     """Offset of a partition's registers from the top's own, by mean arrival."""
     offset = sum(engine_flops) / len(engine_flops) - sum(top_flops) / len(top_flops)
-    return offset, abs(offset) <= SKEW_TARGET_PS
+    return offset, abs(offset) <= BALANCE_TARGET_PS
 
 
 def run_session(args, name, environment):
@@ -177,7 +179,7 @@ def main():
             offset, verdict = balance(top_flops, flops)
             failed |= not verdict
             print("clock_tree: %s registers' mean %+.1f ps from the top's own, target %.0f ps  %s" % (
-                engine, offset, SKEW_TARGET_PS, "PASS" if verdict else "FAIL"))
+                engine, offset, BALANCE_TARGET_PS, "PASS" if verdict else "FAIL"))
             notes.append("%s %+.1f ps from the top" % (engine, offset))
     except signoff_data.Missing as error:
         print("clock_tree: fraser_rqd FAIL, could not run: %s" % error)

@@ -447,8 +447,9 @@ def test_clock_tree_sram_without_registers():
 
 def test_clock_tree_balance():
     flops, _ = clock_pins("sram_on_tree.txt")
-    assert clock_tree.balance(flops, [value + 25 for value in flops])[1]
-    assert not clock_tree.balance(flops, [value + 35 for value in flops])[1]
+    assert clock_tree.balance(flops, [value + 18 for value in flops])[1]
+    assert not clock_tree.balance(flops, [value + 22 for value in flops])[1]
+    assert not clock_tree.balance(flops, [value - 22 for value in flops])[1]
 
 
 def endpoints(name):
@@ -664,3 +665,185 @@ def test_clock_rc_fit_fails_without_clock_nets(tmp_path):
                           "--extracted", str(tmp_path / "estimate.spef"), "--nets", str(tmp_path / "nets.txt"),
                           "--out", str(tmp_path / "fit.json"))
     assert status != 0 and "no other net" in text
+
+
+# ===========================================================================
+# Spare cell modules
+# ===========================================================================
+
+SPARES_LIST = """\
+# kind    master                 count  clock
+NAND2     NAND2x1_ASAP7_75t_R    2      -
+INV       INVx1_ASAP7_75t_R      1      -
+SCAN_FF   SDFHx1_ASAP7_75t_R     1      clk_core
+TIE       TIELOx1_ASAP7_75t_R    2      -
+"""
+
+SPARES_MASTERS = {
+    "NAND2x1_ASAP7_75t_R": ("CORE", ["A", "B"], ["Y"]),
+    "INVx1_ASAP7_75t_R": ("CORE", ["A"], ["Y"]),
+    "BUFx2_ASAP7_75t_R": ("CORE", ["A"], ["Y"]),
+    "SDFHx1_ASAP7_75t_R": ("CORE", ["CLK", "D", "SE", "SI"], ["QN"]),
+    "DFFHQNx1_ASAP7_75t_R": ("CORE", ["CLK", "D"], ["QN"]),
+    "TIELOx1_ASAP7_75t_R": ("CORE TIELOW", [], ["L"]),
+    "FILLER_ASAP7_75t_R": ("CORE SPACER", [], []),
+    "DECAPx1_ASAP7_75t_R": ("CORE SPACER", [], []),
+    "TAPCELL_ASAP7_75t_R": ("CORE WELLTAP", [], []),
+    "ram_case": ("BLOCK", ["clk"], []),
+}
+
+# Every standard cell of the case is 0.54 by 0.27 um, so the six cells of a
+# module stacked from (x, y) have their mean centre at (x + 0.27, y + 0.81).
+SPARES_MODULES = {0: (20.0, 20.0), 1: (120.0, 60.0)}
+SPARES_REGISTERS = {"u_core.count_reg": (40.0, 20.0), "u_core.state_reg": (110.0, 70.0)}
+
+
+def spares_lef():
+    lines = ["VERSION 5.8 ;"]
+    for master, (kind, inputs, outputs) in SPARES_MASTERS.items():
+        size = "10 BY 10" if kind == "BLOCK" else "0.54 BY 0.27"
+        lines += ["MACRO %s" % master, "  CLASS %s ;" % kind, "  SIZE %s ;" % size]
+        for pin, direction in [(pin, "INPUT") for pin in inputs] + [(pin, "OUTPUT") for pin in outputs]:
+            use = "    USE CLOCK ;" if pin in ("CLK", "clk") else "    USE SIGNAL ;"
+            lines += ["  PIN %s" % pin, "    DIRECTION %s ;" % direction, use, "  END %s" % pin]
+        for pin, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+            lines += ["  PIN %s" % pin, "    DIRECTION INOUT ;", "    USE %s ;" % use, "  END %s" % pin]
+        lines.append("END %s" % master)
+    return "\n".join(lines + ["END LIBRARY", ""])
+
+
+def spares_case(tmp_path, logic=585, drop=(), masters=None, loads=None, registers=None):
+    """A level with two spare modules, its registers and unconnected logic."""
+    components = []
+    nets = {"clk_core": [("PIN", "clk_core"), ("clkbuf_0", "A")],
+            "clknet_0": [("clkbuf_0", "Y"), ("ram_0", "clk")]}
+
+    # spare modules
+    for module, (x, y) in SPARES_MODULES.items():
+        prefix = "spare_m%03d_" % module
+        names = ["NAND2_0", "NAND2_1", "INV_0", "SCAN_FF_0", "TIE_0", "TIE_1"]
+        kinds = {"NAND2": "NAND2x1_ASAP7_75t_R", "INV": "INVx1_ASAP7_75t_R", "SCAN_FF": "SDFHx1_ASAP7_75t_R",
+                 "TIE": "TIELOx1_ASAP7_75t_R"}
+        for row, name in enumerate(names):
+            if prefix + name not in drop:
+                master = (masters or {}).get(prefix + name, kinds[name.rsplit("_", 1)[0]])
+                components.append((prefix + name, master, x, y + 0.27 * row))
+        ties = [[(prefix + "TIE_0", "L")] + [(prefix + cell, pin) for cell in ("NAND2_0", "NAND2_1") for pin in "AB"],
+                [(prefix + "TIE_1", "L"), (prefix + "INV_0", "A")] + [(prefix + "SCAN_FF_0", pin) for pin in ("D", "SE", "SI")]]
+        for number, pairs in enumerate(ties):
+            nets["tie_m%03d_%d" % (module, number)] = [pair for pair in pairs if pair[0] not in drop]
+        if prefix + "SCAN_FF_0" not in drop:
+            nets["clknet_0"].append((prefix + "SCAN_FF_0", "CLK"))
+
+    # registers, clock buffer, macro and logic
+    for name, place in (registers or SPARES_REGISTERS).items():
+        components.append((name, "DFFHQNx1_ASAP7_75t_R", place[0], place[1]))
+        clock = place[2] if len(place) > 2 else "clknet_0"
+        nets[clock] = nets.get(clock, []) + [(name, "CLK")]
+    components.append(("clkbuf_0", "BUFx2_ASAP7_75t_R", 100.0, 40.0))
+    components.append(("ram_0", "ram_case", 150.0, 80.0))
+    for index in range(logic):
+        components.append(("u_logic_%d" % index, "BUFx2_ASAP7_75t_R", 60.0 + (index % 40) * 1.08,
+                           2.0 + (index // 40) * 0.27))
+    for index, master in enumerate(["FILLER_ASAP7_75t_R"] * 3 + ["DECAPx1_ASAP7_75t_R"] * 2 +
+                                   ["TAPCELL_ASAP7_75t_R"] * 2):
+        components.append(("phys_%d" % index, master, 5.0, 5.0 + 0.27 * index))
+    for net, pairs in (loads or {}).items():
+        nets[net] = nets.get(net, []) + pairs
+
+    # layout text, three connections to a line
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spares_case ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 200000 100000 ) ;",
+             "COMPONENTS %d ;" % len(components)]
+    for name, master, x, y in components:
+        lines.append("    - %s %s + SOURCE DIST + PLACED ( %d %d ) N ;" % (name, master, round(x * 1000), round(y * 1000)))
+    lines += ["END COMPONENTS", "PINS 1 ;",
+              "    - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL",
+              "      + PORT", "        + LAYER M5 ( -60 0 ) ( 60 120 )", "        + PLACED ( 0 50000 ) N ;",
+              "END PINS", "NETS %d ;" % len(nets)]
+    for net, pairs in nets.items():
+        text = ["( %s %s )" % pair for pair in pairs]
+        lines.append("    - %s %s" % (net, " ".join(text[:3])))
+        for start in range(3, len(text), 3):
+            lines.append("      %s" % " ".join(text[start:start + 3]))
+        lines.append("      + USE %s ;" % ("CLOCK" if net.startswith("clk") else "SIGNAL"))
+    lines += ["END NETS", "END DESIGN", ""]
+
+    (tmp_path / "case.def").write_text("\n".join(lines))
+    (tmp_path / "cells.lef").write_text(spares_lef())
+    (tmp_path / "spares.txt").write_text(SPARES_LIST)
+    return script("check_spares.py", "--def", str(tmp_path / "case.def"), "--lef", str(tmp_path / "cells.lef"),
+                  "--spares", str(tmp_path / "spares.txt"), "--json", str(tmp_path / "spares.json"))
+
+
+def test_spares_pass(tmp_path):
+    import json
+    status, text = spares_case(tmp_path)
+    assert status == 0, text
+    assert "12 spare cells of 600 placed standard cells (2.00%)" in text
+    assert "but 1 macros and partitions, 3 fillers, 2 decaps and 2 tap cells" in text
+    figures = json.loads((tmp_path / "spares.json").read_text())
+    assert figures["verdict"] == "PASS" and figures["modules"] == 2
+    assert figures["kinds"]["NAND2"]["found"] == 4
+    assert figures["clocks"]["clk_core"]["largest_um"] == pytest.approx(20.675)
+    assert figures["clocks"]["clk_core"]["worst_register"] == "u_core.count_reg"
+
+
+def test_spares_module_missing_a_kind(tmp_path):
+    status, text = spares_case(tmp_path, drop=("spare_m001_INV_0",))
+    assert status == 1
+    assert "m001 holds 0 of 1 INV" in text
+
+
+def test_spares_register_far_from_every_module(tmp_path):
+    registers = dict(SPARES_REGISTERS)
+    registers["u_core.far_reg"] = (80.0, 20.675)
+    status, text = spares_case(tmp_path, registers=registers)
+    assert status == 1
+    assert "largest 60.0 um" in text and "worst u_core.far_reg" in text
+    assert "1 clk_core registers beyond 50 um" in text
+
+
+def test_spares_wrong_master(tmp_path):
+    status, text = spares_case(tmp_path, masters={"spare_m000_INV_0": "BUFx2_ASAP7_75t_R"})
+    assert status == 1
+    assert "spare_m000_INV_0 is BUFx2_ASAP7_75t_R, not INVx1_ASAP7_75t_R" in text
+
+
+def test_spares_tie_with_outside_load(tmp_path):
+    status, text = spares_case(tmp_path, loads={"tie_m000_1": [("u_logic_0", "A")]})
+    assert status == 1
+    assert "on tie_m000_1 with a load outside m000 (u_logic_0/A)" in text
+
+
+def test_spares_share_under_limit(tmp_path):
+    status, text = spares_case(tmp_path, logic=1500)
+    assert status == 1
+    assert "count     FAIL  12 spare cells of 1515 placed standard cells (0.79%)" in text
+
+
+def test_spares_register_off_the_clock_tree(tmp_path):
+    registers = dict(SPARES_REGISTERS)
+    registers["u_core.loose_reg"] = (42.0, 20.0, "loose_clock")
+    status, text = spares_case(tmp_path, registers=registers, loads={"loose_clock": [("u_logic_0", "Y")]})
+    assert status == 1
+    assert "registers that trace to no port: u_core.loose_reg: u_logic_0/A is unconnected" in text
+
+
+def test_spares_flop_kind_needed_near_registers(tmp_path):
+    status, text = spares_case(tmp_path, drop=("spare_m001_SCAN_FF_0",))
+    assert status == 1
+    assert "m001 lacks SCAN_FF with clk_core registers within 50 um" in text
+
+
+def test_spares_flop_kind_left_out_far_from_registers(tmp_path):
+    status, text = spares_case(tmp_path, drop=("spare_m001_SCAN_FF_0",),
+                               registers={"u_core.count_reg": (40.0, 20.0)})
+    assert status == 0, text
+    assert "SCAN_FF          SDFHx1_ASAP7_75t_R        1 a module,     1 found in   1 modules" in text
+
+
+def test_spares_output_connected(tmp_path):
+    status, text = spares_case(tmp_path, loads={"spare_used": [("spare_m000_NAND2_0", "Y"), ("u_logic_1", "A")]})
+    assert status == 1
+    assert "spare_m000_NAND2_0/Y is connected (spare_used)" in text
