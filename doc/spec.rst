@@ -131,10 +131,15 @@ After the tree is built, the top's flow therefore counts each partition's
 registers at the arrival at its clock pin plus the partition's mean register
 insertion, which the session of its slow view records, and puts a BUFx12
 (about 20 ps at the slow corner) in front of the clock pin of each partition
-that lies more than 12 ps ahead, at most two. The registers of every
-partition are to see the clock within 30 ps of the mean of the top's own. The
-top's ``clk_fabric`` tree is small and serves only the register block and
-the fabric side of the crossing.
+that lies more than 22 ps ahead, at most two. The aim is 10 ps ahead,
+because this estimate reads a partition 9 to 14 ps earlier than the routed
+block does at sign-off: the view's insertion is taken at an ideal clock edge,
+while the partition's clock pin sees about 32 ps of slew (about 5 ps more
+insertion), and the routed tree adds the rest. The registers of every
+partition are to see the clock within 20 ps of the mean of the top's own,
+tighter than the skew target, because a metal-only change cannot rebalance
+the tree. The top's ``clk_fabric`` tree is small and serves only the
+register block and the fabric side of the crossing.
 
 The skew target for the registers on port paths is 30 ps from their mean
 clock arrival.
@@ -963,7 +968,8 @@ block's own stage record against its sign-off.
 9  Scan
 ------------------------------------------------------------------------------
 
-Every flip-flop is a scan flip-flop (``SDFHx1``, LVT) after the floorplan,
+Every flip-flop is a scan flip-flop (``SDFHx1``, RVT but for a few dozen
+that repair sizes or moves to LVT) after the floorplan,
 which gives full scan in both levels. Each partition has eight chains, of
 1,856 or 1,857 flip-flops as built, stitched by location after a first
 global placement. The top has 16 chains. Chain *i* runs through engine
@@ -1008,3 +1014,68 @@ Top                   collector merge stages      a beat moves through the stage
 The pass-through stages are not gated, because they take a beat in every
 cycle. Each gate stands next to the registers it drives, and its enable path
 has the period less the insertion delay of the subtree behind the gate.
+
+
+------------------------------------------------------------------------------
+11  Spare cells
+------------------------------------------------------------------------------
+
+Both levels carry spare cells, so that a change after tape-out can be made
+in the metal layers alone. The spares stand in modules, and each module
+holds the kinds in the following table. The kit has no two-input
+multiplexer, so an AO22 with one spare inverter on its select serves as one.
+
+============== ============================ ========= ========================
+Kind           Cell                         Partition Top
+============== ============================ ========= ========================
+XOR2, XNOR2    ``XOR2x2``, ``XNOR2x2``      3 each    2 each
+NAND2, NOR2    ``NAND2x1``, ``NOR2x1``      2 each    2 each
+AND2, OR2      ``AND2x2``, ``OR2x2``        2 each    2 each
+AOI21, AOI22   ``AOI21x1``, ``AOI22x1``     1 each    1 each
+OAI21, OAI22   ``OAI21x1``, ``OAI22x1``     1 each    1 each
+Multiplexer    ``AO22x1``                   2         2
+Inverter       ``INVx1``, ``INVx3``         2 each    2 each
+Buffer         ``BUFx2``, ``BUFx4``         2 each    2 each
+Scan flip-flop ``SDFHx1`` on ``clk_core``   2         2
+Scan flip-flop ``SDFHx1`` on ``clk_fabric`` none      2, near fabric registers
+Tie            ``TIELOx1``                  4         4
+============== ============================ ========= ========================
+
+Every spare is RVT, the threshold of the flip-flops and of most of the
+logic, so the SLVT share of each level only falls. Every input of a spare
+gate or flip-flop is tied low through one of the module's own tie cells, and
+every output is left open. The gates and the tie nets are ``dont_touch``, so
+that repair neither sizes nor buffers them. A change takes a spare by
+cutting its input from the tie and wiring it to the logic, which touches only
+metal and vias.
+
+The spare flip-flops hang on their clock's root net before the tree is
+built, so that the tree builder clocks and balances them with the
+registers around them. They are not ``dont_touch``, because the tree builder
+cannot drive a sink so marked. Their D, SI and SE inputs are tied low, and
+no chain passes through them. A spare flip-flop joins a chain in metal: the
+chain is cut between the two chain flip-flops nearest to it, the first one's
+output goes to the spare's SI, the spare's QN goes to the second one's SI,
+and SE moves from the tie to the scan-enable net of those neighbours. The
+kit's scan flip-flop has only an inverting output, so the chain's polarity
+after that point inverts, and the chain record and the shift check change
+with it. In the partition every spare flip-flop takes ``clk_core``, the
+partition's only clock. At the top every module has two on ``clk_core``, and
+the modules within 65 um of a ``clk_fabric`` register have two on
+``clk_fabric`` as well. No other module gets them, because sinks far from
+the register block would lengthen the fabric tree, and with it the AHB port
+paths, which carry the top's worst setup path.
+
+A script places the modules once global placement has spread the logic. It
+first picks module sites, on a 5 um grid in the rows, until every register
+of the level lies within 40 um of one, taking the site that covers the most
+uncovered registers each time. It then adds modules among the registers of
+the reducer, the block control, the tail sequencer and the control port in
+the partition until the spares reach 1.5% of the cells, since a late fix is
+most likely in control logic. The top's coverage alone gives it more than
+that. Legalization and repair then move cells by a few micrometres, which
+the 10 um between the 40 um of placement and the 50 um target leave room
+for. The project's spare check measures the count, the kinds, the ties and
+the distance of every register to the nearest module that serves its clock
+on each level's layout. The figures as built are given in the release 2.0
+run record.

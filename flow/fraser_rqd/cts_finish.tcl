@@ -69,9 +69,8 @@ puts "cts_finish: $balance_buffers fabric balance buffers, core minus fabric [fo
 # 6 ps more negative than the check. A BUFx12 in front of a partition's
 # clock pin delays it by about 20 ps at the slow corner (a BUFx4 by 40 ps,
 # with a 68 ps slew into the pin's 19.6 fF), so a partition gets one
-# while it is early by more than about half of that: it then lies within
-# about 12 ps of the top's mean on either side at this stage. A partition
-# that is late is left as it is and reported.
+# while it is early by more than about half of that past the aim below. A
+# partition that is late is left as it is and reported.
 set engine_insertion_file $::env(ENGINE_INSERTION_FILE)
 if {![file readable $engine_insertion_file]} {
     utl::error FLW 36 "no partition insertion record $engine_insertion_file"
@@ -108,8 +107,15 @@ proc partition_offset {name insertion} {
 }
 
 # Offset in ps below which a partition gets a buffer, and most buffers for
-# one partition.
-set partition_early_limit -12.0
+# one partition. The estimate of this stage reads each partition 9 to 14 ps
+# earlier than the routed block does at sign-off (the top routed at 20:35:
+# +1.3 to +8.0 ps here, +10.1 to +20.9 ps in the project's clock-tree
+# check). About 5 ps of that is the 32 ps slew at the partition's clock pin,
+# which the insertion of its timing view, taken at an ideal edge, leaves
+# out, and the rest is the routed tree. The buffers therefore aim 10 ps
+# early, and a partition gets one while it is early by more than that and
+# half a buffer.
+set partition_early_limit -22.0
 set partition_buffers_max 2
 set partition_buffers 0
 foreach partition [get_cells -filter "ref_name == rqd_engine" *] {

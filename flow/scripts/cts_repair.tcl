@@ -99,12 +99,14 @@ foreach item $::sram_clock_pins {
     }
     set parent [driver_input [net_driver $leaf]]
 
-    # own leaf buffer beside that register, the nearest place in the rows,
-    # legalized below
+    # Own leaf buffer at the SRAM's clock pin, legalized below. Placed
+    # beside the register instead, it drove the whole way to a pin 47 um off
+    # on the partition routed at 20:28, and that SRAM came 31 ps after the
+    # registers it reads from and writes to.
     set buffer [odb::dbInst_create $block $leaf_master clkbuf_sram_$index]
     set sram_net [odb::dbNet_create $block clknet_sram_$index]
     $sram_net setSigType CLOCK
-    $buffer setLocation [expr {int($leaf_x)}] [expr {int($leaf_y)}]
+    $buffer setLocation [expr {int($sram_x)}] [expr {int($sram_y)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $sram_net
@@ -116,6 +118,7 @@ foreach item $::sram_clock_pins {
 }
 global_connect
 detailed_placement
+
 foreach buffer [$block getInsts] {
     if {[string match clkbuf_sram_* [$buffer getName]]} {
         lassign [$buffer getLocation] x y
@@ -131,6 +134,83 @@ foreach buffer [$block getInsts] {
 set ::clock_tree_built 1
 read_sdc $::env(ENGINE_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# ===========================================================================
+# SRAM clocks against their registers
+# ===========================================================================
+
+# Where the rows leave no room beside an SRAM's clock pin, its buffer stands
+# far off, and the wire to the pin costs about a level of the tree: on the
+# partition routed at 20:51 the rand tables' clocks came 30 ps after the
+# registers that they read from and write to. An SRAM that comes more than
+# 25 ps late takes its buffer's input one level earlier, unless that leaves
+# it further off on the early side. At 15 ps, reducer bank 2 (22 ps late)
+# moved as well and came 18 ps early, which cost the partition 41 ps of
+# setup at the route stage.
+proc mean_arrival {pins} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        return ""
+    }
+    return [expr {$total / $count}]
+}
+
+# clock arrival at an SRAM less the mean at the registers around it
+proc sram_offset {sram pin_name} {
+    set cell [get_cells [$sram getName]]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set clock_pins {}
+    foreach register [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                             [get_fanout -from $outputs -endpoints_only -only_cells]] {
+        set pin [get_pins -quiet [get_full_name $register]/CLK]
+        if {$pin ne ""} {
+            lappend clock_pins $pin
+        }
+    }
+    set around [mean_arrival $clock_pins]
+    if {$around eq ""} {
+        error "cts_repair: no register clock arrival around [$sram getName]"
+    }
+    return [expr {[get_property [get_pins [get_full_name $cell]/$pin_name] arrival_max_rise] - $around}]
+}
+
+proc feed_buffer {buffer net} {
+    set input [$buffer findITerm A]
+    unset_dont_touch [get_cells [$buffer getName]]
+    $input disconnect
+    $input connect $net
+    set_dont_touch [get_cells [$buffer getName]]
+}
+
+set sram_late_limit 25.0
+estimate_parasitics -placement
+foreach item $::sram_clock_pins {
+    lassign $item sram pin_name root
+    set offset [sram_offset $sram $pin_name]
+    if {$offset <= $sram_late_limit} continue
+    set buffer [net_driver [[$sram findITerm $pin_name] getNet]]
+    set feed [[$buffer findITerm A] getNet]
+    set earlier [driver_input [net_driver $feed]]
+    if {$earlier eq ""} continue
+    feed_buffer $buffer $earlier
+    estimate_parasitics -placement
+    set moved [sram_offset $sram $pin_name]
+    if {abs($moved) >= abs($offset)} {
+        feed_buffer $buffer $feed
+        estimate_parasitics -placement
+        set moved $offset
+    }
+    puts [format "cts_repair: %s %+.1f ps from its registers, %+.1f ps fed from %s" [$sram getName] $offset $moved \
+        [[[$buffer findITerm A] getNet] getName]]
+}
 
 # ===========================================================================
 # Repair
