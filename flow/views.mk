@@ -169,57 +169,14 @@ views-spef-absent:
 	@echo "views: no sign-off parasitics of both levels under $(SIGNOFF_OUT), so the hand-off SPEF is not compared; make views-spef fails until they exist"
 
 # ===========================================================================
-# Release 1.1
-# ===========================================================================
-
-# The ECO top's views, beside those of release 1.0. Its models time each
-# partition by the partition's own models, which the ECO leaves as they are.
-ECO_VIEWS_OUT       ?= $(BUILD)/views_eco
-ECO_TOP_VIEWS_OUT   := $(ECO_VIEWS_OUT)/fraser_rqd
-RELEASE_VIEW_FILES  := $(fraser_rqd_VIEW_FILES)
-
-$(eval $(call level_views,fraser_rqd,$(ECO_TOP_VIEWS_OUT),$(ECO_FINAL_DEF),$(ECO_RESULTS)/6_final.odb,$(ECO_FINAL_GDS),$(TOP_SETUP),$(ENGINE_VIEWS_OUT)/rqd_engine_%.lib,$(VIEW_TECH_LEFS) $(VIEW_SRAM_LEFS) $(ENGINE_VIEW_DIR)/rqd_engine.lef))
-
-ECO_VIEW_FILES          := $(fraser_rqd_VIEW_FILES)
-fraser_rqd_VIEW_FILES   := $(RELEASE_VIEW_FILES)
-
-.PHONY: views-eco views-compare-eco
-
-# The ECO top's models against its flat timing, as views-compare-top does
-# for release 1.0's.
-views-compare-eco: $(rqd_engine_VIEW_FILES) $(ECO_VIEW_FILES)
-	$(call compare_top_models,$(ECO_TOP_VIEWS_OUT))
-
-# The ECO top's views are read back as release 1.0's are, its SPEF is
-# compared with the extraction of the ECO's sign-off run (which must exist),
-# and the views that the ECO must leave alone are compared with release
-# 1.0's by hash.
-views-eco: $(ECO_VIEW_FILES) $(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES)
-	$(PYTHON) flow/scripts/check_views.py --level fraser_rqd --views $(ECO_TOP_VIEWS_OUT) --threads $(VIEW_THREADS) \
-	    --lefs $(VIEW_TECH_LEFS) $(ENGINE_VIEWS_OUT)/rqd_engine.lef --cell-libs $(call view_cell_libs,$(TOP_SETUP),ss) \
-	    --block rqd_engine:$(ENGINE_VIEWS_OUT) --supply-layer M9 \
-	    --gds-cells rqd_engine:6 fakeram7_64x256:48:abstract fakeram7_256x32:24:abstract
-	$(PYTHON) flow/scripts/compare_spef.py --level fraser_rqd_eco --reference $(SIGNOFF_OUT)/fraser_rqd_eco/parasitics/SS.spef \
-	    --candidate $(ECO_TOP_VIEWS_OUT)/fraser_rqd_$(VIEW_RC_CORNER).spef > $(ECO_VIEWS_OUT)/spef_vs_signoff.txt \
-	    || (cat $(ECO_VIEWS_OUT)/spef_vs_signoff.txt; exit 1)
-	cat $(ECO_VIEWS_OUT)/spef_vs_signoff.txt
-	cd $(ECO_TOP_VIEWS_OUT) && sha256sum fraser_rqd.lef > $(abspath $(ECO_VIEWS_OUT))/unchanged.sha256
-	cd $(TOP_VIEWS_OUT) && sha256sum -c $(abspath $(ECO_VIEWS_OUT))/unchanged.sha256
-	cd $(ENGINE_VIEWS_OUT) && sha256sum $(notdir $(rqd_engine_VIEW_FILES)) > $(abspath $(ECO_VIEWS_OUT))/partition.sha256
-	@echo "views-eco: the top's LEF equals release 1.0's; the partition's views are release 1.0's, listed in $(ECO_VIEWS_OUT)/partition.sha256"
-
-# ===========================================================================
 # Manifest
 # ===========================================================================
 
-# SHA-256 of every hand-off view of both releases, for the release record
-# (runs/release_1_1_views.txt is a copy of it).
+# SHA-256 of every hand-off view of both levels
 VIEWS_MANIFEST := $(BUILD)/views_manifest.txt
 
 .PHONY: views-manifest
-views-manifest: $(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES) $(ECO_VIEW_FILES)
+views-manifest: $(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES)
 	{ echo "# SHA-256 of the hand-off views, written by make views-manifest from $(BUILD)"; \
-	  echo "# views/: release 1.0 (both levels, with the SPEF and models of the corrected hand-off);"; \
-	  echo "# views_eco/: release 1.1 ECO top. The partition's views serve both releases."; \
-	  cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES) $(ECO_VIEW_FILES)); } > $(VIEWS_MANIFEST)
+	  cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES)); } > $(VIEWS_MANIFEST)
 	cat $(VIEWS_MANIFEST)
