@@ -2,8 +2,11 @@
 # test_compare_model.py   Model comparison against good and bad models
 # ---------------------------------------------------------------------------
 
+import os
 import pathlib
+import re
 import sys
+import types
 
 import pytest
 
@@ -64,3 +67,52 @@ def test_insertion_left_out_where_flat_has_no_clock():
     figures = {}
     compare_model.model_insertion_by_clock(CASES / "two_clocks.lib", figures, {("clk_core", "insertion_min"): 0.0})
     assert set(figures) == {("clk_core", "insertion_min"), ("clk_core", "insertion_max")}
+
+
+# ===========================================================================
+# Case analysis in flat timing
+# ===========================================================================
+
+KIT_LIBS = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
+CASE_LIBS = [KIT_LIBS / name for name in ("asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz",
+                                          "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+                                          "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+                                          "asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz")]
+
+
+def flat_case(tmp_path, scan_mode, blocking):
+    """The reset port's latest arrival for setup in the small case, the register's own, and the log."""
+    out = tmp_path / f"figures_{scan_mode}_{int(blocking)}.txt"
+    body = compare_model.read_libs([str(lib) for lib in CASE_LIBS]) + f"""
+read_verilog {CASES / 'case_blocked.v'}
+link_design case_blocked
+read_sdc {CASES / 'case_blocked.sdc'}
+set_case_analysis {scan_mode} [get_ports scan_mode]
+set register [find_timing_paths -from [get_ports rst_n] -to [get_pins u_stage/RESETN] -path_delay max]
+puts "register setup [get_property $register slack]"
+""" + (compare_model.CASE_BLOCKED if blocking else "") + f"""
+set ::env(PORT_TIMING_OUT) {out}
+""" + compare_model.PORT_TIMING_BY_PIN
+    options = types.SimpleNamespace(views=tmp_path, threads=1, timeout=300)
+    passed, log = compare_model.session("sta", f"case_{scan_mode}_{int(blocking)}", body, options)
+    assert passed, log
+    register = float(re.search(r"^register setup (\S+)$", log, re.M).group(1))
+    return compare_model.read_figures(out)[("rst_n", "setup")], register, log
+
+
+def test_case_blocked_input_ends_no_path(tmp_path):
+    figure, register, log = flat_case(tmp_path, 0, True)
+    assert "case analysis: 1 pins with every arc blocked: u_bypass_mux/A1" in log
+    assert figure == pytest.approx(register, abs=0.01)
+
+
+def test_flat_without_case_blocking_counts_the_bypass_input(tmp_path):
+    figure, register, log = flat_case(tmp_path, 0, False)
+    assert figure < register - 35
+
+
+def test_shift_case_leaves_the_bypass_input_live(tmp_path):
+    figure, register, log = flat_case(tmp_path, 1, True)
+    assert "case analysis: 1 pins with every arc blocked: u_bypass_mux/B1" in log
+    assert figure < register - 35
+

@@ -256,6 +256,33 @@ if {"%MODE%" eq "func" && [llength $scan_links] > 0} {
 """
 
 
+# Flat, under the mode's case analysis: a pin whose every arc the constants
+# block (the reset synchronizer's bypass input A1 with scan_mode at 0) ends
+# a path under a set_max_delay without -to, though no register captures
+# there and the model has no such check. Paths through those pins end there
+# and are false. A timer refuses -to at such a pin, so -through names them.
+CASE_BLOCKED = r"""
+with_output_to_variable disabled_edges { report_disabled_edges }
+set blocked {}
+foreach line [split $disabled_edges "\n"] {
+    if {![regexp {^(\S+) (\S+) (\S+) constant (.+)$} $line -> instance from to constants]} continue
+    if {[lsearch -glob $constants "$from=*"] >= 0} continue
+    dict lappend blocked $instance/$from $to
+}
+set dead_ends {}
+dict for {name outputs} $blocked {
+    set pin [get_pins $name]
+    set live 0
+    foreach edge [get_timing_edges -from $pin] {
+        if {[lindex [split [get_full_name [get_property $edge to_pin]] /] end] ni $outputs} { set live 1 }
+    }
+    if {!$live} { lappend dead_ends $pin }
+}
+puts "case analysis: [llength $dead_ends] pins with every arc blocked: [lmap pin $dead_ends { get_full_name $pin }]"
+if {[llength $dead_ends]} { set_false_path -through $dead_ends }
+"""
+
+
 # ===========================================================================
 # Sessions
 # ===========================================================================
@@ -295,7 +322,8 @@ link_design {level}_wrap
 set ::clock_tree_built {0 if options.block else 1}
 read_sdc {sdc}
 set_propagated_clock [all_clocks]
-""" + (BLOCK_LINKS.replace("%MODE%", options.mode).lstrip("\n") if flat and options.block else "") + f"""set ::env(PORT_TIMING_OUT) {out}
+""" + (BLOCK_LINKS.replace("%MODE%", options.mode).lstrip("\n") if flat and options.block else "") \
+        + (CASE_BLOCKED.lstrip("\n") if flat else "") + f"""set ::env(PORT_TIMING_OUT) {out}
 """ + (PORT_TIMING_BY_PIN if options.block else f"source {SCRIPT}\n") + ((INSERTION_BY_CLOCK if options.block else INSERTION) if flat else "")
     if options.reuse_flat and flat and out.exists():
         print(f"{name}: flat figures of {out} kept", flush=True)
