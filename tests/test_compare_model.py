@@ -5,6 +5,7 @@
 import os
 import pathlib
 import re
+import subprocess
 import sys
 import types
 
@@ -116,3 +117,52 @@ def test_shift_case_leaves_the_bypass_input_live(tmp_path):
     assert "case analysis: 1 pins with every arc blocked: u_bypass_mux/B1" in log
     assert figure < register - 35
 
+
+# ===========================================================================
+# Checks of a second model
+# ===========================================================================
+
+def model_procs():
+    """The Liberty procs of the model writing script, without its tool commands."""
+    text = (ROOT / "flow" / "scripts" / "view_model.tcl").read_text()
+    return "\n".join(re.findall(r"^proc \w+ .*?^\}$", text, re.M | re.S))
+
+
+def take_checks(tmp_path, second, names, kinds):
+    """The first case model with the named ports' checks of some kinds taken from a second model."""
+    model = tmp_path / "model.lib"
+    model.write_text((CASES / "checks_first.lib").read_text())
+    copy = tmp_path / "second.lib"
+    copy.write_text((CASES / second).read_text())
+    script = tmp_path / "take.tcl"
+    script.write_text(model_procs() + f"""
+set ::env(VIEW_LIB) {model}
+take_checks {copy} {{{' '.join(names)}}} {{{' '.join(kinds)}}}
+""")
+    done = subprocess.run(["tclsh", str(script)], capture_output=True, text=True, timeout=60)
+    return done.returncode, done.stdout + done.stderr, model.read_text()
+
+
+def checks(model, pin):
+    group = re.search(rf'pin\("{re.escape(pin)}"\) \{{(.*?)\n    \}}', model, re.S).group(1)
+    return re.findall(r'timing_type : (\w+);\s*rise_constraint\(scalar\) \{\s*values\("([-\d.]+)"\)', group)
+
+
+def test_setup_exception_drops_setup_and_keeps_hold(tmp_path):
+    code, log, model = take_checks(tmp_path, "checks_second.lib", ["scan_in[0]"], ["setup"])
+    assert code == 0, log
+    assert checks(model, "scan_in[0]") == [("hold_rising", "-355.1")]
+    assert checks(model, "rst_core_n") == [("recovery_rising", "823.25"), ("removal_rising", "40.07")]
+
+
+def test_hold_exception_takes_hold_and_keeps_setup(tmp_path):
+    code, log, model = take_checks(tmp_path, "checks_second.lib", ["rst_core_n"], ["hold"])
+    assert code == 0, log
+    assert checks(model, "rst_core_n") == [("recovery_rising", "823.25"), ("removal_rising", "-54.17")]
+    assert checks(model, "scan_in[0]") == [("setup_rising", "1524.5"), ("hold_rising", "-355.1")]
+
+
+def test_second_model_without_the_pin_fails(tmp_path):
+    code, log, model = take_checks(tmp_path, "two_clocks.lib", ["rst_core_n"], ["hold"])
+    assert code != 0
+    assert "no pin rst_core_n in the model" in log
