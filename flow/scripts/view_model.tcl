@@ -22,6 +22,43 @@ set sdc_file [open $::env(VIEW_SDC)]
 set sdc_lines [split [read $sdc_file] "\n"]
 close $sdc_file
 
+# ===========================================================================
+# Clocks on several ports
+# ===========================================================================
+
+# The model writer refers every arc of a clock to the first of its ports.
+# The shift clock enters at clk_core and clk_fabric, so the arcs of the
+# fabric registers would carry the core tree's insertion. Each further port
+# gets a clock of its own, with the same waveform and uncertainty, so that
+# the arcs of its registers refer to its own tree. Other constraints on such
+# a clock would not follow it, so they stop the script.
+foreach clock [all_clocks] {
+    set sources [get_property $clock sources]
+    if {[llength $sources] < 2} continue
+    set name [get_name $clock]
+    set period [get_property $clock period]
+    set scale [expr {$period / [$clock period]}]
+    set waveform [lmap edge [$clock waveform] { expr {$edge * $scale} }]
+    set uncertainties {}
+    foreach line $sdc_lines {
+        set named [lmap {whole clock_name} [regexp -all -inline {\[get_clocks\s+\{?([^\]\}\s]+)\}?\]} $line] { set clock_name }]
+        if {$name ni $named} continue
+        if {[regexp {^set_clock_uncertainty\s+(-setup|-hold)\s+([0-9.]+)\s+\[get_clocks\s+[^\]]+\]\s*$} $line -> kind value]} {
+            lappend uncertainties $kind $value
+            continue
+        }
+        error "view_model: clock $name enters at several ports and is constrained by a line that its split would lose: $line"
+    }
+    create_clock -name $name -period $period -waveform $waveform [lindex $sources 0]
+    foreach port [lrange $sources 1 end] {
+        set port_clock ${name}_[get_full_name $port]
+        create_clock -name $port_clock -period $period -waveform $waveform $port
+        foreach {kind value} $uncertainties {
+            set_clock_uncertainty $kind $value [get_clocks $port_clock]
+        }
+        puts "view_model: clock $name at [get_full_name $port] written as $port_clock"
+    }
+}
 set_propagated_clock [all_clocks]
 
 report_worst_slack -max
