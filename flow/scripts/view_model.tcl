@@ -50,13 +50,17 @@ foreach clock [all_clocks] {
         error "view_model: clock $name enters at several ports and is constrained by a line that its split would lose: $line"
     }
     create_clock -name $name -period $period -waveform $waveform [lindex $sources 0]
+    set port_clocks [list $name]
     foreach port [lrange $sources 1 end] {
         set port_clock ${name}_[get_full_name $port]
         create_clock -name $port_clock -period $period -waveform $waveform $port
+        lappend port_clocks $port_clock
+        puts "view_model: clock $name at [get_full_name $port] written as $port_clock"
+    }
+    foreach port_clock $port_clocks {
         foreach {kind value} $uncertainties {
             set_clock_uncertainty $kind $value [get_clocks $port_clock]
         }
-        puts "view_model: clock $name at [get_full_name $port] written as $port_clock"
     }
 }
 set_propagated_clock [all_clocks]
