@@ -730,7 +730,9 @@ The constraints are the mode's sign-off SDC without ``set_driving_cell``,
 because a model written with the port driver would count that driver's
 delay into every arc and show hold better than flat timing does. Clock
 insertion is given by the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the clock pins (section 2).
+``max_clock_tree_path`` arcs of the clock pins (section 2). The exceptions
+that the writer leaves out and a clock that enters at several ports are
+restored as section 8.5 describes.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
 of the kit. The kit has one set of extraction rules, which sign-off applies
@@ -901,102 +903,163 @@ views-compare-top``, as ``views-compare`` does for the partition (section
 8.3): the same figures at every port and clock pin, model minus flat, with
 the clock uncertainty (35 ps) as the limit of a finding. The models are
 timed in OpenSTA, the flat block, with each partition's netlist and SPEF, in
-the layout tool, which takes minutes a session where OpenSTA took hours;
-the figures of a port are read from its arrivals and slacks, and a
+the layout tool, which takes minutes a session where OpenSTA took hours.
+The figures of a port are read from its arrivals and slacks, and a
 port-to-port delay from its two ends, so the layout tool's shared-clock
-reporting (section 8.1) does not enter them. The run of model compare
-compared 10,341 figures of the functional models and 10,386 of the shift
-models over the three corners. Its worst differences are given in the
-following table, in ps, with the port where each occurs; the signs mean
-what they mean in section 8.3.
+reporting (section 8.1) does not enter them. The clock insertion is
+compared only at a clock pin where a clock enters alone, so the shift
+mode, whose clock enters at both clock ports, has no insertion figures.
+
+The tool's model writer loses three things that the top's constraints ask
+for, and ``flow/scripts/view_model.tcl`` restores them in the same session,
+two of them by writing the model a second time. The steps are listed in
+the following table.
+
+====================== ============================== ==============================================
+Writer's loss          Ports                          Step
+====================== ============================== ==============================================
+latency under a bound  ``rst_core_n``,                the registers behind a ``set_max_delay
+                       ``ahb_hresetn`` (func)         -ignore_clock_latency`` clocked ideally, and
+                                                      the ports' pin groups taken from it
+false path to pins     ``scan_in`` (func, setup),     the checks of the exception's kind disabled at
+                       ``rst_core_n`` (shift, hold)   its pins, and the ports' checks of that kind
+                                                      taken from it
+clock at two ports     ports on the ``clk_fabric``    none: before the first write, each further
+                       tree (shift)                   port gets a clock of its own with the same
+                                                      waveform and uncertainty
+====================== ============================== ==============================================
+
+Any other exception with ``-to`` or ``-through`` stops the model writing,
+since the model would not carry it, except exceptions between two clocks,
+which the top applies itself because the model's arcs carry no launching
+clock. In the flat sessions, paths through a pin whose every arc the
+mode's case analysis blocks are false, because no register captures there
+and the model has no such check.
+
+The runs of this section are listed in the following table. They ran on
+22 December on a copy of a fresh build of both levels with release 1.1's
+RTL, with 4 threads. Their tables are in ``build/views/fraser_rqd``
+(``model_vs_flat_MODE.txt``).
+
+=============== ======================================================= ===============
+Run             Content                                                 Time
+=============== ======================================================= ===============
+views before    ``make views`` before the fixes, 22 of 22 read-back     20:12 to 20:18
+                checks passed at each level
+compare before  ``make views-compare-top`` on views before              20:19 to 20:22
+compare first   the same after ``make views`` (20:32 to 20:39) with a   20:39 to 20:44
+                first version of the fixes
+views after     ``make views`` with the fixes, 22 of 22 read-back       21:10 to 21:18
+                checks passed at each level
+compare after   ``make views-compare-top`` on views after               21:18 to 21:23
+=============== ======================================================= ===============
+
+The findings of each mode and corner are given in the following table.
+Compare after compared 10,341 figures of the functional models and 10,386
+of the shift models over the three corners, and passed.
+
+====== ====== ================================================ =============
+Mode   Corner Compare before                                   Compare after
+====== ====== ================================================ =============
+func   SS     1 (``scan_in`` setup only in the model)          0
+func   TT     1 (the same)                                     0
+func   FF     1 (the same)                                     0
+shift  SS     12 (eleven AHB port groups by +49.1 to +50.0 ps, 0
+              ``rst_core_n`` hold by +83.7 ps)
+shift  TT     12 (the same ports by +35.6 to +36.3 ps and      0
+              +52.3 ps)
+shift  FF     1 (``rst_core_n`` hold by +39.0 ps)              0
+====== ====== ================================================ =============
+
+The worst differences of compare after are given in the following table,
+in ps, with the port where each occurs. The signs mean what they mean in
+section 8.3.
 
 ================================= ====================== ====================== ======================
 Figure                            SS                     TT                     FF
 ================================= ====================== ====================== ======================
-func, input, latest for setup     +57.2 (rst_core_n)     +44.9 (rst_core_n)     +31.6 (rst_core_n)
-func, input, earliest for hold    +6.9 (scan_in[10])     +6.7 (ahb_haddr[1])    +5.9 (ahb_hsize[2])
-func, output, latest              +1.1 (sym_out_data)    +1.3 (sym_out_data)    +1.4 (sym_out_data)
-func, output, earliest            -1.1 (sym_out_data)    -0.7 (sym_out_data)    -0.6 (sym_out_data)
-func, input to output             +0.1 (ahb_hresetn)     +0.1 (ahb_hresetn)     +0.1 (ahb_hresetn)
-func, clock insertion, latest     -32.9 (clk_fabric)     -24.7 (clk_fabric)     -20.8 (clk_core)
-func, clock insertion, earliest   +32.1 (clk_fabric)     +24.1 (clk_fabric)     +19.4 (clk_fabric)
-shift, input, latest for setup    -12.8 (ahb_haddr[2])   -8.4 (ahb_haddr[7])    -6.2 (ahb_haddr[11])
-shift, input, earliest for hold   +245.7 (rst_core_n)    +168.4 (rst_core_n)    +119.1 (rst_core_n)
-shift, output, latest             +49.7 (ahb_hrdata[1])  +36.1 (ahb_hresp)      +26.5 (ahb_hresp)
+func, input, latest for setup     -0.3 (ahb_haddr[5])    -0.2 (ahb_haddr[3])    -0.2 (ahb_haddr[4])
+func, input, earliest for hold    +5.4 (scan_in[15])     +3.5 (scan_in[11])     +2.4 (scan_in[11])
+func, output, latest              +1.1 (sym_out_data)    +1.3 (sym_out_data)    +1.4 (ahb_hrdata[1])
+func, output, earliest            -1.2 (ahb_hrdata[30])  -0.8 (sym_out_data)    -0.6 (sym_out_data)
+func, input to output             +0.1 (ahb_hresetn)     +0.3 (ahb_hresetn)     +0.1 (ahb_hresetn)
+func, clock insertion, latest     -34.1 (clk_fabric)     -25.7 (clk_fabric)     -21.6 (clk_core)
+func, clock insertion, earliest   +33.2 (clk_fabric)     +25.1 (clk_fabric)     +20.2 (clk_fabric)
+shift, input, latest for setup    +4.8 (scan_in[14])     +3.2 (scan_in[11])     +2.2 (scan_in[11])
+shift, input, earliest for hold   +5.4 (scan_in[15])     +3.5 (scan_in[11])     +2.4 (scan_in[11])
+shift, output, latest             +1.1 (sym_out_data)    +1.3 (sym_out_data)    +1.4 (ahb_hrdata[1])
+shift, input to output            +1.5 (rst_core_n)      +0.3 (ahb_hresetn)     +0.3 (rst_core_n)
 ================================= ====================== ====================== ======================
 
-The functional run reports 5 findings and the shift run 27; with the
-mended reset checks, they are the following.
+The clock insertion of the functional models differs from flat timing's
+by up to 34.1 ps, mostly the 5% derate that flat timing applies to the
+clock tree and the models' clock tree path arcs leave out, as for the
+partition.
 
-* Fixed in the model writing. The model writer takes each register's clock
-  latency off its checks, while the constraints bound ``rst_core_n`` and
-  ``ahb_hresetn`` by a ``set_max_delay -ignore_clock_latency``, which counts
-  without that latency. Those two ports' setup checks were therefore
-  optimistic by nearly the whole insertion: +634 ps and +144 ps at SS in a
-  first comparison on 22 December (07:27 to 07:41, views written with the
-  flow's SPEF). ``flow/scripts/view_model.tcl`` now writes the model a
-  second time with the registers behind those bounds clocked ideally and
-  takes those two ports' pin groups from it. In model compare
-  ``ahb_hresetn`` agrees with flat timing within 0.1 ps in every figure,
-  the path to ``ahb_irq`` included. The partition's models and the shift
-  models are not touched by the second write.
-* Not a fault of the model: ``rst_core_n`` setup in the functional mode.
-  The comparison gives the model a latest arrival 57.2 ps (SS) and 44.9 ps
-  (TT) later than flat timing's (1,007.1 against 950.0 ps after the clock
-  edge at SS; 31.6 ps at FF, inside the limit). A report of both sessions
-  at SS (18:08 and 18:09 on 22 December, the comparison's own scripts with
-  ``report_checks -from rst_core_n``) shows the cause. The model's arc,
-  211.9 ps, equals flat timing's recovery check at
-  ``u_core_reset_sync.reset_stage2`` (slack 1,007.13 ps in both, the
-  reset's buffer chain taking 223.7 ps and the recovery time adding
-  11.8 ps). Flat timing's 950.0 ps is a path that ends at the input A1 of
-  the core reset synchronizer's scan bypass gate (``u_bypass_mux``, 269.0
-  ps from the port): ``scan_mode`` is 0 by case analysis in the functional
-  mode, so no timing arc leaves that pin, and the ``set_max_delay`` from
-  ``rst_core_n``, which has no ``-to``, makes it an endpoint of its own.
-  No register captures there, and the model, whose arcs end at registers
-  and ports, has no such check. The comparison takes that endpoint as the
-  port's worst, so it reports a difference that no register sees; it was
-  not changed, and the finding stays in its table. TT was not reported
-  separately.
-* Pessimistic: ``scan_in`` setup in the functional mode, at all three
-  corners. The model keeps a setup check at ``scan_in`` that flat timing
-  does not have, since the model writer leaves out path exceptions with
-  ``-through`` or ``-to`` (its warning in every model run), among them the
-  functional mode's exception on the scan inputs.
-* Pessimistic: ``rst_core_n`` hold in shift mode (+245.7, +168.4 and
-  +119.1 ps), for the same reason: the constraints' hold exception on that
-  port is one that the writer leaves out.
-* Pessimistic: the AHB ports in shift mode, by 35.6 to 54.8 ps at SS and
-  TT (hold of the inputs, latest arrival of the outputs; under 35 ps at
-  FF). The shift mode has one clock, ``shift``, entering at both clock
-  ports, and the model refers every arc to ``clk_core``. A report of both
-  sessions at SS (18:17 on 22 December) shows ``ahb_hrdata[1]``
-  launched in flat timing from a register on the ``clk_fabric`` tree
-  (clock at 689.9 ps, output at 1,391.4 ps), where the model's arc gives
-  1,441.1 ps: 49.7 ps more, which is exactly the difference between the
-  latest insertion of the two trees in flat timing (739.7 ps for
-  ``clk_core``, 690.0 ps for ``clk_fabric``). The model thus counts the
-  fabric registers' clock as the core tree's; the hold of ``ahb_haddr[1]``
-  (+54.8 ps) carries the same 49.7 ps and 5.1 ps more that was not split
-  further. A chip that drives one shift clock into both ports can take
-  these arcs as they are, on the safe side.
+Case analysis at the reset synchronizer. In the build of release 1.0 the
+model gave ``rst_core_n`` a latest arrival 57.2 ps (SS) later than flat
+timing, whose worst path ended at input A1 of the core reset
+synchronizer's scan bypass gate (``u_core_reset_sync.u_bypass_mux``).
+``scan_mode`` is 0 by case analysis in the functional mode, so no arc
+leaves that pin, and the ``set_max_delay`` from ``rst_core_n``, which has
+no ``-to``, made it an endpoint. At the register the model equalled flat
+timing (recovery at ``reset_stage2``). The flat session now reads the
+timer's disabled arcs, keeps those that a constant on another input of
+the cell blocks, and false-paths every path through a pin whose arcs are
+all blocked. In compare after these are 57 pins in either mode: input A1
+of the three reset synchronizers' bypass gates (``u_core_reset_sync``,
+``u_core_reset_at_fabric``, ``u_fabric_reset_at_core``) in the
+functional mode, their input B1 in shift, and 54 pins of the top that
+constants independent of the mode block. On this build the bypass path is
+not the port's worst (a report in a model-writing session at SS on views
+before gives it 551.0 ps of slack, against 431.5 ps at ``reset_stage2``),
+so ``rst_core_n`` setup was 431.5 ps in model and flat timing before and
+after the fix. The comparison's flat sessions without the rule, run on
+views after from 21:24 to 21:28, gave each of the 20,727 flat figures
+within 0.01 ps of compare after's, so the rule moved no figure of this
+build. The test of the comparison shows the rule on a small synchronizer,
+where without it the port's figure comes from the bypass input, below the
+register's by more than 35 ps.
 
-The clock insertion of the models differs from flat timing's by up to 32.9
-ps, mostly the 5% derate that flat timing applies to the clock tree and the
-models' clock tree path arcs leave out, as for the partition. The same
-comparison on release 1.1's models (``make views-compare-eco``, 17:27 to
-17:31 on 22 December) gives the same findings, 5 in the functional mode
-and 27 in shift, with every worst difference of the table above within
-2.3 ps of release 1.0's (``rst_core_n`` hold in shift: +245.7, +170.6 and
-+121.4 ps).
+Exceptions to pins. The writer leaves out every path exception with
+``-to`` or ``-through`` (its warning in every model run), and two of the
+top's bind ports. In the functional mode the setup false path to the
+partitions' ``scan_in`` pins was lost, so the model kept a setup check at
+the 16 ``scan_in`` ports (1,524.5 ps at SS) that flat timing does not
+have. In shift the hold false path from ``rst_core_n`` to the core reset
+synchronizer's stages was lost, so the model asked for an earliest
+arrival 83.7 ps (SS) later than flat timing. The writing now disables the
+checks of the exception's kind at the pins (48 setup checks at the
+partitions' ``scan_in`` pins, 10 hold checks, removal among them, at the
+two stages), writes the model again and takes the ports' checks of that
+kind from it. The timer disables a check edge for all kinds between its
+two pins, so compare first, which took whole pin groups, lost the
+``scan_in`` hold checks as well (3 findings, ``scan_in`` hold only in
+flat timing at each corner); the ports' other checks now stay those of
+the first model. ``scan_in`` has no setup check on either side in the
+functional mode, and ``rst_core_n`` hold in shift equals flat timing at
+every corner (-35.6, +38.7 and +71.9 ps at SS, TT and FF).
 
-Both targets end with an error while a finding stands, as they did here;
-their tables are in ``build/views/fraser_rqd`` and
-``build/views_eco/fraser_rqd`` (``model_vs_flat_MODE.txt``), and the test
-of the comparison (``tests/test_compare_model.py``) shows it failing on an
-optimistic reset check and on a missing arc.
+Shift clock. The shift mode has one clock, ``shift``, entering at both
+clock ports, and the writer referred every arc to the first of them,
+``clk_core``. The arcs of registers on the ``clk_fabric`` tree therefore
+carried the core tree's latest insertion, 49.7 ps more than their own at
+SS in release 1.0 (739.7 against 690.0 ps), and in compare before the
+eleven AHB port groups were 49.1 to 50.0 ps pessimistic at SS
+(``ahb_hrdata[1]``: 1,467.5 ps against 1,417.5 ps). With a clock of its
+own at ``clk_fabric`` (``shift_clk_fabric``), the fabric registers' arcs
+refer to that port, and ``ahb_hrdata[1]`` gives 1,418.4 ps. Every AHB port
+now agrees within 1.4 ps.
 
+No difference over the clock uncertainty remains, so no miss is listed.
+The shift models' clock insertion is not compared. The partition's
+comparison (``make views-compare``) was not run again, and its models
+are written as before, since the partition's constraints hold no
+exception to pins and no clock on several ports. The test of the
+comparison (``tests/test_compare_model.py``, 11 tests) shows it failing
+on an optimistic reset check and on a missing arc, the flat rule on the
+small synchronizer in both modes, and the taking of checks from a second
+model, which fails on a model without the port.
 
 ------------------------------------------------------------------------------
 9  Known misses
