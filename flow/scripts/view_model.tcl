@@ -153,10 +153,10 @@ proc take_checks {second names kinds} {
 # of its kind at those pins and writing the model again, from which the
 # input ports behind it take their checks of that kind. The timer disables
 # a check edge for every kind between its two pins, so the ports' other
-# checks stay those of the first model. Exceptions between clocks
-# are the top's to apply, since the model's arcs carry no launching clock,
-# and the bounds from ports without clock latency are kept below. Any other
-# such exception stops the script, since the model would not carry it.
+# checks stay those of the first model. Exceptions between clocks are the
+# top's to apply, since the model's arcs carry no launching clock, and the
+# bounds from ports without clock latency are kept below. Any other such
+# exception stops the script, since the model would not carry it.
 set excepted {}
 set number 0
 foreach line $sdc_lines {
