@@ -1053,9 +1053,11 @@ now agrees within 1.4 ps.
 
 No difference over the clock uncertainty remains, so no miss is listed.
 The shift models' clock insertion is not compared. The partition's
-comparison (``make views-compare``) was not run again, and its models
-are written as before, since the partition's constraints hold no
-exception to pins and no clock on several ports. The test of the
+models are written as before, since the partition's constraints hold no
+exception to pins and no clock on several ports, and its comparison
+(``make views-compare`` on views after, 21:30 to 21:44) found no
+difference over 35 ps in either mode and no pin that the case analysis
+blocks. The test of the
 comparison (``tests/test_compare_model.py``, 11 tests) shows it failing
 on an optimistic reset check and on a missing arc, the flat rule on the
 small synchronizer in both modes, and the taking of checks from a second
