@@ -180,3 +180,15 @@ views-manifest: $(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES)
 	{ echo "# SHA-256 of the hand-off views, written by make views-manifest from $(BUILD)"; \
 	  cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(rqd_engine_VIEW_FILES) $(fraser_rqd_VIEW_FILES)); } > $(VIEWS_MANIFEST)
 	cat $(VIEWS_MANIFEST)
+
+# ===========================================================================
+# Partition abstract against an earlier release
+# ===========================================================================
+
+# A new release drops in where the last one stands only if the partition's
+# outline, pins and pin order are unchanged. LEF_REFERENCE names the LEF of
+# the release to compare with, from a build of that release's commit.
+.PHONY: views-lef-compare
+views-lef-compare: $(ENGINE_VIEWS_OUT)/rqd_engine.lef
+	@test -n "$(LEF_REFERENCE)" || { echo "views-lef-compare: LEF_REFERENCE must name the earlier release's LEF"; exit 1; }
+	$(PYTHON) flow/scripts/compare_lef.py --cell rqd_engine --reference $(LEF_REFERENCE) --new $(ENGINE_VIEWS_OUT)/rqd_engine.lef

@@ -243,5 +243,12 @@ image-top: runs/fraser_rqd_routed.png runs/fraser_rqd_congestion.png runs/fraser
 signoff-top: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(ENGINE_SIGNOFF_REPORT)
 	signoff run signoff/fraser_rqd.toml --out $(SIGNOFF_OUT)/fraser_rqd -j $(SIGNOFF_CORES) --record
 
+# Area and leakage of each level's spare cells, for the run record
+spare-figures: $(ENGINE_FINAL_DEF) $(TOP_FINAL_DEF)
+	$(PYTHON) flow/scripts/spare_figures.py --def $(ENGINE_FINAL_DEF) --kit-dir $(KIT_DIR)
+	$(PYTHON) flow/scripts/spare_figures.py --def $(TOP_FINAL_DEF) --kit-dir $(KIT_DIR)
+
+.PHONY: spare-figures
+
 # Functional ECO of the released top
 include flow/fraser_rqd/eco.mk
