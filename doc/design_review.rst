@@ -478,8 +478,9 @@ RTL. Its findings are listed in the following table.
      - Section 7.1 gives a four-step sequence that clears MISALIGNED first,
        writes the old value OR 0x8, reads it back and restores the old
        value.
-     - bench case of the sequence with MISALIGNED set beforehand,
-       ``ahb_irq`` held at 0 throughout
+     - bench run test=resets: the four steps with MISALIGNED set and
+       masked, after a misaligned beat and after a core reset alone,
+       ``ahb_irq`` checked at 0 in every cycle of the sequence
    * - E3
      - Release 1.0 never said that unused bits are written as 0. A 1.0
        driver that enables all bits and clears only bits 2:0 gets a level
@@ -487,7 +488,9 @@ RTL. Its findings are listed in the following table.
      - medium
      - Section 7 requires unused bits to be written as 0, and section 7.1
        states the hazard and that a handler clears the bits it read.
-     - document; bench case of a write of 0xF with a misaligned beat
+     - document; bench run test=resets: IRQ_ENABLE written with 0xF, a
+       misaligned beat, then clears of bits 2:0 alone, ``ahb_irq``
+       checked at 1 in every cycle until bit 3 is cleared
    * - E4
      - The text said a read of IRQ_STATUS after either reset returns the
        bits set since the reset. IRQ_STATUS keeps its bits through a core
@@ -568,10 +571,15 @@ flip-flops, and the gate simulation of ES passed 24 of 24 items. E11: ES
 holds +12.4 ps of hold at FF in both modes. E3 and E6 are met in the
 document, and E5 by the review's unit simulation, which was not repeated.
 
-Two tests are missing. The bench case of E2, the four-step release test
-run with MISALIGNED already set and ``ahb_irq`` watched throughout, is not
-in the patched bench: it checks the read-back of 0x8 and of 0xF, but not
-the sequence. The bench case of E3 runs with IRQ_ENABLE at 0xF while
-misaligned beats are taken, but does not check that a clear of bits 2:0
-alone leaves ``ahb_irq`` high. Both stay open for the next change of the
-bench.
+The bench cases of E2 and E3 were added later to the run ``resets``, on
+the release 1.1 RTL that the repository holds (Fraser-RQD verification,
+section 7). E2: the four steps ran with MISALIGNED set and masked, once
+after a misaligned beat and once after a core reset alone, and ``ahb_irq``
+stayed 0 in every cycle, step 3 read back the old value with bit 3 set, and
+IRQ_ENABLE ended at its old value. E3: after a write of 0xF and a
+misaligned beat, ``ahb_irq`` stayed 1 through two clears of bits 2:0 and
+fell one cycle after bit 3 was cleared. Both passed in the top's sign-off
+run of the bench, coverage and mutants (21:52 to 22:06 on 22 December) and
+in the partition's (22:06 to 22:16). Both failed on release 1.0's RTL,
+where step 3 read back the old value without bit 3 and no misaligned beat
+raised ``ahb_irq``.

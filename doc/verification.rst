@@ -318,9 +318,9 @@ covers.
        core reset), no transfer hangs, and the blocks decoded at the end with the tables as the cut
        loads left them show that no word was written elsewhere. Last, a second beat alone, and a first
        beat alone followed by the first beat of another block: both beats are dropped, counted in
-       DROP_MISALIGNED, and bind no engine.
-     - 1, 3.2, 6.3, 6.4, 9
-     - R3, R5
+       DROP_MISALIGNED, and bind no engine. The run then checks the MISALIGNED interrupt (section 7).
+     - 1, 3.2, 6.3, 6.4, 7, 7.1, 9
+     - R3, R5, E2, E3
    * - ``tableload``
      - Slave access rules (sizes, alignment, unmapped addresses 0x034, 0x03C, 0x058, 0x05C, 0x090 and
        0xFFC, read-only and write-only registers, ENGINE_BUSY and ENGINE_SYMBOLS among them, register
@@ -365,6 +365,8 @@ TABLE_ADDR and STATUS afterwards and clears the counters, so these steps are
 covered by each run. In the sign-off bench step, the twelve runs took
 33.1 seconds of processor time together in Verilator before the hdpc run
 gained its last block, which adds about 2,200 core cycles (0.2 seconds).
+With that block and the release 1.1 cases of section 7, they took 33.4
+seconds in the top's sign-off run of section 7.2.
 
 
 ------------------------------------------------------------------------------
@@ -804,12 +806,10 @@ ports do not show the state that the reset clears.
 ------------------------------------------------------------------------------
 
 Release 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 3 MISALIGNED (Fraser-RQD
-ports and registers, sections 3.2, 7 and 7.1). The released testbench stays
-as it is; its change is the patch ``eco/misaligned_irq_bench.patch``,
-which make applies with the RTL patch to a copy in
-``build/fraser_rqd_eco/src``. The ECO's sign-off configuration
-(``signoff/fraser_rqd_eco.toml``) runs the patched bench, and CI runs its
-12 runs (``make bench-eco-runs``).
+ports and registers, sections 3.2, 7 and 7.1). Its testbench change was
+first made as a patch beside the ECO's RTL patch. Both are now part of the
+RTL and the testbench, so the sign-off configurations of the top and of the
+partition run the patched bench on the release 1.1 RTL.
 
 In every run the patched bench expects IRQ_STATUS bit 3 to be set by each
 count of DROP_MISALIGNED and to be taken back only by a clear or a fabric
@@ -833,23 +833,168 @@ its 12 runs, in the following order.
   ``clk_core`` cycle, cleared one write at a time and then by a burst of
   clears; DROP_MISALIGNED counts every beat, and ``ahb_irq`` rises again
   within its time after each clear.
+* The release test of Fraser-RQD ports and registers, section 7.1 (design
+  review E2), run as software runs it while MISALIGNED is already set and
+  masked: once after a second beat alone with IRQ_ENABLE at 0x7, and once
+  after a core reset alone, through which the second beat of a symbol is
+  held and then dropped, with IRQ_ENABLE at 0x5. IRQ_ENABLE is read, 0x8 is written to IRQ_STATUS, the
+  value read OR 0x8 is written to IRQ_ENABLE and read back, and the value
+  read is written again. ``ahb_irq`` must be 0 in every ``clk_fabric``
+  cycle from the first step to four cycles after the last, the read-back
+  must be the old value with bit 3 set, and IRQ_ENABLE must end at its old
+  value with IRQ_STATUS at 0.
+* A handler of release 1.0 (design review E3): IRQ_ENABLE written with 0xF,
+  a second beat alone, then two writes of 0x7 to IRQ_STATUS, 20 cycles
+  apart. ``ahb_irq`` must stay 1 in every cycle after them, with IRQ_STATUS
+  reading 0x8, until a write of 0x8 clears the bit, and must be 0 one cycle
+  after that write.
+* An event waiting behind a busy request line at a core reset: two second
+  beats alone in consecutive cycles, and ``rst_core_n`` asserted at 20% of
+  the cycle that begins 0 to 12 ``clk_core`` edges after the first beat's
+  edge, one offset at a time, while IRQ_STATUS is written with 0x8 in every
+  ``clk_fabric`` cycle, so that each setting of the bit shows as one rise of
+  ``ahb_irq`` (section 7.1).
 * Each reset alone in mid-traffic with misaligned beats in flight: a core
   reset at six offsets after a clear, and two with the bit already set (one
   with a beat held), and a fabric reset at three points (IRQ_ENABLE written
   first, IRQ_STATUS read first, after the stream), each followed by an
   access in the first cycle after the reset ends.
 
-Results. In ES (release 1.1) the patched bench passed every run on the
-patched RTL, reached 97.9% of lines and 97.0% of branches, and caught 28 of
-30 mutants (93.3%) and 16 of 20 in control logic (80%), with the survivors
-of release 1.0's top (section 5). Run on the released RTL, the run
-``resets`` of the patched bench fails (BENCH FAIL, 40 bench errors,
-IRQ_ENABLE reading 0x7 after a write of 0xF), as it must; the released bench
-passes its 12 runs on the released RTL (the ECO's run record, section 8).
+7.1  Event waiting at a core reset
+==================================
 
-Limits. An event from both sources in one cycle cannot be made at the
-ports, so the OR of the two sources is checked by the equivalence of the ECO
-netlist to the patched RTL and not by the bench. A hand mutant that leaves
-the new request line out of the core reset survives the bench; why no
-check at the ports sees it was not analysed. The sign-off's mutants were
-drawn over the whole design and not aimed at the new logic.
+Fraser-RQD ports and registers, section 7, holds each request line high for
+three ``clk_core`` cycles and low for at least three, sends an event that
+comes while the line is busy with the line's next rise, and loses an event
+that is still waiting when a core reset alone is asserted. The second beat
+of the pair is dropped one cycle after the first, while the line is high
+for the first, so its event waits at least five cycles for the next rise. A
+reset whose first ``clk_core`` edge falls in the low phase finds the first
+rise taken, because three cycles (3.66 ns) span a ``clk_fabric`` edge, and
+the second event waiting, so it must leave exactly one setting. The low
+phase spans at least three edges, so at least three consecutive offsets
+must give one setting, and no offset may give more than two. The last
+offset falls after both rises and must give two, or the case is void. On
+the RTL, offsets 0 to 12 give 0, 1, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2 and 2
+settings.
+
+The request line of bit 3 was left out of the core reset by hand in two
+ways, each in a copy of the RTL outside the repository, and the run
+``resets`` was built and run in Verilator on each copy. The results are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Result
+   * - ``rqd_ctl_bridge``: the line of bit 3 (request flip-flop, pending event and hold count) reset by
+       the fabric reset alone
+     - Caught. The line runs on through the core reset, so the waiting event is sent by the next rise,
+       six cycles after the first, and sets the bit again. Every offset gave two settings, and the run
+       ended in BENCH FAIL on this check alone.
+   * - ``rqd_ctl_bridge``: the request flip-flop of bit 3 alone kept through the core reset, with its
+       pending event and hold count still reset
+     - Survives. Offsets 0 to 12 gave 0, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 2 and 2 settings, and the run
+       passed. No check at the ports can catch it, for the reason below.
+
+The second mutant still clears the pending event and the hold count, so it
+sends no event that the RTL loses. It changes only how long the line stays
+high when the reset finds it high. The line's register sees the synchronized
+core reset, which asserts asynchronously, at the first ``clk_core`` edge
+after ``rst_core_n`` falls. In the RTL the line falls there, after one or
+two cycles high (1.22 or 2.44 ns). The register block takes the line through
+its two-stage synchronizer on ``clk_fabric`` (2.5 ns), which only
+``ahb_hresetn`` resets, and sets the bit on a rise at the second stage, so a
+pulse shorter than one ``clk_fabric`` period may or may not be sampled. With
+the mutant the line stays high to the end of the reset and is always
+sampled. Fraser-RQD ports and registers, section 7, gives this case as a bit
+that may or may not be set and is never set twice, which is why offset 7
+gives two settings instead of one and still passes.
+
+After the release, counted from the edge R at which the reset
+synchronizer's second stage releases the core, the mutated line falls at
+R + 1, stays low at R + 2 and R + 3, and can rise again at R + 4. The
+ingress's reset register leaves reset at R + 1, ``sym_in_ready`` rises after
+R + 2, and the first beat that can be dropped is taken at R + 3, so its
+event reaches the line at R + 4, when the line is free as in the RTL. Three
+cycles low (3.66 ns) are longer than a ``clk_fabric`` period, so the fabric
+side sees the fall before any later rise. The mutant therefore changes
+nothing at the ports that the specification defines, and it stays listed as
+a survivor.
+
+7.2  Results
+============
+
+In ES (release 1.1) the patched bench passed every run on the patched RTL,
+reached 97.9% of lines and 97.0% of branches, and caught 28 of 30 mutants
+(93.3%) and 16 of 20 in control logic (80%), with the survivors of release
+1.0's top (section 5). Run on the released RTL, the run ``resets`` of the
+patched bench fails (BENCH FAIL, 40 bench errors, IRQ_ENABLE reading 0x7
+after a write of 0xF), as it must; the released bench passes its 12 runs on
+the released RTL (the ECO's run record, section 8).
+
+With the cases of design review E2 and E3 and of section 7.1 added, the
+bench was run on the release 1.1 RTL by the sign-off command with the checks
+lock, design, bench, coverage and mutants, for the top (21:52 to 22:06 on 22
+December) and for the partition (22:06 to 22:16). Both ended in SIGNOFF
+PARTIAL with those five checks passed, and measured the figures in the
+following table. The twelve runs passed and took 33.4 seconds of processor
+time together in the top's run, 4.1 seconds of it in the run ``resets``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Measure
+     - Partition
+     - Top
+     - Locked limit
+   * - lines
+     - 97.8% (1,979 of 2,023)
+     - 97.9% (2,481 of 2,533)
+     - 90%
+   * - branches
+     - 97.3% (940 of 966)
+     - 97.0% (1,140 of 1,175)
+     - 90%
+   * - mutants, all modules
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+     - 85%
+   * - mutants, control logic
+     - 19 of 20 (95.0%)
+     - 16 of 20 (80.0%)
+     - 70%
+
+The draws and survivors are those of section 5: 2, 4, 99, 101, 103 and 105
+at the top, and 6, 27 and 108 at the partition, where the testbench alone,
+which a release counts, covers 97.6% of lines and 97.0% of branches and
+catches 26 of 30 (86.7%) and 19 of 20 (95.0%). The sign-off command did not
+try whether a survivor changes any output, because the design is too large.
+
+The bench was also built in Verilator on release 1.0's RTL (the three top
+files of commit 0d8a470 in a copy of the RTL) and its run ``resets`` was run
+to its end (``+error_limit=100000``). It ended in BENCH FAIL with 99 bench
+errors, and each new case failed. The release test found IRQ_STATUS at 0
+before its first step and read back 0x7 and 0x5 in step 3, where 0xF and
+0xD are expected of release 1.1. The handler case saw no rise of
+``ahb_irq`` for the misaligned beat and IRQ_STATUS at 0 after the clears of
+bits 2:0. The sweep of section 7.1 gave no setting at any offset, so its
+check of the pair failed as void. A copy of the bench with steps 2 and 3 of
+the release test swapped, the order that design review E2 faults, failed
+both release tests on the release 1.1 RTL with ``ahb_irq`` at 1 during the
+test.
+
+7.3  Limits
+===========
+
+An event from both sources in one cycle cannot be made at the ports, so the
+OR of the two sources is checked by the equivalence of the ECO netlist to
+the patched RTL and not by the bench. The release test is run with every
+other status bit at 0, so ``ahb_irq`` shows that MISALIGNED is not raised
+and the other enable bits are seen only in the read-back of IRQ_ENABLE. The
+sign-off's mutants are drawn over the whole design and not aimed at the new
+logic, and of the two hand mutants of the request line one survives
+(section 7.1).

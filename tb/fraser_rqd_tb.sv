@@ -3413,6 +3413,102 @@ module fraser_rqd_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Software written for both releases
+    // -----------------------------------------------------------------------
+
+    // The release test of software, run while MISALIGNED is set and masked:
+    // ahb_irq must stay 0 in every cycle, and IRQ_ENABLE must end at its old
+    // value. With core_reset_first the bit is set by a second beat held
+    // through a core reset alone and dropped after it.
+    task automatic release_test(input logic [31:0] enable, input bit core_reset_first, input string what);
+        longint seconds_before;
+        logic [31:0] kept;
+        logic [31:0] readback;
+        ahb_write(REG_IRQ_ENABLE, enable);
+
+        // MISALIGNED set beforehand
+        if (core_reset_first) begin
+            ingress_hold_second = 1'b1;
+            queue_line(lone_line, lone_tag, 0);
+            @(ingress_first_beat_taken);
+            #(core_period_ns * 0.2 * 1ns);
+            rst_core_n = 1'b0;
+            core_reset_window = 1'b1;
+            forget_pending();
+            clear_expected_counters();
+            expect_misaligned_after_reset();
+            if (expect_drop_misaligned != 1) begin
+                fail(what, "no second beat was held through the core reset, so the test is void");
+            end
+            repeat (12) @(posedge clk_core);
+            release_core_reset();
+            wait_core_running(400);
+            ingress_hold_second = 1'b0;
+        end else begin
+            seconds_before = lone_seconds_accepted;
+            queue_lone_beat(lone_line, lone_tag, BEATS_SECOND);
+            wait (lone_seconds_accepted == seconds_before + 1);
+            expect_drop_misaligned = expect_drop_misaligned + 1;
+        end
+        wait_ingress_empty(1000);
+        repeat (DROP_PIPELINE) @(posedge clk_core);
+        repeat (IRQ_DELAY_LIMIT + 2) @(posedge clk_fabric);
+        ahb_expect(REG_IRQ_STATUS, IRQ_MISALIGNED, {what, ": MISALIGNED set before the test"});
+        if (ahb_irq !== 1'b0) begin
+            fail(what, "ahb_irq is 1 before the test with MISALIGNED masked");
+        end
+
+        // the four steps
+        hold_irq(1'b0, 1'b0, {what, ": ahb_irq during the test"});
+        ahb_read(REG_IRQ_ENABLE, kept);
+        ahb_write(REG_IRQ_STATUS, IRQ_MISALIGNED);
+        ahb_write(REG_IRQ_ENABLE, kept | IRQ_MISALIGNED);
+        ahb_read(REG_IRQ_ENABLE, readback);
+        ahb_write(REG_IRQ_ENABLE, kept);
+        repeat (4) @(posedge clk_fabric);
+        irq_hold_checks = 1'b0;
+
+        if (kept !== enable) begin
+            fail(what, $sformatf("IRQ_ENABLE read 0x%08h in step 1, 0x%08h written before", kept, enable));
+        end
+        if (readback !== (kept | IRQ_MISALIGNED)) begin
+            fail(what, $sformatf("IRQ_ENABLE read back 0x%08h in step 3, 0x%08h expected of release 1.1", readback,
+                                 kept | IRQ_MISALIGNED));
+        end
+        ahb_expect(REG_IRQ_ENABLE, enable, {what, ": IRQ_ENABLE restored"});
+        ahb_expect(REG_IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS after the test"});
+        misaligned_irq_due = 1'b0;
+        check_counters({what, ": counters"});
+    endtask
+
+    // A driver of release 1.0 that wrote 0xF to IRQ_ENABLE and clears only
+    // bits 2:0 leaves ahb_irq at 1 until MISALIGNED itself is cleared.
+    task automatic clear_of_bits_2_to_0(input string what);
+        int rises_before;
+        longint seconds_before;
+        ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+        rises_before = irq_rises;
+        seconds_before = lone_seconds_accepted;
+        queue_lone_beat(lone_line, lone_tag, BEATS_SECOND);
+        wait (lone_seconds_accepted == seconds_before + 1);
+        expect_drop_misaligned = expect_drop_misaligned + 1;
+        expect_irq_rise(lone_second_time, rises_before, what);
+        wait_ingress_empty(1000);
+        wait_misaligned_settled();
+
+        // the handler's clear, twice
+        for (int pass = 0; pass < 2; pass++) begin
+            ahb_write(REG_IRQ_STATUS, IRQ_FAILED | IRQ_NO_ENGINE | IRQ_LATE);
+            hold_irq(1'b1, 1'b0, {what, ": ahb_irq after a clear of bits 2:0"});
+            repeat (20) @(posedge clk_fabric);
+            ahb_expect(REG_IRQ_STATUS, IRQ_MISALIGNED, {what, ": IRQ_STATUS after a clear of bits 2:0"});
+        end
+        irq_hold_checks = 1'b0;
+        clear_misaligned(what);
+        check_counters({what, ": counters"});
+    endtask
+
+    // -----------------------------------------------------------------------
     // Resets with misaligned beats in flight
     // -----------------------------------------------------------------------
 
@@ -3536,6 +3632,91 @@ module fraser_rqd_tb;
         hold_irq(1'b0, 1'b1, {what, ": no setting after the last clear"});
         repeat (20) @(posedge clk_fabric);
         irq_hold_checks = 1'b0;
+    endtask
+
+    localparam int WAIT_OFFSETS = 13;
+
+    // Two second beats alone in consecutive cycles, and rst_core_n asserted
+    // at 20% of the cycle that starts offset edges after the first beat's
+    // edge. IRQ_STATUS.MISALIGNED is cleared in every clk_fabric cycle
+    // meanwhile, so that each setting shows as one rise of ahb_irq.
+    task automatic settings_with_core_reset(input int offset, output int settings, input string what);
+        int rises_before;
+        longint seconds_before;
+        longint first_cycle;
+        realtime released;
+        rises_before = irq_rises;
+        seconds_before = lone_seconds_accepted;
+        ahb_requests.delete();
+        for (int index = 0; index < 48; index++) begin
+            ahb_requests.push_back(make_request(1'b1, REG_IRQ_STATUS, IRQ_MISALIGNED));
+        end
+        fork
+            ahb_run();
+            begin
+                repeat (4) @(posedge clk_fabric);
+                queue_lone_beat(lone_line, lone_tag, BEATS_SECOND);
+                queue_lone_beat(lone_line, lone_tag, BEATS_SECOND);
+                wait (lone_seconds_accepted == seconds_before + 1);
+                first_cycle = lone_second_cycle;
+                #(lone_second_time + (offset + 0.2) * core_period_ns * 1ns - $realtime);
+                rst_core_n = 1'b0;
+                core_reset_window = 1'b1;
+                forget_pending();
+                clear_expected_counters();
+                repeat (12) @(posedge clk_core);
+                release_core_reset();
+                released = $realtime;
+            end
+        join
+        settings = irq_rises - rises_before;
+
+        if (lone_seconds_accepted != seconds_before + 2 || lone_second_cycle != first_cycle + 1) begin
+            fail(what, "the two beats were not taken in consecutive cycles, so the test is void");
+        end
+        if ($realtime < released + (IRQ_DELAY_LIMIT + 2) * fabric_period_ns) begin
+            fail(what, "the burst of clears ended too soon after the reset, so the test is void");
+        end
+        wait_core_running(400);
+        ahb_expect(REG_IRQ_STATUS, 32'h0, {what, ": IRQ_STATUS after the burst"});
+    endtask
+
+    // The second event comes while the line is busy with the first, and
+    // waits through its three cycles high and at least three low. A reset
+    // whose first edge falls in the low phase finds the first rise taken and
+    // the second event waiting, which it must lose, so at least three
+    // consecutive offsets give exactly one setting. With the reset long
+    // after both, the pair sets the bit twice.
+    task automatic core_reset_loses_waiting_event(input string what);
+        int settings [WAIT_OFFSETS];
+        int run_length;
+        int longest;
+        string listing;
+        ahb_write(REG_IRQ_ENABLE, IRQ_MISALIGNED);
+        listing = "";
+        run_length = 0;
+        longest = 0;
+        for (int offset = 0; offset < WAIT_OFFSETS; offset++) begin
+            settings_with_core_reset(offset, settings[offset], $sformatf("%s, offset %0d", what, offset));
+            listing = {listing, $sformatf(" %0d", settings[offset])};
+            if (settings[offset] > 2) begin
+                fail(what, $sformatf("%0d settings for two events with the reset at offset %0d", settings[offset],
+                                     offset));
+            end
+            run_length = (settings[offset] == 1) ? run_length + 1 : 0;
+            if (run_length > longest) begin
+                longest = run_length;
+            end
+        end
+        $display("%s: settings at offsets 0 to %0d:%s", what, WAIT_OFFSETS - 1, listing);
+        if (settings[WAIT_OFFSETS - 1] != 2) begin
+            fail(what, "the pair did not set the bit twice with the latest reset, so the test is void");
+        end else if (longest < 3) begin
+            fail(what, {$sformatf("at most %0d consecutive offsets give one setting, ", longest),
+                        "so an event waiting behind the busy line set the bit after the core reset"});
+        end
+        ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+        check_counters({what, ": counters after the last reset"});
     endtask
 
     // the address phase in the cycle in which ahb_hresetn rises
@@ -3684,8 +3865,14 @@ module fraser_rqd_tb;
         misaligned_under_clears("misaligned_irq: event meets a clear");
         misaligned_stream(1200, "misaligned_irq: beats in every cycle");
 
+        // software of both releases
+        release_test(IRQ_ALL & ~IRQ_MISALIGNED, 1'b0, "misaligned_irq: release test, MISALIGNED masked");
+        release_test(IRQ_FAILED | IRQ_LATE, 1'b1, "misaligned_irq: release test after a core reset");
+        clear_of_bits_2_to_0("misaligned_irq: handler clearing bits 2:0");
+
         // each reset alone
         ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+        core_reset_loses_waiting_event("misaligned_irq: core reset behind a busy line");
         for (int offset = 0; offset < 6; offset++) begin
             core_reset_in_misaligned_stream(1'b1, offset, offset % 2 == 1,
                                             $sformatf("misaligned_irq: core reset %0d cycles after a clear", offset));
