@@ -36,6 +36,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/fraser_rqd/grt_setup.tcl
 export UPPER_LAYER_ADJUSTMENT = 0.10
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/grt_finish.tcl
 
+# The partitions' clock balance is checked again on the extracted routes.
+export ROUTE_BALANCE_TCL    = flow/fraser_rqd/route_balance.tcl
+
 # ===========================================================================
 # Finishing
 # ===========================================================================

@@ -154,7 +154,7 @@ $(TOP_GRT_ODB): $(TOP_CTS_ODB) flow/fraser_rqd/grt_setup.tcl flow/scripts/grt_fi
 	$(TOP_ROUTE_FLOW) clean_route
 	$(TOP_ROUTE_FLOW) do-5_1_grt
 
-$(TOP_ROUTE_ODB): $(TOP_GRT_ODB) tools/route_repair.tcl flow/scripts/route_eco.tcl
+$(TOP_ROUTE_ODB): $(TOP_GRT_ODB) tools/route_repair.tcl flow/scripts/route_eco.tcl flow/fraser_rqd/route_balance.tcl
 	$(TOP_ROUTE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The flow's final step writes the DEF and netlist before it extracts, and
