@@ -14,7 +14,7 @@ patience = 3
 # Each partition draws its own sign-off power (runs/signoff.csv) through the
 # top's grid; without it the top's drop counts only its own cells.
 [power]
-macro_mw = { rqd_engine = 73.4 }
+macro_mw = { rqd_engine = 73.7 }
 
 # ===========================================================================
 # Modes
