@@ -10,9 +10,11 @@ what it receives. The ports and registers are specified in Fraser-RQD ports
 and registers, and the floorplan and budgets in the Fraser-RQD
 specification.
 
-Release 1.1 adds the MISALIGNED interrupt as a functional ECO of the top's
-released routed database. Section 10 gives what it changes and what
-integration takes again; every other section describes release 1.0 and
+Release 2.0 lays out both levels anew with release 1.1's function and
+with spare cells; section 11 gives what it changes and what integration
+takes again. Release 1.1 adds the MISALIGNED interrupt as a functional ECO
+of the top's released routed database. Section 10 gives what it changes
+and what integration takes again; every other section describes release 1.0 and
 holds for release 1.1 unless section 10 says otherwise. Section 8 gives the
 hand-off views as corrected after release 1.0 (the sign-off extraction as
 SPEF, and the top's timing models written anew).
@@ -1101,21 +1103,19 @@ Ingress throughput 30.29 cycles per symbol               at most 2.0    workload
 ================== ===================================== ============== ============
 
 Beside these, the comparison of the top's models with flat timing
-reports 5 findings in the functional mode and 27 in shift (section 8.5).
-Those at ``rst_core_n`` in the functional mode (57.2 ps at SS) come from a
-flat path that ends at the input of the reset synchronizer's scan bypass
-gate, which the functional mode blocks and no register captures; the model
-equals flat timing at the register. The others are pessimistic, each with
-its cause: exceptions that the model writer leaves out, and the shift
-mode's one clock, which the model refers to the core tree. The partitions'
-registers see the clock 21.5 to 26.8 ps after the top's own, against 30
-ps, because the top's flow adds balance buffers only in front of
-partitions that its estimate finds early (section 2). The top's worst hold
+reported 5 findings in the functional mode and 27 in shift on release
+1.0's views. Each was fixed at its cause, and the comparison now finds none
+(section 8.5). The partitions' registers saw the clock 21.5 to 26.8 ps
+after the top's own in release 1.0, against 30 ps, because the top's flow
+added balance buffers only in front of partitions that its estimate found
+early (section 2); release 2.0 balances them again on the extracted routes
+(section 11). The top's worst hold
 at SS, 16.7 ps on ``sym_in_k[3]``, is the same in TS and in flat timing
-since the flat check's fix (section 5). Release 1.1's ECO leaves the
-18.2 ps that the shift-mode path from ``rst_core_n`` to ``ahb_hrdata[0]``
-lost at SS untraced (3,155.5 ps remain), and its DRC ran on the default
-draw of windows alone. The deck's draws cover at least 196 of the
+since the flat check's fix (section 5). The 18.2 ps that the shift-mode path from ``rst_core_n`` to
+``ahb_hrdata[0]`` lost at SS in release 1.1's ECO (3,155.5 ps remain) came
+from two cells that the ECO hung on the reset nets of that path, a repair
+buffer and an inverter (release 2.0 run record, section 5), and the ECO's
+DRC ran on the default draw of windows alone. The deck's draws cover at least 196 of the
 partition's 486 windows and at least 765 of the top's 3,825 (release
 record of release 1.0, section 7); the rest of either layout was not
 checked by the deck.
@@ -1203,7 +1203,7 @@ partitions, +21.5 to +26.8 ps after the top's registers, the power of
 10.2  What integration takes again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The views of release 1.1 are written by ``make views-eco`` into
+The views of release 1.1 are written by ``make views-eco`` of commit 0de6ce0 into
 ``build/views_eco/fraser_rqd``, read back by the checks of section 8.2 (22
 of 22 passed in views 1.1), and their SPEF is compared with ES's
 extraction (59,090 nets equal within 1e-5). Their SHA-256 hashes, and
@@ -1249,3 +1249,81 @@ The ECO is not metal-only: the released layouts hold no spare cells, so
 the new cells stand in the rows where fill and decap cells gave way, and
 the base layers change there. A chip that has taken release 1.0's GDS
 takes the whole ``fraser_rqd.gds`` of release 1.1 again.
+
+
+------------------------------------------------------------------------------
+11  Release 2.0
+------------------------------------------------------------------------------
+
+11.1  What changes
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0 has the function, ports, pins, pin order, outline, register
+map and targets of release 1.1. Both levels are laid out anew from RTL
+that holds release 1.1's function, with spare cells for changes in metal
+alone (Fraser-RQD specification, section 11): 40 modules of 34 cells in
+the partition and 34 modules at the top. The top's synthesis keeps the
+bus reset at the last gate of ``ahb_irq``, and the partitions' clock
+balance is checked again on the extracted routes (release 2.0 run record,
+section 3). The figures of this section come from the build of 22 December
+on the development checkout (the run record, section 4); the release's
+clean-checkout run was not made at the time of writing, and every figure
+of this section is to be taken from it once it is.
+
+The partition's hand-off LEF equals release 1.0's in outline (265.95 x
+178.74 um), pin order and every pin shape (``make views-lef-compare``,
+against the LEF written from a rebuild of release 1.0's partition whose
+final database equals the released one by hash), so a 2.0 partition drops
+in where a 1.0 or 1.1 partition stands.
+
+11.2  What integration takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every view of both levels is written again from the new layouts by ``make
+views``. What integration takes again and what stays is listed in the
+following table.
+
+=============================== =============================== =================================
+View                            Release 2.0                     Integration
+=============================== =============================== =================================
+``fraser_rqd.gds``,             new layouts of both levels,     take again, both levels
+``rqd_engine.gds``              with the spare cells
+``LEVEL.v``,                    new netlists, with the spares   take again
+``LEVEL_physical.v``            as unconnected instances
+``LEVEL_nom.spef``              new, equal to the sign-off      take again
+                                extraction
+``LEVEL_MODE_CORNER.lib``       new (twelve)                    take again
+``rqd_engine.lef``              equal to release 1.0's in       the partition's place and pins
+                                outline, pins and pin order     stay
+``fraser_rqd.lef``              outline and pins of release     the block's place and pins stay
+                                1.0
+``LEVEL_func.sdc``,             the committed constraints of    stay
+``LEVEL_shift.sdc``             both modes, unchanged
+scan chains                     16 chains of 6,154 to 6,156     regenerate the test patterns of
+                                flip-flops, stitched anew       every chain
+                                (partition chains of 1,856 or
+                                1,857, top shares of 585 or
+                                586)
+register map                    release 1.1's                   stays
+=============================== =============================== =================================
+
+No spare flip-flop is on a chain, so the chains hold exactly the design's
+flip-flops, as in release 1.0. A later change that uses a spare flip-flop
+and puts it on a chain changes that chain's length and, past the spare,
+its polarity.
+
+11.3  A metal-only change after release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change that the spares can take keeps every base layer of both levels.
+The partition's spares serve a change inside an engine, and the top's a
+change in the dispatcher, the collector, the register block, the crossing
+or the pass-through stages. Every register of either level has a module
+with every kind within 50 um, and every ``clk_fabric`` register one with a
+``clk_fabric`` flip-flop pair. The clock tree holds the spare flip-flops
+as sinks, so a change that uses them does not rebalance the tree; the
+partitions' registers lie within 20 ps of the top's own registers at SS
+(section 2), which leaves 10 ps of the specification's 30 ps for such a
+change. A change of the top's GDS alone keeps the partition's views, and
+integration then takes ``fraser_rqd.gds`` and the top's netlist, SPEF and
+models again.

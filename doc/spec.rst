@@ -135,8 +135,12 @@ that lies more than 22 ps ahead, at most two. The aim is 10 ps ahead,
 because this estimate reads a partition 9 to 14 ps earlier than the routed
 block does at sign-off: the view's insertion is taken at an ideal clock edge,
 while the partition's clock pin sees about 32 ps of slew (about 5 ps more
-insertion), and the routed tree adds the rest. The registers of every
-partition are to see the clock within 20 ps of the mean of the top's own,
+insertion), and the routed tree adds the rest. A detour of a routed trunk
+can move a pair of partitions by tens of picoseconds more, so the routed
+top is extracted once more after repair, and a partition that is then more
+than 18 ps early gets a BUFx12 in front of its clock pin, routed as an ECO.
+The registers of every partition are to see the clock within 20 ps of the
+mean of the top's own,
 tighter than the skew target, because a metal-only change cannot rebalance
 the tree. The top's ``clk_fabric`` tree is small and serves only the
 register block and the fabric side of the crossing.
