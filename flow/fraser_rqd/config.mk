@@ -45,6 +45,7 @@ export PASS_THROUGH_DENSITY = 0.20
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5 M7
 export PRE_IO_PLACEMENT_TCL = flow/fraser_rqd/pins.tcl
+export PIN_TABLE            = flow/fraser_rqd/pins_release_1_0.txt
 
 export PDN_TCL              = flow/fraser_rqd/pdn.tcl
 export POST_PDN_TCL         = flow/fraser_rqd/bumps.tcl

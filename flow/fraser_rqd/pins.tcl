@@ -67,3 +67,45 @@ set_io_pin_constraint -pin_names [ports {pt_out_* scan_out*}] -region $east_regi
 
 set_io_pin_constraint -group -order -pin_names [ports {pt_in_data*}]
 set_io_pin_constraint -group -order -pin_names [ports {pt_out_data*}]
+
+# ===========================================================================
+# Pins of release 1.0
+# ===========================================================================
+
+# The pin placer sets each pin by the logic it serves, so a new netlist
+# moves pins inside their regions (by 0.9 um on the north edge in the first
+# 2.0 build). A later release must keep the pins of the one it replaces, so
+# every signal pin takes its shape from the committed table of release
+# 1.0's pins, and the placer leaves them as they are.
+set tech [[ord::get_db] getTech]
+set handle [open $::env(PIN_TABLE)]
+set table_pins 0
+foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name layer_name x1 y1 x2 y2
+    set bterm [$block findBTerm $name]
+    set layer [$tech findLayer $layer_name]
+    if {$bterm eq "NULL" || $layer eq "NULL"} {
+        utl::error FLW 71 "pins: $name on $layer_name of the pin table is not in the design"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+        [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    $bpin setPlacementStatus FIRM
+    incr table_pins
+}
+close $handle
+
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+    }
+}
+if {$table_pins != $signal_pins} {
+    utl::error FLW 72 "pins: $table_pins pins in the table against $signal_pins signal pins in the design"
+}
+puts "pins: $table_pins pins placed from $::env(PIN_TABLE)"
