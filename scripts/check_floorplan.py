@@ -279,11 +279,15 @@ def main():
     findings.check("scan_chain_balance", lengths and min(lengths) > 0 and max(lengths) - min(lengths) <= 1,
                    "chain lengths %s" % lengths)
 
-    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    # Spare flip-flops stay off the chains until a change puts one there.
+    spare_flops = {name for name, component in components.items()
+                   if component["master"].startswith("SDFH") and name.startswith("spare_m")}
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")} - spare_flops
     plain_flops = [name for name, component in components.items() if re.match(r"DFF[HL]Q", component["master"])]
     chained = [name for chain in chains.values() for name in chain]
     findings.check("scan_coverage", set(chained) == scan_flops and len(chained) == len(set(chained)) and not plain_flops,
-                   "%d scan flip-flops, each in one chain; %d flip-flops left out of scan" % (len(scan_flops), len(plain_flops)))
+                   "%d scan flip-flops, each in one chain; %d flip-flops left out of scan; %d spare flip-flops off the chains"
+                   % (len(scan_flops), len(plain_flops), len(spare_flops)))
 
     pin_net = {}
     for net, pins in layout["nets"].items():
