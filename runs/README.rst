@@ -47,6 +47,11 @@ engine release 1.0          16a8b89     sign-off    +70.4      0        +10.0   
 top release 1.0             16a8b89     sign-off    +48.8      0        +12.4     87 (0)         0     7,690 [17]
 engine release 1.1          16a8b89     sign-off    +70.4      0        +10.0     7 (0)          0     12,208 [18]
 top ECO release 1.1         a5ccedc     sign-off    +47.0      0        +12.4     not read       0     7,698 [18]
+top 2.0 base                0688e60     sign-off    -6.1       -6.1     +14.5     not read       --    not read [19]
+top 2.0 spares 1            2b8d909     sign-off    +57.2      0        +15.1     not read       --    not read [20]
+engine 2.0 build            b384be3     sign-off    +79.3      0        +10.1     20 (0)         0     12,275 [21]
+top 2.0 route balance       a7565b1     sign-off    +68.8      0        +13.5     85 (0)         0     7,546 [22]
+top 2.0 release pins        bc9c7d8     sign-off    +75.4      0        +15.1     132 (0)        --    not read [23]
 ==========================  ==========  ==========  =========  =======  ========  =============  ====  ==========
 
 The runs of 22:45 to 00:18 are described in ``2026-12-21_closure.rst``, and
@@ -231,3 +236,22 @@ rebuilt top of release 1.0 with incremental global and detailed routing,
 whose overflow was not read; whole sign-off run 15:06 to 16:10 (SIGNOFF
 OPEN on the two throughput goals alone). Its record is
 ``2026-12-22_eco_misaligned_irq.rst``.
+
+[19] top of 19:44 on release 1.1's RTL before the spares, with the
+functional constraints for synthesis; a sign-off run of parasitics and
+slack alone (ended at 20:05) missed setup on ``ahb_hresetn`` to
+``ahb_irq`` (``2026-12-22_release_2_0_build.rst``, section 3.1).
+
+[20] top of 20:35 with spares and the synthesis bound on that path; slack
+run ended at 20:40.
+
+[21] partition of 21:41 in the 2.0 build, with spares and the SRAM clock
+rule; whole sign-off run 21:47 to 22:28 (SIGNOFF PASS).
+
+[22] top of 22:55 in the 2.0 build, with the route-stage clock balance
+(three BUFx12); whole sign-off run 23:11 to 00:22 (SIGNOFF FAIL on the levels check alone, with
+the goals open: the partition's GDS had been rewritten after its run).
+
+[23] top of 23:40 with release 1.0's pins from the pin table; sign-off run
+of parasitics and slack alone, 23:43 to 23:48.
+
