@@ -219,6 +219,8 @@ top DRC seed 2 (stopped)                   21:47 to 23:58
 top routed again with the balance          22:50 to 22:55
 top sign-off run (TS 2.0)                  23:11 to 00:22
 own checks (own 2.0)                       23:17 to 00:28
+partition sign-off run on the rewritten    00:28 to 00:58
+GDS, then the top's levels check alone     and 00:58
 hand-off views (``make views``)            23:18 to 23:31
 top with release 1.0's pins, floorplan     23:36 to 23:41
 to GDS
@@ -234,7 +236,11 @@ a run of the partition that judged the same GDS. The partition of the
 route-balance build was copied back into ``build/`` with the top, equal by
 its database's hash to the one that PS 2.0 judged, but its GDS carries new
 header dates, so no partition run had judged it. The partition's whole run
-was started again on that GDS at 00:28.
+on that GDS, from 00:28 to 00:58, ended in SIGNOFF PASS with PS 2.0's
+figures (setup +79.3 ps, hold +10.1 ps, 73.75 mW), and the top's levels
+check then passed in a run of its own (``--only levels``, 00:58). With
+that, every check of the top passed in TS 2.0 or in that run but the two
+throughput goals, which stay open as in releases 1.0 and 1.1.
 
 The figures of release 1.1 and of this build are compared in the following
 table. Release 1.1's partition is release 1.0's, and its top figures are

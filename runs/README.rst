@@ -250,7 +250,9 @@ rule; whole sign-off run 21:47 to 22:28 (SIGNOFF PASS).
 
 [22] top of 22:55 in the 2.0 build, with the route-stage clock balance
 (three BUFx12); whole sign-off run 23:11 to 00:22 (SIGNOFF FAIL on the levels check alone, with
-the goals open: the partition's GDS had been rewritten after its run).
+the goals open: the partition's GDS had been rewritten after its run; a
+partition run on that GDS, 00:28 to 00:58, passed, and so did the levels
+check in a run of its own at 00:58).
 
 [23] top of 23:40 with release 1.0's pins from the pin table; sign-off run
 of parasitics and slack alone, 23:43 to 23:48.
