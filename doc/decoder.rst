@@ -540,8 +540,17 @@ as failed by the dispatcher (newer source block of its flow, or the idle timeout
 the rank short returns the engine to COLLECT. The pivots and the back-substituted rows stay valid, no C[f]
 slot has been allocated, and the next received row that becomes a pivot starts the tail again with one
 free column less. A dependent row releases its slot through the operation queue, so the slot is reused only
-after the row's earlier operations have retired. The peak slot use is L - H pivots plus F free-column
-symbols, which is exactly L (128 at K' = 101).
+after the row's earlier operations have retired.
+
+The 128 slots hold the pivots, the received symbols whose rows have not yet been reduced, and the
+zero-symbol rows in flight. A padding or LDPC row takes its slot as it enters the reducer, and the received
+rows queued behind it can free slots only after it has entered. A received symbol is therefore written only
+while more than RESERVE + Z slots are free, where RESERVE is 6 and Z is the number of padding and LDPC rows
+of the block that have no slot yet (K' - K + S at block start, at most 26). Every zero-symbol row then finds
+a slot. Once the padding rows have entered, the writes stop with at least 128 - 6 - 17 = 105 slots held,
+which hold pivots once the reducer is idle, so the pivot count reaches K' and the LDPC rows enter. When the
+tail starts the reducer is idle and every held slot is a pivot, so the F = L - pivots free-column symbols
+find their slots. The peak is exactly L (128 at K' = 101).
 
 The model runs the reducer one row at a time. Because the engine keeps up to four rows in flight, a later
 row can claim or take over a column before an earlier row reaches it, and the LDPC rows can enter a few

@@ -168,9 +168,14 @@ The findings are listed in the following table.
        the symbol unit, not in slots. Rows that reduce into the PI columns
        are echelon pivots there, reduced on arrival. At most H free
        columns remain, and as many slots are free for their symbols.
+       Received-symbol writes leave free six slots plus one for each
+       padding or LDPC row that has no slot yet, so a zero-symbol row never
+       waits for a slot that only the rows behind it can free (Decode
+       algorithm and cycle budget, section 8).
      - assertion in the symbol unit that a slot is allocated only from the
-       free list, bench runs test=hdpc and test=small, and model command
-       ``python3 -m model.budget``
+       free list, bench runs test=hdpc, test=small and test=BENCH_RUN_SLOTS
+       (K' = 101 blocks with up to sixteen symbols after the rank point), and
+       model command ``python3 -m model.budget``
    * - S3
      - An engine in its tail takes no input. A symbol that needs a new
        binding waits for that engine at the head of the in-order ingress,
@@ -216,9 +221,14 @@ The findings are listed in the following table.
        while the logic behind the port is in reset. The ingress and each
        partition take the synchronized reset through a register of their
        own, drive ready from registers only, and reset one edge after ready
-       falls.
+       falls. On the fabric side, the AHB-Lite slave and STATUS take the
+       core reset through a two-stage synchronizer after the reset
+       synchronizer, and the control bridge decides whether to carry out a
+       command from a synchronized copy of the fabric reset.
      - bench run test=ready (resets at 20%, 45%, 70% and 97% of a cycle),
-       and the partition probe check ``make check-partition-ready``
+       the partition probe check ``make check-partition-ready``, and the
+       sign-off crossing check, whose reset entries list their
+       destinations
    * - T1
      - The three algorithms of the first cycle budget are pivot and
        ordering rules within one architecture, online echelon elimination

@@ -250,9 +250,10 @@ A block fails when the dispatcher aborts it, for one of two reasons:
   COLLECT (rule 5 of section 3.3)
 * the block has been in COLLECT for IDLE_TIMEOUT cycles of ``clk_core``
   without a symbol being forwarded to its engine, and IDLE_TIMEOUT is not 0.
-  The abort is issued between IDLE_TIMEOUT and IDLE_TIMEOUT + 16 cycles
-  after the last forwarded beat, or after the binding if no further symbol
-  came.
+  Cycles in which a symbol waits under rule 2, 5 or 7 of section 3.3 are not
+  counted, because the block's next symbols may be held behind it. The abort
+  is issued between IDLE_TIMEOUT and IDLE_TIMEOUT + 16 counted cycles after
+  the last forwarded beat, or after the binding if no further symbol came.
 
 A failed block is counted in BLOCKS_FAILED, sets IRQ_STATUS.FAILED, and sets
 the record of its flow as a completed block does. Its engine sends no symbol
@@ -364,7 +365,7 @@ at most 16.
 6.3  Core reset seen from the bus
 =================================
 
-STATUS.CORE_RESET reads 1 from at most two ``clk_fabric`` cycles after
+STATUS.CORE_RESET reads 1 from at most three ``clk_fabric`` cycles after
 ``rst_core_n`` is asserted, and returns to 0 only after the core's
 synchronized reset has been released and both crossing FIFOs are empty.
 While it is 1, a core-bound transfer gets ERROR without wait states beyond

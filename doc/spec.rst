@@ -354,9 +354,11 @@ the stored symbol.
 A slot is released only by a RELEASE operation in the same queue, so no
 operation of a dead row can reach a slot that has been given to a new
 symbol. An assertion in the symbol unit checks that no queued operation
-targets a released slot. The symbol unit withholds ``sw_ready`` while six or
-fewer slots are free, which covers four rows in flight and two buffered
-symbols.
+targets a released slot. The symbol unit withholds ``sw_ready`` while the
+free slots number six or fewer beyond those kept for the block's padding and
+LDPC rows that have no slot yet. The six cover four rows in flight and two
+buffered symbols, and the kept slots let every zero-symbol row enter the
+reducer (Decode algorithm and cycle budget, section 8).
 
 Table banks. The row builder reads the four tables in parallel, one Rand()
 value a cycle. A table write from the control port has priority over the
