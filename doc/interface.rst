@@ -23,7 +23,10 @@ and cycle budget.
 The cluster has two functional clocks. ``clk_core`` runs at 820 MHz (1.219 ns)
 and clocks every port except the AHB-Lite slave. ``clk_fabric`` runs at
 400 MHz (2.5 ns), is asynchronous to ``clk_core``, and clocks the ``ahb_``
-ports. In shift mode both clocks run at 100 MHz.
+ports. In shift mode both clocks run at 100 MHz. Other frequencies are
+allowed while the ``clk_fabric`` period is shorter than three ``clk_core``
+periods. The bounds of 16 wait states and eight ``clk_fabric`` cycles hold at
+the nominal frequencies.
 
 The two resets are listed in the following table.
 
@@ -158,9 +161,11 @@ After a core reset the dispatcher discards ingress beats until it sees one
 with ``sym_in_first`` = 1. A second beat that arrives without a first beat
 before it is taken, dropped and counted in DROP_MISALIGNED. A first beat that
 arrives while a second beat is expected drops the held first beat, which is
-counted in DROP_MISALIGNED, and starts a new symbol. A dropped beat is always
-taken, so that the stream never stalls on it. In release 1.1 each count of
-DROP_MISALIGNED also sets IRQ_STATUS.MISALIGNED (section 7).
+counted in DROP_MISALIGNED, and starts a new symbol. Such a first beat is
+taken and starts a symbol whatever the value of CTRL.ENABLE. A dropped beat is
+always taken, so that the stream never stalls on it. A misaligned beat is
+counted when the dispatcher reaches it in arrival order. In release 1.1 each
+count of DROP_MISALIGNED also sets IRQ_STATUS.MISALIGNED (section 7).
 
 ``sym_in_ready`` is driven from registers and follows the reset rule of
 section 1, with the ingress as the logic behind the port. After the
@@ -180,7 +185,10 @@ flows has a record of the last finished source block number, which is empty
 after a core reset. A block is finished when it completes or fails. Source
 block numbers are compared in serial number arithmetic on 8 bits. Block *b*
 is newer than block *a* when (*b* - *a*) mod 256 lies in 1 to 127, and *b* is
-at or before *a* otherwise.
+at or before *a* otherwise. At a distance of 128 each block is at or before
+the other. Along a flow, each new block's SBN must be newer than the previous
+block's, which the classifier ensures. A new object on a flow continues from
+the flow's last SBN.
 
 The rules for a symbol of flow *f* and block *b* are applied in the order of
 the following table. The first rule that matches decides.
@@ -188,18 +196,19 @@ the following table. The first rule that matches decides.
 ==== =========================================== ================================================
 Rule Condition                                   Outcome
 ==== =========================================== ================================================
-1    the record of *f* holds *b* or a newer      dropped, counted in DROP_LATE, IRQ_STATUS.LATE
-     block
+1    *b* is at or before the record of *f*       dropped, counted in DROP_LATE, IRQ_STATUS.LATE
 2    an engine bound to (*f*, *b*) is in COLLECT forwarded to that engine when its row bus tap is
      or BUSY                                     empty. The ingress waits only for that engine's
                                                  input, which always drains.
 3    an engine bound to (*f*, *b*) is in TAIL,   dropped, counted in DROP_LATE, IRQ_STATUS.LATE
      is being aborted or has finished
-4    an engine is bound to a block of *f* newer  dropped, counted in DROP_LATE, IRQ_STATUS.LATE
-     than *b*, in any state
-5    engines hold blocks of *f* older than *b*,  the ingress waits while any of them is BUSY.
-     none of them in TAIL                        Otherwise they are all aborted and fail
-                                                 (section 3.5), then rule 6 applies.
+4    an engine is bound to another block *a* of  dropped, counted in DROP_LATE, IRQ_STATUS.LATE
+     *f*, in any state, and *b* is at or before
+     *a*
+5    engines hold blocks of *f* older than *b*   the ingress waits while any of them is BUSY.
+     that are not in TAIL                        Otherwise they are all aborted and fail
+                                                 (section 3.5), then rule 6 applies. An older
+                                                 block of *f* in TAIL is left to finish.
 6    an engine is IDLE, unbound, and its tap is  *b* is bound to an IDLE engine and the symbol is
      empty                                       forwarded. Which IDLE engine is chosen is free.
 7    a bound engine is in TAIL or BUSY, is being the ingress waits (``sym_in_ready`` = 0) and the
@@ -217,6 +226,9 @@ work that can still raise its rank. A symbol that waits under rule 5 or 7 is
 checked again from rule 1 in each cycle, so it is dropped as late once the
 record of its flow reaches its block.
 
+When no decision waits, the first beat of a symbol is forwarded two
+``clk_core`` cycles after its second beat is taken.
+
 The ingress holds up to two symbols ahead of the dispatcher's decision, so
 while a decision waits, up to four beats after the waiting symbol's own can
 still be taken before ``sym_in_ready`` stays at 0.
@@ -233,13 +245,17 @@ the record of the block's flow is set to its source block number, unless the
 record already holds a newer block. A block whose source symbols were all
 received completes without sending a symbol.
 
-The recovered symbols of one block leave the egress in increasing ESI order.
+With the egress ready, the last recovered symbol of a K' = 101 block with ten
+lost source symbols leaves its engine 2,450 to 2,600 ``clk_core`` cycles after
+the symbol that brings the block to full rank, with the six engines sharing
+the egress. The recovered symbols of one block leave the egress in increasing
+ESI order.
 Each lost source symbol (ESI below K and not received) is sent exactly once.
-A received source symbol is never sent. The collector takes whole symbols
-from the six engines in round-robin order, so the symbols of blocks that
-complete at the same time are interleaved symbol by symbol. The order
-between engines is free, and the DMA matches symbols by flow, source block
-number and ESI.
+A source symbol that the engine took is never sent. One dropped under rule 3
+is sent as recovered. The collector takes whole symbols through a chain of
+merge stages, so the symbols of blocks that complete at the same time are
+interleaved, and the order between engines is free. The DMA matches symbols
+by flow, source block number and ESI.
 
 3.5  Block failure
 ==================
@@ -254,6 +270,9 @@ A block fails when the dispatcher aborts it, for one of two reasons:
   counted, because the block's next symbols may be held behind it. The abort
   is issued between IDLE_TIMEOUT and IDLE_TIMEOUT + 16 counted cycles after
   the last forwarded beat, or after the binding if no further symbol came.
+  If the engine still counts as BUSY then, the abort follows once it no
+  longer does. A block that returns to COLLECT from TAIL counts from its
+  return.
 
 A failed block is counted in BLOCKS_FAILED, sets IRQ_STATUS.FAILED, and sets
 the record of its flow as a completed block does. Its engine sends no symbol
@@ -349,8 +368,9 @@ ERROR and have no effect:
 ====================================
 
 A transfer to a register of the fabric domain completes without wait states.
-A write updates the register at the end of its data phase, so a read of the
-same register in the next transfer returns the new value.
+A write to CTRL takes one wait state, in which the slave reads bit 1 of its
+data. A write updates the register at the end of its data phase, so a read of
+the same register in the next transfer returns the new value.
 
 A core-bound transfer is one to a register of the core domain (section 7),
 or a write to CTRL with bit 1 set. It is carried to the core through the
@@ -367,9 +387,12 @@ at most 16.
 
 STATUS.CORE_RESET reads 1 from at most three ``clk_fabric`` cycles after
 ``rst_core_n`` is asserted, and returns to 0 only after the core's
-synchronized reset has been released and both crossing FIFOs are empty.
+synchronized reset has been released and both crossing FIFOs are empty, at
+most seven ``clk_fabric`` cycles after ``rst_core_n`` is released at the
+nominal frequencies.
 While it is 1, a core-bound transfer gets ERROR without wait states beyond
-the ERROR response, and nothing enters the command FIFO. A core-bound
+the ERROR response, and nothing enters the command FIFO. A write to CTRL with
+CLEAR gets the one wait state of section 6.2 before its ERROR. A core-bound
 transfer that is waiting when the core reset is asserted ends with ERROR.
 Whether such a write took effect before the reset is not defined. Only a
 table word can keep the effect, because the reset clears every other core
@@ -625,9 +648,13 @@ Word address  Name           Access Reset value Description
 0x402         BLOCKS_ABORTED RO     0x00000000  blocks abandoned on ``din_abort``
 0x403         DROP_TAG       RO     0x00000000  symbols dropped for a tag mismatch
 0x404         BUSY_CYCLES    RO     0x00000000  cycles in which the engine holds work
-0x405         SYMBOLS_IN     RO     0x00000000  symbols taken into a block
+0x405         SYMBOLS_IN     RO     0x00000000  symbols of the bound block that the engine
+                                                takes, including one discarded in TAIL
 0x410         CLEAR          WO     none        any write clears 0x401 to 0x405
 ============= ============== ====== =========== ================================================
+
+The pivots of STATUS are the number of pivot rows held, which is the binary
+rank of the rows reduced so far. Rows in flight are not counted.
 
 A cycle counts in BUSY_CYCLES when the engine holds any work: a buffered
 beat, a row in flight, a queued symbol operation or work of the tail. The
@@ -691,7 +718,7 @@ A counter event and a CTRL.CLEAR in one cycle    The clear wins and the event is
 An IRQ event and a write of 1 to its bit in one  The bit stays set.
 cycle
 Misaligned beats in every ``clk_core`` cycle     MISALIGNED is set within eight ``clk_fabric`` cycles of the
-                                                 first, and set again after each clear while they go on.
+                                                 first count, and set again after each clear while they go on.
                                                  DROP_MISALIGNED counts every beat.
 A core reset or a fabric reset while an IRQ      As given in section 7.
 event is in flight
