@@ -54,7 +54,7 @@ ENGINES         := u_engine_0 u_engine_1 u_engine_2 u_engine_3 u_engine_4 u_engi
 
 OWN_CHECKS      := check-scan-engine check-scan-top check-xstate check-partition-ready check-flat-timing check-slvt check-utilization \
                    check-channels check-clock-tree check-rc-correlation check-rc-correlation-top check-grt-correlation \
-                   check-stage-margins check-ir-top check-spares-engine check-spares-top
+                   check-stage-margins check-ir-top check-spares-engine check-spares-top check-reset-crossings
 
 .PHONY: own-checks test-checks $(OWN_CHECKS)
 
@@ -157,6 +157,24 @@ check-spares-engine:
 check-spares-top:
 	$(PYTHON) scripts/check_spares.py --def $(CHECK_TOP_DEF) --lef $(KIT_LEFS) $(CHECK_ENGINE_LEF) \
 	    --spares $(CHECK_TOP_SPARES) --json $(CHECKS_OUT)/spares_top.json
+
+# ===========================================================================
+# Uses of the reset synchronizers of the other domain
+# ===========================================================================
+
+# The sign-off crossing check stops at a reset synchronizer's asynchronously
+# cleared stages, so their use as data in the top's own domain is traced
+# here. Each may feed a synchronizer and the control crossing's own side.
+# The core side's interrupt lines may take the fabric reset directly, since
+# it holds them reset for the cycles after any split edge.
+RESET_CROSSING_RULES := \
+    --rule 'u_core_reset_at_fabric.reset_stage2*=u_core_in_reset_sync.sync_stage1*,u_command_fifo.*,u_response_fifo.*' \
+    --rule 'u_fabric_reset_at_core.reset_stage2*=u_ctl_bridge.fabric_run[[]0[]]*,u_ctl_bridge.u_enable_sync.*,u_ctl_bridge.irq_request*,u_ctl_bridge.g_irq_line*,u_command_fifo.*,u_response_fifo.*'
+
+check-reset-crossings:
+	$(PYTHON) scripts/check_reset_crossings.py --netlist $(CHECK_TOP_NETLIST) --top fraser_rqd \
+	    $(addprefix --lib ,$(shell cat $(BUILD)/tech/fraser_rqd/libs_slow.txt)) \
+	    --macro-lib $(CHECK_ENGINE_VIEWS)/rqd_engine_slow.lib $(RESET_CROSSING_RULES)
 
 # ===========================================================================
 # Correlation of the flow's estimates with sign-off

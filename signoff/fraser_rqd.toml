@@ -102,6 +102,7 @@ reason = "the bus system releases the bus reset on a clk_fabric edge, and the fa
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.reset_stage2*"]
+to = ["u_core_reset_at_fabric.reset_stage*"]
 modes = ["func"]
 reason = "synchronized core reset brought into the fabric domain through its own reset synchronizer"
 

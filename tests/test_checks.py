@@ -847,3 +847,35 @@ def test_spares_output_connected(tmp_path):
     status, text = spares_case(tmp_path, loads={"spare_used": [("spare_m000_NAND2_0", "Y"), ("u_logic_1", "A")]})
     assert status == 1
     assert "spare_m000_NAND2_0/Y is connected (spare_used)" in text
+
+
+# ===========================================================================
+# Reset synchronizers' outputs
+# ===========================================================================
+
+
+def reset_crossings(*allowed):
+    return script("check_reset_crossings.py", "--netlist", case("reset_crossings", "netlist.v"), "--top", "top",
+                  "--lib", case("reset_crossings", "cells.lib"),
+                  "--rule", "u_sync.reset_stage2=" + ",".join(allowed))
+
+
+def test_reset_crossings_listed_uses():
+    status, text = reset_crossings("u_status_sync.stage1", "u_logic.phase")
+    assert status == 0, text
+    assert "asynchronous reset" in text and "reset_crossings: PASS" in text
+
+
+def test_reset_crossings_finds_state_register():
+    status, text = reset_crossings("u_status_sync.stage1")
+    assert status == 1, text
+    assert "FINDING" in text and "u_logic.phase/D" in text
+
+
+def test_reset_crossings_fails_on_unknown_cell(tmp_path):
+    netlist = tmp_path / "netlist.v"
+    with open(case("reset_crossings", "netlist.v")) as handle:
+        netlist.write_text(handle.read().replace("AND2 ", "NAND2 "))
+    status, text = script("check_reset_crossings.py", "--netlist", str(netlist), "--top", "top",
+                          "--lib", case("reset_crossings", "cells.lib"), "--rule", "u_sync.reset_stage2=*")
+    assert status == 1 and "in no Liberty file" in text, text

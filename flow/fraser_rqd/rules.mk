@@ -252,3 +252,18 @@ spare-figures: $(ENGINE_FINAL_DEF) $(TOP_FINAL_DEF)
 
 # Functional ECO of the released top
 include flow/fraser_rqd/eco.mk
+
+# ===========================================================================
+# Synthesized top as DEF, for a crossing check before layout
+# ===========================================================================
+
+TOP_NETLIST_DEF ?= $(TOP_BUILD)/synth/fraser_rqd_synth.def
+
+$(TOP_NETLIST_DEF): $(TOP_NETLIST) $(ENGINE_VIEWS)/rqd_engine.lef flow/scripts/netlist_def.tcl
+	NETLIST_LEFS="$(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	    $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram7_256x32.lef $(ENGINE_VIEWS)/rqd_engine.lef" \
+	NETLIST=$(TOP_NETLIST) NETLIST_TOP=fraser_rqd NETLIST_DEF=$@ \
+	    openroad -exit -no_init -no_splash -threads 2 flow/scripts/netlist_def.tcl > $(TOP_BUILD)/synth/netlist_def.log 2>&1 \
+	    || (tail -20 $(TOP_BUILD)/synth/netlist_def.log; exit 1)
+
+netlist-def-top: $(TOP_NETLIST_DEF)
