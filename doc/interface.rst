@@ -250,9 +250,10 @@ A block fails when the dispatcher aborts it, for one of two reasons:
   COLLECT (rule 5 of section 3.3)
 * the block has been in COLLECT for IDLE_TIMEOUT cycles of ``clk_core``
   without a symbol being forwarded to its engine, and IDLE_TIMEOUT is not 0.
-  The abort is issued between IDLE_TIMEOUT and IDLE_TIMEOUT + 16 cycles
-  after the last forwarded beat, or after the binding if no further symbol
-  came.
+  Cycles in which a symbol waits under rule 2, 5 or 7 of section 3.3 are not
+  counted, because the block's next symbols may be held behind it. The abort
+  is issued between IDLE_TIMEOUT and IDLE_TIMEOUT + 16 counted cycles after
+  the last forwarded beat, or after the binding if no further symbol came.
 
 A failed block is counted in BLOCKS_FAILED, sets IRQ_STATUS.FAILED, and sets
 the record of its flow as a completed block does. Its engine sends no symbol
