@@ -2301,6 +2301,68 @@ module fraser_rqd_tb;
     // loaded for their blocks
     int short_idle_timeout;
 
+    // Waits at the ingress, stamped with the edge at which the beat would
+    // have moved. The idle count holds while a decision waits, and a refused
+    // beat is the port's sign of one, since the short run keeps CTRL.ENABLE
+    // set and has no reset.
+    bit     ingress_waits_kept = 1'b0;
+    longint ingress_refusals [$];
+    longint ingress_pauses [$];
+    logic   offered_before = 1'b0;
+
+    always @(negedge clk_core) begin
+        if (ingress_waits_kept) begin
+            if (sym_in_valid === 1'b1 && sym_in_ready !== 1'b1) begin
+                ingress_refusals.push_back(core_cycle + 1);
+            end
+            if (sym_in_valid !== 1'b1 && offered_before === 1'b1) begin
+                ingress_pauses.push_back(core_cycle + 1);
+            end
+        end
+        offered_before = sym_in_valid;
+    end
+
+    // edge by which the given number of cycles without a refused beat have
+    // passed after start
+    function automatic longint counted_end(input longint start, input longint cycles);
+        longint cycle;
+        cycle = start + cycles;
+        foreach (ingress_refusals[index]) begin
+            if (ingress_refusals[index] > start && ingress_refusals[index] <= cycle) begin
+                cycle = cycle + 1;
+            end
+        end
+        return cycle;
+    endfunction
+
+    // A decision that waits with no beat offered behind it does not show at
+    // the port. At each pause of the offered beats, the symbol at the
+    // decision and the two the ingress holds ahead of it may each wait, and
+    // each is taken to wait no longer than the longest run of refused beats.
+    function automatic longint hidden_waits(input longint start, input longint stop);
+        longint run;
+        longint longest;
+        longint previous;
+        int     pauses;
+        run = 0;
+        longest = 0;
+        previous = -1;
+        foreach (ingress_refusals[index]) begin
+            if (ingress_refusals[index] > start && ingress_refusals[index] <= stop) begin
+                run = (ingress_refusals[index] == previous + 1) ? run + 1 : 1;
+                longest = (run > longest) ? run : longest;
+                previous = ingress_refusals[index];
+            end
+        end
+        pauses = 0;
+        foreach (ingress_pauses[index]) begin
+            if (ingress_pauses[index] > start && ingress_pauses[index] <= stop) begin
+                pauses = pauses + 1;
+            end
+        end
+        return 3 * pauses * longest;
+    endfunction
+
     // The scenario's first failure is the abort by a newer sbn. The bench
     // clears its interrupt and times the second, the idle timeout.
     task automatic run_short();
@@ -2311,6 +2373,7 @@ module fraser_rqd_tb;
         longint      low;
         longint      high;
 
+        ingress_waits_kept = 1'b1;
         run_scenario_as_written("short", 60000);
         short_idle_timeout = scenario_idle_timeout;
         ahb_expect(REG_IDLE_TIMEOUT, 32'(scenario_idle_timeout), "short: IDLE_TIMEOUT read back");
@@ -2329,10 +2392,15 @@ module fraser_rqd_tb;
         // release by the idle timeout
         wait_irq(irq_rises, 20000, "short: idle timeout");
         last_beat = tag_last_accept[timed_out];
-        low = last_beat + scenario_idle_timeout;
-        high = low + ABORT_SLACK + longint'($ceil(IRQ_DELAY_LIMIT * fabric_period_ns / core_period_ns)) + 16;
+        ingress_waits_kept = 1'b0;
+        low = counted_end(last_beat, scenario_idle_timeout);
+        high = counted_end(last_beat, scenario_idle_timeout + ABORT_SLACK)
+             + hidden_waits(last_beat, irq_rise_core_cycle)
+             + longint'($ceil(IRQ_DELAY_LIMIT * fabric_period_ns / core_period_ns)) + 16;
         $display("short: idle timeout %0d, last beat at cycle %0d, interrupt at cycle %0d", scenario_idle_timeout,
                  last_beat, irq_rise_core_cycle);
+        $display("short: %0d refused beats up to the window, up to %0d waits hidden behind pauses, window %0d to %0d",
+                 low - last_beat - scenario_idle_timeout, hidden_waits(last_beat, irq_rise_core_cycle), low, high);
         if (irq_rise_core_cycle < low || irq_rise_core_cycle > high) begin
             fail("short: idle timeout", $sformatf("block failed at cycle %0d, expected %0d to %0d", irq_rise_core_cycle,
                                                   low, high));
