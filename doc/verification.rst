@@ -289,7 +289,8 @@ covers.
    * - ``short``
      - Scenario short: a short block aborted by a newer sbn (the interrupt not before the newer block's
        first beat is offered), a short block released by IDLE_TIMEOUT = 3,000 (the interrupt 3,000 to
-       3,049 cycles after its last beat), six blocks that need all six engines afterwards, and late
+       3,049 counted cycles after its last beat, where the cycles in which the bench's beats are
+       refused are not counted, with an allowance for waits that the ports cannot show), six blocks that need all six engines afterwards, and late
        symbols of both failed blocks. Then five symbols of a K = 101 block and, back to back, a whole
        newer block of the flow: the newer symbol waits while the older block is busy, the older block
        fails and the newer one decodes. Then a whole K = 101 block and, back to back, a whole newer
