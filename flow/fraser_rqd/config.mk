@@ -75,6 +75,7 @@ export DISPATCH_DENSITY     = 30
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/scripts/place_repair.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/fraser_rqd/place_finish.tcl
+export PORT_GATE_PORTS      = ahb_irq
 
 # Spare modules for metal-only changes, among the top's own registers once
 # global placement has spread them; further modules go among the

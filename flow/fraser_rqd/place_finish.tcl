@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# place_finish.tcl   Logic out of the plain channels, then the SLVT cap
+# place_finish.tcl   Logic out of the plain channels, port gates, SLVT cap
 # ---------------------------------------------------------------------------
 
 # The soft keep-outs hold the global placer's cells out of the plain
@@ -94,5 +94,7 @@ if {[llength $strays]} {
         utl::warn FLW 51 "place_finish: $left logic cells still lie in the plain channels"
     }
 }
+
+source flow/fraser_rqd/port_gate.tcl
 
 source flow/scripts/vt_cap.tcl
