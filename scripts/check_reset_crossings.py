@@ -175,9 +175,10 @@ def main():
         for rule in args.rule:
             source_pattern, _, allowed = rule.partition("=")
             allowed = [pattern for pattern in allowed.split(",") if pattern]
-            sources = sorted(name for name in instances if fnmatch.fnmatchcase(name, source_pattern))
+            sources = sorted(name for name in instances if fnmatch.fnmatchcase(name, source_pattern)
+                             and cells.get(instances[name][0], (None, False))[1])
             if len(sources) != 1:
-                raise CheckError("%s matches %d instances, not one" % (source_pattern, len(sources)))
+                raise CheckError("%s matches %d registers, not one" % (source_pattern, len(sources)))
             source = sources[0]
             destinations = trace(instances, assigns, ports, cells, source)
             if not destinations:
