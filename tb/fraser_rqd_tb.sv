@@ -3887,6 +3887,243 @@ module fraser_rqd_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Control writes at the end of a transfer and cut by a reset
+    // -----------------------------------------------------------------------
+
+    // The blocks of these cases are copies of the shortest block of the
+    // scenario under flows 24 to 29, with a new source block number for each
+    // set, so that no flow record drops them.
+    localparam int CUT_FLOW   = 24;
+    localparam int CUT_PHASES = 16;
+
+    logic [12:0] cut_source;
+    int          cut_sbn = 1;
+    realtime     cut_first_beat_time = 0.0;
+
+    always @(ingress_first_beat_taken) begin
+        cut_first_beat_time = $realtime - DRIVE_DELAY;
+    end
+
+    task automatic find_cut_source();
+        cut_source = scenario_tags[0];
+        foreach (scenario_tags[index]) begin
+            if (block_length(scenario_tags[index]) < block_length(cut_source)) begin
+                cut_source = scenario_tags[index];
+            end
+        end
+    endtask
+
+    function automatic logic [12:0] cut_tag(input int engine);
+        return {5'(CUT_FLOW + engine), 8'(cut_sbn)};
+    endfunction
+
+    task automatic queue_cut_block(input logic [12:0] tag);
+        forget_tag(tag);
+        expect_block(cut_source, tag);
+        queue_block_part(cut_source, tag, 0, block_length(cut_source) - 1, 0);
+    endtask
+
+    // Each block is bound while the others still count as BUSY, so the six
+    // blocks go to six engines.
+    task automatic decode_cut_blocks(input string what);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            queue_cut_block(cut_tag(engine));
+        end
+        cut_sbn = cut_sbn + 1;
+        wait_ingress_empty(2000);
+        wait_expected(8000);
+        repeat (20) @(posedge clk_core);
+    endtask
+
+    // Returns at the first clk_fabric edge that falls within the given
+    // sixteenth of a clk_core period after a clk_core edge. At the nominal
+    // periods the phase moves by 0.062 ns in each fabric cycle, so every
+    // sixteenth (0.076 ns) comes within 20 cycles.
+    task automatic wait_core_phase(input int slot);
+        real phase;
+        for (int cycle = 0; cycle < 64; cycle++) begin
+            @(posedge clk_fabric);
+            phase = (($realtime - core_rise_time) / 1ns) / core_period_ns;
+            if (phase >= real'(slot) / CUT_PHASES && phase < real'(slot + 1) / CUT_PHASES) begin
+                return;
+            end
+        end
+    endtask
+
+    localparam int CUT_NONE   = 0;
+    localparam int CUT_FABRIC = 1;
+    localparam int CUT_CORE   = 2;
+
+    // One write outside the master's lists, called at a clk_fabric edge, with
+    // its address phase in the cycle that follows. The cut comes at the
+    // cut_cycle-th edge after the edge that ends the address phase. The
+    // fabric reset is held for cut_length cycles and abandons the transfer.
+    // The core reset is asserted 0.9 ns after the edge and left asserted
+    // while the transfer ends. The time returned is that of the edge that
+    // begins the last cycle of the data phase.
+    task automatic timed_write(input logic [11:0] address, input logic [31:0] wdata, input int cut,
+                               input int cut_cycle, input int cut_length, output bit ended, output bit error,
+                               output realtime last_cycle_time);
+        realtime cycle_start;
+        int edges;
+        ended = 1'b0;
+        error = 1'b0;
+        last_cycle_time = 0.0;
+        #(DRIVE_DELAY);
+        drive_address(make_request(1'b1, address, wdata));
+        @(posedge clk_fabric);
+        cycle_start = $realtime;
+        #(DRIVE_DELAY);
+        ahb_hwdata <= wdata;
+        drive_idle();
+        edges = 0;
+        forever begin
+
+            // response as the master samples it
+            @(negedge clk_fabric);
+            if (!ended && ahb_hreadyout === 1'b1) begin
+                ended = 1'b1;
+                error = (ahb_hresp === 1'b1);
+                last_cycle_time = cycle_start;
+            end
+            @(posedge clk_fabric);
+            cycle_start = $realtime;
+            edges = edges + 1;
+
+            // cut
+            if (cut == CUT_FABRIC && edges == cut_cycle) begin
+                #(DRIVE_DELAY);
+                ahb_hresetn = 1'b0;
+                misaligned_irq_due = 1'b0;
+                repeat (cut_length) @(posedge clk_fabric);
+                #(DRIVE_DELAY);
+                ahb_hresetn = 1'b1;
+                return;
+            end
+            if (cut == CUT_CORE && edges == cut_cycle) begin
+                #0.9ns;
+                rst_core_n = 1'b0;
+                core_reset_window = 1'b1;
+            end
+            if (ended && (cut != CUT_CORE || edges > cut_cycle)) begin
+                return;
+            end
+            if (edges > 200) begin
+                fail("timed write", $sformatf("write to 0x%03h not ended after 200 cycles", address));
+                return;
+            end
+        end
+    endtask
+
+    // CLEAR with ENABLE while ENABLE is 0 and a first beat waits. ENABLE is
+    // written when the transfer ends with OKAY, so the beat is not taken
+    // before the last cycle of the data phase. It is taken within the four
+    // clk_core cycles of the synchronizer after the end, and one more for
+    // the edge that takes it.
+    task automatic enable_with_clear(input logic [12:0] tag, input int slot, input string what);
+        longint beats_before;
+        bit ended;
+        bit error;
+        realtime last_cycle_time;
+        realtime end_time;
+
+        ahb_write(REG_CTRL, 32'h0);
+        repeat (6) @(posedge clk_core);
+        beats_before = ingress_beats_accepted;
+        queue_cut_block(tag);
+        repeat (100) @(posedge clk_core);
+        if (ingress_beats_accepted != beats_before) begin
+            fail(what, "a first beat was taken while CTRL.ENABLE was 0");
+        end
+
+        // CLEAR and ENABLE at a new phase
+        cut_first_beat_time = 0.0;
+        wait_core_phase(slot);
+        timed_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR, CUT_NONE, 0, 0, ended, error, last_cycle_time);
+        end_time = last_cycle_time + fabric_period_ns * 1ns;
+        if (error) begin
+            fail(what, "the write of CLEAR and ENABLE got ERROR");
+        end
+        repeat (8) @(posedge clk_core);
+        if (cut_first_beat_time == 0.0) begin
+            fail(what, "the waiting first beat was not taken after the transfer");
+        end else if (cut_first_beat_time <= last_cycle_time) begin
+            fail(what, $sformatf("the waiting first beat was taken %0.3f ns before the last cycle of the data phase",
+                                 last_cycle_time - cut_first_beat_time));
+        end else if (cut_first_beat_time > end_time + 5 * core_period_ns * 1ns) begin
+            fail(what, $sformatf("the waiting first beat was taken %0.3f ns after the transfer ended",
+                                 cut_first_beat_time - end_time));
+        end else begin
+            $display("%s: first beat taken %0.3f ns after the transfer ended", what, cut_first_beat_time - end_time);
+        end
+    endtask
+
+    // A core reset while the write waits: the transfer ends with ERROR and
+    // ENABLE keeps its value. With ENABLE at 0 a first beat waits through the
+    // reset and must still wait afterwards.
+    task automatic enable_kept_on_error(input logic [31:0] enable, input logic [31:0] wdata, input string what);
+        logic [12:0] tag;
+        longint beats_before;
+        bit ended;
+        bit error;
+        realtime last_cycle_time;
+
+        ahb_write(REG_CTRL, enable);
+        repeat (6) @(posedge clk_core);
+        tag = cut_tag(0);
+        cut_sbn = cut_sbn + 1;
+        if (enable == 32'h0) begin
+            queue_cut_block(tag);
+            repeat (20) @(posedge clk_core);
+        end
+        beats_before = ingress_beats_accepted;
+
+        // core reset in the second wait state
+        @(posedge clk_fabric);
+        timed_write(REG_CTRL, wdata, CUT_CORE, 2, 0, ended, error, last_cycle_time);
+        forget_pending();
+        clear_expected_counters();
+        if (!error) begin
+            fail(what, "the write ended with OKAY although the core reset came during its wait states");
+        end
+        ahb_expect(REG_CTRL, enable, {what, ": CTRL after the ERROR"});
+        repeat (20) @(posedge clk_core);
+        release_core_reset();
+        wait_core_running(400);
+        ahb_expect(REG_CTRL, enable, {what, ": CTRL after the core reset"});
+
+        // the first beat still waits
+        if (enable == 32'h0) begin
+            repeat (100) @(posedge clk_core);
+            if (ingress_beats_accepted != beats_before) begin
+                fail(what, "a first beat was taken after the reset while CTRL.ENABLE was 0");
+            end
+            expect_block(cut_source, tag);
+            ahb_write(REG_CTRL, CTRL_ENABLE);
+            wait_ingress_empty(1000);
+            wait_expected(4000);
+        end
+    endtask
+
+    task automatic run_ctrl_at_transfer_end();
+        find_cut_source();
+
+        // first beat waiting for CLEAR and ENABLE
+        for (int try_index = 0; try_index < 6; try_index++) begin
+            enable_with_clear(cut_tag(try_index), 3 * try_index,
+                              $sformatf("CTRL write: CLEAR and ENABLE, try %0d", try_index));
+        end
+        cut_sbn = cut_sbn + 1;
+        wait_expected(4000);
+
+        // ERROR by a core reset
+        enable_kept_on_error(32'h0, CTRL_ENABLE | CTRL_CLEAR, "CTRL write: CLEAR and ENABLE ended by a core reset");
+        enable_kept_on_error(CTRL_ENABLE, CTRL_CLEAR, "CTRL write: CLEAR alone ended by a core reset");
+        clear_all_counters("CTRL write");
+        finish_checks("CTRL write", 32'h0);
+    endtask
+
+    // -----------------------------------------------------------------------
     // Run selection
     // -----------------------------------------------------------------------
 
@@ -3914,7 +4151,10 @@ module fraser_rqd_tb;
             "tableload":    run_tableload();
             "backpressure": run_backpressure();
             "passthrough":  run_passthrough();
-            "ready":        run_ready();
+            "ready": begin
+                run_ready();
+                run_ctrl_at_transfer_end();
+            end
             default: begin
                 fail("bench", {"unknown run name ", test_name});
             end
