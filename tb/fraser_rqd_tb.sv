@@ -4123,6 +4123,263 @@ module fraser_rqd_tb;
         finish_checks("CTRL write", 32'h0);
     endtask
 
+    // Words that every row of every block reads (RFC 6330, sections 5.3.3.3
+    // and 5.3.5.4): Rand with an ISI below 256 and i from 4 to 7 reads word
+    // i of V1, V2 and V3.
+    localparam int CUT_TABLE_WORDS = 12;
+
+    function automatic logic [9:0] cut_table_address(input int index);
+        return {2'(1 + index / 4), 8'(4 + index % 4)};
+    endfunction
+
+    int    table_moved;
+    int    table_kept;
+    string table_moved_tries;
+
+    // The word is first loaded with its complement and then written with its
+    // own value by a TABLE_DATA write cut by the fabric reset. Where
+    // TABLE_ADDR has moved, all six engines must hold the word. Where it has
+    // not, the word is written again, as software restarts a load.
+    task automatic table_word_cut_by_fabric_reset(input int try_index, input int cut_cycle, input int cut_length,
+                                                  input int slot, input logic [9:0] address);
+        logic [31:0] table_address;
+        bit ended;
+        bit error;
+        realtime last_cycle_time;
+        string what;
+
+        what = $sformatf("table word cut by a fabric reset, try %0d", try_index);
+        // complement first
+        ahb_requests.delete();
+        ahb_requests.push_back(make_request(1'b1, REG_TABLE_ADDR, 32'(address)));
+        ahb_requests.push_back(make_request(1'b1, REG_TABLE_DATA, ~table_words[address]));
+        ahb_requests.push_back(make_request(1'b1, REG_TABLE_ADDR, 32'(address)));
+        ahb_run();
+        for (int index = 0; index < 3; index++) begin
+            if (ahb_result_errors[index]) begin
+                fail(what, $sformatf("transfer %0d before the cut got ERROR", index));
+            end
+        end
+
+        // cut write and TABLE_ADDR
+        wait_core_phase(slot);
+        timed_write(REG_TABLE_DATA, table_words[address], CUT_FABRIC, cut_cycle, cut_length, ended, error,
+                    last_cycle_time);
+        ahb_read(REG_TABLE_ADDR, table_address);
+        if (table_address == 32'(address + 10'd1)) begin
+            table_moved = table_moved + 1;
+            table_moved_tries = {table_moved_tries, $sformatf(" %0d", try_index)};
+        end else if (table_address == 32'(address) && !(ended && !error)) begin
+            table_kept = table_kept + 1;
+            ahb_write(REG_TABLE_DATA, table_words[address]);
+            ahb_expect(REG_TABLE_ADDR, 32'(address + 10'd1), {what, ": TABLE_ADDR after the load restarted"});
+        end else begin
+            fail(what, $sformatf("TABLE_ADDR reads 0x%03h after a write to word 0x%03h cut by the fabric reset%s",
+                                 table_address, address, ended && !error ? " that ended with OKAY" : ""));
+        end
+    endtask
+
+    // Sixteen cuts at the second edge after the address phase, over sixteen
+    // phases and reset lengths of three to five cycles, and four each a cycle
+    // earlier and later. Each set of twelve words is followed by six blocks,
+    // one in each engine, which read every word, so a word missing in an
+    // engine gives wrong recovered symbols.
+    task automatic table_cuts();
+        int cut_cycle;
+        int slot;
+        int errors_before;
+        table_moved = 0;
+        table_kept = 0;
+        for (int try_index = 0; try_index < 2 * CUT_TABLE_WORDS; try_index++) begin
+            if (try_index % CUT_TABLE_WORDS == 0) begin
+                table_moved_tries = "";
+            end
+            if (try_index % 3 == 1) begin
+                cut_cycle = 1 + 2 * ((try_index / 3) % 2);
+                slot = 2 * (try_index / 3) + 1;
+            end else begin
+                cut_cycle = 2;
+                slot = 2 * (try_index / 3) + try_index % 3 / 2;
+            end
+            table_word_cut_by_fabric_reset(try_index, cut_cycle, 3 + try_index % 3, slot,
+                                           cut_table_address(try_index % CUT_TABLE_WORDS));
+            if (try_index % CUT_TABLE_WORDS == CUT_TABLE_WORDS - 1) begin
+                errors_before = bench_errors;
+                ahb_write(REG_CTRL, CTRL_ENABLE);
+                decode_cut_blocks("table word cut by a fabric reset");
+                if (bench_errors != errors_before) begin
+                    fail("table word cut by a fabric reset",
+                         {"the blocks decoded after the cut writes are wrong, so a word is missing in an engine ",
+                          "although TABLE_ADDR moved (tries", table_moved_tries, ")"});
+                end
+            end
+        end
+        $display("table word cut by a fabric reset: TABLE_ADDR moved in %0d and kept in %0d tries", table_moved,
+                 table_kept);
+        if (table_moved == 0 || table_kept == 0) begin
+            fail("table word cut by a fabric reset", "the tries did not give both outcomes, so the case is void");
+        end
+    endtask
+
+    // BLOCKS_DONE, DROP_MISALIGNED and the six ENGINE_SYMBOLS, read back to
+    // back
+    localparam int CUT_COUNTERS = ENGINES + 2;
+
+    task automatic read_cut_counters(output logic [31:0] values [0:CUT_COUNTERS-1]);
+        ahb_requests.delete();
+        ahb_requests.push_back(make_request(1'b0, REG_BLOCKS_DONE, 32'h0));
+        ahb_requests.push_back(make_request(1'b0, REG_DROP_MISALIGNED, 32'h0));
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            ahb_requests.push_back(make_request(1'b0, REG_ENGINE_SYMBOLS + 12'(8 * engine), 32'h0));
+        end
+        ahb_run();
+        for (int index = 0; index < CUT_COUNTERS; index++) begin
+            values[index] = ahb_results[index];
+            if (ahb_result_errors[index]) begin
+                fail("clear cut by a fabric reset", $sformatf("counter read %0d got ERROR", index));
+            end
+        end
+    endtask
+
+    function automatic string counters_text(input logic [31:0] values [0:CUT_COUNTERS-1]);
+        string text;
+        text = $sformatf("BLOCKS_DONE %0d, DROP_MISALIGNED %0d, ENGINE_SYMBOLS", values[0], values[1]);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            text = {text, $sformatf(" %0d", values[engine + 2])};
+        end
+        return text;
+    endfunction
+
+    // Each engine holds a block in COLLECT whose first symbol is sent again
+    // and again, which is counted in ENGINE_SYMBOLS and has no effect on the
+    // result, and a second beat alone is counted in DROP_MISALIGNED.
+    logic [12:0] held_source;
+    logic [12:0] held_tags [0:ENGINES-1];
+
+    task automatic find_held_source();
+        held_source = cut_source;
+        foreach (scenario_tags[index]) begin
+            if (block_length(scenario_tags[index]) > 1
+                && (block_length(held_source) < 2 || block_length(scenario_tags[index]) < block_length(held_source))) begin
+                held_source = scenario_tags[index];
+            end
+        end
+    endtask
+
+    task automatic add_held_counts();
+        ahb_write(REG_CTRL, CTRL_ENABLE);
+        queue_lone_beat(tag_first_line[held_source], {5'(CUT_FLOW + ENGINES), 8'd1}, BEATS_SECOND);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            queue_block_part(held_source, held_tags[engine], 0, 0, 0);
+        end
+        wait_ingress_empty(1000);
+        repeat (DROP_PIPELINE + 24) @(posedge clk_core);
+    endtask
+
+    int cut_applied;
+    int cut_dropped;
+
+    // A CLEAR cut by the fabric reset is applied whole or dropped, so every
+    // counter that was above 0 reads 0, or every one reads as before. An
+    // OKAY before the reset means that it was applied.
+    task automatic clear_cut_by_fabric_reset(input int try_index, input int cut_cycle, input int cut_length,
+                                             input int slot, inout logic [31:0] prior [0:CUT_COUNTERS-1]);
+        logic [31:0] current [0:CUT_COUNTERS-1];
+        bit ended;
+        bit error;
+        realtime last_cycle_time;
+        int armed;
+        int cleared;
+        int kept;
+
+        wait_core_phase(slot);
+        timed_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR, CUT_FABRIC, cut_cycle, cut_length, ended, error,
+                    last_cycle_time);
+        read_cut_counters(current);
+        armed = 0;
+        cleared = 0;
+        kept = 0;
+        for (int index = 0; index < CUT_COUNTERS; index++) begin
+            if (prior[index] != 32'h0) begin
+                armed = armed + 1;
+                cleared = cleared + int'(current[index] == 32'h0);
+                kept = kept + int'(current[index] == prior[index]);
+            end
+        end
+        if (armed < CUT_COUNTERS - 1) begin
+            fail("clear cut by a fabric reset", {"counters at 0 before the cut: ", counters_text(prior)});
+        end
+        if (cleared == armed) begin
+            cut_applied = cut_applied + 1;
+        end else if (kept == armed && !(ended && !error)) begin
+            cut_dropped = cut_dropped + 1;
+        end else begin
+            fail($sformatf("clear cut by a fabric reset, try %0d", try_index),
+                 $sformatf("%s after the cut, %s before, the write %s", counters_text(current), counters_text(prior),
+                           !ended ? "abandoned" : error ? "ended with ERROR" : "ended with OKAY"));
+        end
+
+        // counts again after a clear
+        if (cleared > 0) begin
+            add_held_counts();
+            current[1] = current[1] + 32'd1;
+            for (int engine = 0; engine < ENGINES; engine++) begin
+                current[engine + 2] = current[engine + 2] + 32'd1;
+            end
+        end
+        prior = current;
+    endtask
+
+    // CLEAR cut 48 times at the third edge after the address phase, over
+    // sixteen phases and reset lengths of three to five cycles, and four
+    // times each a cycle earlier and later. The table cuts come first, while
+    // no block is in progress.
+    task automatic run_fabric_reset_cuts();
+        logic [31:0] prior [0:CUT_COUNTERS-1];
+        find_cut_source();
+        find_held_source();
+        table_cuts();
+
+        // a held block in each engine
+        cut_applied = 0;
+        cut_dropped = 0;
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            held_tags[engine] = cut_tag(engine);
+            forget_tag(held_tags[engine]);
+            expect_block(held_source, held_tags[engine]);
+        end
+        cut_sbn = cut_sbn + 1;
+        add_held_counts();
+        read_cut_counters(prior);
+
+        // CLEAR cuts
+        for (int try_index = 0; try_index < 56; try_index++) begin
+            if (try_index < 48) begin
+                clear_cut_by_fabric_reset(try_index, 3, 3 + try_index / CUT_PHASES, try_index % CUT_PHASES, prior);
+            end else begin
+                clear_cut_by_fabric_reset(try_index, 2 + 2 * (try_index % 2), 3, 2 * (try_index - 48), prior);
+            end
+        end
+        $display("clear cut by a fabric reset: %0d applied, %0d dropped", cut_applied, cut_dropped);
+        if (cut_applied == 0 || cut_dropped == 0) begin
+            fail("clear cut by a fabric reset", "the tries did not give both outcomes, so the case is void");
+        end
+
+        // held blocks completed
+        ahb_write(REG_CTRL, CTRL_ENABLE);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            queue_block_part(held_source, held_tags[engine], 1, block_length(held_source) - 1, 0);
+        end
+        wait_ingress_empty(4000);
+        wait_expected(8000);
+        repeat (IRQ_DELAY_LIMIT + 2) @(posedge clk_fabric);
+        ahb_write(REG_IRQ_STATUS, IRQ_ALL);
+        misaligned_irq_due = 1'b0;
+        ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+        clear_all_counters("fabric reset cuts");
+        finish_checks("fabric reset cuts", 32'h0);
+    endtask
+
     // -----------------------------------------------------------------------
     // Run selection
     // -----------------------------------------------------------------------
@@ -4147,6 +4404,7 @@ module fraser_rqd_tb;
                 // the sign-off bench has twelve runs at most
                 run_resets();
                 run_misaligned_irq();
+                run_fabric_reset_cuts();
             end
             "tableload":    run_tableload();
             "backpressure": run_backpressure();
