@@ -318,7 +318,8 @@ covers.
        core reset), no transfer hangs, and the blocks decoded at the end with the tables as the cut
        loads left them show that no word was written elsewhere. Last, a second beat alone, and a first
        beat alone followed by the first beat of another block: both beats are dropped, counted in
-       DROP_MISALIGNED, and bind no engine. The run then checks the MISALIGNED interrupt (section 7).
+       DROP_MISALIGNED, and bind no engine. The run then checks the MISALIGNED interrupt (section 7),
+       and last the TABLE_DATA and CTRL.CLEAR writes cut by a fabric reset (section 8).
      - 1, 3.2, 6.3, 6.4, 7, 7.1, 9
      - R3, R5, E2, E3
    * - ``tableload``
@@ -356,8 +357,9 @@ covers.
        may appear; a held second beat must be counted in DROP_MISALIGNED and no other beat; a whole
        symbol still offered is taken after the reset and counted by the engines. After each reset the
        same blocks decode again and every counter is compared. Run in ``fraser_rqd_probe_tb``, it
-       also applies the partition checks of section 1.5.
-     - 1, 3.2, 8.2, 9
+       also applies the partition checks of section 1.5. Last, the CTRL writes with CLEAR of section 8:
+       a first beat waiting for ENABLE, and ENABLE kept when a core reset ends the write with ERROR.
+     - 1, 3.2, 6.3, 7, 8.2, 9
      - R5, S6
 
 Every run starts with both resets, reads ID, loads the tables, checks
@@ -998,3 +1000,141 @@ and the other enable bits are seen only in the read-back of IRQ_ENABLE. The
 sign-off's mutants are drawn over the whole design and not aimed at the new
 logic, and of the two hand mutants of the request line one survives
 (section 7.1).
+
+
+------------------------------------------------------------------------------
+8  Control writes ended or cut by a reset
+------------------------------------------------------------------------------
+
+The runs ``ready`` and ``resets`` end with the cases in the following table.
+They apply the rules of Fraser-RQD ports and registers, sections 1, 6.3,
+6.4 and 7, to CTRL writes with CLEAR and to core-bound writes cut by a
+reset. Their blocks are copies of the shortest blocks of scenario small
+under flows 24 to 29, each with a new source block number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 60 14
+
+   * - Case
+     - Run
+     - Check
+     - Sections
+   * - CLEAR and ENABLE while a first beat waits
+     - ``ready``
+     - CTRL is written with 0, a first beat (K = 1 block) is offered and held with ``sym_in_ready`` at 0
+       for 100 cycles, and 0x3 is written to CTRL. The transfer must end with OKAY. The beat must be
+       taken after the ``clk_fabric`` edge that begins the last cycle of the data phase, and within
+       five ``clk_core`` periods of the end of the transfer (four for the synchronizer of ENABLE, one
+       for the edge that takes the beat). Six tries, each at another sixteenth of the ``clk_core``
+       period.
+     - 7
+   * - CLEAR and ENABLE ended by a core reset
+     - ``ready``
+     - CTRL at 0 with a first beat held, 0x3 written, and ``rst_core_n`` asserted 0.9 ns after the
+       second ``clk_fabric`` edge of the data phase, while the transfer waits for its response. The
+       transfer must end with ERROR, CTRL must read 0 during the reset and after it, and the held beat
+       must not be taken in the 100 cycles after the reset.
+     - 6.3, 7
+   * - CLEAR alone ended by a core reset
+     - ``ready``
+     - The same with CTRL at 1 and 0x2 written, so CTRL must read 1.
+     - 6.3, 7
+   * - TABLE_DATA cut by a fabric reset
+     - ``resets``
+     - A table word is loaded with its complement, TABLE_ADDR is set back to it, and its own value is
+       written by a TABLE_DATA write that ``ahb_hresetn`` cuts. The reset is asserted at the second
+       ``clk_fabric`` edge after the edge that ends the address phase (16 tries, one in each
+       sixteenth of the ``clk_core`` period), or at the first or the third (4 tries each), and is held
+       for three to five cycles. TABLE_ADDR must then read the word's address, after which the word is
+       written again as software restarts a load, or one more. After each twelve tries, six blocks of
+       K = 1, one in each engine, must recover their lost symbols. Both outcomes must occur in the 24
+       tries, or the case is void.
+     - 1, 6.4, 7, 9
+   * - CTRL.CLEAR cut by a fabric reset
+     - ``resets``
+     - BLOCKS_DONE, DROP_MISALIGNED and the six ENGINE_SYMBOLS are above 0, 0x3 is written to CTRL, and
+       ``ahb_hresetn`` is asserted at the third ``clk_fabric`` edge after the edge that ends the address
+       phase and held for three, four or five cycles, in each of the sixteen phases (48 tries). Four
+       more tries each assert it a cycle earlier and a cycle later. After the release the eight
+       counters are read. Every counter that was above 0 must read 0, or every one must read as before,
+       and an OKAY before the reset requires 0. Both outcomes must occur, or the case is void.
+     - 1, 6.4, 7
+
+Twelve words of the tables are read by every row of every block. Rand of
+RFC 6330, sections 5.3.3.3 and 5.3.5.4, reads word *i* of V1, V2 and V3 for
+an ISI below 256, and every row reads it with *i* from 4 to 7 (a1 and b1
+of its tuple, and the HDPC columns). The cut writes these twelve words, so
+that a word which moved TABLE_ADDR without reaching an engine changes the
+rows of that engine's block, and its recovered symbol differs from the
+source.
+
+The ports show whether a clear was applied only through counters above 0,
+so every applied clear must be followed by new counts. A decoded block
+takes about 1,000 cycles, and with the repaired RTL every one of the 48
+tries applies the clear. Each engine therefore holds a K = 7 block in
+COLLECT during the case, and its first symbol is sent again after each
+clear. A repeated ESI has no effect on the result (section 8.2 of Fraser-RQD
+ports and registers) and is counted in ENGINE_SYMBOLS. A second beat alone
+counts in DROP_MISALIGNED. BLOCKS_DONE, which the table cuts' blocks set,
+takes part until the first clear. The held blocks get their other symbols
+at the end and must recover their lost symbol.
+
+Whether the core has taken the command when the reset arrives depends on
+the phase of ``clk_fabric`` against ``clk_core``. Before each try the
+testbench waits for a ``clk_fabric`` edge in a given sixteenth of the
+``clk_core`` period after a ``clk_core`` edge. At the nominal periods the
+phase moves by 0.062 ns in each ``clk_fabric`` cycle, so each sixteenth
+(0.076 ns) comes within 20 cycles. At other periods the tries a cycle
+earlier and later still give both outcomes.
+
+8.1  Results
+============
+
+The cases were run in the four-state simulator and in Verilator on the RTL
+of commit 14432af and on the repaired RTL of commit 6531f2a, with the same
+results in both. The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - 14432af
+     - 6531f2a
+   * - CLEAR and ENABLE while a first beat waits
+     - Fails in six of six tries: the beat was taken 8.7 to 10.9 ns before the last cycle of the data
+       phase.
+     - Passes: the beat was taken 3.9 to 4.9 ns after the transfer ended.
+   * - CLEAR and ENABLE ended by a core reset
+     - Fails: ERROR, but CTRL reads 0x1, and the held beat is taken after the reset.
+     - Passes.
+   * - CLEAR alone ended by a core reset
+     - Fails: ERROR, but CTRL reads 0x0.
+     - Passes.
+   * - TABLE_DATA cut by a fabric reset
+     - Fails: TABLE_ADDR moved in 6 tries and stayed in 18, and after the second twelve tries the
+       blocks of all six engines recovered wrong symbols (64 of 64 bytes differ).
+     - Passes: TABLE_ADDR moved in 20 tries and stayed in 4, and every symbol was right.
+   * - CTRL.CLEAR cut by a fabric reset
+     - Fails in 7 of the 48 tries (phases 11 to 13 of the sixteen): BLOCKS_DONE and DROP_MISALIGNED
+       read 0 while every ENGINE_SYMBOLS kept its count. 4 tries applied the clear and 45 dropped it.
+     - Passes: 52 tries applied the clear and 4 dropped it (those a cycle earlier).
+
+In Verilator the cases add 0.3 seconds of processor time to the run
+``ready`` (1.48 to 1.78 seconds) and 1.1 seconds to the run ``resets``
+(3.38 to 4.48 seconds), measured one after the other on the same machine.
+The run ``ready`` now takes 31,286 core cycles and the run ``resets``
+81,663.
+
+8.2  Limits
+===========
+
+The simulation has no delays, so an asynchronous reset edge is sampled in
+one place. A fabric reset that reaches the core's flip-flops at different
+times, or the core reset taken by the slave without a synchronizer, shows
+nothing here, and the crossing check of the sign-off covers them.
+
+A word that did not move TABLE_ADDR is written again with the same value,
+so a cut write that reached some engines but did not move TABLE_ADDR is
+not seen.
