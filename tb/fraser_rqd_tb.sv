@@ -3955,6 +3955,500 @@ module fraser_rqd_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Control writes at the end of a transfer and cut by a reset
+    // -----------------------------------------------------------------------
+
+    // The blocks of these cases are copies of the shortest block of the
+    // scenario under flows 24 to 29, with a new source block number for each
+    // set, so that no flow record drops them.
+    localparam int CUT_FLOW   = 24;
+    localparam int CUT_PHASES = 16;
+
+    logic [12:0] cut_source;
+    int          cut_sbn = 1;
+    realtime     cut_first_beat_time = 0.0;
+
+    always @(ingress_first_beat_taken) begin
+        cut_first_beat_time = $realtime - DRIVE_DELAY;
+    end
+
+    task automatic find_cut_source();
+        cut_source = scenario_tags[0];
+        foreach (scenario_tags[index]) begin
+            if (block_length(scenario_tags[index]) < block_length(cut_source)) begin
+                cut_source = scenario_tags[index];
+            end
+        end
+    endtask
+
+    function automatic logic [12:0] cut_tag(input int engine);
+        return {5'(CUT_FLOW + engine), 8'(cut_sbn)};
+    endfunction
+
+    task automatic queue_cut_block(input logic [12:0] tag);
+        forget_tag(tag);
+        expect_block(cut_source, tag);
+        queue_block_part(cut_source, tag, 0, block_length(cut_source) - 1, 0);
+    endtask
+
+    // Each block is bound while the others still count as BUSY, so the six
+    // blocks go to six engines.
+    task automatic decode_cut_blocks(input string what);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            queue_cut_block(cut_tag(engine));
+        end
+        cut_sbn = cut_sbn + 1;
+        wait_ingress_empty(2000);
+        wait_expected(8000);
+        repeat (20) @(posedge clk_core);
+    endtask
+
+    // Returns at the first clk_fabric edge that falls within the given
+    // sixteenth of a clk_core period after a clk_core edge. At the nominal
+    // periods the phase moves by 0.062 ns in each fabric cycle, so every
+    // sixteenth (0.076 ns) comes within 20 cycles.
+    task automatic wait_core_phase(input int slot);
+        real phase;
+        for (int cycle = 0; cycle < 64; cycle++) begin
+            @(posedge clk_fabric);
+            phase = (($realtime - core_rise_time) / 1ns) / core_period_ns;
+            if (phase >= real'(slot) / CUT_PHASES && phase < real'(slot + 1) / CUT_PHASES) begin
+                return;
+            end
+        end
+    endtask
+
+    localparam int CUT_NONE   = 0;
+    localparam int CUT_FABRIC = 1;
+    localparam int CUT_CORE   = 2;
+
+    // One write outside the master's lists, called at a clk_fabric edge, with
+    // its address phase in the cycle that follows. The cut comes at the
+    // cut_cycle-th edge after the edge that ends the address phase. The
+    // fabric reset is held for cut_length cycles and abandons the transfer.
+    // The core reset is asserted 0.9 ns after the edge and left asserted
+    // while the transfer ends. The time returned is that of the edge that
+    // begins the last cycle of the data phase.
+    task automatic timed_write(input logic [11:0] address, input logic [31:0] wdata, input int cut,
+                               input int cut_cycle, input int cut_length, output bit ended, output bit error,
+                               output realtime last_cycle_time);
+        realtime cycle_start;
+        int edges;
+        ended = 1'b0;
+        error = 1'b0;
+        last_cycle_time = 0.0;
+        #(DRIVE_DELAY);
+        drive_address(make_request(1'b1, address, wdata));
+        @(posedge clk_fabric);
+        cycle_start = $realtime;
+        #(DRIVE_DELAY);
+        ahb_hwdata <= wdata;
+        drive_idle();
+        edges = 0;
+        forever begin
+
+            // response as the master samples it
+            @(negedge clk_fabric);
+            if (!ended && ahb_hreadyout === 1'b1) begin
+                ended = 1'b1;
+                error = (ahb_hresp === 1'b1);
+                last_cycle_time = cycle_start;
+            end
+            @(posedge clk_fabric);
+            cycle_start = $realtime;
+            edges = edges + 1;
+
+            // cut
+            if (cut == CUT_FABRIC && edges == cut_cycle) begin
+                #(DRIVE_DELAY);
+                ahb_hresetn = 1'b0;
+                misaligned_irq_due = 1'b0;
+                repeat (cut_length) @(posedge clk_fabric);
+                #(DRIVE_DELAY);
+                ahb_hresetn = 1'b1;
+                return;
+            end
+            if (cut == CUT_CORE && edges == cut_cycle) begin
+                #0.9ns;
+                rst_core_n = 1'b0;
+                core_reset_window = 1'b1;
+            end
+            if (ended && (cut != CUT_CORE || edges > cut_cycle)) begin
+                return;
+            end
+            if (edges > 200) begin
+                fail("timed write", $sformatf("write to 0x%03h not ended after 200 cycles", address));
+                return;
+            end
+        end
+    endtask
+
+    // CLEAR with ENABLE while ENABLE is 0 and a first beat waits. ENABLE is
+    // written when the transfer ends with OKAY, so the beat is not taken
+    // before the last cycle of the data phase. It is taken within the four
+    // clk_core cycles of the synchronizer after the end, and one more for
+    // the edge that takes it.
+    task automatic enable_with_clear(input logic [12:0] tag, input int slot, input string what);
+        longint beats_before;
+        bit ended;
+        bit error;
+        realtime last_cycle_time;
+        realtime end_time;
+
+        ahb_write(REG_CTRL, 32'h0);
+        repeat (6) @(posedge clk_core);
+        beats_before = ingress_beats_accepted;
+        queue_cut_block(tag);
+        repeat (100) @(posedge clk_core);
+        if (ingress_beats_accepted != beats_before) begin
+            fail(what, "a first beat was taken while CTRL.ENABLE was 0");
+        end
+
+        // CLEAR and ENABLE at a new phase
+        cut_first_beat_time = 0.0;
+        wait_core_phase(slot);
+        timed_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR, CUT_NONE, 0, 0, ended, error, last_cycle_time);
+        end_time = last_cycle_time + fabric_period_ns * 1ns;
+        if (error) begin
+            fail(what, "the write of CLEAR and ENABLE got ERROR");
+        end
+        repeat (8) @(posedge clk_core);
+        if (cut_first_beat_time == 0.0) begin
+            fail(what, "the waiting first beat was not taken after the transfer");
+        end else if (cut_first_beat_time <= last_cycle_time) begin
+            fail(what, $sformatf("the waiting first beat was taken %0.3f ns before the last cycle of the data phase",
+                                 last_cycle_time - cut_first_beat_time));
+        end else if (cut_first_beat_time > end_time + 5 * core_period_ns * 1ns) begin
+            fail(what, $sformatf("the waiting first beat was taken %0.3f ns after the transfer ended",
+                                 cut_first_beat_time - end_time));
+        end else begin
+            $display("%s: first beat taken %0.3f ns after the transfer ended", what, cut_first_beat_time - end_time);
+        end
+    endtask
+
+    // A core reset while the write waits: the transfer ends with ERROR and
+    // ENABLE keeps its value. With ENABLE at 0 a first beat waits through the
+    // reset and must still wait afterwards.
+    task automatic enable_kept_on_error(input logic [31:0] enable, input logic [31:0] wdata, input string what);
+        logic [12:0] tag;
+        longint beats_before;
+        bit ended;
+        bit error;
+        realtime last_cycle_time;
+
+        ahb_write(REG_CTRL, enable);
+        repeat (6) @(posedge clk_core);
+        tag = cut_tag(0);
+        cut_sbn = cut_sbn + 1;
+        if (enable == 32'h0) begin
+            queue_cut_block(tag);
+            repeat (20) @(posedge clk_core);
+        end
+        beats_before = ingress_beats_accepted;
+
+        // core reset in the second wait state
+        @(posedge clk_fabric);
+        timed_write(REG_CTRL, wdata, CUT_CORE, 2, 0, ended, error, last_cycle_time);
+        forget_pending();
+        clear_expected_counters();
+        if (!error) begin
+            fail(what, "the write ended with OKAY although the core reset came during its wait states");
+        end
+        ahb_expect(REG_CTRL, enable, {what, ": CTRL after the ERROR"});
+        repeat (20) @(posedge clk_core);
+        release_core_reset();
+        wait_core_running(400);
+        ahb_expect(REG_CTRL, enable, {what, ": CTRL after the core reset"});
+
+        // the first beat still waits
+        if (enable == 32'h0) begin
+            repeat (100) @(posedge clk_core);
+            if (ingress_beats_accepted != beats_before) begin
+                fail(what, "a first beat was taken after the reset while CTRL.ENABLE was 0");
+            end
+            expect_block(cut_source, tag);
+            ahb_write(REG_CTRL, CTRL_ENABLE);
+            wait_ingress_empty(1000);
+            wait_expected(4000);
+        end
+    endtask
+
+    task automatic run_ctrl_at_transfer_end();
+        find_cut_source();
+
+        // first beat waiting for CLEAR and ENABLE
+        for (int try_index = 0; try_index < 6; try_index++) begin
+            enable_with_clear(cut_tag(try_index), 3 * try_index,
+                              $sformatf("CTRL write: CLEAR and ENABLE, try %0d", try_index));
+        end
+        cut_sbn = cut_sbn + 1;
+        wait_expected(4000);
+
+        // ERROR by a core reset
+        enable_kept_on_error(32'h0, CTRL_ENABLE | CTRL_CLEAR, "CTRL write: CLEAR and ENABLE ended by a core reset");
+        enable_kept_on_error(CTRL_ENABLE, CTRL_CLEAR, "CTRL write: CLEAR alone ended by a core reset");
+        clear_all_counters("CTRL write");
+        finish_checks("CTRL write", 32'h0);
+    endtask
+
+    // Words that every row of every block reads (RFC 6330, sections 5.3.3.3
+    // and 5.3.5.4): Rand with an ISI below 256 and i from 4 to 7 reads word
+    // i of V1, V2 and V3.
+    localparam int CUT_TABLE_WORDS = 12;
+
+    function automatic logic [9:0] cut_table_address(input int index);
+        return {2'(1 + index / 4), 8'(4 + index % 4)};
+    endfunction
+
+    int    table_moved;
+    int    table_kept;
+    string table_moved_tries;
+
+    // The word is first loaded with its complement and then written with its
+    // own value by a TABLE_DATA write cut by the fabric reset. Where
+    // TABLE_ADDR has moved, all six engines must hold the word. Where it has
+    // not, the word is written again, as software restarts a load.
+    task automatic table_word_cut_by_fabric_reset(input int try_index, input int cut_cycle, input int cut_length,
+                                                  input int slot, input logic [9:0] address);
+        logic [31:0] table_address;
+        bit ended;
+        bit error;
+        realtime last_cycle_time;
+        string what;
+
+        what = $sformatf("table word cut by a fabric reset, try %0d", try_index);
+        // complement first
+        ahb_requests.delete();
+        ahb_requests.push_back(make_request(1'b1, REG_TABLE_ADDR, 32'(address)));
+        ahb_requests.push_back(make_request(1'b1, REG_TABLE_DATA, ~table_words[address]));
+        ahb_requests.push_back(make_request(1'b1, REG_TABLE_ADDR, 32'(address)));
+        ahb_run();
+        for (int index = 0; index < 3; index++) begin
+            if (ahb_result_errors[index]) begin
+                fail(what, $sformatf("transfer %0d before the cut got ERROR", index));
+            end
+        end
+
+        // cut write and TABLE_ADDR
+        wait_core_phase(slot);
+        timed_write(REG_TABLE_DATA, table_words[address], CUT_FABRIC, cut_cycle, cut_length, ended, error,
+                    last_cycle_time);
+        ahb_read(REG_TABLE_ADDR, table_address);
+        if (table_address == 32'(address + 10'd1)) begin
+            table_moved = table_moved + 1;
+            table_moved_tries = {table_moved_tries, $sformatf(" %0d", try_index)};
+        end else if (table_address == 32'(address) && !(ended && !error)) begin
+            table_kept = table_kept + 1;
+            ahb_write(REG_TABLE_DATA, table_words[address]);
+            ahb_expect(REG_TABLE_ADDR, 32'(address + 10'd1), {what, ": TABLE_ADDR after the load restarted"});
+        end else begin
+            fail(what, $sformatf("TABLE_ADDR reads 0x%03h after a write to word 0x%03h cut by the fabric reset%s",
+                                 table_address, address, ended && !error ? " that ended with OKAY" : ""));
+        end
+    endtask
+
+    // Sixteen cuts at the second edge after the address phase, over sixteen
+    // phases and reset lengths of three to five cycles, and four each a cycle
+    // earlier and later. Each set of twelve words is followed by six blocks,
+    // one in each engine, which read every word, so a word missing in an
+    // engine gives wrong recovered symbols.
+    task automatic table_cuts();
+        int cut_cycle;
+        int slot;
+        int errors_before;
+        table_moved = 0;
+        table_kept = 0;
+        for (int try_index = 0; try_index < 2 * CUT_TABLE_WORDS; try_index++) begin
+            if (try_index % CUT_TABLE_WORDS == 0) begin
+                table_moved_tries = "";
+            end
+            if (try_index % 3 == 1) begin
+                cut_cycle = 1 + 2 * ((try_index / 3) % 2);
+                slot = 2 * (try_index / 3) + 1;
+            end else begin
+                cut_cycle = 2;
+                slot = 2 * (try_index / 3) + try_index % 3 / 2;
+            end
+            table_word_cut_by_fabric_reset(try_index, cut_cycle, 3 + try_index % 3, slot,
+                                           cut_table_address(try_index % CUT_TABLE_WORDS));
+            if (try_index % CUT_TABLE_WORDS == CUT_TABLE_WORDS - 1) begin
+                errors_before = bench_errors;
+                ahb_write(REG_CTRL, CTRL_ENABLE);
+                decode_cut_blocks("table word cut by a fabric reset");
+                if (bench_errors != errors_before) begin
+                    fail("table word cut by a fabric reset",
+                         {"the blocks decoded after the cut writes are wrong, so a word is missing in an engine ",
+                          "although TABLE_ADDR moved (tries", table_moved_tries, ")"});
+                end
+            end
+        end
+        $display("table word cut by a fabric reset: TABLE_ADDR moved in %0d and kept in %0d tries", table_moved,
+                 table_kept);
+        if (table_moved == 0 || table_kept == 0) begin
+            fail("table word cut by a fabric reset", "the tries did not give both outcomes, so the case is void");
+        end
+    endtask
+
+    // BLOCKS_DONE, DROP_MISALIGNED and the six ENGINE_SYMBOLS, read back to
+    // back
+    localparam int CUT_COUNTERS = ENGINES + 2;
+
+    task automatic read_cut_counters(output logic [31:0] values [0:CUT_COUNTERS-1]);
+        ahb_requests.delete();
+        ahb_requests.push_back(make_request(1'b0, REG_BLOCKS_DONE, 32'h0));
+        ahb_requests.push_back(make_request(1'b0, REG_DROP_MISALIGNED, 32'h0));
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            ahb_requests.push_back(make_request(1'b0, REG_ENGINE_SYMBOLS + 12'(8 * engine), 32'h0));
+        end
+        ahb_run();
+        for (int index = 0; index < CUT_COUNTERS; index++) begin
+            values[index] = ahb_results[index];
+            if (ahb_result_errors[index]) begin
+                fail("clear cut by a fabric reset", $sformatf("counter read %0d got ERROR", index));
+            end
+        end
+    endtask
+
+    function automatic string counters_text(input logic [31:0] values [0:CUT_COUNTERS-1]);
+        string text;
+        text = $sformatf("BLOCKS_DONE %0d, DROP_MISALIGNED %0d, ENGINE_SYMBOLS", values[0], values[1]);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            text = {text, $sformatf(" %0d", values[engine + 2])};
+        end
+        return text;
+    endfunction
+
+    // Each engine holds a block in COLLECT whose first symbol is sent again
+    // and again, which is counted in ENGINE_SYMBOLS and has no effect on the
+    // result, and a second beat alone is counted in DROP_MISALIGNED.
+    logic [12:0] held_source;
+    logic [12:0] held_tags [0:ENGINES-1];
+
+    task automatic find_held_source();
+        held_source = cut_source;
+        foreach (scenario_tags[index]) begin
+            if (block_length(scenario_tags[index]) > 1
+                && (block_length(held_source) < 2 || block_length(scenario_tags[index]) < block_length(held_source))) begin
+                held_source = scenario_tags[index];
+            end
+        end
+    endtask
+
+    task automatic add_held_counts();
+        ahb_write(REG_CTRL, CTRL_ENABLE);
+        queue_lone_beat(tag_first_line[held_source], {5'(CUT_FLOW + ENGINES), 8'd1}, BEATS_SECOND);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            queue_block_part(held_source, held_tags[engine], 0, 0, 0);
+        end
+        wait_ingress_empty(1000);
+        repeat (DROP_PIPELINE + 24) @(posedge clk_core);
+    endtask
+
+    int cut_applied;
+    int cut_dropped;
+
+    // A CLEAR cut by the fabric reset is applied whole or dropped, so every
+    // counter that was above 0 reads 0, or every one reads as before. An
+    // OKAY before the reset means that it was applied.
+    task automatic clear_cut_by_fabric_reset(input int try_index, input int cut_cycle, input int cut_length,
+                                             input int slot, inout logic [31:0] prior [0:CUT_COUNTERS-1]);
+        logic [31:0] current [0:CUT_COUNTERS-1];
+        bit ended;
+        bit error;
+        realtime last_cycle_time;
+        int armed;
+        int cleared;
+        int kept;
+
+        wait_core_phase(slot);
+        timed_write(REG_CTRL, CTRL_ENABLE | CTRL_CLEAR, CUT_FABRIC, cut_cycle, cut_length, ended, error,
+                    last_cycle_time);
+        read_cut_counters(current);
+        armed = 0;
+        cleared = 0;
+        kept = 0;
+        for (int index = 0; index < CUT_COUNTERS; index++) begin
+            if (prior[index] != 32'h0) begin
+                armed = armed + 1;
+                cleared = cleared + int'(current[index] == 32'h0);
+                kept = kept + int'(current[index] == prior[index]);
+            end
+        end
+        if (armed < CUT_COUNTERS - 1) begin
+            fail("clear cut by a fabric reset", {"counters at 0 before the cut: ", counters_text(prior)});
+        end
+        if (cleared == armed) begin
+            cut_applied = cut_applied + 1;
+        end else if (kept == armed && !(ended && !error)) begin
+            cut_dropped = cut_dropped + 1;
+        end else begin
+            fail($sformatf("clear cut by a fabric reset, try %0d", try_index),
+                 $sformatf("%s after the cut, %s before, the write %s", counters_text(current), counters_text(prior),
+                           !ended ? "abandoned" : error ? "ended with ERROR" : "ended with OKAY"));
+        end
+
+        // counts again after a clear
+        if (cleared > 0) begin
+            add_held_counts();
+            current[1] = current[1] + 32'd1;
+            for (int engine = 0; engine < ENGINES; engine++) begin
+                current[engine + 2] = current[engine + 2] + 32'd1;
+            end
+        end
+        prior = current;
+    endtask
+
+    // CLEAR cut 48 times at the third edge after the address phase, over
+    // sixteen phases and reset lengths of three to five cycles, and four
+    // times each a cycle earlier and later. The table cuts come first, while
+    // no block is in progress.
+    task automatic run_fabric_reset_cuts();
+        logic [31:0] prior [0:CUT_COUNTERS-1];
+        find_cut_source();
+        find_held_source();
+        table_cuts();
+
+        // a held block in each engine
+        cut_applied = 0;
+        cut_dropped = 0;
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            held_tags[engine] = cut_tag(engine);
+            forget_tag(held_tags[engine]);
+            expect_block(held_source, held_tags[engine]);
+        end
+        cut_sbn = cut_sbn + 1;
+        add_held_counts();
+        read_cut_counters(prior);
+
+        // CLEAR cuts
+        for (int try_index = 0; try_index < 56; try_index++) begin
+            if (try_index < 48) begin
+                clear_cut_by_fabric_reset(try_index, 3, 3 + try_index / CUT_PHASES, try_index % CUT_PHASES, prior);
+            end else begin
+                clear_cut_by_fabric_reset(try_index, 2 + 2 * (try_index % 2), 3, 2 * (try_index - 48), prior);
+            end
+        end
+        $display("clear cut by a fabric reset: %0d applied, %0d dropped", cut_applied, cut_dropped);
+        if (cut_applied == 0 || cut_dropped == 0) begin
+            fail("clear cut by a fabric reset", "the tries did not give both outcomes, so the case is void");
+        end
+
+        // held blocks completed
+        ahb_write(REG_CTRL, CTRL_ENABLE);
+        for (int engine = 0; engine < ENGINES; engine++) begin
+            queue_block_part(held_source, held_tags[engine], 1, block_length(held_source) - 1, 0);
+        end
+        wait_ingress_empty(4000);
+        wait_expected(8000);
+        repeat (IRQ_DELAY_LIMIT + 2) @(posedge clk_fabric);
+        ahb_write(REG_IRQ_STATUS, IRQ_ALL);
+        misaligned_irq_due = 1'b0;
+        ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+        clear_all_counters("fabric reset cuts");
+        finish_checks("fabric reset cuts", 32'h0);
+    endtask
+
+    // -----------------------------------------------------------------------
     // Run selection
     // -----------------------------------------------------------------------
 
@@ -3978,11 +4472,15 @@ module fraser_rqd_tb;
                 // the sign-off bench has twelve runs at most
                 run_resets();
                 run_misaligned_irq();
+                run_fabric_reset_cuts();
             end
             "tableload":    run_tableload();
             "backpressure": run_backpressure();
             "passthrough":  run_passthrough();
-            "ready":        run_ready();
+            "ready": begin
+                run_ready();
+                run_ctrl_at_transfer_end();
+            end
             default: begin
                 fail("bench", {"unknown run name ", test_name});
             end
