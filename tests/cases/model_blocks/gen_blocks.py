@@ -106,7 +106,8 @@ def held_ingress(tables):
     """A block held in TAIL by the egress while five blocks collect."""
     rng = random.Random("held_ingress")
     scenario = Scenario("held_ingress")
-    held = Block(rng, tables, 16, 1, 40)
+    # ten symbols to send, so that the stopped egress keeps its engine in TAIL
+    held = Block(rng, tables, 16, 1, 40, loss=0.25)
     collecting = [Block(rng, tables, flow, 1, 30) for flow in range(17, 22)]
     waiting = Block(rng, tables, 22, 1, 20)
 
