@@ -2115,6 +2115,7 @@ module fraser_rqd_tb;
         wait_expected(10000);
         expect_blocks_done = expect_blocks_done + 7;
         finish_checks("seven: seventh block waits for TAIL", 32'h0);
+        past_rank_blocks();
     endtask
 
     // -----------------------------------------------------------------------
@@ -2374,6 +2375,7 @@ module fraser_rqd_tb;
         wait_expected(10000);
         late_symbols_of_failed_blocks();
         finish_checks("short", IRQ_LATE | IRQ_FAILED);
+        held_ingress_timeout();
     endtask
 
     // BLOCKS_FAILED polled together with ENGINE_STATUS, whose changes are
@@ -3884,6 +3886,185 @@ module fraser_rqd_tb;
         fabric_reset_in_misaligned_stream(1'b0, 1'b0, 0, "misaligned_irq: fabric reset after the stream");
 
         finish_checks("misaligned_irq", 32'h0);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Cases: repair symbols past the rank point, idle timeout behind a held
+    // ingress
+    // -----------------------------------------------------------------------
+
+    // Blocks of the model's past_rank and held_ingress cases, written by the
+    // generator in tests/cases/model_blocks
+    localparam int PAST_RANK_BLOCKS   = 5;
+    localparam int PAST_RANK_SYMBOLS  = 16;
+    localparam int EXACT_PAST_RANK    = 11;
+    localparam int HELD_EGRESS_CYCLES = 20000;
+
+    // Cycles in which a beat is offered and not taken, the current run and
+    // the longest
+    bit     hold_watch = 1'b0;
+    longint hold_cycles;
+    longint hold_longest;
+
+    always @(negedge clk_core) begin
+        if (hold_watch) begin
+            if (sym_in_valid === 1'b1 && sym_in_ready !== 1'b1) begin
+                hold_cycles = hold_cycles + 1;
+                if (hold_cycles > hold_longest) begin
+                    hold_longest = hold_cycles;
+                end
+            end else begin
+                hold_cycles = 0;
+            end
+        end
+    end
+
+    task automatic wait_blocks_done(input int count, input longint limit_cycles, input string what);
+        logic [31:0] done;
+        longint start;
+        start = core_cycle;
+        forever begin
+            ahb_read(REG_BLOCKS_DONE, done);
+            if (done == 32'(count)) begin
+                return;
+            end
+            if (core_cycle - start > limit_cycles) begin
+                fail(what, $sformatf("BLOCKS_DONE reads %0d after %0d cycles, %0d expected", done, limit_cycles,
+                                     count));
+                return;
+            end
+        end
+    endtask
+
+    // A symbol after the rank point is forwarded, or dropped as late once its
+    // engine reads TAIL (rule 3), so only a bound on the drops is known.
+    task automatic take_late_drops(input int most, input string what);
+        logic [31:0] late;
+        ahb_read(REG_DROP_LATE, late);
+        $display("%s: %0d symbols past the rank point dropped as late", what, int'(late) - expect_drop_late);
+        if (int'(late) < expect_drop_late || int'(late) > expect_drop_late + most) begin
+            fail(what, $sformatf("DROP_LATE reads %0d, %0d to %0d expected", late, expect_drop_late,
+                                 expect_drop_late + most));
+        end
+        expect_drop_late = int'(late);
+    endtask
+
+    // one line for each block that has not sent all its recovered symbols
+    task automatic report_blocks(input int first_block, input int last_block, input string what);
+        logic [12:0] tag;
+        int lost;
+        for (int index = first_block; index <= last_block; index++) begin
+            tag = scenario_tags[index];
+            lost = 0;
+            for (int line = 0; line < expected_count; line++) begin
+                if ({expected_words[line][540:536], expected_words[line][535:528]} == tag) begin
+                    lost = lost + 1;
+                end
+            end
+            if (tag_symbols_emitted[tag] != lost) begin
+                fail(what, $sformatf("%s (K %0d, %0d symbols) sent %0d of its %0d lost source symbols",
+                                     tag_text(tag), stimulus_words[tag_first_line[tag]][534:528],
+                                     block_length(tag), tag_symbols_emitted[tag], lost));
+            end
+        end
+    endtask
+
+    // K' = 101 blocks that receive repair symbols after the one that brings
+    // them to rank, sent alone and back to back: K = 98 to 101 at 10% loss
+    // and K = 101 with every source symbol, each with 16 repair symbols past
+    // its rank point. Then a K = 101 block of ESI 0 to 115 less 3, 12, 32 and
+    // 48, which reaches rank with ESI 104, and right behind it one symbol of
+    // each of five new blocks and the whole block of a seventh flow. Every
+    // block must complete, so the seventh flow's symbol, waiting under rule 7
+    // for the first block's tail, must be dispatched.
+    task automatic past_rank_blocks();
+        logic [12:0] exact;
+        int late_before;
+        longint accepted_before;
+        longint start;
+
+        watchdog_cycles = core_cycle + 160000;
+        late_before = expect_drop_late;
+        load_scenario("model_blocks/past_rank");
+        exact = scenario_tags[PAST_RANK_BLOCKS];
+        foreach (scenario_tags[index]) begin
+            expect_block(scenario_tags[index], scenario_tags[index]);
+        end
+
+        queue_scenario(0, tag_first_line[exact] - 1);
+        wait_ingress_empty(40000);
+        wait_blocks_done(expect_blocks_done + PAST_RANK_BLOCKS, 20000, "seven: past the rank point");
+        $display("seven: past the rank point, %0d blocks taken and done by cycle %0d", PAST_RANK_BLOCKS, core_cycle);
+        repeat (200) @(posedge clk_core);
+        report_blocks(0, PAST_RANK_BLOCKS - 1, "seven: past the rank point");
+        expect_blocks_done = expect_blocks_done + PAST_RANK_BLOCKS;
+        take_late_drops(PAST_RANK_BLOCKS * PAST_RANK_SYMBOLS, "seven: past the rank point");
+        check_counters("seven: past the rank point");
+
+        accepted_before = ingress_symbols_accepted;
+        hold_cycles = 0;
+        hold_watch = 1'b1;
+        start = core_cycle;
+        queue_scenario(tag_first_line[exact], stimulus_count - 1);
+        while ((ingress_queue.size() > 0 || ingress_busy) && core_cycle - start < 30000) begin
+            @(posedge clk_core);
+        end
+        hold_watch = 1'b0;
+        if (ingress_queue.size() > 0 || ingress_busy) begin
+            fail("seven: rule 7 behind a tail", $sformatf("%0d of %0d symbols taken in %0d cycles, a beat offered and not taken for the last %0d",
+                                                          ingress_symbols_accepted - accepted_before,
+                                                          stimulus_count - tag_first_line[exact], core_cycle - start,
+                                                          hold_cycles));
+        end
+        wait_expected(20000);
+        report_blocks(PAST_RANK_BLOCKS, scenario_tags.size() - 1, "seven: rank with ESI 104 of 115");
+        expect_blocks_done = expect_blocks_done + scenario_tags.size() - PAST_RANK_BLOCKS;
+        take_late_drops(EXACT_PAST_RANK, "seven: rank with ESI 104 of 115");
+        finish_checks("seven: repair symbols past the rank point", expect_drop_late > late_before ? IRQ_LATE : 32'h0);
+    endtask
+
+    // A whole K = 40 block with ten symbols to send, held in TAIL by the
+    // stopped egress, four symbols of each of five K = 30 blocks, one symbol
+    // of a K = 20 block of a seventh flow, and the rest of the six blocks,
+    // back to back with IDLE_TIMEOUT at 3,000. The seventh flow's symbol waits under rule 7, so the cluster
+    // holds the ingress and the five blocks behind it. Egress back-pressure
+    // loses nothing, so once the egress runs again after 20,000 cycles all
+    // seven blocks must complete.
+    task automatic held_ingress_timeout();
+        longint accepted_before;
+        longint start;
+
+        watchdog_cycles = core_cycle + 100000;
+        load_scenario("model_blocks/held_ingress");
+        expect_scenario();
+        ahb_write(REG_IDLE_TIMEOUT, 32'(scenario_idle_timeout));
+        egress_ready_percent = 0;
+        hold_cycles = 0;
+        hold_longest = 0;
+        hold_watch = 1'b1;
+        accepted_before = ingress_symbols_accepted;
+        start = core_cycle;
+        queue_scenario(0, stimulus_count - 1);
+        while (core_cycle - start < HELD_EGRESS_CYCLES) begin
+            @(posedge clk_core);
+        end
+
+        // No engine can be free while the egress is stopped, so the ingress
+        // must still be held here.
+        $display("short: held ingress, %0d of %0d symbols taken, ingress held for %0d cycles at cycle %0d",
+                 ingress_symbols_accepted - accepted_before, stimulus_count, hold_cycles, core_cycle);
+        if (ingress_queue.size() == 0 || hold_cycles < scenario_idle_timeout + ABORT_SLACK) begin
+            fail("short: idle timeout behind a held ingress", $sformatf("ingress held for %0d cycles when the egress runs again (longest %0d), %0d symbols left to send",
+                                                                       hold_cycles, hold_longest,
+                                                                       ingress_queue.size()));
+        end
+        egress_ready_percent = 100;
+        wait_ingress_empty(20000);
+        hold_watch = 1'b0;
+        wait_expected(20000);
+        report_blocks(0, scenario_tags.size() - 1, "short: idle timeout behind a held ingress");
+        add_scenario_counts();
+        finish_checks("short: idle timeout behind a held ingress", 32'h0);
     endtask
 
     // -----------------------------------------------------------------------
