@@ -274,6 +274,19 @@ covers.
        engine is free.
      - 3.3 rules 6 to 8, 8.2
      - R2
+   * - ``seven``, past the rank point
+     - Case past_rank of ``tests/cases/model_blocks``, whose generator in that folder builds the
+       blocks with the reference model. K' = 101 blocks, each sent alone with the two beats of every
+       symbol back to back: K = 98 to 101 at 10% loss and K = 101 with all its source symbols, each with
+       16 repair symbols after the symbol that brings it to rank. All five must complete, checked by
+       BLOCKS_DONE and the recovered symbols. Then a K = 101 block of ESI 0 to 115 less 3, 12, 32 and
+       48, which reaches rank with ESI 104, followed back to back by one symbol of each of five K = 10
+       blocks and a whole K = 20 block of a seventh flow, which waits under rule 7 for the first block's
+       tail. ESI 3, 12, 32 and 48 must be sent in that order, every symbol must be taken within 30,000
+       cycles, and all seven blocks must complete. A symbol after the rank point is either forwarded or
+       dropped under rule 3, so DROP_LATE may rise by at most the number of such symbols.
+     - 3.3 rules 3 and 7, 3.4, 3.5
+     - S2
    * - ``late``
      - Scenario late: late repair symbols and an sbn wrap from 255 to 0. Then an sbn 128 apart (at or
        before), sent alone after idle cycles so that ``ahb_irq`` must rise within eight ``clk_fabric``
@@ -303,6 +316,16 @@ covers.
        printed while the timeout runs.
      - 3.3 rules 1, 3 to 5, 3.5
      - R2, S5
+   * - ``short``, held ingress
+     - Case held_ingress of ``tests/cases/model_blocks``, with IDLE_TIMEOUT = 3,000 and
+       ``sym_out_ready`` at 0 for the first 20,000 cycles: a whole K = 40 block with ten lost source
+       symbols, whose engine then waits in TAIL on the egress, four symbols of each of five K = 30
+       blocks, one symbol of a K = 20 block of a seventh flow, and the rest of the six blocks, all back
+       to back. The seventh flow's symbol waits under rule 7, so when the egress runs again the ingress
+       must still hold symbols and have been held for at least IDLE_TIMEOUT + 16 cycles. Back-pressure
+       loses nothing, so all seven blocks must complete, with none failed and no symbol dropped.
+     - 3.3 rule 7, 3.5, 3.6, 9
+     - R2
    * - ``resets``
      - Core reset alone in traffic, asserted between the two beats of a symbol with the second beat
        held valid through it: no beat taken after the edge at which ``sym_in_ready`` falls,
@@ -366,7 +389,10 @@ covered by each run. In the sign-off bench step, the twelve runs took
 33.1 seconds of processor time together in Verilator before the hdpc run
 gained its last block, which adds about 2,200 core cycles (0.2 seconds).
 With that block and the release 1.1 cases of section 7, they took 33.4
-seconds in the top's sign-off run of section 7.2.
+seconds in the top's sign-off run of section 7.2. The cases of
+``tests/cases/model_blocks`` add about 18,000 core cycles to the seven run
+and 22,500 to the short run, about three seconds of processor time in
+Verilator.
 
 
 ------------------------------------------------------------------------------
