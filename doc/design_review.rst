@@ -63,8 +63,10 @@ The findings are listed in the following table.
        only while an engine is in its tail, and is otherwise dropped and
        counted. Late symbols are dropped against a record for each flow.
        A short block fails on a newer block of its flow or on an idle
-       timeout.
-     - bench runs test=seven, test=late and test=short
+       timeout, whose count holds while a symbol waits for its decision,
+       since the block's next symbols may wait behind it.
+     - bench runs test=seven, test=late and test=short (a time-out of
+       3,000 cycles with the ingress held 20,000 cycles behind a tail)
    * - R3
      - A fabric reset alone in the middle of a table load clears only the
        write side of a crossing FIFO, so the core side replays stale table
@@ -173,7 +175,7 @@ The findings are listed in the following table.
        waits for a slot that only the rows behind it can free (Decode
        algorithm and cycle budget, section 8).
      - assertion in the symbol unit that a slot is allocated only from the
-       free list, bench runs test=hdpc, test=small and test=BENCH_RUN_SLOTS
+       free list, bench runs test=hdpc, test=small and test=seven
        (K' = 101 blocks with up to sixteen symbols after the rank point), and
        model command ``python3 -m model.budget``
    * - S3
