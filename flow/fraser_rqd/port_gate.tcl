@@ -74,3 +74,30 @@ check_placement
 # The wires from the registers to the moved gates are new, so the placement
 # repair runs once more.
 source flow/scripts/place_repair.tcl
+
+# Repair can join a moved gate to an input port's net once the two stand
+# together, and every input port must meet a buffer first, so a buffer goes
+# back between them, beside the pin.
+set count 0
+foreach inst $::port_gate_cells {
+    set by_net [dict create]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+        dict lappend by_net [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    dict for {net pins} $by_net {
+        set bterm [lindex [[$block findNet $net] getBTerms] 0]
+        set pin_box [$bterm getBBox]
+        set location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins $pins -location $location \
+            -buffer_name port_gate_input_$count -net_name port_gate_input_net_$count
+        incr count
+    }
+}
+if {$count} {
+    detailed_placement
+    check_placement
+}
+puts "port_gate: $count input port buffers put back"
