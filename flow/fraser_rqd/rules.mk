@@ -78,7 +78,7 @@ $(TOP_FLOORPLAN_ODB): $(TOP_RESULTS)/1_2_yosys.v $(TOP_BUILD)/floorplan/floorpla
 
 $(TOP_PLACED_ODB): $(TOP_FLOORPLAN_ODB) flow/fraser_rqd/pins.tcl flow/fraser_rqd/pins_release_1_0.txt flow/fraser_rqd/scan_stitch.tcl \
                    flow/fraser_rqd/spread_begin.tcl flow/fraser_rqd/spread_end.tcl \
-                   flow/fraser_rqd/place_finish.tcl flow/scripts/place_repair.tcl flow/scripts/stage_margin.tcl \
+                   flow/fraser_rqd/place_finish.tcl flow/fraser_rqd/port_gate.tcl flow/scripts/place_repair.tcl flow/scripts/stage_margin.tcl \
                    flow/scripts/vt_cap.tcl flow/scripts/spares.tcl flow/fraser_rqd/spares.txt
 	$(TOP_FLOW) clean_place
 	$(TOP_FLOW) place_repair_timing
