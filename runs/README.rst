@@ -52,6 +52,10 @@ top 2.0 spares 1            2b8d909     sign-off    +57.2      0        +15.1   
 engine 2.0 build            b384be3     sign-off    +79.3      0        +10.1     20 (0)         0     12,275 [21]
 top 2.0 route balance       a7565b1     sign-off    +68.8      0        +13.5     85 (0)         0     7,546 [22]
 top 2.0 release pins        bc9c7d8     sign-off    +75.4      0        +15.1     132 (0)        --    not read [23]
+engine repairs              6531f2a     sign-off    +63.3      0        +10.0     5 (0)          0     12,323 [24]
+top repairs 1               6531f2a     sign-off    +7.4       0        +14.3     121 (0)        0     not read [25]
+top repairs port gate       41f6624     sign-off    +72.7      0        +15.4     not read       0     not read [26]
+top repairs final           1d97798     sign-off    +44.5      0        +14.6     60 (0)         0     7,517 [27]
 ==========================  ==========  ==========  =========  =======  ========  =============  ====  ==========
 
 The runs of 22:45 to 00:18 are described in ``2026-12-21_closure.rst``, and
@@ -256,4 +260,20 @@ check in a run of its own at 00:58).
 
 [23] top of 23:40 with release 1.0's pins from the pin table; sign-off run
 of parasitics and slack alone, 23:43 to 23:48.
+
+[24] partition of 12:25 on 23 December with the RTL repairs (slot budget
+of the zero-symbol rows); whole sign-off run 13:44 to 14:13 (SIGNOFF
+PASS). Its record is ``2026-12-23_decoder_repairs.rst``.
+
+[25] top of 12:34 with the RTL repairs; sign-off run of parasitics and
+slack alone. The flow's route stage read -55.7 ps on ``ahb_hresetn`` to
+``ahb_irq``.
+
+[26] top of 13:09 with the interrupt's last gate beside its pin; slack run
+on an equal trial layout. Its electrical check failed the port-buffer item
+on ``ahb_hresetn``.
+
+[27] top of 14:56 with a buffer back between ``ahb_hresetn`` and the moved
+gate; whole sign-off run 15:01 to 16:15 (SIGNOFF OPEN on the two
+throughput goals alone).
 
