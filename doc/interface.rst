@@ -389,7 +389,9 @@ STATUS.CORE_RESET reads 1 from at most three ``clk_fabric`` cycles after
 ``rst_core_n`` is asserted, and returns to 0 only after the core's
 synchronized reset has been released and both crossing FIFOs are empty, at
 most seven ``clk_fabric`` cycles after ``rst_core_n`` is released at the
-nominal frequencies.
+nominal frequencies. A fabric reset does not change it, so it is valid in the
+first cycle after one, once ``clk_fabric`` has run for two cycles after
+power-up.
 While it is 1, a core-bound transfer gets ERROR without wait states beyond
 the ERROR response, and nothing enters the command FIFO. A write to CTRL with
 CLEAR gets the one wait state of section 6.2 before its ERROR. A core-bound
