@@ -245,10 +245,16 @@ the record of the block's flow is set to its source block number, unless the
 record already holds a newer block. A block whose source symbols were all
 received completes without sending a symbol.
 
-With the egress ready, the last recovered symbol of a K' = 101 block with ten
-lost source symbols leaves its engine 2,450 to 2,600 ``clk_core`` cycles after
-the symbol that brings the block to full rank, with the six engines sharing
-the egress. The recovered symbols of one block leave the egress in increasing
+With the egress ready and the six engines sharing it, the last beat of the
+last recovered symbol of a K' = 101 block with ten lost source symbols leaves
+the egress within 3,700 ``clk_core`` cycles after the ingress takes the second
+beat of the symbol that brings the block to full rank. The engine reaches
+full rank up to 1,060 cycles after that beat, because it still holds up to 12
+received rows of the block ahead of that symbol, reduces the rows of the
+symbols that it takes after it, and enters the block's LDPC rows only after
+the received rows. The tail then takes 2,450 to 2,640 cycles. These figures
+were measured on the bench runs workload, waves, hdpc, seven and late. The
+recovered symbols of one block leave the egress in increasing
 ESI order.
 Each lost source symbol (ESI below K and not received) is sent exactly once.
 A source symbol that the engine took is never sent. One dropped under rule 3
