@@ -98,3 +98,8 @@ if {[llength $strays]} {
 source flow/fraser_rqd/port_gate.tcl
 
 source flow/scripts/vt_cap.tcl
+
+# The placement's slack as this stage sees it, for the stage record
+source flow/scripts/stage_report.tcl
+estimate_parasitics -placement
+stage_report place

@@ -6,7 +6,7 @@ include tools/fraser_rqd.mk
 
 TOP_SETUP       := $(BUILD)/tech/fraser_rqd
 TOP_RESULTS     := $(TOP_BUILD)/results/asap7/fraser_rqd/base
-TOP_SDC         ?= constraints/fraser_rqd_func.sdc
+TOP_SDC         ?= constraints/fraser_rqd_flow.sdc
 
 # a setting of the top's technology set-up, read without including it,
 # since the partition's set-up uses the same names
@@ -29,7 +29,7 @@ ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/rqd_engine.lef $(ENGINE_VIEWS)/rqd_engine_s
 # Top synthesis into the layout flow
 # ===========================================================================
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) constraints/fraser_rqd_func.sdc
 	mkdir -p $(TOP_RESULTS)
 	cp -p $(TOP_NETLIST) $@
 	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -81,7 +81,8 @@ $(TOP_PLACED_ODB): $(TOP_FLOORPLAN_ODB) flow/fraser_rqd/pins.tcl flow/fraser_rqd
                    flow/fraser_rqd/place_finish.tcl flow/fraser_rqd/port_gate.tcl flow/scripts/place_repair.tcl flow/scripts/stage_margin.tcl \
                    flow/scripts/vt_cap.tcl flow/scripts/spares.tcl flow/fraser_rqd/spares.txt
 	$(TOP_FLOW) clean_place
-	$(TOP_FLOW) place_repair_timing
+	rm -f $(TOP_BUILD)/stage_slack_place.txt
+	STAGE_SLACK_RECORD=$(abspath $(TOP_BUILD))/stage_slack_place.txt $(TOP_FLOW) place_repair_timing
 
 $(TOP_PLACED_DEF): $(TOP_PLACED_ODB) flow/scripts/export_placed.tcl
 	EXPORT_ODB=$(TOP_PLACED_ODB) EXPORT_DEF=$(TOP_PLACED_DEF) EXPORT_VERILOG=$(TOP_PLACED_V) \
@@ -147,7 +148,7 @@ $(TOP_CTS_ODB): $(TOP_RESULTS)/3_place.odb $(TOP_ROUTE_CONFIG) constraints/frase
                 flow/fraser_rqd/cts_setup.tcl flow/fraser_rqd/cts_finish.tcl flow/scripts/vt_cap.tcl \
                 $(ENGINE_VIEWS)/rqd_engine_slow.insertion
 	$(TOP_ROUTE_FLOW) clean_cts clean_route
-	rm -f $(TOP_BUILD)/stage_slack.txt
+	cp $(TOP_BUILD)/stage_slack_place.txt $(TOP_BUILD)/stage_slack.txt
 	$(TOP_ROUTE_FLOW) do-cts
 
 $(TOP_GRT_ODB): $(TOP_CTS_ODB) flow/fraser_rqd/grt_setup.tcl flow/scripts/grt_finish.tcl $(call setup_grt,fraser_rqd)
