@@ -944,6 +944,19 @@ route      10 ps        5 ps
 The margin after global route (20 ps) stays inside the 30 ps by which the
 worst 1,000 endpoints may differ from sign-off.
 
+At the top the tree takes more than local skew from two kinds of path. A
+port budget counts from the registers' mean clock arrival, about 650 ps at
+SS, so the 5% derates on the clock paths and the registers' spread of
+25 ps about the mean take 60 ps or more from a port path. A clock gate's
+clock arrives ahead of the registers behind it, which takes up to about
+250 ps from the path to its enable. Placed with ideal clocks alone, the top
+routed at 19:26 on 23 December read 140.5 ps at placement and 69.0 ps at
+sign-off, 71.5 ps over the placement margin. The top's layout constraints
+(``constraints/fraser_rqd_flow.sdc``) therefore add 100 ps of setup
+uncertainty on both clocks until the tree is built, and the constraints
+read behind the tree remove it. The partition keeps every stage inside its
+margin without such an allowance.
+
 Before placement the cells have no location, so the floorplan stage is
 judged on a trial timing-driven placement with the placement stage's wire
 repair, between the placed partitions and SRAMs. Timed with no wires at

@@ -49,9 +49,14 @@ CLOCK_LAYERS = {
 # segment split), which gave the same C per um on the partitions routed at
 # 19:19 and 00:11 within 0.4% on every layer; the per-net fit used before
 # let other layers' C into M2 and moved it by 19% between the two layouts.
-# C of M6 and M7 comes from the same split on the top routed at 00:18 on
-# 21 December (fraser_rqd_final.def); the partitions' abstracts carry no
-# metal, so the top's wires over them are extracted with nothing below.
+# C of M7 comes from the same split on the top routed at 00:18 on 21
+# December (fraser_rqd_final.def). C of M6 moves from one top layout to the
+# next by more than the limit: three tops routed on 23 December from commit
+# 7f859f7, built with M6 factors of 1.203, 1.084 and 1.000, asked for 1.084,
+# 1.000 and 1.079 (0.176 to 0.191 fF/um), so a factor fitted on one layout
+# missed the next by 7 to 8%. M6 takes the midpoint of that range, which
+# lies within 4.2% of all three. The partitions' abstracts carry no metal,
+# so the top's wires over them are extracted with nothing below.
 # The top's own M2 to M5 capacitance departs from the partition's by -52 to
 # +28% in a looser fit, so those layers are not correlated at the top.
 LAYER_SCALE = {
@@ -60,7 +65,7 @@ LAYER_SCALE = {
     "M3": (0.861, 1.025),
     "M4": (0.888, 1.024),
     "M5": (0.984, 1.060),
-    "M6": (1.001, 1.203),
+    "M6": (1.001, 1.042),
     "M7": (0.998, 0.996),
 }
 
