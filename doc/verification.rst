@@ -97,7 +97,10 @@ the bus. One process runs every list, and the runs queue their transfers to
 it. A fabric reset abandons the rest of the list. Every transfer is checked
 for its response, for at most 16 wait states while both clocks run at their
 nominal periods (Fraser-RQD ports and registers, section 6.2), and for known
-read data.
+read data. The master keeps the wait states of every transfer and the time
+of the edge that ends its address phase, and it can release ``ahb_hresetn``
+with the first address phase of a list, so that the list begins in the
+first cycle after the fabric reset.
 
 1.4  Stimulus and expected symbols
 ==================================
@@ -328,7 +331,8 @@ covers.
      - 3.3 rule 7, 3.5, 3.6, 9
      - R2
    * - ``resets``
-     - Core reset alone in traffic, asserted between the two beats of a symbol with the second beat
+     - First the bus resets during and beside a core reset of section 9. Then a core reset alone in
+       traffic, asserted between the two beats of a symbol with the second beat
        held valid through it: no beat taken after the edge at which ``sym_in_ready`` falls,
        STATUS.CORE_RESET, ERROR for core-bound transfers (ENGINE_BUSY and ENGINE_SYMBOLS included) and
        for a CTRL.CLEAR write, OKAY for fabric registers, CTRL kept, a core-bound write in the first
@@ -1165,3 +1169,94 @@ nothing here, and the crossing check of the sign-off covers them.
 A word that did not move TABLE_ADDR is written again with the same value,
 so a cut write that reached some engines but did not move TABLE_ADDR is
 not seen.
+
+
+------------------------------------------------------------------------------
+9  Bus reset during and beside a core reset
+------------------------------------------------------------------------------
+
+The run ``resets`` begins, once the tables are loaded and with no traffic,
+with the cases in the following table. They apply Fraser-RQD ports and
+registers, sections 1, 6.1, 6.3, 6.4 and 7, to the transfers from the first
+cycle after a fabric reset while the core is in reset or leaving it. Each
+list of transfers starts in the cycle in which ``ahb_hresetn`` rises, and
+every transfer is checked for its response, its wait states and its read
+data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 70 14
+
+   * - Case
+     - Check
+     - Sections
+   * - Bus reset in a core reset
+     - ``rst_core_n`` is asserted and held, and 10 to 30 ``clk_core`` cycles later ``ahb_hresetn`` is
+       asserted for three to seven ``clk_fabric`` cycles. A read of STATUS and a core-bound transfer (a
+       read of BLOCKS_DONE or a write of 0 to IDLE_TIMEOUT) follow back to back, in either order.
+       STATUS must read 0x00000001 with OKAY and no wait state, and the core-bound transfer must get
+       ERROR with no wait state before the two cycles of the response. After ``rst_core_n`` is
+       released, a write of IDLE_TIMEOUT and reads of TABLE_ADDR, IDLE_TIMEOUT and BLOCKS_DONE must
+       get OKAY and their own values. Twelve tries, three for each order and kind of transfer.
+     - 1, 6.3, 6.4, 7
+   * - Resets released apart
+     - Both resets are asserted, and ``rst_core_n`` is released 1.6 to 7.1 ns before ``ahb_hresetn``
+       in steps of 0.1 ns, each try at another sixteenth of the ``clk_core`` period, then at 7.5 to
+       14.5 ns in steps of 1 ns (64 tries). A write of 0x00001001 to IDLE_TIMEOUT is followed back to
+       back by reads of IDLE_TIMEOUT, TABLE_ADDR, IDLE_TIMEOUT, BLOCKS_DONE and TABLE_ADDR. A transfer
+       that gets ERROR must have no wait state before it, must not follow one that got OKAY, and must
+       have its address phase end within seven ``clk_fabric`` cycles of the release of ``rst_core_n``.
+       A read that gets OKAY must return its own register: IDLE_TIMEOUT 0x00001001 if the write got
+       OKAY and 0 otherwise, TABLE_ADDR and BLOCKS_DONE 0. The write must get ERROR in some tries and
+       OKAY in others, and some list must pass from ERROR to OKAY, or the case is void.
+     - 6.1, 6.2, 6.3, 7
+
+STATUS.CORE_RESET falls once after the release of ``rst_core_n`` and then
+stays 0, so in one list a core-bound ERROR may only come before the first
+OKAY. The address phase of the write ends 4.0 to 9.5 ns after ``rst_core_n``
+rises in the fine steps, and 9.9 to 16.9 ns in the coarse ones.
+
+9.1  Results
+============
+
+The cases were run in the four-state simulator and in Verilator on the RTL
+of commit 7e457d9 and on the mended RTL of commit 7f859f7, with the same
+results in both. The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Case
+     - 7e457d9
+     - 7f859f7
+   * - Bus reset in a core reset
+     - Fails in 12 of 12 tries. With STATUS first, STATUS reads 0x00000000 and the core-bound
+       transfer gets ERROR after one wait state. With the core-bound transfer first, it gets ERROR
+       after two wait states.
+     - Passes.
+   * - Resets released apart
+     - Fails in 28 of 64 tries, at every offset from 1.6 to 4.7 ns but 4.1 and 4.4 to 4.6 ns, where the
+       write gets ERROR after two wait states. In 23 of them the write is applied as well, and every later read gets the response of
+       the transfer before it, so TABLE_ADDR and BLOCKS_DONE read 0x00001001. The write gets OKAY in
+       the other 36 tries.
+     - Passes. The write gets OKAY at 9.5 ns and above (6 tries), and in each of the other 58 tries a
+       later read gets OKAY.
+
+In Verilator the cases add 9,959 core cycles to the run ``resets``, which
+now takes 91,622, and about 0.5 seconds of processor time (5.1 to 5.5
+seconds before and 5.9 to 6.4 after, three runs each, one after the other
+on the same machine). In two sign-off bench steps the twelve runs took 40.2
+and 40.9 seconds together, against 40.6 seconds in one step before the
+cases were added, so the load of the machine moves the sum by more than the
+cases add.
+
+9.2  Limits
+===========
+
+The bus cannot read STATUS in the cycle of another transfer, so a
+core-bound ERROR in the second case is judged by the order of the responses
+and by the bound of seven cycles, and not by STATUS itself. The write of 0
+to IDLE_TIMEOUT in the first case cannot show an effect, because the core
+reset also returns the register to 0. That nothing enters the command FIFO
+is seen only in the responses of the transfers after the reset.

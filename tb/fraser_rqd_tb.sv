@@ -712,15 +712,19 @@ module fraser_rqd_tb;
     logic [31:0]  ahb_results [$];
     bit           ahb_result_errors [$];
     bit           ahb_result_done [$];
+    int           ahb_result_waits [$];
+    realtime      ahb_result_address_times [$];
     int           ahb_max_waits;
     bit           ahb_abandoned;
     int           ahb_progress;
     bit           ahb_stop_on_error;
+    bit           ahb_release_fabric_reset;
 
     initial begin
         ahb_max_waits = 0;
         ahb_abandoned = 1'b0;
         ahb_stop_on_error = 1'b0;
+        ahb_release_fabric_reset = 1'b0;
     end
 
     task automatic drive_address(input ahb_request_t request);
@@ -752,7 +756,11 @@ module fraser_rqd_tb;
     // Runs the queued requests back to back, each address phase in the data
     // phase of the one before, as a processor does. A fabric reset abandons
     // the rest and sets ahb_abandoned. One process runs every batch, so that
-    // the simulator builds the bus sequence once.
+    // the simulator builds the bus sequence once. With
+    // ahb_release_fabric_reset set, ahb_hresetn rises with the first address
+    // phase. Each transfer keeps its cycles with HREADYOUT low, the first
+    // cycle of an ERROR among them, and the time of the edge that ends its
+    // address phase.
     int ahb_batches_asked;
     int ahb_batches_done;
 
@@ -790,15 +798,20 @@ module fraser_rqd_tb;
         bit  sampled_resp;
         bit  sampled_reset_n;
         logic [31:0] sampled_rdata;
+        realtime edge_time;
 
         total = ahb_requests.size();
         ahb_results.delete();
         ahb_result_errors.delete();
         ahb_result_done.delete();
+        ahb_result_waits.delete();
+        ahb_result_address_times.delete();
         for (int index = 0; index < total; index++) begin
             ahb_results.push_back(32'h0);
             ahb_result_errors.push_back(1'b0);
             ahb_result_done.push_back(1'b0);
+            ahb_result_waits.push_back(0);
+            ahb_result_address_times.push_back(0.0);
         end
         ahb_abandoned = 1'b0;
         ahb_progress = 0;
@@ -808,6 +821,10 @@ module fraser_rqd_tb;
 
         @(posedge clk_fabric);
         #(DRIVE_DELAY);
+        if (ahb_release_fabric_reset) begin
+            ahb_hresetn = 1'b1;
+            ahb_release_fabric_reset = 1'b0;
+        end
         drive_address(ahb_requests[0]);
         address_request = 0;
         next_request = 1;
@@ -822,6 +839,7 @@ module fraser_rqd_tb;
             sampled_rdata = ahb_hrdata;
             sampled_reset_n = (ahb_hresetn === 1'b1);
             @(posedge clk_fabric);
+            edge_time = $realtime;
             #(DRIVE_DELAY);
 
             if (!sampled_reset_n) begin
@@ -835,6 +853,7 @@ module fraser_rqd_tb;
                     ahb_results[data_request] = sampled_rdata;
                     ahb_result_errors[data_request] = sampled_resp;
                     ahb_result_done[data_request] = 1'b1;
+                    ahb_result_waits[data_request] = waits;
                     if (waits > ahb_max_waits) begin
                         ahb_max_waits = waits;
                     end
@@ -851,6 +870,7 @@ module fraser_rqd_tb;
                 end
                 waits = 0;
                 if (address_request >= 0) begin
+                    ahb_result_address_times[address_request] = edge_time;
                     data_request = address_request;
                     ahb_hwdata <= ahb_requests[data_request].wdata;
                     if (next_request < total) begin
@@ -2816,10 +2836,269 @@ module fraser_rqd_tb;
         ahb_write(REG_CTRL, CTRL_ENABLE);
     endtask
 
+    // -----------------------------------------------------------------------
+    // Bus reset during a core reset, and the two resets released apart
+    // -----------------------------------------------------------------------
+
+    // STATUS.CORE_RESET returns to 0 within this many clk_fabric cycles of
+    // the release of rst_core_n, at the nominal periods
+    localparam int          CORE_RESET_FABRIC_CYCLES = 7;
+    localparam logic [31:0] RELEASE_TIMEOUT          = 32'h0000_1001;
+    localparam int          RELEASE_TRANSFERS        = 6;
+    localparam int          RELEASE_LEAD             = 6;
+
+    // Strings are chosen with if rather than ?:, because Verilator pads
+    // string literals of unequal length in a conditional with spaces.
+    function automatic string transfer_name(input ahb_request_t request);
+        string name;
+        string kind;
+        if (request.write) begin
+            kind = "write of ";
+        end else begin
+            kind = "read of ";
+        end
+        case (request.address)
+            REG_STATUS:       name = "STATUS";
+            REG_IDLE_TIMEOUT: name = "IDLE_TIMEOUT";
+            REG_TABLE_ADDR:   name = "TABLE_ADDR";
+            REG_BLOCKS_DONE:  name = "BLOCKS_DONE";
+            default:          name = $sformatf("0x%03h", request.address);
+        endcase
+        return {kind, name};
+    endfunction
+
+    function automatic string wait_text(input int waits);
+        if (waits == 1) begin
+            return "1 wait state";
+        end
+        return $sformatf("%0d wait states", waits);
+    endfunction
+
+    // response of one transfer of the last batch
+    function automatic string response_text(input int index, input bit write);
+        if (ahb_result_errors[index]) begin
+            return {"ERROR after ", wait_text(ahb_result_waits[index] - 1)};
+        end else if (write) begin
+            return {"OKAY after ", wait_text(ahb_result_waits[index])};
+        end
+        return $sformatf("0x%08h with OKAY after %s", ahb_results[index], wait_text(ahb_result_waits[index]));
+    endfunction
+
+    // Core-bound transfers back to back once the core runs: each must get
+    // OKAY and its own register's value.
+    task automatic expect_own_responses(input logic [31:0] timeout, input string what);
+        ahb_request_t requests [0:4];
+        logic [31:0] due [0:4];
+        requests[0] = make_request(1'b1, REG_IDLE_TIMEOUT, timeout);
+        requests[1] = make_request(1'b0, REG_TABLE_ADDR, 32'h0);
+        requests[2] = make_request(1'b0, REG_IDLE_TIMEOUT, 32'h0);
+        requests[3] = make_request(1'b0, REG_BLOCKS_DONE, 32'h0);
+        requests[4] = make_request(1'b1, REG_IDLE_TIMEOUT, 32'h0);
+        due = '{32'h0, 32'h0, timeout, 32'(expect_blocks_done), 32'h0};
+        ahb_requests.delete();
+        foreach (requests[index]) begin
+            ahb_requests.push_back(requests[index]);
+        end
+        ahb_run();
+        foreach (requests[index]) begin
+            if (requests[index].write && ahb_result_errors[index]) begin
+                fail(what, $sformatf("%s after the core reset got ERROR", transfer_name(requests[index])));
+            end else if (!requests[index].write && (ahb_result_errors[index] || ahb_results[index] !== due[index])) begin
+                fail(what, $sformatf("%s after the core reset returned %s, 0x%08h with OKAY expected",
+                                     transfer_name(requests[index]), response_text(index, 1'b0), due[index]));
+            end
+        end
+    endtask
+
+    // The core is held in reset through a bus reset. In the first cycle
+    // after the bus reset STATUS must read 0x1 without a wait state, and a
+    // core-bound transfer must get ERROR without a wait state before it.
+    task automatic bus_reset_in_core_reset(input int try_index, input int core_cycles, input int bus_cycles,
+                                           input bit status_first, input bit core_write);
+        ahb_request_t core_request;
+        int status_index;
+        int core_index;
+        string what;
+
+        if (status_first) begin
+            what = $sformatf("bus reset in a core reset, try %0d, STATUS first", try_index);
+        end else begin
+            what = $sformatf("bus reset in a core reset, try %0d, core-bound transfer first", try_index);
+        end
+        if (core_write) begin
+            core_request = make_request(1'b1, REG_IDLE_TIMEOUT, 32'h0);
+        end else begin
+            core_request = make_request(1'b0, REG_BLOCKS_DONE, 32'h0);
+        end
+        status_index = status_first ? 0 : 1;
+        core_index = 1 - status_index;
+
+        assert_core_reset();
+        clear_expected_counters();
+        repeat (core_cycles) @(posedge clk_core);
+        assert_fabric_reset();
+        repeat (bus_cycles - 1) @(posedge clk_fabric);
+        #(DRIVE_DELAY);
+
+        // both transfers from the first cycle after the bus reset
+        ahb_requests.delete();
+        if (status_first) begin
+            ahb_requests.push_back(make_request(1'b0, REG_STATUS, 32'h0));
+            ahb_requests.push_back(core_request);
+        end else begin
+            ahb_requests.push_back(core_request);
+            ahb_requests.push_back(make_request(1'b0, REG_STATUS, 32'h0));
+        end
+        ahb_release_fabric_reset = 1'b1;
+        ahb_run();
+        if (ahb_result_errors[status_index] || ahb_result_waits[status_index] != 0
+            || ahb_results[status_index] !== 32'h1) begin
+            fail(what, $sformatf("read of STATUS returned %s, 0x00000001 with OKAY and no wait state expected",
+                                 response_text(status_index, 1'b0)));
+        end
+        if (!ahb_result_errors[core_index] || ahb_result_waits[core_index] != 1) begin
+            fail(what, $sformatf("%s ended with %s, ERROR with no wait state expected",
+                                 transfer_name(core_request), response_text(core_index, core_write)));
+        end
+
+        release_core_reset();
+        wait_core_running(400);
+        ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+        ahb_write(REG_CTRL, CTRL_ENABLE);
+        expect_own_responses(32'h100 + 32'(try_index), what);
+    endtask
+
+    int    release_writes_taken;
+    int    release_writes_refused;
+    int    release_turns;
+    string release_taken_offsets;
+
+    // Both resets asserted, then rst_core_n released offset before
+    // ahb_hresetn, which rises with the address phase of a write of
+    // IDLE_TIMEOUT, followed back to back by five core-bound reads. ERROR
+    // comes without a wait state and only while STATUS.CORE_RESET is 1, so
+    // never after an OKAY and never once it must have fallen. An OKAY read
+    // returns its own register, with the write applied exactly when it got
+    // OKAY.
+    task automatic resets_released_apart(input int try_index, input realtime offset, input int slot);
+        ahb_request_t requests [0:RELEASE_TRANSFERS-1];
+        logic [31:0] due [0:RELEASE_TRANSFERS-1];
+        logic [31:0] timeout;
+        realtime start;
+        realtime core_release;
+        realtime address_delay;
+        bit okay_seen;
+        bit error_seen;
+        string what;
+        string name;
+
+        what = $sformatf("resets released %0.1f ns apart, try %0d", offset / 1ns, try_index);
+        requests[0] = make_request(1'b1, REG_IDLE_TIMEOUT, RELEASE_TIMEOUT);
+        requests[1] = make_request(1'b0, REG_IDLE_TIMEOUT, 32'h0);
+        requests[2] = make_request(1'b0, REG_TABLE_ADDR, 32'h0);
+        requests[3] = make_request(1'b0, REG_IDLE_TIMEOUT, 32'h0);
+        requests[4] = make_request(1'b0, REG_BLOCKS_DONE, 32'h0);
+        requests[5] = make_request(1'b0, REG_TABLE_ADDR, 32'h0);
+
+        assert_core_reset();
+        assert_fabric_reset();
+        clear_expected_counters();
+        repeat (4) @(posedge clk_fabric);
+
+        // core reset released, bus reset released RELEASE_LEAD edges on
+        wait_core_phase(slot);
+        start = $realtime;
+        core_release = start + RELEASE_LEAD * fabric_period_ns * 1ns + DRIVE_DELAY - offset;
+        #(core_release - $realtime);
+        rst_core_n = 1'b1;
+        if ($realtime < start + (RELEASE_LEAD - 1) * fabric_period_ns * 1ns + DRIVE_DELAY) begin
+            #(start + (RELEASE_LEAD - 1) * fabric_period_ns * 1ns + DRIVE_DELAY - $realtime);
+        end
+        ahb_requests.delete();
+        foreach (requests[index]) begin
+            ahb_requests.push_back(requests[index]);
+        end
+        ahb_release_fabric_reset = 1'b1;
+        ahb_run();
+        core_reset_window = 1'b0;
+
+        timeout = ahb_result_errors[0] ? 32'h0 : RELEASE_TIMEOUT;
+        due = '{32'h0, timeout, 32'h0, timeout, 32'h0, 32'h0};
+        if (ahb_result_errors[0]) begin
+            release_writes_refused = release_writes_refused + 1;
+        end else begin
+            release_writes_taken = release_writes_taken + 1;
+            release_taken_offsets = {release_taken_offsets, $sformatf(" %0.1f", offset / 1ns)};
+        end
+        okay_seen = 1'b0;
+        error_seen = 1'b0;
+        foreach (requests[index]) begin
+            name = transfer_name(requests[index]);
+            address_delay = ahb_result_address_times[index] - core_release;
+            if (ahb_result_errors[index]) begin
+                error_seen = 1'b1;
+                if (ahb_result_waits[index] != 1) begin
+                    fail(what, $sformatf("%s ended with %s, ERROR with no wait state expected", name,
+                                         response_text(index, requests[index].write)));
+                end else if (okay_seen) begin
+                    fail(what, $sformatf("%s got ERROR after an earlier core-bound transfer got OKAY", name));
+                end else if (nominal_clocks && address_delay > CORE_RESET_FABRIC_CYCLES * fabric_period_ns * 1ns) begin
+                    fail(what, $sformatf("%s got ERROR with its address phase %0.3f ns after rst_core_n rose", name,
+                                         address_delay / 1ns));
+                end
+            end else begin
+                release_turns = release_turns + int'(error_seen && !okay_seen);
+                okay_seen = 1'b1;
+                if (!requests[index].write && ahb_results[index] !== due[index]) begin
+                    fail(what, $sformatf("%s returned %s, 0x%08h expected", name,
+                                         response_text(index, 1'b0), due[index]));
+                end
+            end
+        end
+    endtask
+
+    // Bus reset in a core reset: twelve tries at 10 to 30 clk_core cycles
+    // into the core reset, with three to seven cycles of bus reset, each
+    // order and each kind of core-bound transfer. Resets released apart:
+    // offsets of 1.6 to 7.1 ns in steps of 0.1 ns, spread over the sixteen
+    // phases, so that the write's address phase ends 4.0 to 9.5 ns after
+    // rst_core_n rises, then eight offsets of 7.5 to 14.5 ns, at which the
+    // write can be taken.
+    task automatic resets_in_first_bus_cycle();
+        for (int try_index = 0; try_index < 12; try_index++) begin
+            bus_reset_in_core_reset(try_index, 10 + 20 * try_index / 11, 3 + try_index % 5, try_index % 2 == 0,
+                                    try_index % 4 >= 2);
+        end
+
+        // offset sweep
+        release_writes_taken = 0;
+        release_writes_refused = 0;
+        release_turns = 0;
+        release_taken_offsets = "";
+        for (int try_index = 0; try_index < 64; try_index++) begin
+            if (try_index < 56) begin
+                resets_released_apart(try_index, (1.6 + 0.1 * try_index) * 1ns, (5 * try_index) % 16);
+            end else begin
+                resets_released_apart(try_index, (7.5 + 1.0 * (try_index - 56)) * 1ns, (5 * try_index) % 16);
+            end
+        end
+        $display("resets released apart: write taken in %0d tries (offsets%s ns) and refused in %0d, ERROR then OKAY in %0d",
+                 release_writes_taken, release_taken_offsets, release_writes_refused, release_turns);
+        if (release_turns == 0 || release_writes_taken == 0 || release_writes_refused == 0) begin
+            fail("resets released apart", {"the tries did not give both outcomes of the write and an ERROR ",
+                                           "followed by an OKAY, so the case is void"});
+        end
+
+        ahb_write(REG_IDLE_TIMEOUT, 32'h0);
+        ahb_write(REG_IRQ_ENABLE, IRQ_ALL);
+        clear_all_counters("resets in the first bus cycle");
+    endtask
+
     task automatic run_resets();
         watchdog_cycles = 150000;
         load_scenario("small");
         start_run();
+        resets_in_first_bus_cycle();
         core_reset_in_traffic();
         fabric_reset_in_traffic();
         table_load_cut_by_fabric_reset();
