@@ -444,7 +444,7 @@ M2      0.643    0.947    R on P by the per-net fit, C on P5 by the segment spli
 M3      0.861    1.025    R on P by the per-net fit, C on P5 by the segment split
 M4      0.888    1.024    R on P by the per-net fit, C on P5 by the segment split
 M5      0.984    1.060    R on P by the per-net fit, C on P5 by the segment split
-M6      1.001    1.203    R on T by the per-net fit, C on T5 by the segment split
+M6      1.001    1.042    R on T by the per-net fit, C the midpoint of T9 to T11
 M7      0.998    0.996    R on T by the per-net fit, C on T5 by the segment split
 ======= ======== ======== ======================================================
 
@@ -522,9 +522,12 @@ T      factors, length 1.139  +46.1 ps  +63.8 ps  +1.7 ps   13.1 ps
 The clock-tree, global-route and detailed-route stages are taken from the
 flow's own stage record of each layout (``stage_slack.txt``), as the flow
 saw them: the placement estimate after the tree, the global routes, and the
-layout tool's own extraction after detailed routing. The floorplan and
-placement stages are timed again by the check from their databases, the
-floorplan on a trial timing-driven placement between the placed macros. The
+layout tool's own extraction after detailed routing. The top's placement
+stage is taken from the record too, as its placement finish times it with
+the clock tree allowance of Fraser-RQD specification, section 8.3. The
+floorplans and the partition's placement are timed again by the check from
+their databases, the floorplan on a trial timing-driven placement between
+the placed macros. The
 sign-off slack is that of the sign-off run's report. Without the report the
 check times the sign-off layout itself and fails.
 
@@ -569,12 +572,27 @@ P8     engine route 7, 10:16 14a2d36  global route 34.6 ps again; the clock
                                       layer shares run from its clock tree
 T8     top route 8, 10:21    14a2d36  global route 29.5 ps; the clock nets'
                                       factors of the top fitted on it
+T9     top, 19:26 on 23      7f859f7  built with the M6 C factor of T5
+       December                       (1.203): M6 C +11.0%, which asked for
+                                      1.084
+T10    top, 19:52 on 23      b0e06da  built with 1.084: M6 C +8.4%, which
+       December                       asked for 1.000
+T11    top, 20:36 on 23      b0e06da  built with 1.000: M6 C -7.3%, which
+       December                       asked for 1.079. The factor 1.042,
+                                      the midpoint of the three, took effect
+                                      in baccd2b; the top built with it
+                                      (routed 20:42) read M6 C -2.1% and M7
+                                      C -1.7%
 ====== ===================== ======== ========================================
 
+M6's capacitance per um moved between 0.176 and 0.191 fF/um from T9 to
+T11, more than any other layer's between layouts, and most of its wire
+lies in the channels (87% on T10). The cause of the spread was not found.
+
 The set-up factors named in the table took effect in commits ee36fe2 (the
-per-net fit), 8ca9b3d (C of M2 to M5 by the split) and 44656b1 (C of M6 and
-M7 by the split). T6 used the set-up of 44656b1 with the top's grid of
-ce1ff8f.
+per-net fit), 8ca9b3d (C of M2 to M5 by the split), 44656b1 (C of M6 and
+M7 by the split) and baccd2b (C of M6 as the midpoint of T9 to T11). T6
+used the set-up of 44656b1 with the top's grid of ce1ff8f.
 
 
 ------------------------------------------------------------------------------

@@ -225,12 +225,14 @@ The findings are listed in the following table.
        own, drive ready from registers only, and reset one edge after ready
        falls. On the fabric side, the AHB-Lite slave and STATUS take the
        core reset through a two-stage synchronizer after the reset
-       synchronizer, and the control bridge decides whether to carry out a
-       command from a synchronized copy of the fabric reset.
+       synchronizer, which no bus reset clears, and the control bridge
+       decides whether to carry out a command from a synchronized copy of
+       the fabric reset.
      - bench run test=ready (resets at 20%, 45%, 70% and 97% of a cycle),
-       the partition probe check ``make check-partition-ready``, and the
-       sign-off crossing check, whose reset entries list their
-       destinations
+       bench run test=resets (bus resets during and beside a core reset),
+       the partition probe check ``make check-partition-ready``, the own
+       check ``make check-reset-crossings``, and the sign-off crossing
+       check, whose reset entries list their destinations
    * - T1
      - The three algorithms of the first cycle budget are pivot and
        ordering rules within one architecture, online echelon elimination

@@ -1216,42 +1216,7 @@ stays 0, so in one list a core-bound ERROR may only come before the first
 OKAY. The address phase of the write ends 4.0 to 9.5 ns after ``rst_core_n``
 rises in the fine steps, and 9.9 to 16.9 ns in the coarse ones.
 
-9.1  Results
-============
-
-The cases were run in the four-state simulator and in Verilator on the RTL
-of commit 7e457d9 and on the mended RTL of commit 7f859f7, with the same
-results in both. The results are given in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
-
-   * - Case
-     - 7e457d9
-     - 7f859f7
-   * - Bus reset in a core reset
-     - Fails in 12 of 12 tries. With STATUS first, STATUS reads 0x00000000 and the core-bound
-       transfer gets ERROR after one wait state. With the core-bound transfer first, it gets ERROR
-       after two wait states.
-     - Passes.
-   * - Resets released apart
-     - Fails in 28 of 64 tries, at every offset from 1.6 to 4.7 ns but 4.1 and 4.4 to 4.6 ns, where the
-       write gets ERROR after two wait states. In 23 of them the write is applied as well, and every later read gets the response of
-       the transfer before it, so TABLE_ADDR and BLOCKS_DONE read 0x00001001. The write gets OKAY in
-       the other 36 tries.
-     - Passes. The write gets OKAY at 9.5 ns and above (6 tries), and in each of the other 58 tries a
-       later read gets OKAY.
-
-In Verilator the cases add 9,959 core cycles to the run ``resets``, which
-now takes 91,622, and about 0.5 seconds of processor time (5.1 to 5.5
-seconds before and 5.9 to 6.4 after, three runs each, one after the other
-on the same machine). In two sign-off bench steps the twelve runs took 40.2
-and 40.9 seconds together, against 40.6 seconds in one step before the
-cases were added, so the load of the machine moves the sum by more than the
-cases add.
-
-9.2  Limits
+9.1  Limits
 ===========
 
 The bus cannot read STATUS in the cycle of another transfer, so a
