@@ -3,19 +3,19 @@ fraser_rqd,bench_engine_cycles_per_symbol,49.447
 fraser_rqd,bench_ingress_cycles_per_symbol,30.293
 fraser_rqd,bench_waves_engine_cycles_per_symbol,46.176
 fraser_rqd,bench_waves_ingress_cycles_per_symbol,3.641
-fraser_rqd,cell_area_um2,7517
+fraser_rqd,cell_area_um2,8090.49
 fraser_rqd,core_area_um2,371423
 fraser_rqd,die_area_um2,374391
-fraser_rqd,excepted_endpoints,458
+fraser_rqd,excepted_endpoints,418
 fraser_rqd,exceptions,13
-fraser_rqd,hold_slack_ns,0.014598
+fraser_rqd,hold_slack_ns,0.013877
 fraser_rqd,max_delays_ns,3.719
 fraser_rqd,period_ns,1.219
-fraser_rqd,power_mw,458.467
-fraser_rqd,setup_slack_ns,0.044549
-fraser_rqd,synth_cells,22028
+fraser_rqd,power_mw,458.84
+fraser_rqd,setup_slack_ns,0.06472
+fraser_rqd,synth_cells,22016
 fraser_rqd,timed_endpoints,43435
-fraser_rqd,wire_length_um,1.61965e+06
+fraser_rqd,wire_length_um,1.62321e+06
 fraser_rqd_eco,bench_engine_cycles_per_symbol,49.447
 fraser_rqd_eco,bench_ingress_cycles_per_symbol,30.293
 fraser_rqd_eco,bench_waves_engine_cycles_per_symbol,46.176
