@@ -56,6 +56,11 @@ engine repairs              6531f2a     sign-off    +63.3      0        +10.0   
 top repairs 1               6531f2a     sign-off    +7.4       0        +14.3     121 (0)        0     not read [25]
 top repairs port gate       41f6624     sign-off    +72.7      0        +15.4     not read       0     not read [26]
 top repairs final           1d97798     sign-off    +44.5      0        +14.6     60 (0)         0     7,517 [27]
+engine core reset view      7f859f7     sign-off    +63.3      0        +10.0     5 (0)          0     12,323 [28]
+top core reset view T9      7f859f7     sign-off    +69.0      0        +15.3     not read       0     not read [29]
+top core reset view T10     b0e06da     sign-off    +52.2      0        +11.0     not read       0     not read [30]
+top core reset view T11     b0e06da     route       +13.4      0        +5.4      not read       0     not read [31]
+top core reset view final   baccd2b     sign-off    +64.7      0        +13.9     8 (0)          0     8,090 [32]
 ==========================  ==========  ==========  =========  =======  ========  =============  ====  ==========
 
 The runs of 22:45 to 00:18 are described in ``2026-12-21_closure.rst``, and
@@ -167,39 +172,44 @@ The runs that decided something have a record of their own:
 * ``2026-12-21_release_1_0.rst``: release 1.0, ``make signoff`` on a clean
   checkout of commit 6dd0dc3 run to its end, compared with the README, and
   the partition's run under the release bars.
+* ``2026-12-23_decoder_repairs.rst``: five decoder repairs, their bench
+  cases and both levels laid out anew.
+* ``2026-12-23_core_reset_view.rst``: the slave's view of the core reset
+  after a bus reset, the top's clock tree allowance at placement and its
+  M6 capacitance factor.
 
 3. Pictures and figures
 =======================
 
 The pictures are drawn by OpenROAD's layout viewer from DEF, with the make
 targets ``picture-engine`` and ``image-top``, and are drawn again by the same
-rules from every new layout. The pictures in this folder show engine route 8
-(routed at 16:49) and top route 9 (routed at 16:54), both of the
-clean-checkout build of commit 16a8b89 on 2026-12-21, drawn at 17:27 to
-17:35 from a copy of that build's layouts. Each placed picture shows the
-placement from which that run was routed. The pictures are listed in the following table.
+rules from every new layout. The pictures in this folder show engine core
+reset view (routed at 19:20) and top core reset view final (routed at
+20:42), both of commit baccd2b on 2026-12-23, drawn at 21:20 to 21:25.
+Each placed picture shows the placement from which that run was routed.
+The pictures are listed in the following table.
 
 ==============================  ===========================  ==============================================
 Picture                         Drawn from                   Shows
 ==============================  ===========================  ==============================================
-``rqd_engine_placed.png``       engine route 8, placed DEF   standard cells in cyan, the twelve SRAMs in
+``rqd_engine_placed.png``       engine [28], placed DEF      standard cells in cyan, the twelve SRAMs in
                                                              dark red, die pins as yellow crosses
-``rqd_engine_routed.png``       engine route 8, routed DEF   signal and clock wiring in layer colours over
+``rqd_engine_routed.png``       engine [28], routed DEF      signal and clock wiring in layer colours over
                                                              the SRAMs in dark red, die pins as yellow
                                                              crosses, supply wiring left out
-``rqd_engine_congestion.png``   engine route 8, routed DEF   RUDY wire density with its legend, SRAM
+``rqd_engine_congestion.png``   engine [28], routed DEF      RUDY wire density with its legend, SRAM
                                                              outlines
-``rqd_engine_worst_path.png``   engine route 8, routed DEF   worst setup path, whole partition on the left
+``rqd_engine_worst_path.png``   engine [28], routed DEF      worst setup path, whole partition on the left
                                 and SPEF                     and the path enlarged on the right
-``fraser_rqd_placed.png``       top route 9, placed DEF      the top's cells in cyan, the six partitions in
+``fraser_rqd_placed.png``       top [32], placed DEF         the top's cells in cyan, the six partitions in
                                                              dark red with their names, die pins as yellow
                                                              crosses
-``fraser_rqd_routed.png``       top route 9, routed DEF      the top's wiring in layer colours over the
+``fraser_rqd_routed.png``       top [32], routed DEF         the top's wiring in layer colours over the
                                                              partitions in dark red, die pins as yellow
                                                              crosses
-``fraser_rqd_congestion.png``   top route 9, routed DEF      RUDY wire density with its legend, partition
+``fraser_rqd_congestion.png``   top [32], routed DEF         RUDY wire density with its legend, partition
                                                              outlines
-``fraser_rqd_worst_path.png``   top route 9, routed DEF      worst setup path, whole top on the left and
+``fraser_rqd_worst_path.png``   top [32], routed DEF         worst setup path, whole top on the left and
                                 and SPEF                     the path enlarged on the right
 ==============================  ===========================  ==============================================
 
@@ -220,12 +230,14 @@ constraints, with the partitions on their slow timing view at the top. The
 path's cells are drawn in yellow and its nets in red, its start and end are
 labelled, and its slack is printed in the picture. That session is not the
 sign-off command's, so its slack can differ from the table. The worst path
-of engine route 8 runs from ``u_row_builder.u_tuple.tree_carry[1]`` to
-``u_row_builder.u_tuple.y_value[31]`` on ``clk_core``, with 65.5 ps against
-+70.4 ps at sign-off. The worst path of top route 9 in that session runs
-from the input ``ahb_hresetn`` to the output ``ahb_irq`` on ``clk_fabric``,
-with 60.6 ps, and sign-off's worst setup path is the same one, at
-+48.8 ps.
+of engine [28] runs from ``u_tail_sequencer.bit_todo[1]`` to
+``u_tail_sequencer.bit_todo[124]`` on ``clk_core``, with 45.2 ps against
++63.3 ps at sign-off. The worst path of top [32] in that session runs along
+the pass-through bus, from ``u_pass_through.west_data[329]`` to
+``u_pass_through.pt_out_data[329]``, with 8.7 ps. Sign-off times that path
+at +66.7 ps, and its worst setup path is bit 132 of the same bus, at +64.7
+ps. The session reads the flow's own extraction, which the stage record
+also gives 8.2 ps at the end of detailed routing.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each
 level, written by the sign-off command's ``--record``.
@@ -276,4 +288,23 @@ on ``ahb_hresetn``.
 [27] top of 14:56 with a buffer back between ``ahb_hresetn`` and the moved
 gate; whole sign-off run 15:01 to 16:15 (SIGNOFF OPEN on the two
 throughput goals alone).
+
+[28] partition of 19:20 on 23 December, rebuilt from an empty ``build/``
+with the RTL of the core-reset view mend, which leaves the partition
+unchanged; whole sign-off run 19:22 to 20:07 (SIGNOFF PASS), with the
+figures of [24]. Its record is ``2026-12-23_core_reset_view.rst``.
+
+[29] top of 19:26 with the mended RTL and the flow of [27]; sign-off run of
+slack alone. Its placement read 71.5 ps over sign-off, and M6's
+capacitance estimate 11.0% over OpenRCX.
+
+[30] top of 19:52 with 100 ps of setup uncertainty until the tree is built
+and M6 factor 1.084; sign-off run of slack and electrical checks. M6's
+estimate read 8.4% over OpenRCX.
+
+[31] top of 20:36 with M6 factor 1.000; the flow's stage record only. M6's
+estimate read 7.3% under OpenRCX.
+
+[32] top of 20:42 with M6 factor 1.042; whole sign-off run 21:17 to 22:31
+(SIGNOFF OPEN on the two throughput goals alone).
 
