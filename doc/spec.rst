@@ -842,7 +842,7 @@ top. The factors are listed in the following table.
 Factor  M2       M3       M4       M5       M6       M7
 ======= ======== ======== ======== ======== ======== ========
 R       0.643    0.861    0.888    0.984    1.001    0.998
-C       0.947    1.025    1.024    1.060    1.203    0.996
+C       0.947    1.025    1.024    1.060    1.042    0.996
 ======= ======== ======== ======== ======== ======== ========
 
 The resistance factors come from a least-squares fit of each net's
@@ -851,7 +851,9 @@ the top routed on 20 December 2026. The fit explains all of R. The
 capacitance factors come from OpenRCX's own capacitance, laid back onto the
 wire segments of an unmerged extraction and divided by each layer's drawn
 length. Those of M2 to M5 are taken from the partition routed at 00:11 on
-21 December and those of M6 and M7 from the top routed at 00:18. The
+21 December and that of M7 from the top routed at 00:18. M6's capacitance
+per um moved by 8% between three tops routed on 23 December, so its
+factor is the midpoint of their three fits, within 4.2% of each. The
 segment split gives the same capacitance per um on two layouts of the
 partition within 0.4% on every layer, where a per-net fit of capacitance,
 used before, moved M2 by 19%. The top's M2 to M5 take the partition's
