@@ -245,17 +245,43 @@ the record of the block's flow is set to its source block number, unless the
 record already holds a newer block. A block whose source symbols were all
 received completes without sending a symbol.
 
-With the egress ready and the six engines sharing it, the last beat of the
-last recovered symbol of a K' = 101 block with ten lost source symbols leaves
-the egress within 3,700 ``clk_core`` cycles after the ingress takes the second
-beat of the symbol that brings the block to full rank. The engine reaches
-full rank up to 1,060 cycles after that beat, because it still holds up to 12
-received rows of the block ahead of that symbol, reduces the rows of the
-symbols that it takes after it, and enters the block's LDPC rows only after
-the received rows. The tail then takes 2,450 to 2,640 cycles. These figures
-were measured on the bench runs workload, waves, hdpc, seven and late. The
-recovered symbols of one block leave the egress in increasing
-ESI order.
+With the egress ready, the last beat of the last recovered symbol of a
+K' = 101 block with ten lost source symbols leaves the egress at most
+53,400 + 1,000 *n* ``clk_core`` cycles after the ingress takes the second beat
+of the symbol that brings the block to full rank, where *n* is the number of
+symbols of the block that the ingress takes after that one. Symbols of other
+flows that wait ahead of it at the dispatcher under rule 5 or 7 of section 3.3
+add at most 80,000 cycles in all, because no symbol reaches an engine while
+one waits, and every engine then reaches IDLE, or COLLECT without work, within
+that time (at most 42 rows, two tails that find the rank short, a tail and 101
+recovered symbols). Typically the last beat leaves 3,300 to 3,800 cycles after
+that second beat. The bound adds the worst case of each part, with the six
+engines sharing the egress:
+
+=========== ===================================================================
+Cycles      Part
+=========== ===================================================================
+100         the symbol's way from the ingress to the engine
+34,000      up to 16 rows of the block held ahead of it (one in the dispatcher,
+            one in the tap, two in the engine's input, seven in the row builder
+            and five in the row reducer), its own row and the 17 LDPC rows. A
+            row takes at most 128 reduce steps of seven cycles (four in the
+            ring, three in the symbol unit for two operations and a bank
+            conflict) and 100 cycles in the row builder, so at most 1,000.
+1,000 *n*   the rows of the *n* later symbols
+9,000       one tail that finds the rank short, which can start while the
+            symbol waits in the engine's input
+9,300       the tail: back-substitution of *P* pivots in at most
+            *P* (*P* - 1) / 2 + 5 *P* + 16 cycles, two HDPC passes of 273
+            cycles and 20 to close them, and per free column 22 cycles of
+            dense solve and 29 of free-column symbols, largest with one free
+            column
+1,000       re-encoding and sending the ten symbols, at most 60 cycles each,
+            with up to five symbols of other engines ahead of each at the
+            collector
+=========== ===================================================================
+
+The recovered symbols of one block leave the egress in increasing ESI order.
 Each lost source symbol (ESI below K and not received) is sent exactly once.
 A source symbol that the engine took is never sent. One dropped under rule 3
 is sent as recovered. The collector takes whole symbols through a chain of

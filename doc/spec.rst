@@ -51,8 +51,9 @@ cycle, so a 64-byte symbol takes two cycles. At 820 MHz this carries
 source block of each flow to a free engine at its first symbol and forwards
 the block's symbols to that engine. An engine reduces each row as it
 arrives and starts the block's tail once the block has full rank, so a block
-completes a few thousand cycles after the symbol that brings it to full rank
-has arrived (Fraser-RQD ports and registers, section 3.4). In the tail the
+typically completes a few thousand cycles after the symbol that brings it to
+full rank has arrived (Fraser-RQD ports and registers, section 3.4, gives the
+bound). In the tail the
 engine solves the rest of the block, re-encodes the lost source symbols and
 sends them to the collector, which merges the six engines onto the 256-bit
 egress stream.
