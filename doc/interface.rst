@@ -251,12 +251,12 @@ K' = 101 block with ten lost source symbols leaves the egress at most
 of the symbol that brings the block to full rank, where *n* is the number of
 symbols of the block that the ingress takes after that one. Symbols of other
 flows that wait ahead of it at the dispatcher under rule 5 or 7 of section 3.3
-add at most 80,000 cycles in all, because no symbol reaches an engine while
-one waits, and every engine then reaches IDLE, or COLLECT without work, within
-that time (at most 42 rows, two tails that find the rank short, a tail and 101
-recovered symbols). Typically the last beat leaves 3,300 to 3,800 cycles after
-that second beat. The bound adds the worst case of each part, with the six
-engines sharing the egress:
+add at most 80,000 cycles in all, because the dispatcher forwards no symbol
+while one waits, and every engine then reaches IDLE, or COLLECT without work,
+within that time (at most 42 rows, two tails that find the rank short, a tail
+and 101 recovered symbols). Typically the last beat leaves 3,300 to 3,800
+cycles after that second beat. The bound adds the worst case of each part,
+with the six engines sharing the egress:
 
 =========== ===================================================================
 Cycles      Part
